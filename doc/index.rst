@@ -1,0 +1,9 @@
+Baboon-ADF
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
