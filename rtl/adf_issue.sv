@@ -22,8 +22,6 @@ module adf_issue
   input  logic [23:0]           td_job_next,
   input  logic [1:0][7:0]       td_point_next,
   input  logic [1:0]            td_drained_next,
-  input  logic [1:0][7:0]       transfer_count,
-  input  logic [1:0]            transfer,
 
   // maintenance ops
   input  logic [SLICES-1:0]     mnt_valid,
@@ -49,7 +47,6 @@ module adf_issue
   endfunction
 
   // Hold term of one header in the next cycle
-  // The drained flags arrive last, so they enter at the final AND-OR.
   function automatic logic held(logic [23:0] entry_job,
                                 logic entry_port,
                                 logic [7:0] sequence_number,
@@ -60,14 +57,14 @@ module adf_issue
                                 logic drained0,
                                 logic drained1);
     logic [7:0] point;
-    logic job_held;
+    logic drained;
     logic after_point;
     point = entry_port ? point1 : point0;
+    drained = entry_port ? drained1 : drained0;
     after_point = 8'(sequence_number - point) < 8'd128;
-    job_held = (phase != PHASE_IDLE) & (entry_job == job);
-    return (job_held & ((phase == PHASE_WALK) | after_point))
-         | (job_held & !entry_port & drained0)
-         | (job_held & entry_port & drained1);
+    return (phase != PHASE_IDLE)
+         & (entry_job == job)
+         & ((phase == PHASE_WALK) | drained | after_point);
   endfunction
 
   // window state
@@ -137,8 +134,6 @@ module adf_issue
   logic [1:0]           phase;
   logic [1:0][7:0]      point;
   logic [1:0]           drained;
-  logic [1:0]           reach_point;
-  logic [1:0]           drained_soon;
   logic                 drain_starts;
   logic [1:0]           hold_phase;
   logic [4:0]           count_no_grant;
@@ -378,12 +373,14 @@ module adf_issue
   end
 
   // follow the teardown state
-  // The point and the drained flags of the next cycle come from copies of the
-  // teardown registers, so the hold path starts at flops and not at the ingress
-  // and verdict ports. In the cycle that starts the drain every held header was
-  // accepted before the point, and a port whose drained flag rises then has no
-  // header left, so no bit is held. During the drain the point stays, and a
-  // drained flag rises when this cycle's transfer reaches the point.
+  // The hold bits use copies of the point and drained registers instead of their
+  // next values, which depend on the ingress and verdict ports, and the result
+  // is the same. When the drain starts, every header in the window was accepted
+  // before the new point, and a port whose drained flag rises with it has no
+  // header left, so the phase is taken as idle in that cycle. Later the point
+  // stays put, and when a drained flag rises every header left on that port lies
+  // within the reorder-buffer depth after the point, which the sequence compare
+  // already holds.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
@@ -398,15 +395,12 @@ module adf_issue
 
   assign drain_starts = (td_phase_next == PHASE_DRAIN) & (phase != PHASE_DRAIN);
   assign hold_phase = drain_starts ? PHASE_IDLE : td_phase_next;
-  assign reach_point[0] = 8'(transfer_count[0] + 8'd1) == point[0];
-  assign reach_point[1] = 8'(transfer_count[1] + 8'd1) == point[1];
-  assign drained_soon = drained | (transfer & reach_point);
 
   // compute the hold bits of the next cycle
   // A header written now takes its hold bit from the incoming fields, so the bit
   // is right in the first cycle the entry can be granted.
-  assign older_held = held(older.job, older.port, older_sequence, hold_phase, td_job_next, point[0], point[1], drained_soon[0], drained_soon[1]);
-  assign younger_held = held(younger.job, younger.port, younger_sequence, hold_phase, td_job_next, point[0], point[1], drained_soon[0], drained_soon[1]);
+  assign older_held = held(older.job, older.port, older_sequence, hold_phase, td_job_next, point[0], point[1], drained[0], drained[1]);
+  assign younger_held = held(younger.job, younger.port, younger_sequence, hold_phase, td_job_next, point[0], point[1], drained[0], drained[1]);
 
   for (genvar i = 0; i < W; i++) begin : g_hold
     logic [23:0] stored_job;
@@ -415,7 +409,7 @@ module adf_issue
 
     assign stored_job = entry_job[i];
     assign stored_port = entry_port[i];
-    assign stored_held = held(stored_job, stored_port, entry_sequence[i], hold_phase, td_job_next, point[0], point[1], drained_soon[0], drained_soon[1]);
+    assign stored_held = held(stored_job, stored_port, entry_sequence[i], hold_phase, td_job_next, point[0], point[1], drained[0], drained[1]);
     assign hold_next[i] = write_lowest[i] ? older_held : (write_highest[i] ? younger_held : stored_held);
   end
 

@@ -46,15 +46,12 @@ module adf_regport
   localparam logic [5:0] WORD_ROW3 = 6'h0B;
   localparam logic [5:0] WORD_COMMAND = 6'h10;
 
-  // Synchronize the reset and the core's done
+  // Synchronize the core's done
+  // reg_rst_n arrives synchronized by the top.
   logic reset_n;
   logic done_seen;
 
-  adf_sync u_reset_sync (
-    .clk      (reg_clk),
-    .data_in  (reg_rst_n),
-    .data_out (reset_n)
-  );
+  assign reset_n = reg_rst_n;
 
   adf_sync u_done_sync (
     .clk      (reg_clk),

@@ -354,10 +354,13 @@ module adf_slice
   logic             staging_clk;
   logic [63:0]      row_staging;
   logic             row_clk;
+  logic             staging_load;
+
+  assign staging_load = request_valid & request_op == OP_ROW_LOW;
 
   adf_clock_gate u_staging_gate (
     .clk         (core_clk),
-    .enable      (request_valid & request_op == OP_ROW_LOW),
+    .enable      (staging_load),
     .test_enable (scan_en),
     .gated_clk   (staging_clk)
   );

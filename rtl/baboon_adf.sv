@@ -203,8 +203,6 @@ module baboon_adf
     .td_job_next     (td_job_next),
     .td_point_next   (td_point_next),
     .td_drained_next (td_drained_next),
-    .transfer_count  (transfer_count),
-    .transfer        (transfer),
     .mnt_valid       (mnt_valid),
     .mnt_reserved    (mnt_reserved),
     .mnt_take        (mnt_take),
