@@ -7,8 +7,8 @@ import sys
 from collections import deque
 from multiprocessing import Pool
 
-WINDOW_DEPTH = 24
-ROB_DEPTH = 42
+WINDOW_DEPTH = 18
+ROB_DEPTH = 33
 SLICES = 8
 SETS = 256
 WAYS = 4

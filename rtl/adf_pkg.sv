@@ -3,8 +3,8 @@
 package adf_pkg;
 
   // sizes
-  localparam int WINDOW_DEPTH = 24;
-  localparam int ROB_DEPTH = 42;
+  localparam int WINDOW_DEPTH = 18;
+  localparam int ROB_DEPTH = 33;
   localparam int SLICES = 8;
   localparam int PORTS = 2;
 
