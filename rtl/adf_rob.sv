@@ -117,13 +117,25 @@ module adf_rob
   // strobes, because accept and transfer arrive late from the ports.
   assign room_next = (used <= 7'(D - 2)) | ((used == 7'(D - 1)) & (transfer | !accept)) | ((used == 7'(D)) & transfer & !accept);
 
+  // precompute the count's steps
+  // The strobes only select between them, because both arrive late from the ports.
+  logic [6:0] used_up;
+  logic [6:0] used_down;
+
+  assign used_up = used + 7'd1;
+  assign used_down = used - 7'd1;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       used <= '0;
       alloc_slot <= '0;
       transfer_count <= '0;
     end else begin
-      used <= used + 7'(accept) - 7'(transfer);
+      if (accept & !transfer) begin
+        used <= used_up;
+      end else if (transfer & !accept) begin
+        used <= used_down;
+      end
       if (accept) begin
         alloc_slot <= (alloc_slot == 6'(D - 1)) ? 6'd0 : alloc_slot + 6'd1;
       end
