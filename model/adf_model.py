@@ -8,7 +8,7 @@ from collections import deque
 from multiprocessing import Pool
 
 WINDOW_DEPTH = 18
-ROB_DEPTH = 33
+ROB_DEPTH = 34
 SLICES = 8
 SETS = 256
 WAYS = 4

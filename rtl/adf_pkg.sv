@@ -4,7 +4,7 @@ package adf_pkg;
 
   // sizes
   localparam int WINDOW_DEPTH = 18;
-  localparam int ROB_DEPTH = 33;
+  localparam int ROB_DEPTH = 34;
   localparam int SLICES = 8;
   localparam int PORTS = 2;
 
