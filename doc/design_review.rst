@@ -20,17 +20,19 @@ of ``tb/baboon_adf_tb.sv``.
        entry refills two cycles after its grant, and the rate at 16 entries falls
        to about 1.5 to 1.6 verdicts per cycle, below the required 1.6.
      - high
-     - Window of 24 entries, ingress credits with a landing queue of two headers
-       per port, and the window write stated once (the cycle after accept).
-     - ``python3 model/adf_model.py --rob-depth`` (rates at 8, 16 and 24 entries),
-       ``+test=workload``
+     - Window of 18 entries (the model's rate 1.645 with the reorder buffer sized
+       by the R2 rule; 16 entries give 1.61), ingress credits with a landing queue
+       of two headers per port, and the window write stated once (the cycle after
+       accept).
+     - ``python3 model/adf_model.py --rate --windows 8 16 18 20 24``,
+       ``+test=workload`` (1.633 on the RTL)
    * - R2
      - A header that waits behind a busy slice lets younger verdicts pile up in its
        port's reorder buffer. A depth of window plus lookups in flight loses up to
        4% of the rate.
      - high
      - The depth is the smallest at which the model's rate is within 1% of an
-       unlimited buffer.
+       unlimited buffer: 34 slots at 18 entries.
      - ``python3 model/adf_model.py --rob-depth``, ``+test=workload``
    * - R3
      - On one port, H1 of job J waits for a busy slice and H2 of J is granted. The
@@ -51,9 +53,10 @@ of ``tb/baboon_adf_tb.sv``.
        1,100 ps before wires) and does not close at 900 MHz.
      - high
      - Grant B found in parallel with A, registered hold bits, payload captured in
-       the grant register and selected in the transport cycle. About 17 levels
-       remain.
-     - synthesis of the loop alone at 24 entries, top timing at sign-off,
+       the grant register and selected in the transport cycle. The loop alone
+       synthesized to 15 levels and +259 ps at 24 entries, and the window now has
+       18.
+     - synthesis of the loop alone, placed top timing (runs/), top timing at sign-off,
        ``+test=grant_seq``
    * - R6
      - A register reset during a teardown of K drops the request, and the master

@@ -292,7 +292,7 @@ write, and is acknowledged like any other access. Bits not listed read 0.
      - RO
      - core
      - [0] clear after reset running, [2:1] teardown phase (0 idle, 1 walk,
-       2 drain), [12:8] window occupancy, [20:16] window depth W (24)
+       2 drain), [12:8] window occupancy, [20:16] window depth W (18)
    * - 0x08
      - CORRECTED
      - RO
@@ -471,6 +471,12 @@ Within five ``core_clk`` cycles after ``core_rst_n`` falls, ``ingN_ready`` and
 its verdict never appears. The ports stay not ready until the clear after reset has
 finished, and the first header after the reset is accepted in the first ready
 cycle. The error counters read 0.
+
+The clear after reset writes every table entry and bitmap row to zero, so every
+table write made before the reset is lost. This includes a command whose done had
+already entered the register domain's synchronizer when the reset came: it can be
+acknowledged up to about four ``reg_clk`` cycles after ``core_rst_n`` falls, and the
+clear then removes its effect. Reload the tables after STATUS bit 0 reads 0.
 
 The register domain is not affected. ``reg_ack`` and ``reg_rdata`` hold, and the
 staging registers keep their values. A COMMAND write that the reset interrupted is

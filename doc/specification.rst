@@ -243,7 +243,7 @@ become ready in the same cycle after the clear.
 Issue loop
 ~~~~~~~~~~
 
-The window holds W = 24 headers. Each entry holds valid, hold, port, slot, sequence
+The window holds W = 18 headers. Each entry holds valid, hold, port, slot, sequence
 number, job ID, virtual network, endpoint, slice and set, and an age matrix records
 which entries are older. The loop runs in one cycle with no pipelined pick, because
 a pipelined pick would grant a slice that has just become busy.
@@ -371,7 +371,7 @@ these holds:
 Reorder buffer
 ~~~~~~~~~~~~~~
 
-Each port has a reorder buffer of D = 42 slots (RTL parameter ``ROB_DEPTH``). The
+Each port has a reorder buffer of D = 34 slots (RTL parameter ``ROB_DEPTH``). The
 depth is set with the reference model (section Reference model and results). A slot is allocated at
 accept, in order. A response lands in the dispatch response register and is
 written into its slot in the next cycle, and each port can take two writes per
@@ -761,34 +761,51 @@ seeds.
      - Reorder buffer depth D
      - Verdicts per cycle
    * - 8
-     - 42
+     - 33
      - 1.371
    * - 16
-     - 42
-     - 1.623
+     - 33
+     - 1.617
+   * - 18
+     - 33
+     - 1.642
+   * - 18
+     - 34
+     - 1.645
+   * - 18
+     - unlimited
+     - 1.660
+   * - 20
+     - 33
+     - 1.655
    * - 24
      - 42
      - 1.715
-   * - 24
-     - unlimited
-     - 1.732
+
+The window depth is set by size and rate together. With 24 entries the first
+synthesis put the top's own logic at about 24,000 cells against the plan's 15,000,
+and the issue window alone at 13,400. The smallest depth that meets 1.6 after the
+reorder buffer is sized by the rule below is the one nearest the planned size. At 16
+entries that rule gives 31 slots and 1.61 verdicts per cycle, which leaves no room
+for the variation of a finite workload (the testbench's workload run measures about
+1% below the model). At 18 entries the margin is 2.8%, so the window has W = 18
+entries, and the loop is shallower than at 24 (about 15 logic levels at 24 in the
+loop's own synthesis). At 8 entries the rate is below the 1.4 that the requirements
+accept at that depth.
 
 The reorder buffer depth is the smallest from which every larger depth keeps the
-rate within 1% of an unlimited buffer, at W = 24. That gives D = 42 (99.01%). The
-margin is thin: 43 gives 99.03%, 44 gives 99.26% and 48 gives 99.59%, and seed 1
-alone gives 44. With an unlimited buffer a port used up to 78 slots. A slot index
-has 6 bits in the lookup tag, so D can grow to 64 without a format change.
+rate within 1% of an unlimited buffer, at W = 18. That gives D = 34 (99.10%); 33
+gives 98.95%. With an unlimited buffer a port used up to 58 slots. A slot index has 6
+bits in the lookup tag, so D can grow to 64 without a format change. These figures
+come from the model alone. The commands that made them are::
 
-At W = 24 the rate meets the required 1.6 with a margin of 7%. At W = 16 the margin
-is about 1.4%, which leaves little room for less uniform traffic, and at W = 8 the rate is
-below the 1.4 that the requirements accept at that depth. The window is therefore 24
-entries. These figures come from the model alone. The testbench's workload run
-measures the rate of the RTL. The command that made them, in about 12 minutes on two
-threads, is::
+   python3 model/adf_model.py --rob-depth --window 18 --low 24 --high 56 --cycles 200000 --warmup 5000 --seeds 1 2 3
+   python3 model/adf_model.py --rate --windows 8 16 18 20 24 --rob 33 --cycles 200000 --warmup 5000 --seeds 1 2 3
 
-   python3 model/adf_model.py --rob-depth --cycles 200000 --warmup 5000
+The row for 24 entries and 42 slots comes from the same depth run at W = 24, which
+gave D = 42 there.
 
-``python3 model/adf_model.py --rate --rob 42`` gives the rates at 8, 16 and 24
+``python3 model/adf_model.py --rate --rob 34`` gives the rates at 8, 16 and 24
 entries for one buffer depth. ``python3 model/make_traces.py`` regenerates the port
 traces with fixed seeds, and ``--check`` compares the files with a fresh generation.
 ``python3 model/check_model.py`` checks the code, the hash, the verdict function, the
