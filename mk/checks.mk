@@ -1,0 +1,29 @@
+# Project checks
+
+CHECKS_DIR = scripts/checks
+# Set to --require-top once the top has its databases, so that a missing
+# top database fails instead of being skipped.
+CHECKS_TOP ?=
+
+.PHONY: checks check-xreset check-scan check-vt check-clocks check-util checks-selftest
+
+checks: check-xreset check-vt check-util check-scan check-clocks
+
+check-xreset:
+	$(PYTHON) $(CHECKS_DIR)/check_xreset.py
+
+check-scan:
+	$(PYTHON) $(CHECKS_DIR)/check_scan.py $(CHECKS_TOP)
+
+check-vt:
+	$(PYTHON) $(CHECKS_DIR)/check_vt.py $(CHECKS_TOP)
+
+check-clocks:
+	$(PYTHON) $(CHECKS_DIR)/check_clocks.py $(CHECKS_TOP)
+
+check-util:
+	$(PYTHON) $(CHECKS_DIR)/check_util.py $(CHECKS_TOP)
+
+# every check on its bad input in tests/cases/checks
+checks-selftest:
+	$(PYTHON) $(CHECKS_DIR)/selftest.py

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Each check on its bad input must fail, and for the stated reason."""
+
+import os
+import subprocess
+import sys
+
+REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES_FOLDER = "tests/cases/checks"
+PYTHON = sys.executable
+TIMEOUT = 1800
+
+CASES = [
+    ("xreset: SRAM models that OR each write",
+     ["check_xreset.py", "--sram-models", f"{CASES_FOLDER}/fakeram_or_256x64.v", f"{CASES_FOLDER}/fakeram_or_256x128.v"],
+     ["vrd0_data = ", "while valid", "slice: FAIL", "top: FAIL"]),
+    ("vt: netlist with 37.5% SLVT",
+     ["check_vt.py", "--netlist", f"{CASES_FOLDER}/vt_slvt_heavy.v", "--top", "vt_slvt_heavy"],
+     ["left out: 6 tap, fill and decap cells", "SLVT 37.5% against at most 28%: FAIL"]),
+    ("util: slice floorplan at 3%",
+     ["check_util.py", "--only", "slice", "--slice-db", f"{CASES_FOLDER}/util_slice_sparse.def"],
+     ["utilization (cells + macros) / core = 3.0%", "FAIL (slice)"]),
+    ("util: 14 um channel at the top",
+     ["check_util.py", "--only", "top", "--top-db", f"{CASES_FOLDER}/util_wide_channel.def"],
+     ["u_slice3 .. u_slice4: channel 14.00 um: FAIL", "FAIL (top)"]),
+    ("scan: chain with a missing link",
+     ["check_scan.py", "--netlist", f"{CASES_FOLDER}/scan_broken_link.v", "--top", "scan_broken_link", "--chains", "0", "1"],
+     ["chain 1 is broken after u_c1_1"]),
+    ("scan: flop with its scan enable tied low",
+     ["check_scan.py", "--netlist", f"{CASES_FOLDER}/scan_se_tied.v", "--top", "scan_se_tied", "--chains", "0", "1"],
+     ["chain 0: 4 flops, non-inverting, 0 of 96 bits wrong", "chain 1: 4 flops, inverting, 48 of 96 bits wrong",
+      "shift simulation did not pass"]),
+    ("clocks: slew limit below every clock pin",
+     ["check_clocks.py", "--level", "clocks_small", "--db", f"{CASES_FOLDER}/clocks_small.def",
+      "--sdc", f"{CASES_FOLDER}/clocks_small.sdc"],
+     ["over the limit", "FAIL"]),
+]
+
+
+def main():
+    failures = 0
+    for title, command, expected in CASES:
+        print(f"checks-selftest: {title}", flush=True)
+        script = os.path.join(REPO, "scripts", "checks", command[0])
+        try:
+            result = subprocess.run([PYTHON, script] + command[1:], capture_output=True, text=True,
+                                    timeout=TIMEOUT, cwd=REPO)
+        except subprocess.TimeoutExpired:
+            print(f"checks-selftest:   timed out after {TIMEOUT} s: FAIL", flush=True)
+            failures += 1
+            continue
+        output = result.stdout + result.stderr
+        missing = [text for text in expected if text not in output]
+        if result.returncode == 0:
+            print("checks-selftest:   the check passed on its bad input: FAIL", flush=True)
+            failures += 1
+        elif missing:
+            print(f"checks-selftest:   failed, but without: {'; '.join(missing)}: FAIL", flush=True)
+            for line in output.splitlines()[-10:]:
+                print(f"    {line}", flush=True)
+            failures += 1
+        else:
+            last = [line for line in output.splitlines() if line.strip()][-1]
+            print(f"checks-selftest:   failed as expected ({last.strip()})", flush=True)
+
+    if failures:
+        print(f"checks-selftest: FAIL ({failures} of {len(CASES)} cases)", flush=True)
+        return 1
+    print(f"checks-selftest: PASS ({len(CASES)} cases)", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
