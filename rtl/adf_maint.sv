@@ -353,9 +353,19 @@ module adf_maint
   // counting the transfer of this cycle
   logic [PORTS-1:0][SEQUENCE_WIDTH-1:0] transferred;
 
+
+  // The transfer strobe comes late from vrdN_ready, so both outcomes are compared
+  // first and the strobe selects between them.
+  logic [PORTS-1:0] point_now;
+  logic [PORTS-1:0] point_after;
+  logic [PORTS-1:0] point_reached;
+
   for (genvar port = 0; port < PORTS; port++) begin : g_drained
-    assign transferred[port] = xfer_count[port] + SEQUENCE_WIDTH'(xfer[port]);
-    assign td_drained_next[port] = td_phase_next == PHASE_DRAIN & (drained[port] | transferred[port] == td_point_next[port]);
+    assign transferred[port] = xfer_count[port] + SEQUENCE_WIDTH'(1);
+    assign point_now[port] = xfer_count[port] == td_point_next[port];
+    assign point_after[port] = transferred[port] == td_point_next[port];
+    assign point_reached[port] = xfer[port] ? point_after[port] : point_now[port];
+    assign td_drained_next[port] = td_phase_next == PHASE_DRAIN & (drained[port] | point_reached[port]);
   end
 
   always_ff @(posedge core_clk) begin
@@ -378,12 +388,28 @@ module adf_maint
   logic [16:0] corrected_sum;
   logic [16:0] uncorrectable_sum;
 
+  // Register the responses of each cycle before they are added, so that the
+  // sum of eight flags and the 16-bit add take a cycle each. The counts then
+  // follow the responses one cycle later than the rest of the state.
+  logic [3:0] corrected_now;
+  logic [3:0] uncorrectable_now;
+
   always_comb begin
-    corrected_responses = 4'd0;
-    uncorrectable_responses = 4'd0;
+    corrected_now = 4'd0;
+    uncorrectable_now = 4'd0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      corrected_responses = corrected_responses + {3'd0, rsp_valid[slice] & rsp_corrected[slice]};
-      uncorrectable_responses = uncorrectable_responses + {3'd0, rsp_valid[slice] & rsp_uncorrectable[slice]};
+      corrected_now = corrected_now + {3'd0, rsp_valid[slice] & rsp_corrected[slice]};
+      uncorrectable_now = uncorrectable_now + {3'd0, rsp_valid[slice] & rsp_uncorrectable[slice]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      corrected_responses <= 4'd0;
+      uncorrectable_responses <= 4'd0;
+    end else begin
+      corrected_responses <= corrected_now;
+      uncorrectable_responses <= uncorrectable_now;
     end
   end
 
