@@ -20,7 +20,7 @@ sdc = ["constraints/baboon_adf.shift.sdc"]
 name = "adf_slice"
 lef = "build/adf_slice/views/adf_slice.lef"
 gds = "build/adf_slice/results/asap7/adf_slice/base/6_final.gds"
-lib = { slow = "build/adf_slice/views/adf_slice_slow.lib", fast = "build/adf_slice/views/adf_slice_fast.lib", typical = "build/adf_slice/views/adf_slice_typical.lib" }
+lib = { slow = "build/adf_slice/views/adf_slice_slow.lib", fast = "build/adf_slice/views/adf_slice_fast.lib", typical = "build/adf_slice/views/adf_slice_typ.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,6 @@
+# M8 and M9 resistance
+
+# The platform gives M8 and M9 no resistance, which stops the flow's drop
+# analysis (PSM-0021). Use the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
