@@ -660,8 +660,11 @@ module baboon_adf_tb;
     if (reg_ack && !reg_ack_seen && !reg_request_seen && reg_reset_count == 0)
       fail($sformatf("reg_ack rose without a request (last request rose in core cycle %0d)", request_rise_cycle));
     reg_ack_seen = reg_ack;
-    reg_request_seen = reg_req;
   end
+
+  // request as the port samples it
+  always @(posedge reg_clk)
+    reg_request_seen <= reg_req;
 
   // register master: one process performs every access
   logic server_write;
@@ -673,6 +676,8 @@ module baboon_adf_tb;
   command_t server_command;
   int server_requests;
   int server_finished;
+  logic reg_quick;
+  realtime reg_free_time;
 
   initial begin : register_master
     int waited;
@@ -683,7 +688,10 @@ module baboon_adf_tb;
       wait (server_requests != server_finished);
       server_ok = 1'b0;
       server_rdata = '0;
-      @(negedge reg_clk);
+
+      // a quick master starts in the same falling edge that ended the last access
+      if (!reg_quick || $realtime != reg_free_time)
+        @(negedge reg_clk);
       while (!reg_rst_n || reg_ack)
         @(negedge reg_clk);
       if (server_is_command) begin
@@ -717,7 +725,7 @@ module baboon_adf_tb;
         ack_rise_reg_cycle = reg_cycle;
 
         // keep the request a little: acknowledge and data hold
-        extra = random_below(3);
+        extra = reg_quick ? 0 : random_below(3);
         for (int index = 0; index < extra && reg_rst_n; index++) begin
           @(negedge reg_clk);
           if (reg_rst_n && (!reg_ack || reg_rdata !== server_rdata))
@@ -750,6 +758,7 @@ module baboon_adf_tb;
           command_abandoned = 1'b1;
         end
       end
+      reg_free_time = $realtime;
       server_finished++;
     end
   end
@@ -1072,6 +1081,8 @@ module baboon_adf_tb;
     staged_command = '0;
     reg_reset_count = 0;
     reg_timeout = 8000;
+    reg_quick = 1'b0;
+    reg_free_time = -1.0;
     reg_ack_seen = 1'b0;
     reg_request_seen = 1'b0;
     reg_aborts = 0;

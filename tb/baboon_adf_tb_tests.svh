@@ -807,6 +807,8 @@
     logic ok;
     longint start;
     logic [23:0] job;
+    logic [7:0] first;
+    logic [7:0] second;
     int set;
 
     // status during the clear after reset
@@ -952,7 +954,120 @@
     write_entry(tb_slice_of(key[27:4], key[3:0]), set, 3, tb_entry(key[27:4], key[3:0], 7'd0, 6'd0), 1'b0);
     write_row(tb_slice_of(key[27:4], key[3:0]), 0, 128'h1);
     expect_lookup(0, pool_job[0], pool_vnet[0], 8'd0, TB_VERDICT_NO_ENTRY, "job of the abandoned teardown");
+
+    // core reset in every cycle of a status read, next read at once
+    note("status reads cut by a core reset, each followed at once by another read");
+    for (int order = 0; order < 2; order++) begin
+      for (int offset = 0; offset < 32; offset++) begin
+        first = order == 0 ? TB_REG_STATUS : TB_REG_CORRECTED;
+        second = order == 0 ? TB_REG_CORRECTED : TB_REG_STATUS;
+        @(negedge reg_clk);
+        fork
+          fast_read(first, value);
+          begin
+            core_wait(offset);
+            core_reset_request = CORE_RESET_MIN;
+          end
+        join
+        fast_read(second, status);
+        check_read(first, value, $sformatf("read cut by a core reset %0d cycles in", offset));
+        check_read(second, status, $sformatf("read right after one cut %0d cycles in", offset));
+        while (!core_rst_n || core_reset_request != 0)
+          core_wait(1);
+      end
+    end
+    wait_clear_done();
     finish_run();
+  endtask
+
+  // read with the shortest turnaround of the handshake
+  // Sampling at the falling edge, reg_req falls half a cycle after reg_ack is
+  // seen and the next access may start half a cycle after reg_ack falls.
+  task automatic fast_read(logic [7:0] address, output logic [31:0] data);
+    int waited;
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = 32'(random64());
+    reg_req = 1'b1;
+    request_rise_cycle = cycle;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 400);
+    if (!reg_ack)
+      fail($sformatf("no reg_ack for a read of %h", address));
+    data = reg_rdata;
+    reg_req = 1'b0;
+
+    // wait for the acknowledge to fall
+    waited = 0;
+    while (reg_ack && waited < 3) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack)
+      fail("reg_ack still high two cycles after reg_req fell");
+  endtask
+
+  // read data that can only belong to the register read
+  function automatic void check_read(logic [7:0] address, logic [31:0] value, string what);
+    if (address == TB_REG_STATUS) begin
+      if (value[20:16] != 5'(window_depth) || value[31:21] != 0 || value[15:13] != 0 || value[7:3] != 0)
+        fail($sformatf("%s: STATUS reads %h", what, value));
+    end else if (value != 0) begin
+      fail($sformatf("%s: register %h reads %h, expected 0 with no error seen", what, address, value));
+    end
+  endfunction
+
+  // corrected count against the model
+  task automatic check_corrected(string what);
+    logic [31:0] corrected;
+    reg_read_word(TB_REG_CORRECTED, corrected);
+    if (corrected != 32'(expected_corrected))
+      fail($sformatf("%s: %0d corrected, expected %0d", what, corrected, expected_corrected));
+  endtask
+
+  // look up one key per slice, all in one set, and wait for the verdicts
+  // The key's vnet bits [2:0] pick the slice alone, so the eight keys share the set.
+  task automatic lookup_every_slice(logic [27:0] key, int home);
+    logic [27:0] slice_key;
+    int id;
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_key = key;
+      slice_key[2:0] = key[2:0] ^ 3'(slice ^ home);
+      id = offer_header(slice % 2, {slice_key, 8'd0, 28'(random64())}, 1'b1, 0);
+    end
+    drain(1000);
+  endtask
+
+  // one single error at a bit position in all 32 ways of one set
+  // Each lookup decodes the four ways of its slice, so eight lookups reach every
+  // decoder, and the second round finds any word that the scrub left wrong.
+  task automatic single_error_sweep(int position);
+    logic [27:0] key;
+    logic [63:0] word;
+    int home;
+    int set;
+
+    home = position % 8;
+    key = key_of_slice(home);
+    set = tb_set_of(key[27:4], key[3:0]);
+    word = tb_entry(key[27:4], key[3:0], 7'(random64()), 6'(random64()));
+    word[position] = ~word[position];
+    if (position % 16 == 0)
+      note($sformatf("single error sweep at bit %0d, set %0d", position, set));
+
+    // write the word to every way
+    for (int slice = 0; slice < 8; slice++)
+      for (int way = 0; way < 4; way++)
+        write_entry(slice, set, way, word, 1'b1);
+
+    // correct, then check the scrub
+    lookup_every_slice(key, home);
+    check_corrected($sformatf("bit %0d, first lookups", position));
+    lookup_every_slice(key, home);
+    check_corrected($sformatf("bit %0d, lookups after the scrub", position));
   endtask
 
   // single and double errors, scrubbing, counters
@@ -983,32 +1098,37 @@
     for (int way = 0; way < 4; way++)
       keys[way] = key_of_slice(way * 2 + 1);
 
-    // single errors in every way of every slice; the four words of a set share
-    // ENTRY_LO, so most writes need only ENTRY_HI and the command
-    for (int round = 0; round < 6; round++) begin
-      position = 15 + random_below(42);
-      note($sformatf("single error at bit %0d in every way of every slice", position));
-      for (int slice_index = 0; slice_index < 8; slice_index++) begin
-        set_keys[slice_index][0] = key_of_slice(slice_index);
-        for (int way = 1; way < 4; way++)
-          set_keys[slice_index][way] = same_set_key(set_keys[slice_index][0], way);
-        set = tb_set_of(set_keys[slice_index][0][27:4], set_keys[slice_index][0][3:0]);
-        domain = 7'(random64());
-        generation = 6'(random64());
-        for (int way = 0; way < 4; way++) begin
-          good = tb_entry(set_keys[slice_index][way][27:4], set_keys[slice_index][way][3:0], domain, generation);
-          set_good[slice_index][way] = good;
-          good[position] = ~good[position];
-          write_entry(slice_index, set, way, good, 1'b1);
-        end
+    // distinct keys in the four ways of a set, one single error in each; the
+    // four words share ENTRY_LO, so most writes need only ENTRY_HI and the command
+    position = 15 + random_below(42);
+    note($sformatf("single error at bit %0d in every way of every slice", position));
+    for (int slice_index = 0; slice_index < 8; slice_index++) begin
+      set_keys[slice_index][0] = key_of_slice(slice_index);
+      for (int way = 1; way < 4; way++)
+        set_keys[slice_index][way] = same_set_key(set_keys[slice_index][0], way);
+      set = tb_set_of(set_keys[slice_index][0][27:4], set_keys[slice_index][0][3:0]);
+      domain = 7'(random64());
+      generation = 6'(random64());
+      for (int way = 0; way < 4; way++) begin
+        good = tb_entry(set_keys[slice_index][way][27:4], set_keys[slice_index][way][3:0], domain, generation);
+        set_good[slice_index][way] = good;
+        good[position] = ~good[position];
+        write_entry(slice_index, set, way, good, 1'b1);
       end
-      for (int slice_index = 0; slice_index < 8; slice_index++)
-        for (int way = 0; way < 4; way++)
-          expect_lookup((slice_index + way) % 2, set_keys[slice_index][way][27:4], set_keys[slice_index][way][3:0],
-                        8'd0, {1'b1, TB_ADMITTED, set_good[slice_index][way][27:21], set_good[slice_index][way][20:15]},
-                        "lookup of a set with a single error in every way");
-      check_counters("after one corrected lookup per set");
     end
+    for (int slice_index = 0; slice_index < 8; slice_index++)
+      for (int way = 0; way < 4; way++)
+        expect_lookup((slice_index + way) % 2, set_keys[slice_index][way][27:4], set_keys[slice_index][way][3:0],
+                      8'd0, {1'b1, TB_ADMITTED, set_good[slice_index][way][27:21], set_good[slice_index][way][20:15]},
+                      "lookup of a set with a single error in every way");
+    check_counters("after one corrected lookup per set");
+
+    // every bit position in every way of every slice
+    reg_quick = 1'b1;
+    for (position = 0; position < 64; position++)
+      single_error_sweep(position);
+    reg_quick = 1'b0;
+    check_counters("after the single error sweep");
 
     // single errors in low data bits, check bits and the overall parity bit
     for (int way = 0; way < 4; way++) begin
