@@ -498,8 +498,12 @@ A sequence bit travels with the operands and toggles with every new request, and
 core returns the bit of the request it completed together with xdone. The register
 side acknowledges only a done that carries its own request's bit. A status read that
 a core reset interrupts is taken again at once after the reset, because reads do not
-wait for the clear, and without the bit its late done could acknowledge the next
-access with the old data.
+wait for the clear. At the specified clocks the core sees xreq fall and lowers xdone
+within three ``core_clk`` cycles, well before the register side checks for done low,
+so the wait for done low alone keeps a late done from acknowledging the next access.
+The bit is margin for a core clock slower than about a third of ``reg_clk``'s
+frequency, such as a stopped or slowed core clock during bring-up, and no test at the
+specified clocks can show its effect.
 
 Resets
 ------
