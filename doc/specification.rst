@@ -501,9 +501,8 @@ a core reset interrupts is taken again at once after the reset, because reads do
 wait for the clear. At the specified clocks the core sees xreq fall and lowers xdone
 within three ``core_clk`` cycles, well before the register side checks for done low,
 so the wait for done low alone keeps a late done from acknowledging the next access.
-The bit is margin for a core clock slower than about a third of ``reg_clk``'s
-frequency, such as a stopped or slowed core clock during bring-up, and no test at the
-specified clocks can show its effect.
+The bit is margin for a core clock slower than about 300 MHz, such as a slowed core
+clock during bring-up, and no test at the specified clocks can show its effect.
 
 Resets
 ------
