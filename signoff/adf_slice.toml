@@ -7,6 +7,34 @@ synth = "build/adf_slice/results/asap7/adf_slice/base/1_2_yosys.v"
 odb = "build/adf_slice/results/asap7/adf_slice/base/6_final.odb"
 gds = "build/adf_slice/results/asap7/adf_slice/base/6_final.gds"
 
+# port budgets from the top floorplan (the specification, section Slice port budgets)
+[[timing.port]]
+name = ["req_*", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/adf_slice.func.sdc"]

@@ -1,0 +1,4 @@
+# Scan flops
+
+source $::env(SCAN_SCRIPTS)/replace_flops.tcl
+replace_scan_flops scan_en

@@ -1,0 +1,12 @@
+# Layout picture
+
+# Write a PNG of a database with the supply nets hidden, so that macros,
+# cells and pins stand out. Run it with QT_QPA_PLATFORM=offscreen and with
+# PICTURE_DB and PICTURE_PNG set.
+read_db $::env(PICTURE_DB)
+
+save_image -width 900 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)
+puts "save_picture: $::env(PICTURE_PNG)"
