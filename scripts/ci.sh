@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# run one step with its log, and count it
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - started)) s; last lines of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/  | /'
+  fi
+}
+
+# start the function checks beside the flow
+(
+  step lock signoff lock
+  step bench-slice make --no-print-directory bench-slice JOBS=4
+  step bench-top make --no-print-directory bench-top JOBS=4
+  step mutants make --no-print-directory mutants JOBS=4
+  echo "$passed $failed ${failures[*]:-}" >"$log_dir/function.status"
+) &
+function_checks=$!
+
+# check the model and its traces
+step model python3 model/check_model.py
+step traces python3 model/make_traces.py --check
+
+# take the slice through placement and write its views
+step slice-place make --no-print-directory slice-place
+step check-floorplan-slice python3 scripts/check_floorplan.py slice build/adf_slice/results/asap7/adf_slice/base/3_place.odb
+step check-floorplan-cases python3 scripts/check_floorplan.py cases
+step early-slice make --no-print-directory early-slice JOBS=4
+step slice-views make --no-print-directory slice-views
+
+# synthesize the top and hold its constraints to the limits
+step top-synth make --no-print-directory top-synth
+step early-top make --no-print-directory early-top JOBS=4
+
+# collect the function checks
+wait "$function_checks"
+read -r function_passed function_failed function_failures <"$log_dir/function.status" || true
+passed=$((passed + function_passed))
+failed=$((failed + function_failed))
+[ -n "${function_failures:-}" ] && failures+=($function_failures)
+
+echo "ci: logs in $log_dir"
+[ ${#failures[@]} -gt 0 ] && echo "ci: failed steps: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
