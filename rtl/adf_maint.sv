@@ -355,7 +355,8 @@ module adf_maint
 
 
   // The transfer strobe comes late from vrdN_ready, so both outcomes are compared
-  // first and the strobe selects between them.
+  // first and the strobe selects between them. The select is written as gates,
+  // because synthesis folds a multiplexer of two compares back into an adder.
   logic [PORTS-1:0] point_now;
   logic [PORTS-1:0] point_after;
   logic [PORTS-1:0] point_reached;
@@ -364,7 +365,7 @@ module adf_maint
     assign transferred[port] = xfer_count[port] + SEQUENCE_WIDTH'(1);
     assign point_now[port] = xfer_count[port] == td_point_next[port];
     assign point_after[port] = transferred[port] == td_point_next[port];
-    assign point_reached[port] = xfer[port] ? point_after[port] : point_now[port];
+    assign point_reached[port] = (xfer[port] & point_after[port]) | (!xfer[port] & point_now[port]);
     assign td_drained_next[port] = td_phase_next == PHASE_DRAIN & (drained[port] | point_reached[port]);
   end
 

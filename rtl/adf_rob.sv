@@ -119,11 +119,22 @@ module adf_rob
 
   // precompute the count's steps
   // The strobes only select between them, because both arrive late from the ports.
+  // The select is written as gates, because synthesis folds a multiplexer of an
+  // increment and a decrement back into one adder.
   logic [6:0] used_up;
   logic [6:0] used_down;
 
+  logic       count_up;
+  logic       count_down;
+  logic       count_same;
+  logic [6:0] used_next;
+
   assign used_up = used + 7'd1;
   assign used_down = used - 7'd1;
+  assign count_up = accept & !transfer;
+  assign count_down = transfer & !accept;
+  assign count_same = !(count_up | count_down);
+  assign used_next = ({7{count_up}} & used_up) | ({7{count_down}} & used_down) | ({7{count_same}} & used);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -131,15 +142,13 @@ module adf_rob
       alloc_slot <= '0;
       transfer_count <= '0;
     end else begin
-      if (accept & !transfer) begin
-        used <= used_up;
-      end else if (transfer & !accept) begin
-        used <= used_down;
-      end
+      used <= used_next;
       if (accept) begin
         alloc_slot <= (alloc_slot == 6'(D - 1)) ? 6'd0 : alloc_slot + 6'd1;
       end
-      transfer_count <= transfer_count + 8'(transfer);
+      if (transfer) begin
+        transfer_count <= transfer_count + 8'd1;
+      end
     end
   end
 
