@@ -53,7 +53,7 @@ bench-slice:
 	signoff run signoff/adf_slice.toml --only lock,design,bench -j $(JOBS) --out build/signoff/adf_slice.bench
 
 bench-top:
-	signoff run signoff/baboon_adf.toml --only lock,design,bench -j $(JOBS) --out build/signoff/baboon_adf.bench
+	signoff run signoff/baboon_adf.toml --only lock,design,bench,goals -j $(JOBS) --out build/signoff/baboon_adf.bench
 
 mutants:
 	signoff run signoff/adf_slice.toml --only mutants -j $(JOBS) --out build/signoff/adf_slice.mutants

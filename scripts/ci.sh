@@ -2,6 +2,8 @@
 # Landing checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
 log_dir=build/ci
 mkdir -p "$log_dir"
@@ -50,6 +52,12 @@ step slice-views make --no-print-directory slice-views
 # synthesize the top and hold its constraints to the limits
 step top-synth make --no-print-directory top-synth
 step early-top make --no-print-directory early-top JOBS=4
+
+# run the project's own checks that need no routed database
+step check-xreset make --no-print-directory check-xreset
+step check-vt make --no-print-directory check-vt
+step check-util make --no-print-directory check-util
+step checks-selftest make --no-print-directory checks-selftest
 
 # collect the function checks
 wait "$function_checks"
