@@ -718,12 +718,52 @@ estimates.
 Measured size
 ~~~~~~~~~~~~~
 
-To be filled after the first synthesis.
+The first syntheses in the flow (Yosys, WC corner, LVT first with RVT and SLVT
+allowed) give these counts. The slice is a quarter of the estimate, because its
+logic is four decoders, four compares and about 960 flops of pipeline. The top is
+half as large again as the estimate, mostly in the issue window and its age matrix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Level
+     - Estimate
+     - Measured
+     - Planned size in the limits
+   * - ``adf_slice``
+     - 20,000 cells
+     - 4,970 cells (959 flops, 8 clock gates) and 5 SRAMs
+     - 40,000
+   * - ``baboon_adf``, own logic
+     - 15,000 cells
+     - 22,219 cells at W = 18 (about 26,900 at W = 24)
+     - 30,000
+
+The corrected planned sizes are 5,000 cells for the slice and 22,000 cells for the
+top's own logic. The locked limits keep their ceilings, which both levels are well
+within. With the slice at its measured size, a slot of 58.3 by 170.6 um holds it at
+53% utilization, and Q is 211 um (a square of 422 um with its northeast quarter
+removed). The band north of the SRAM columns in each slice is nearly empty, because
+53% of a core sized around the SRAM columns is more than the logic needs.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-Derived from the top floorplan; see constraints.
+The request bus (``req_*``) and the slice's ``core_rst_n`` start at the top's grant
+register or reset register and pass the dispatch select and up to about 350 um of
+repeated wire: about 60 ps of clock to output, 140 ps of select and multiplexer, 40
+ps of fan-out and 200 ps of wire at SS with the late derate, about 440 ps in all.
+With 220 ps for detours and the clock offset between the levels, the inputs are given
+667 ps (60% of the period) after the mean clock arrival at the slice's registers.
+The slice keeps 1,111 - 667 - 33 = 411 ps for its input buffer and request register.
+
+The response bus (``rsp_*``) leaves the slice's response flops and crosses the same
+distance to the top's landing registers, so the outputs are also given 667 ps. The
+scan ports get 40% of the period in ``func`` and every port 40% in ``shift``. Every
+port is driven by BUFx2_ASAP7_75t_R and loaded with 8 fF. These budgets stand in
+``signoff/adf_slice.toml`` and ``constraints/adf_slice.func.sdc``, and the top's
+paths into and out of the slices are timed against the slice's Liberty views.
 
 ECO revision
 ------------
