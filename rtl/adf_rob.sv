@@ -39,7 +39,6 @@ module adf_rob
   logic [15:0]          slot_verdict [D];
   logic [D-1:0]         head;
   logic [15:0]          head_verdict;
-  logic [6:0]           used;
   logic                 retire;
   logic [D-1:0]         retire_slot;
 
@@ -113,36 +112,32 @@ module adf_rob
   end
 
   // count slots in use, the output register included
-  // The room flag for the ready flop is decoded from the count and the two
-  // strobes, because accept and transfer arrive late from the ports.
-  assign room_next = (used <= 7'(D - 2)) | ((used == 7'(D - 1)) & (transfer | !accept)) | ((used == 7'(D)) & transfer & !accept);
+  // The count is a thermometer code, bit k set when more than k slots are used,
+  // so a step is a shift and the late accept and transfer strobes only select
+  // between shifted copies. A binary count let synthesis turn the strobes into
+  // an adder's carry.
+  logic [D-1:0] filled;
+  logic [D-1:0] filled_next;
+  logic         count_up;
+  logic         count_down;
+  logic         count_same;
 
-  // precompute the count's steps
-  // The strobes only select between them, because both arrive late from the ports.
-  // The select is written as gates, because synthesis folds a multiplexer of an
-  // increment and a decrement back into one adder.
-  logic [6:0] used_up;
-  logic [6:0] used_down;
-
-  logic       count_up;
-  logic       count_down;
-  logic       count_same;
-  logic [6:0] used_next;
-
-  assign used_up = used + 7'd1;
-  assign used_down = used - 7'd1;
   assign count_up = accept & !transfer;
   assign count_down = transfer & !accept;
   assign count_same = !(count_up | count_down);
-  assign used_next = ({7{count_up}} & used_up) | ({7{count_down}} & used_down) | ({7{count_same}} & used);
+  assign filled_next = ({D{count_up}} & {filled[D-2:0], 1'b1}) | ({D{count_down}} & {1'b0, filled[D-1:1]}) | ({D{count_same}} & filled);
+
+  // The room flag for the ready flop is decoded from the count and the two
+  // strobes: room for one more after this cycle's accept and transfer.
+  assign room_next = !filled[D-2] | (!filled[D-1] & (transfer | !accept)) | (transfer & !accept);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      used <= '0;
+      filled <= '0;
       alloc_slot <= '0;
       transfer_count <= '0;
     end else begin
-      used <= used_next;
+      filled <= filled_next;
       if (accept) begin
         alloc_slot <= (alloc_slot == 6'(D - 1)) ? 6'd0 : alloc_slot + 6'd1;
       end
