@@ -50,15 +50,24 @@ module adf_ingress
   logic             landing_second_clk;
 
   // number the accepted headers
+  // The count and its successor are both flops, so the late accept strobe only
+  // selects between two flops. An increment by the strobe would put ing_valid
+  // into an adder's carry chain, which feeds the drain point.
+  logic [7:0] sequence_following;
+
   assign accept = ing_valid & ing_ready;
-  assign sequence_next = accept ? sequence_count + 8'd1 : sequence_count;
+  assign sequence_next = ({8{accept}} & sequence_following) | ({8{!accept}} & sequence_count);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       sequence_count <= '0;
+      sequence_following <= 8'd1;
       port_valid <= 1'b0;
     end else begin
-      sequence_count <= sequence_next;
+      if (accept) begin
+        sequence_count <= sequence_following;
+        sequence_following <= sequence_following + 8'd1;
+      end
       port_valid <= accept;
     end
   end
