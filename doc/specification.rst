@@ -737,10 +737,10 @@ half as large again as the estimate, mostly in the issue window and its age matr
      - 40,000
    * - ``baboon_adf``, own logic
      - 15,000 cells
-     - 22,219 cells at W = 18 (about 26,900 at W = 24)
+     - about 22,300 cells at W = 18 (22,347 in the latest placement run; about 26,900 at W = 24)
      - 30,000
 
-The corrected planned sizes are 5,000 cells for the slice and 22,000 cells for the
+The corrected planned sizes are 5,000 cells for the slice and 22,500 cells for the
 top's own logic. The locked limits keep their ceilings, which both levels are well
 within. With the slice at its measured size, a slot of 58.3 by 170.6 um holds it at
 53% utilization, and Q is 211 um (a square of 422 um with its northeast quarter

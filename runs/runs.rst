@@ -1,0 +1,99 @@
+Runs
+====
+
+Each row is a run that decided something; its record gives the commands, the
+tool's lines and the diagnosis. Timing is setup at SS (0.63 V, 100 C) with 5%
+derates and 33 ps of uncertainty, hold at SS and FF. Figures that rest on the
+fakeram Liberty (typical only, with a 10% derate) are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - GR overflow
+     - DRC
+     - Area
+     - Cells
+     - Record
+   * - slice trial
+     - ``adf_slice``
+     - 3_place
+     - +186.5 ps
+     - 0
+     - +11.4 SS, -12.5 FF (before the tree)
+     - not run
+     - not run
+     - die 9,952 um2, 53.3%
+     - 4,970
+     - adf_slice_trial.rst
+   * - slice trial
+     - ``adf_slice``
+     - 6_final
+     - +180 ps
+     - 0
+     - +3.7 ps FF
+     - 0
+     - 0 (router)
+     - die 9,952 um2
+     - 7,109 with taps
+     - adf_slice_trial.rst
+   * - top, W = 24
+     - ``baboon_adf``
+     - 3_6 (repair after placement)
+     - -167.8 ps at 3_place, -1.1 ps after repair
+     - -865 ps, -1.5 ps
+     - +9.9 SS, +0.9 FF
+     - not run
+     - not run
+     - die 178,320 um2
+     - 26,877
+     - window_depth.rst, baboon_adf_placement.rst
+   * - top run 1
+     - ``baboon_adf``
+     - 3_6
+     - -115.8 ps, -2.9 ps after repair
+     - -1,170 ps, -2.9 ps
+     - 0 violations
+     - not run
+     - not run
+     - 83,386 um2 placed, 47%
+     - 22,227
+     - baboon_adf_placement.rst
+   * - top run 2
+     - ``baboon_adf``
+     - 3_6
+     - -87.3 ps, -0.8 ps after repair
+     - -527 ps, -0.85 ps
+     - 0 violations
+     - not run
+     - not run
+     - 83,386 um2 placed, 47%
+     - 21,708
+     - baboon_adf_placement.rst
+   * - top run 3
+     - ``baboon_adf``
+     - 3_6
+     - -84.2 ps, 0.0 ps after repair
+     - -112 ps, 0 after repair
+     - 0 violations
+     - not run
+     - not run
+     - 83,486 um2 placed, 47%
+     - 22,226
+     - baboon_adf_placement.rst
+   * - top run 4
+     - ``baboon_adf``
+     - 3_6
+     - -6.2 ps, 0.0 ps after repair
+     - -6.2 ps, 0 after repair
+     - 0 violations
+     - not run
+     - not run
+     - 83,469 um2 placed, 47%
+     - 22,355
+     - baboon_adf_placement.rst

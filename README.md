@@ -1,0 +1,98 @@
+# Baboon-ADF
+
+Baboon-ADF is the secure-domain admission filter of an 800G NIC. It takes packet
+headers from the two 400G receive parsers, looks up each header's job and virtual
+network in a four-way SEC-DED-protected domain table and the target endpoint's
+domain bitmap, and returns a 16-bit verdict per header to receive DMA, in each
+port's order. It is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts as two
+levels: the lookup slice `adf_slice` (five SRAMs), hardened once and placed eight
+times, and the top `baboon_adf`, which holds the ingress ports, the 18-entry issue
+window, dispatch, two reorder buffers, maintenance and the register port.
+
+![Placed top](runs/baboon_adf_placed.png)
+
+The placed top (run 4 in runs/runs.rst, drawn by scripts/layout_picture.py): the
+eight slices in rose, the receive packet buffer's quarter in purple, the issue window
+in red, the reorder buffers in blue, ingress in green, maintenance in cyan, the
+register port in yellow and dispatch in orange.
+
+The design is not signed off. Both levels are placed on their designed floorplans
+at full size (eight slices, 40 SRAMs); the slice has also been routed to GDS in a
+trial run. The tables below give what is measured and what is still open.
+
+## Targets against measured results
+
+| Target (the specification's) | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.636 (RTL, workload run); model 1.645 | `make bench-top` (signoff bench and goals), `35acdb9` | met on RTL |
+| Latency without conflicts | at most 12 cycles | 10 cycles | `make bench-top`, `35acdb9` | met on RTL |
+| Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles | bench run `grant_seq`, `35acdb9` | met on RTL |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +186.5 ps placed; +180 ps routed (trial) | runs/adf_slice_trial.rst, `b90ead3` | open: not signed off |
+| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -6.2 ps after detailed placement, 0.0 ps after placement's setup repair (placed, ideal clock) | runs/baboon_adf_placement.rst, run 4, `35acdb9` | open: no clock tree yet |
+| Hold at SS and FF | slack at least 0 | slice +3.7 ps at FF routed (trial); top not measured with a tree | runs/adf_slice_trial.rst | open |
+| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass | `make early` (CI), `8d17b71` | met before routing |
+| SLVT share | at most 28% of cells | slice 0.5%, top 12.7% | `make check-vt` on the placed levels (top run 2) | met so far |
+| Slice starting utilization | 53% | 52.9% (CORE_UTILIZATION 53) | `make check-util`, slice placement | met |
+| Channels between slices | at most 12 um | 10.8 um | `make check-util`, top placement | met |
+| Static IR drop per rail | 0.5% slice, 1.5% top | slice 0.136% (trial); top not run | runs/adf_slice_trial.rst | open for the top |
+| Cells | slice 40,000 and top 30,000 planned at most | slice 4,970; top 22,347 own cells | flow synthesis (top run 4), `35acdb9` | met |
+| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% / 98.6% | `signoff run ... --only coverage`, `2935244` | met |
+| Mutants | 26 of 30 and 14 of 20 | slice passes; top 27 of 30 and 18 of 20 | `make mutants`, `2536bf2` | met |
+| Outline, pin edges, slots, chains | as planned | check_floorplan passes on both placed levels | `make check-floorplan` | met |
+| DRC, LVS, equivalence, gate simulation, power | no error | not run | | open |
+| ECO revision | signed off like the base | not built | | open |
+
+## Status
+
+Closed at this point: the specification and interface (doc/), the reference model
+with the window depth (18 entries) and reorder-buffer depth (34 slots) it sets, the RTL
+of both levels, the testbenches (all runs pass on the RTL at both levels; coverage
+and mutants meet their bars), the constraints of both modes, and the floorplans of
+both levels through placement.
+
+Open: the top's clock tree, routing and GDS; the whole `signoff run` at both levels
+in both modes (only lock, design, bench, goals, coverage, mutants and the early
+constraint checks have been run); flat timing across the hierarchy; the scan
+shift simulation and clock checks on final databases; `make signoff`; RTL freeze; the
+ECO revision. The slice's routed figures come from a trial run of the flow, not
+from a sign-off run. The SRAM figures rest on the typical-only fakeram Liberty with
+a 10% derate and are estimates.
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It checks the locked limits, the design description and the testbenches of both
+levels with `signoff` (with mutants), the reference model and its traces, takes the
+slice through placement and the floorplan check, writes the slice's views,
+synthesizes the top, and runs `signoff --early` on both levels. It takes about 25
+minutes on 15 cores and ends with a line `ci: N passed, N failed`.
+
+Other targets: `make model`, `make traces`, `make bench`, `make mutants`,
+`make slice-place`, `make slice-views`, `make top-place`, `make check-floorplan`,
+`make checks` (the project's own checks) and `make early`. `make help` lists them.
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| sim/ | the project's SRAM models (a write replaces the stored word) |
+| tb/ | self-checking testbenches of the top and the slice |
+| model/ | the cycle-accurate reference model, its rate and depth runs, the trace generator |
+| tests/cases/ | inputs written by the project: port traces and bad inputs for the checks |
+| constraints/ | SDC per level and mode (`func`, `shift`) |
+| flow/ | ORFS settings and Tcl hooks per level, scan insertion and stitching |
+| scripts/ | the floorplan check, the project's own checks, CI |
+| signoff/ | sign-off configurations; `*.limits.toml` are the specification's limits |
+| designs/ | the design descriptions that `signoff` reads |
+| doc/ | specification, interface, design review (reStructuredText) |
+| runs/ | the runs table, run records and layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS
+is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
+OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3.11.
+`scripts/install.sh` installs the Debian packages that the scripts use and checks
+that the EDA tools of the machine image are present.
