@@ -13,7 +13,7 @@ SLICE_RESULTS = build/adf_slice/results/asap7/adf_slice/base
 TOP_RESULTS = build/baboon_adf/results/asap7/baboon_adf/base
 
 .PHONY: help ci model traces traces-check bench bench-slice bench-top mutants \
-	slice-synth slice-floorplan slice-gp slice-place slice-views \
+	slice-synth slice-floorplan slice-gp slice-place slice-finish slice-views \
 	top-synth top-floorplan top-gp top-place check-floorplan check-floorplan-faults \
 	early early-slice early-top lock clean-slice clean-top
 
@@ -24,6 +24,7 @@ help:
 	@echo "make bench           signoff lock, design and bench checks at both levels"
 	@echo "make mutants         the mutant check at both levels"
 	@echo "make slice-place     the slice from RTL to detailed placement"
+	@echo "make slice-finish    the slice from RTL to a routed, filled GDS"
 	@echo "make slice-views     the slice abstract (LEF, Liberty per corner) for the top"
 	@echo "make top-place       the top from RTL to detailed placement (needs slice-views)"
 	@echo "make check-floorplan floorplan and scan targets on the placed databases"
@@ -72,9 +73,15 @@ slice-gp: slice-floorplan
 slice-place: slice-floorplan
 	$(SLICE_FLOW) place
 
+slice-finish: slice-place
+	$(SLICE_FLOW) finish
+
+# views from the placed slice by default; SLICE_VIEW_SOURCE=6_final after routing
+SLICE_VIEW_SOURCE ?= 3_place
+
 slice-views: slice-place
 	for corner in slow fast typ; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/adf_slice/write_views.tcl VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/adf_slice/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) RUN_LOG_NAME_STEM=views_$$corner; \
 	done
 
 clean-slice:

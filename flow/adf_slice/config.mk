@@ -74,7 +74,10 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/report_place.tcl
 
 # Clock tree and repair
-export HOLD_SLACK_MARGIN = 10
+# Repair hold to 25 ps. Extraction after routing reads a long port net's
+# hold about 13 ps below the global-route estimate, and flat timing at the
+# top reads a block's internal hold 4 to 6 ps lower again.
+export HOLD_SLACK_MARGIN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
