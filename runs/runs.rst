@@ -42,6 +42,17 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 9,952 um2
      - 7,109 with taps
      - adf_slice_trial.rst
+   * - slice sign-off
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +150 ps
+     - 0
+     - +11.3 ps SS, +13.5 ps FF
+     - 0
+     - 0 judged
+     - die 9,952 um2, 55.5%
+     - 4,935 synthesized, 7,168 placed
+     - adf_slice_signoff.rst
    * - top, W = 24
      - ``baboon_adf``
      - 3_6 (repair after placement)

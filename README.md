@@ -16,9 +16,11 @@ eight slices in rose, the receive packet buffer's quarter in purple, the issue w
 in red, the reorder buffers in blue, ingress in green, maintenance in cyan, the
 register port in yellow and dispatch in orange.
 
-The design is not signed off. Both levels are placed on their designed floorplans
-at full size (eight slices, 40 SRAMs); the slice has also been routed to GDS in a
-trial run. The tables below give what is measured and what is still open.
+The design is not signed off. The slice `adf_slice` passes its whole sign-off run
+at its own level (SIGNOFF PASS, runs/adf_slice_signoff.rst). The top is placed on
+its designed floorplan at full size (eight slices, 40 SRAMs), and its clock tree,
+routing and sign-off are still to come. The table gives what is measured and what is
+still open.
 
 ## Targets against measured results
 
@@ -27,19 +29,19 @@ trial run. The tables below give what is measured and what is still open.
 | Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.636 (RTL, workload run); model 1.645 | `make bench-top` (signoff bench and goals), `35acdb9` | met on RTL |
 | Latency without conflicts | at most 12 cycles | 10 cycles | `make bench-top`, `35acdb9` | met on RTL |
 | Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles | bench run `grant_seq`, `35acdb9` | met on RTL |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +186.5 ps placed; +180 ps routed (trial) | runs/adf_slice_trial.rst, `b90ead3` | open: not signed off |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +150 ps routed, both modes | signoff run, runs/adf_slice_signoff.rst, `f83f8cb` | signed off (slice level) |
 | Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -6.2 ps after detailed placement, 0.0 ps after placement's setup repair (placed, ideal clock) | runs/baboon_adf_placement.rst, run 4, `35acdb9` | open: no clock tree yet |
-| Hold at SS and FF | slack at least 0 | slice +3.7 ps at FF routed (trial); top not measured with a tree | runs/adf_slice_trial.rst | open |
+| Hold at SS and FF | slack at least 0 | slice +11.3 ps (SS), +13.5 ps (FF); top not measured with a tree | signoff run, runs/adf_slice_signoff.rst, `f83f8cb` | slice signed off; top open |
 | Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass | `make early` (CI), `8d17b71` | met before routing |
 | SLVT share | at most 28% of cells | slice 0.5%, top 12.7% | `make check-vt` on the placed levels (top run 2) | met so far |
 | Slice starting utilization | 53% | 52.9% (CORE_UTILIZATION 53) | `make check-util`, slice placement | met |
 | Channels between slices | at most 12 um | 10.8 um | `make check-util`, top placement | met |
-| Static IR drop per rail | 0.5% slice, 1.5% top | slice 0.136% (trial); top not run | runs/adf_slice_trial.rst | open for the top |
+| Static IR drop per rail | 0.5% slice, 1.5% top | slice 0.136% VDD, 0.121% VSS (estimate: typical-only SRAM power); top not run | signoff run, `f83f8cb` | slice signed off; top open |
 | Cells | slice 40,000 and top 30,000 planned at most | slice 4,970; top 22,347 own cells | flow synthesis (top run 4), `35acdb9` | met |
 | Coverage | 90% of lines and branches | slice 100% / 100%; top 100% / 98.6% | `signoff run ... --only coverage`, `2935244` | met |
 | Mutants | 26 of 30 and 14 of 20 | slice passes; top 27 of 30 and 18 of 20 | `make mutants`, `2536bf2` | met |
 | Outline, pin edges, slots, chains | as planned | check_floorplan passes on both placed levels | `make check-floorplan` | met |
-| DRC, LVS, equivalence, gate simulation, power | no error | not run | | open |
+| DRC, LVS, equivalence, gate simulation, power | no error | slice: all pass, 22.2 mW at TT (estimate); top: not run | signoff run, `f83f8cb` | slice signed off; top open |
 | ECO revision | signed off like the base | not built | | open |
 
 ## Status
@@ -50,13 +52,15 @@ of both levels, the testbenches (all runs pass on the RTL at both levels; covera
 and mutants meet their bars), the constraints of both modes, and the floorplans of
 both levels through placement.
 
-Open: the top's clock tree, routing and GDS; the whole `signoff run` at both levels
-in both modes (only lock, design, bench, goals, coverage, mutants and the early
-constraint checks have been run); flat timing across the hierarchy; the scan
-shift simulation and clock checks on final databases; `make signoff`; RTL freeze; the
-ECO revision. The slice's routed figures come from a trial run of the flow, not
-from a sign-off run. The SRAM figures rest on the typical-only fakeram Liberty with
-a 10% derate and are estimates.
+The slice is signed off at its level: `signoff run signoff/adf_slice.toml` gives
+SIGNOFF PASS in both modes, and runs/signoff.csv holds its figures.
+
+Open: the top's clock tree, routing and GDS and its whole `signoff run` (at the top
+only lock, design, bench, goals, coverage, mutants and the early constraint checks
+have been run); flat timing across the hierarchy; the scan shift simulation and clock
+checks on the top's final database; `make signoff`; RTL freeze; the ECO revision.
+The SRAM figures rest on the typical-only fakeram Liberty with a 10% derate and are
+estimates.
 
 ## Using the repository
 
