@@ -37,7 +37,7 @@ still open.
 | Slice starting utilization | 53% | 52.9% (CORE_UTILIZATION 53) | `make check-util`, slice placement | met |
 | Channels between slices | at most 12 um | 10.8 um | `make check-util`, top placement | met |
 | Static IR drop per rail | 0.5% slice, 1.5% top | slice 0.136% VDD, 0.121% VSS (estimate: typical-only SRAM power); top not run | signoff run, `f83f8cb` | slice signed off; top open |
-| Cells | slice 40,000 and top 30,000 planned at most | slice 4,970; top 22,347 own cells | flow synthesis (top run 4), `35acdb9` | met |
+| Cells | slice 40,000 and top 30,000 planned at most | slice 4,935; top 22,347 own cells | flow synthesis (slice sign-off run, top run 4), `f83f8cb`, `35acdb9` | met |
 | Coverage | 90% of lines and branches | slice 100% / 100%; top 100% / 98.6% | `signoff run ... --only coverage`, `2935244` | met |
 | Mutants | 26 of 30 and 14 of 20 | slice passes; top 27 of 30 and 18 of 20 | `make mutants`, `2536bf2` | met |
 | Outline, pin edges, slots, chains | as planned | check_floorplan passes on both placed levels | `make check-floorplan` | met |
