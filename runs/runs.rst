@@ -108,3 +108,14 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - 83,469 um2 placed, 47%
      - 22,355
      - baboon_adf_placement.rst
+   * - top tree trial
+     - ``baboon_adf``
+     - 5_1_grt (global route, no detailed route)
+     - -43.0 ps after repair (placement parasitics); -245.3 ps on global-route parasitics
+     - -318 ps; -14,884 ps
+     - -88.3 ps; -145.1 ps SS, -135.2 ps FF (895 endpoints)
+     - 0
+     - not run
+     - 83,469 um2 placed
+     - 22,355 synthesized
+     - baboon_adf_cts_trial.rst

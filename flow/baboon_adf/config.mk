@@ -65,6 +65,8 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_place.tcl
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export TOP_SLICE_TRIM ?= 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
