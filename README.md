@@ -59,8 +59,12 @@ Open: the top's clock tree, routing and GDS and its whole `signoff run` (at the 
 only lock, design, bench, goals, coverage, mutants and the early constraint checks
 have been run); flat timing across the hierarchy; the scan shift simulation and clock
 checks on the top's final database; `make signoff`; RTL freeze; the ECO revision.
-The SRAM figures rest on the typical-only fakeram Liberty with a 10% derate and are
-estimates.
+A first clock-tree trial of the top (runs/baboon_adf_cts_trial.rst) routes globally
+without overflow, but on global-route parasitics it leaves -245 ps of setup and
+-145 ps of hold: gated and free clock branches arrive 125 ps apart, scan chains
+stitched by location hop between them, and the slices' clock balance does not
+survive routing. The SRAM figures rest on the typical-only fakeram Liberty with a
+10% derate and are estimates.
 
 ## Using the repository
 
