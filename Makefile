@@ -15,7 +15,7 @@ TOP_RESULTS = build/baboon_adf/results/asap7/baboon_adf/base
 .PHONY: help ci model traces traces-check bench bench-slice bench-top mutants \
 	slice-synth slice-floorplan slice-gp slice-place slice-finish slice-views \
 	top-synth top-floorplan top-gp top-place check-floorplan check-floorplan-faults \
-	early early-slice early-top lock clean-slice clean-top
+	early early-slice early-top placed-slice lock clean-slice clean-top
 
 help:
 	@echo "make ci              the landing checks (what .ci/run calls)"
@@ -110,6 +110,10 @@ check-floorplan:
 
 check-floorplan-faults:
 	$(PYTHON) scripts/check_floorplan.py cases
+
+# placement, macros and supply connections of the placed slice
+placed-slice:
+	signoff run signoff/adf_slice.toml --only placement,macros,grid -D stage=3_place -j $(JOBS) --out build/signoff/adf_slice.placed
 
 # early sign-off of constraints and taps
 early: early-slice early-top

@@ -153,3 +153,8 @@ Open
 - The equivalence checks compare functional mode only (``scan_en`` at 0), and 280
   of 3,343 points of the comparison with the RTL rest on random cycles.
   The chains are not flushed by any test here.
+- After this run the placement hooks of both levels gained a ``global_connect``, so
+  that the placed database has no buffer off the supply nets (signoff's grid check
+  on the slice's ``3_place.odb`` found 744 such pins before, none after; CI now runs
+  that check). The change connects pins only and moves no cell; the whole sign-off
+  run has not been repeated on a layout built with it.

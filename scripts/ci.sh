@@ -47,6 +47,7 @@ step slice-place make --no-print-directory slice-place
 step check-floorplan-slice python3 scripts/check_floorplan.py slice build/adf_slice/results/asap7/adf_slice/base/3_place.odb
 step check-floorplan-cases python3 scripts/check_floorplan.py cases
 step early-slice make --no-print-directory early-slice JOBS=4
+step placed-slice make --no-print-directory placed-slice JOBS=4
 step slice-views make --no-print-directory slice-views
 
 # synthesize the top and hold its constraints to the limits

@@ -2,9 +2,13 @@
 include = "signoff/adf_slice.limits.toml"
 design = "designs/adf_slice.json"
 
+# the database judged; CI judges the placed one with -D stage=3_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/adf_slice/results/asap7/adf_slice/base/1_2_yosys.v"
-odb = "build/adf_slice/results/asap7/adf_slice/base/6_final.odb"
+odb = "build/adf_slice/results/asap7/adf_slice/base/$stage.odb"
 gds = "build/adf_slice/results/asap7/adf_slice/base/6_final.gds"
 
 # port budgets from the top floorplan (the specification, section Slice port budgets)

@@ -1,6 +1,11 @@
 # Placed slice summary
 
 source $::env(COMMON_SCRIPTS)/block_report.tcl
+
+# Connect the supply pins of the buffers that placement and repair added.
+# The stock flow ties them only at a later stage, so the placed database
+# would show them on no supply net.
+global_connect
 source $::env(SCAN_SCRIPTS)/stitch_chains.tcl
 
 estimate_parasitics -placement

@@ -2,6 +2,11 @@
 
 source $::env(REPO_DIR)/flow/common/block_report.tcl
 
+# Connect the supply pins of the buffers that placement and repair added.
+# The stock flow ties them only at a later stage, so the placed database
+# would show them on no supply net.
+global_connect
+
 # Time the placed top as sign-off will, with scan_en held low
 set ::env(ADF_SCAN_EN_FREE) 0
 read_sdc $::env(TOP_SDC)
