@@ -72,11 +72,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the locked limits, the design description and the testbenches of both
-levels with `signoff` (with mutants), the reference model and its traces, takes the
-slice through placement and the floorplan check, writes the slice's views,
-synthesizes the top, and runs `signoff --early` on both levels. It takes about 25
-minutes on 15 cores and ends with a line `ci: N passed, N failed`.
+It checks the locked limits, the design description, the testbenches and the goals
+of both levels with `signoff` (with mutants), the reference model and its traces,
+takes the slice through placement with the floorplan check and signoff's placement,
+macro and supply checks, writes the slice's views, synthesizes the top, runs
+`signoff --early` on both levels and the project's own checks that need no routed
+database. It takes about 10 minutes on 15 cores and ends with a line
+`ci: N passed, N failed`.
 
 Other targets: `make model`, `make traces`, `make bench`, `make mutants`,
 `make slice-place`, `make slice-views`, `make top-place`, `make check-floorplan`,
