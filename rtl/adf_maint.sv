@@ -201,7 +201,9 @@ module adf_maint
   logic [SLICES-1:0]            slice_idle;
   logic                         bulk_op;
   logic [2:0]                   single_op;
+  logic [2:0]                   slice_op_next;
   logic [63:0]                  operand;
+  logic [63:0]                  operand_next;
   logic [1:0]                   operand_way;
 
   assign returned = rsp_valid & rsp_maint;
@@ -242,13 +244,7 @@ module adf_maint
       clear_start <= 1'b0;
       taken <= mnt_take & mnt_valid;
 
-      if (walk_start) begin
-        slice_op <= OP_WALK;
-      end else if (single_start) begin
-        slice_op <= single_op;
-      end else if ((|taken) & slice_op == OP_ROW_LOW) begin
-        slice_op <= OP_ROW_HIGH;
-      end
+      slice_op <= slice_op_next;
 
       for (int slice = 0; slice < SLICES; slice++) begin
         outstanding[slice] <= outstanding[slice] + {1'b0, mnt_take[slice] & mnt_valid[slice]} - {1'b0, returned[slice]};
@@ -274,26 +270,50 @@ module adf_maint
   end
 
   always_comb begin
-    case (slice_op)
+    if (walk_start) begin
+      slice_op_next = OP_WALK;
+    end else if (single_start) begin
+      slice_op_next = single_op;
+    end else if ((|taken) & slice_op == OP_ROW_LOW) begin
+      slice_op_next = OP_ROW_HIGH;
+    end else begin
+      slice_op_next = slice_op;
+    end
+  end
+
+  // Register the operand with the op. The slices sit up to 300 um away, and a
+  // decode between the op register and their request pins cost 250 ps. The
+  // command fields settle the cycle before the op starts, so the registered
+  // operand matches the op in every cycle that a slice can take it.
+  always_comb begin
+    case (slice_op_next)
       OP_WALK: begin
-        operand = {command_job, 40'd0};
+        operand_next = {command_job, 40'd0};
       end
       OP_WRITE_ENTRY, OP_WRITE_RAW: begin
-        operand = command_entry;
+        operand_next = command_entry;
       end
       OP_ROW_LOW: begin
-        operand = command_row[63:0];
+        operand_next = command_row[63:0];
       end
       OP_ROW_HIGH: begin
-        operand = command_row[127:64];
+        operand_next = command_row[127:64];
       end
       default: begin
-        operand = 64'd0;
+        operand_next = 64'd0;
       end
     endcase
   end
 
-  assign operand_way = (slice_op == OP_WRITE_ENTRY | slice_op == OP_WRITE_RAW) ? command_way : 2'd0;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      operand <= 64'd0;
+      operand_way <= 2'd0;
+    end else begin
+      operand <= operand_next;
+      operand_way <= (slice_op_next == OP_WRITE_ENTRY | slice_op_next == OP_WRITE_RAW) ? command_way : 2'd0;
+    end
+  end
   assign mnt_op = {SLICES{slice_op}};
   assign mnt_data = {SLICES{operand}};
   assign mnt_way = {SLICES{operand_way}};
