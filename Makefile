@@ -6,16 +6,25 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 JOBS ?= 8
 
+# Build folders of both levels. The signoff configurations read build/ only.
+WORK_ROOT ?= build
+SLICE_WORK = $(WORK_ROOT)/adf_slice
+TOP_WORK = $(WORK_ROOT)/baboon_adf
+SLICE_VIEWS = $(SLICE_WORK)/views
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/adf_slice/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/base
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME)
-SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/adf_slice/config.mk
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/baboon_adf/config.mk
-SLICE_RESULTS = build/adf_slice/results/asap7/adf_slice/base
-TOP_RESULTS = build/baboon_adf/results/asap7/baboon_adf/base
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/adf_slice/config.mk \
+	WORK_HOME=$(abspath $(SLICE_WORK)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/baboon_adf/config.mk \
+	WORK_HOME=$(abspath $(TOP_WORK)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+	SLICE_GDS=$(abspath $(SLICE_RESULTS))/6_final.gds
 
 .PHONY: help ci model traces traces-check bench bench-slice bench-top mutants \
-	slice-synth slice-floorplan slice-gp slice-place slice-finish slice-views \
-	top-synth top-floorplan top-gp top-place check-floorplan check-floorplan-faults \
-	early early-slice early-top placed-slice lock clean-slice clean-top
+	coverage coverage-slice coverage-top slice-gp top-gp check-floorplan check-floorplan-faults \
+	early early-slice early-top placed-slice lock clean-slice clean-top \
+	handoff handoff-slice handoff-top signoff
 
 help:
 	@echo "make ci              the landing checks (what .ci/run calls)"
@@ -23,10 +32,14 @@ help:
 	@echo "make traces          regenerate tests/cases/trace_*.mem from the model"
 	@echo "make bench           signoff lock, design and bench checks at both levels"
 	@echo "make mutants         the mutant check at both levels"
-	@echo "make slice-place     the slice from RTL to detailed placement"
+	@echo "make coverage        the coverage check at both levels"
+	@echo "make slice-place     the slice from RTL to detailed placement (also -synth, -floorplan, -cts, -route)"
 	@echo "make slice-finish    the slice from RTL to a routed, filled GDS"
 	@echo "make slice-views     the slice abstract (LEF, Liberty per corner) for the top"
 	@echo "make top-place       the top from RTL to detailed placement (needs slice-views)"
+	@echo "make top-finish      the top from RTL to a routed, filled GDS"
+	@echo "make signoff         both levels to GDS, signoff run of each, the project's own checks, hand-off"
+	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make check-floorplan floorplan and scan targets on the placed databases"
 	@echo "make early           signoff --early on both levels"
 	@echo "make checks         the project's own checks (reset X-state, scan shift, Vt share, utilization, clocks)"
@@ -60,48 +73,35 @@ mutants:
 	signoff run signoff/adf_slice.toml --only mutants -j $(JOBS) --out build/signoff/adf_slice.mutants
 	signoff run signoff/baboon_adf.toml --only mutants -j $(JOBS) --out build/signoff/baboon_adf.mutants
 
-# slice flow
-slice-synth:
-	$(SLICE_FLOW) synth
+coverage: coverage-slice coverage-top
 
-slice-floorplan: slice-synth
-	$(SLICE_FLOW) floorplan
+coverage-slice:
+	signoff run signoff/adf_slice.toml --only coverage -j $(JOBS) --out build/signoff/adf_slice.coverage
 
+coverage-top:
+	signoff run signoff/baboon_adf.toml --only coverage -j $(JOBS) --out build/signoff/baboon_adf.coverage
+
+# Flow stages
+# Each stage of both levels is rebuilt when the content of its inputs
+# changes, not their dates (mk/flow.mk, scripts/stage_stamp.py).
+include mk/flow.mk
+
+# global placement alone, on a current floorplan
 slice-gp: slice-floorplan
-	$(SLICE_FLOW) $(CURDIR)/$(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_FLOW) -o $(abspath $(SLICE_RESULTS))/2_floorplan.odb -o $(abspath $(SLICE_RESULTS))/2_floorplan.sdc \
+	  $(abspath $(SLICE_RESULTS))/3_3_place_gp.odb
 
-slice-place: slice-floorplan
-	$(SLICE_FLOW) place
-
-slice-finish: slice-place
-	$(SLICE_FLOW) finish
-
-# views from the placed slice by default; SLICE_VIEW_SOURCE=6_final after routing
-SLICE_VIEW_SOURCE ?= 3_place
-
-slice-views: slice-place
-	for corner in slow fast typ; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/adf_slice/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) RUN_LOG_NAME_STEM=views_$$corner; \
-	done
+top-gp: top-floorplan
+	$(TOP_FLOW) -o $(abspath $(TOP_RESULTS))/2_floorplan.odb -o $(abspath $(TOP_RESULTS))/2_floorplan.sdc \
+	  $(abspath $(TOP_RESULTS))/3_3_place_gp.odb
 
 clean-slice:
 	$(SLICE_FLOW) clean_all
-
-# top flow
-top-synth:
-	$(TOP_FLOW) synth
-
-top-floorplan: top-synth
-	$(TOP_FLOW) floorplan
-
-top-gp: top-floorplan
-	$(TOP_FLOW) $(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb
-
-top-place: top-floorplan
-	$(TOP_FLOW) place
+	rm -rf $(SLICE_WORK)/stamps
 
 clean-top:
 	$(TOP_FLOW) clean_all
+	rm -rf $(TOP_WORK)/stamps
 
 # floorplan and scan targets
 check-floorplan:
@@ -123,6 +123,88 @@ early-slice:
 
 early-top:
 	signoff run signoff/baboon_adf.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/baboon_adf.early
+
+# Hand-off views
+# The copies come from the current databases and from the last full
+# signoff run of each level, which extracts the SPEF.
+HANDOFF = build/handoff
+SLICE_HANDOFF = $(HANDOFF)/adf_slice
+TOP_HANDOFF = $(HANDOFF)/baboon_adf
+
+handoff: handoff-slice handoff-top
+
+handoff-slice:
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=6_final
+	rm -rf $(SLICE_HANDOFF)
+	mkdir -p $(SLICE_HANDOFF)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/adf_slice.gds
+	cp $(SLICE_VIEWS)/adf_slice.lef $(SLICE_HANDOFF)/adf_slice.lef
+	for corner in slow fast typ; do \
+	  cp $(SLICE_VIEWS)/adf_slice_$$corner.lib $(SLICE_HANDOFF)/adf_slice_$$corner.lib; \
+	done
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/adf_slice.v
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_HANDOFF)/adf_slice_synth.v
+	cp constraints/adf_slice.func.sdc constraints/adf_slice.shift.sdc $(SLICE_HANDOFF)/
+	$(call copy_spef,build/signoff/adf_slice,$(SLICE_HANDOFF),adf_slice)
+	@echo "handoff: $$(ls $(SLICE_HANDOFF) | wc -l) files in $(SLICE_HANDOFF)"
+
+# The top's Liberty is written from 6_final in one session per corner,
+# because with both corners loaded every arc gets the slow clock-to-output.
+handoff-top:
+	$(MAKE) --no-print-directory top-finish
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/baboon_adf.gds
+	for corner in slow fast; do \
+	  rm -f $(TOP_RESULTS)/baboon_adf_$$corner.lib; \
+	  $(TOP_FLOW) do-generate_abstract CORNERS=$$corner; \
+	  cp $(TOP_RESULTS)/baboon_adf_$$corner.lib $(TOP_HANDOFF)/baboon_adf_$$corner.lib; \
+	done
+	cp $(TOP_RESULTS)/baboon_adf.lef $(TOP_HANDOFF)/baboon_adf.lef
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/baboon_adf.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_HANDOFF)/baboon_adf_synth.v
+	cp constraints/baboon_adf.func.sdc constraints/baboon_adf.shift.sdc $(TOP_HANDOFF)/
+	$(call copy_spef,build/signoff/baboon_adf,$(TOP_HANDOFF),baboon_adf)
+	@echo "handoff: $$(ls $(TOP_HANDOFF) | wc -l) files in $(TOP_HANDOFF)"
+
+# copy the SPEF of every corner from signoff output $(1) to $(2) as $(3)_CORNER.spef
+define copy_spef
+count=0; \
+for spef in $(1)/parasitics/*.spef; do \
+  [ -f "$$spef" ] || break; \
+  cp "$$spef" $(2)/$(3)_$$(basename "$$spef"); \
+  count=$$((count + 1)); \
+done; \
+if [ $$count -eq 0 ]; then \
+  echo "handoff: no SPEF in $(1)/parasitics; run signoff on this level first"; \
+  exit 1; \
+fi
+endef
+
+# Full rebuild and sign-off
+# Only the default build folders are judged, because the signoff
+# configurations name them. The slice's run must pass before the top's,
+# whose levels check reads it.
+signoff:
+	@[ "$(WORK_ROOT)" = build ] || { echo "signoff: WORK_ROOT must be build, not $(WORK_ROOT)"; exit 1; }
+	@echo "signoff: slice flow to GDS"
+	$(MAKE) --no-print-directory slice-finish
+	@echo "signoff: slice views from the routed slice"
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=6_final
+	@echo "signoff: top flow to GDS"
+	$(MAKE) --no-print-directory top-finish
+	@# Judge every level and check even after a failure, and fail at the end
+	@failed=""; \
+	echo "signoff: signoff run of the slice"; \
+	signoff run signoff/adf_slice.toml -j $(JOBS) || failed="$$failed slice-signoff"; \
+	echo "signoff: signoff run of the top"; \
+	signoff run signoff/baboon_adf.toml -j $(JOBS) || failed="$$failed top-signoff"; \
+	echo "signoff: the project's own checks"; \
+	$(MAKE) --no-print-directory -k checks CHECKS_TOP=--require-top || failed="$$failed checks"; \
+	echo "signoff: hand-off views"; \
+	$(MAKE) --no-print-directory handoff SLICE_VIEW_SOURCE=6_final || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: done; each level's verdict is the last line of its signoff run above"
 
 # landing checks
 ci:

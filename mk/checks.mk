@@ -5,9 +5,9 @@ CHECKS_DIR = scripts/checks
 # top database fails instead of being skipped.
 CHECKS_TOP ?=
 
-.PHONY: checks check-xreset check-scan check-vt check-clocks check-util checks-selftest
+.PHONY: checks check-xreset check-scan check-vt check-clocks check-util check-flat checks-selftest
 
-checks: check-xreset check-vt check-util check-scan check-clocks
+checks: check-xreset check-vt check-util check-scan check-clocks check-flat
 
 check-xreset:
 	$(PYTHON) $(CHECKS_DIR)/check_xreset.py
@@ -23,6 +23,10 @@ check-clocks:
 
 check-util:
 	$(PYTHON) $(CHECKS_DIR)/check_util.py $(CHECKS_TOP)
+
+# slice and top from signoff's outputs in build/signoff
+check-flat:
+	$(PYTHON) $(CHECKS_DIR)/check_flat.py $(CHECKS_TOP)
 
 # every check on its bad input in tests/cases/checks
 checks-selftest:

@@ -33,6 +33,8 @@ step() {
   step lock signoff lock
   step bench-slice make --no-print-directory bench-slice JOBS=4
   step bench-top make --no-print-directory bench-top JOBS=4
+  step coverage-slice make --no-print-directory coverage-slice JOBS=4
+  step coverage-top make --no-print-directory coverage-top JOBS=4
   step mutants make --no-print-directory mutants JOBS=4
   echo "$passed $failed ${failures[*]:-}" >"$log_dir/function.status"
 ) &

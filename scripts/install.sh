@@ -14,6 +14,17 @@ if [ ${#missing[@]} -gt 0 ]; then
   apt-get install -y -q "${missing[@]}"
 fi
 
+# PyYAML reads the flow's variable table (scripts/stage_stamp.py)
+if ! python3 -c "import yaml" >/dev/null 2>&1; then
+  echo "install: apt-get install python3-yaml"
+  apt-get update -q
+  apt-get install -y -q python3-yaml
+  if ! python3 -c "import yaml" >/dev/null 2>&1; then
+    echo "install: python3 -m pip install pyyaml"
+    python3 -m pip install -q pyyaml
+  fi
+fi
+
 # check the EDA tools of the machine image
 status=0
 for tool in signoff openroad yosys verilator iverilog klayout; do

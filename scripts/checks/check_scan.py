@@ -14,7 +14,8 @@ from openroad_run import (BUILD, CHECKS, PLATFORM, REPO, CheckError, latest_data
 
 CHECK = "check-scan"
 STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
-CHAINS = {"adf_slice": [0, 1], "baboon_adf": [16, 17, 18, 19]}
+CHAINS = {"adf_slice": [0, 1], "baboon_adf": list(range(20))}
+SLICE_COUNT = 8
 FLAVOURS = ("R", "L", "SL")
 PATTERN_HEAD = "00110101"
 PATTERN_BITS = 96
@@ -201,7 +202,7 @@ def follow_buffers(netlist, loads, net):
     return found
 
 
-def trace_slice_ports(netlist, directions, slice_cell="adf_slice", count=8):
+def trace_slice_ports(netlist, directions, slice_cell="adf_slice", count=SLICE_COUNT):
     """Top scan ports 2k and 2k+1 pass straight to and from u_slicek."""
     loads = net_loads(netlist, directions)
     for index in range(2 * count):
@@ -225,6 +226,15 @@ def trace_slice_ports(netlist, directions, slice_cell="adf_slice", count=8):
                 if item[1] is None and item[0] == netlist.root(f"scan_out[{index}]")]
         if len(nets) != 1 or nets[0][4] % 2:
             raise CheckError(f"{instance}/scan_out[{bit}] does not reach scan_out[{index}] without inversion")
+
+
+def trace_through_slices(slice_chains, indices):
+    """Top chain 2k+b runs through slice chain b of u_slicek, with no flop of the top on the way."""
+    chains = {}
+    for index in indices:
+        flops, parity = slice_chains[index % 2]
+        chains[index] = ([f"u_slice{index // 2}/{name}" for name in flops], parity)
+    return chains
 
 
 def trace_chains(netlist, directions, indices):
@@ -462,9 +472,8 @@ def simulate(level, netlist_path, top, chains, models, folder, timeout, seed, ex
 
 # Levels
 
-def check_level(level, source, top, chain_list, models, known, directions, arguments, extra):
-    folder = os.path.join(BUILD, "scan")
-    os.makedirs(folder, exist_ok=True)
+def level_netlist(level, source, folder):
+    """The netlist of a database, written beside the bench, or the netlist given."""
     if source.endswith(".odb"):
         netlist_path = os.path.join(folder, f"{level}.v")
         say(CHECK, f"{level}: writing the netlist of {os.path.relpath(source, REPO)}")
@@ -479,16 +488,22 @@ def check_level(level, source, top, chain_list, models, known, directions, argum
     else:
         netlist_path = source
         say(CHECK, f"{level}: reading {os.path.relpath(source, REPO)}")
+    return netlist_path
 
+
+def check_level(level, netlist_path, top, chain_list, models, known, directions, arguments, slice_netlist):
+    folder = os.path.join(BUILD, "scan")
+    os.makedirs(folder, exist_ok=True)
     netlist = Netlist(netlist_path)
     netlist.load(top)
     indices = arguments.chains if arguments.chains else CHAINS.get(level, [])
     if not indices:
         raise CheckError(f"{level}: no chain index given")
 
-    # trace each chain and compare it with the flow's list
-    chains = trace_chains(netlist, directions, indices)
-    if level == "baboon_adf":
+    # trace the level's own chains and compare them with the flow's list
+    through = [index for index in indices if slice_netlist and index < 2 * SLICE_COUNT]
+    chains = trace_chains(netlist, directions, [index for index in indices if index not in through])
+    if slice_netlist:
         trace_slice_ports(netlist, directions)
         say(CHECK, f"{level}: scan_in[15:0] and scan_out[15:0] pass to and from the slices, 2k and 2k+1 at u_slicek")
     for index, (flops, parity) in chains.items():
@@ -500,29 +515,32 @@ def check_level(level, source, top, chain_list, models, known, directions, argum
         compare_chain_list(chains, read_chain_list(chain_list))
         say(CHECK, f"{level}: chains agree with {os.path.relpath(chain_list, REPO)}")
 
+    # follow the chains that run through the slices
+    slices = None
+    if slice_netlist:
+        slices = Netlist(slice_netlist)
+        slices.load("adf_slice")
+    if through:
+        slice_chains = trace_chains(slices, directions, [0, 1])
+        for bit, (flops, parity) in slice_chains.items():
+            say(CHECK, f"{level}: slice chain {bit} in {os.path.relpath(slice_netlist, REPO)}: {len(flops)} flops, "
+                       f"{'inverting' if parity else 'non-inverting'}")
+        chains.update(trace_through_slices(slice_chains, through))
+        say(CHECK, f"{level}: chains {through[0]} to {through[-1]} are shifted through the slice netlist in "
+                   f"each copy")
+
     # shift a pattern through every chain
-    stubs = stub_modules(netlist, known | set(netlist.modules))
+    stubs = set(stub_modules(netlist, known | set(netlist.modules)))
+    if slices:
+        stubs |= set(stub_modules(slices, known | set(slices.modules) | set(netlist.modules)))
     stub_path = os.path.join(folder, f"{level}_stubs.v")
     with open(stub_path, "w") as handle:
-        handle.write("\n".join(stubs) + "\n")
-    simulate(level, netlist_path, top, chains, models + [stub_path], folder, arguments.timeout,
-             arguments.seed, extra)
-
-
-def slice_stub(slice_netlist, folder):
-    """Port-only model of the slice for the top's own chains."""
-    netlist = Netlist(slice_netlist)
-    netlist.load("adf_slice")
-    lines = [f"module adf_slice ({', '.join(netlist.port_order)});"]
-    for name, width in netlist.port_width.items():
-        port = name if width is None else f"{name}[{width[1]}]"
-        vector = "" if width is None else f"[{width[0]}:{width[1]}] "
-        lines.append(f"  {netlist.ports[port]} {vector}{name};")
-    lines.append("endmodule")
-    path = os.path.join(folder, "adf_slice_ports.v")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    return path
+        handle.write("\n".join(sorted(stubs)) + "\n")
+    extra = []
+    if slices and os.path.abspath(slice_netlist) != os.path.abspath(netlist_path):
+        extra = [slice_netlist]
+    simulate(level, netlist_path, top, dict(sorted(chains.items())), models + [stub_path], folder,
+             arguments.timeout, arguments.seed, extra)
 
 
 def main():
@@ -531,6 +549,7 @@ def main():
     parser.add_argument("--db", action="append", default=[], metavar="LEVEL=ODB")
     parser.add_argument("--netlist", help="a netlist to judge in place of a database")
     parser.add_argument("--top", help="top module of --netlist")
+    parser.add_argument("--slice-netlist", help="the slice netlist for the copies in --netlist")
     parser.add_argument("--chain-list", help="the flow's chain list (default: scan_chains.txt beside the database)")
     parser.add_argument("--chains", type=int, nargs="+", help="chain indices (default: the level's)")
     parser.add_argument("--require-top", action="store_true")
@@ -556,6 +575,7 @@ def main():
         if not arguments.top:
             parser.error("--netlist needs --top")
         jobs.append((arguments.top, os.path.abspath(arguments.netlist), arguments.top, arguments.chain_list))
+        slice_source = arguments.slice_netlist
     else:
         given = dict(item.split("=", 1) for item in arguments.db)
         levels = ["adf_slice", "baboon_adf"] if arguments.level == "both" else [arguments.level]
@@ -571,23 +591,29 @@ def main():
             source = os.path.abspath(source)
             chain_list = arguments.chain_list or os.path.join(os.path.dirname(source), "scan_chains.txt")
             jobs.append((level, source, level, chain_list))
+        slice_source = given.get("adf_slice") or latest_database("adf_slice", STAGES)
 
+    netlists = {}
     for level, source, top, chain_list in jobs:
-        extra = []
-        if level == "baboon_adf":
-            slice_netlist = os.path.join(folder, "adf_slice.v")
-            if not os.path.isfile(slice_netlist):
-                say(CHECK, f"{level}: needs the slice netlist from the slice run")
-                failed.append(level)
-                continue
-            extra = [slice_stub(slice_netlist, folder)]
-            known.add("adf_slice")
-            slice_ports = Netlist(slice_netlist)
-            slice_ports.load("adf_slice")
-            directions["adf_slice"] = {pin: direction.upper() for pin, direction in slice_ports.ports.items()}
         try:
-            check_level(level, source, top, chain_list, sram_models + [cell_model], known, directions,
-                        arguments, extra)
+            # Each slice copy at the top is simulated by the slice's own
+            # netlist, so that the top's chains 0 to 15 shift through it.
+            slice_netlist = None
+            if level == "baboon_adf" or arguments.slice_netlist:
+                if "adf_slice" not in netlists:
+                    if slice_source is None:
+                        raise CheckError("no slice database (3_place.odb or later) to simulate the slices with")
+                    netlists["adf_slice"] = level_netlist("adf_slice", os.path.abspath(slice_source), folder)
+                slice_netlist = netlists["adf_slice"]
+                slice_ports = Netlist(slice_netlist)
+                slice_ports.load("adf_slice")
+                directions["adf_slice"] = {pin: direction.upper() for pin, direction in slice_ports.ports.items()}
+                known.add("adf_slice")
+
+            if level not in netlists:
+                netlists[level] = level_netlist(level, source, folder)
+            check_level(level, netlists[level], top, chain_list, sram_models + [cell_model], known, directions,
+                        arguments, slice_netlist)
             say(CHECK, f"{level}: pass")
         except CheckError as error:
             say(CHECK, f"{level}: {error}")

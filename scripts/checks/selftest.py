@@ -10,6 +10,10 @@ CASES_FOLDER = "tests/cases/checks"
 PYTHON = sys.executable
 TIMEOUT = 1800
 
+FLAT_SMALL = ["check_flat.py", "--only", "top", "--top-out", f"{CASES_FOLDER}/flat_small/top",
+              "--top-module", "flat_small", "--slice-module", "flat_part", "--slices", "2",
+              "--top-sdc", f"{CASES_FOLDER}/flat_small.sdc"]
+
 CASES = [
     ("xreset: SRAM models that OR each write",
      ["check_xreset.py", "--sram-models", f"{CASES_FOLDER}/fakeram_or_256x64.v", f"{CASES_FOLDER}/fakeram_or_256x128.v"],
@@ -30,6 +34,22 @@ CASES = [
      ["check_scan.py", "--netlist", f"{CASES_FOLDER}/scan_se_tied.v", "--top", "scan_se_tied", "--chains", "0", "1"],
      ["chain 0: 4 flops, non-inverting, 0 of 96 bits wrong", "chain 1: 4 flops, inverting, 48 of 96 bits wrong",
       "shift simulation did not pass"]),
+    ("scan: slice copies with a flop that never shifts",
+     ["check_scan.py", "--netlist", f"{CASES_FOLDER}/scan_slice_se_tied.v", "--top", "scan_slice_se_tied",
+      "--slice-netlist", f"{CASES_FOLDER}/scan_slice_se_tied.v", "--chains"] + [str(index) for index in range(16)],
+     ["chains 0 to 15 are shifted through the slice netlist in each copy",
+      "chain 0: 2 flops, non-inverting, 0 of 96 bits wrong", "chain 1: 2 flops, non-inverting, 49 of 96 bits wrong",
+      "shift simulation did not pass"]),
+    ("flat: a clock too fast for the paths through two part copies",
+     FLAT_SMALL + ["--slice-out", f"{CASES_FOLDER}/flat_small/part", "--corners", "slow"],
+     ["0 unannotated nets with loads", "setup WNS -214.5 ps",
+      "top to slice: -158.1 ps from r_launch to u_slice0/r_first", "FAIL"]),
+    ("flat: top without its fast-corner SPEF",
+     FLAT_SMALL + ["--slice-out", f"{CASES_FOLDER}/flat_small/part", "--corners", "fast"],
+     [f"missing {CASES_FOLDER}/flat_small/top/parasitics/FF.spef", "FAIL"]),
+    ("flat: part copies without extracted nets",
+     FLAT_SMALL + ["--slice-out", f"{CASES_FOLDER}/flat_small/part_unextracted", "--corners", "slow"],
+     ["unannotated: u_slice0/r_first/QN", "at most 5 allowed", "FAIL"]),
     ("clocks: slew limit below every clock pin",
      ["check_clocks.py", "--level", "clocks_small", "--db", f"{CASES_FOLDER}/clocks_small.def",
       "--sdc", f"{CASES_FOLDER}/clocks_small.sdc"],

@@ -1,0 +1,118 @@
+# Flow stages
+
+STAMP = $(PYTHON) scripts/stage_stamp.py
+FLOW_STAGES = synth floorplan place cts route finish
+
+# ORFS targets of each stage
+# The do- targets skip ORFS's own date checks on earlier stages, which the
+# stamps replace. Synthesis keeps the plain target, because after
+# clean_synth it has nothing left to compare.
+ORFS_TARGETS_synth = synth
+ORFS_TARGETS_floorplan = do-floorplan
+ORFS_TARGETS_place = do-place
+ORFS_TARGETS_cts = do-cts
+ORFS_TARGETS_route = do-route
+ORFS_TARGETS_finish = do-finish do-gds
+
+# result databases of each stage
+STAGE_RESULTS_synth = 1_synth.odb
+STAGE_RESULTS_floorplan = 2_floorplan.odb
+STAGE_RESULTS_place = 3_place.odb
+STAGE_RESULTS_cts = 4_cts.odb
+STAGE_RESULTS_route = 5_route.odb
+STAGE_RESULTS_finish = 6_final.odb 6_final.gds
+
+STAGE_NUMBER_synth = 1
+STAGE_NUMBER_floorplan = 2
+STAGE_NUMBER_place = 3
+STAGE_NUMBER_cts = 4
+STAGE_NUMBER_route = 5
+STAGE_NUMBER_finish = 6
+
+# the stage $(1) and every later one
+stages_from = $(wordlist $(STAGE_NUMBER_$(1)),$(words $(FLOW_STAGES)),$(FLOW_STAGES))
+
+# --result arguments of level $(1) (SLICE or TOP) and stage $(2)
+stage_results = $(addprefix --result $($(1)_RESULTS_PATH)/,$(STAGE_RESULTS_$(2)))
+
+# Run stage $(2) of level $(1) after stage $(3) when its stamp differs.
+# A stale stage is cleared with every later one, and its stamp is written
+# only after ORFS succeeds, so an interrupted run is rebuilt next time.
+define flow_stage
+status=0; \
+$(STAMP) check $(2) $($(1)_STAMP_ARGS) $(if $(3),--after $(3)) $(call stage_results,$(1),$(2)) || status=$$?; \
+if [ $$status -eq 1 ]; then \
+  rm -f $(patsubst %,$($(1)_WORK)/stamps/%.json,$(call stages_from,$(2))); \
+  $($(1)_FLOW) $(addprefix clean_,$(call stages_from,$(2))); \
+  $($(1)_FLOW) $(ORFS_TARGETS_$(2)); \
+  $(STAMP) write $(2) $($(1)_STAMP_ARGS) $(call stage_results,$(1),$(2)); \
+elif [ $$status -ne 0 ]; then \
+  exit $$status; \
+fi
+endef
+
+SLICE_STAMP_ARGS = --config flow/adf_slice/config.mk --work $(SLICE_WORK) --views $(SLICE_VIEWS)
+TOP_STAMP_ARGS = --config flow/baboon_adf/config.mk --work $(TOP_WORK) --views $(SLICE_VIEWS)
+SLICE_RESULTS_PATH = $(SLICE_WORK)/results/asap7/adf_slice/base
+TOP_RESULTS_PATH = $(TOP_WORK)/results/asap7/baboon_adf/base
+
+.PHONY: $(addprefix slice-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES)) slice-views
+
+# slice stages
+slice-synth:
+	@$(call flow_stage,SLICE,synth,)
+
+slice-floorplan: slice-synth
+	@$(call flow_stage,SLICE,floorplan,synth)
+
+slice-place: slice-floorplan
+	@$(call flow_stage,SLICE,place,floorplan)
+
+slice-cts: slice-place
+	@$(call flow_stage,SLICE,cts,place)
+
+slice-route: slice-cts
+	@$(call flow_stage,SLICE,route,cts)
+
+slice-finish: slice-route
+	@$(call flow_stage,SLICE,finish,route)
+
+# slice views from the placed slice by default; SLICE_VIEW_SOURCE=6_final after routing
+SLICE_VIEW_SOURCE ?= 3_place
+VIEW_STAGE_3_place = place
+VIEW_STAGE_6_final = finish
+VIEW_STAGE = $(VIEW_STAGE_$(SLICE_VIEW_SOURCE))
+VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,adf_slice.lef adf_slice_slow.lib adf_slice_fast.lib adf_slice_typ.lib)
+
+slice-views: slice-$(VIEW_STAGE)
+	@status=0; \
+	$(STAMP) check views $(SLICE_STAMP_ARGS) --after $(VIEW_STAGE) --input flow/adf_slice/write_views.tcl \
+	  --value VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(addprefix --result ,$(VIEW_FILES)) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  rm -f $(SLICE_WORK)/stamps/views.json $(VIEW_FILES); \
+	  for corner in slow fast typ; do \
+	    $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/adf_slice/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) RUN_LOG_NAME_STEM=views_$$corner; \
+	  done; \
+	  $(STAMP) write views $(SLICE_STAMP_ARGS) $(addprefix --result ,$(VIEW_FILES)); \
+	elif [ $$status -ne 0 ]; then \
+	  exit $$status; \
+	fi
+
+# top stages, which read the slice views as they stand
+top-synth:
+	@$(call flow_stage,TOP,synth,)
+
+top-floorplan: top-synth
+	@$(call flow_stage,TOP,floorplan,synth)
+
+top-place: top-floorplan
+	@$(call flow_stage,TOP,place,floorplan)
+
+top-cts: top-place
+	@$(call flow_stage,TOP,cts,place)
+
+top-route: top-cts
+	@$(call flow_stage,TOP,route,cts)
+
+top-finish: top-route
+	@$(call flow_stage,TOP,finish,route)

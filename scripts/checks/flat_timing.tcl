@@ -1,0 +1,103 @@
+# Flat timing in one mode and corner
+
+# Read the corner's libraries
+suppress_msg 1212
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# Link the top over the block netlists
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# Find the block copies
+set blocks {}
+if {$::env(FLAT_BLOCK) ne ""} {
+  set blocks [get_cells -quiet -filter "ref_name == $::env(FLAT_BLOCK)" *]
+}
+puts "BLOCKS [llength $blocks] [lsort [lmap block $blocks {get_full_name $block}]]"
+foreach block $blocks {
+  puts "BLOCK [get_full_name $block] [llength [get_cells [get_full_name $block]/*]]"
+}
+
+# Read the top's parasitics first, then each copy's. A copy's networks are
+# joined to the top's at the block pins, which needs the top's read first.
+read_spef $::env(FLAT_SPEF)
+foreach block $blocks {
+  read_spef -path [get_full_name $block] $::env(FLAT_BLOCK_SPEF)
+}
+
+# Read the mode as after the clock tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The SRAM views are typical only, so their delays get 10% instead of 5%,
+# as in the block's own constraints, which the top's do not repeat.
+foreach macro {fakeram_256x64 fakeram_256x128} {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells] > 0} {
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late 1.10 -cell_delay $cells
+  }
+}
+
+# Sort unannotated drivers into dangling outputs and real nets
+with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+    set section [expr {$partial eq "" ? "unannotated" : "partial"}]
+    puts "ANNOTATION $section $count"
+  } elseif {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    set loads 0
+    if {$net ne "" && $net ne "NULL"} {
+      set loads [llength [sta::net_load_pins $net]]
+    }
+    puts "UNANNOTATED $section $name $loads"
+  }
+}
+
+# Summary of every check, in ps
+foreach side {max min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  puts "SLACK $side $worst $total [sta::endpoint_violation_count $side]"
+}
+
+# Worst paths of each group, into the report
+set report $::env(FLAT_REPORT)
+set paths $::env(FLAT_PATHS)
+set block_cells {}
+foreach block $blocks {
+  lappend block_cells {*}[get_cells [get_full_name $block]/*]
+}
+set groups [list all {}]
+if {[llength $blocks] > 0} {
+  set top_cells [get_cells -quiet -filter "ref_name != $::env(FLAT_BLOCK)" *]
+  lappend groups \
+    into_block [list -from [concat $top_cells [all_inputs]] -to $block_cells] \
+    out_of_block [list -from $block_cells -to [concat $top_cells [all_outputs]]] \
+    inside_block [list -from $block_cells -to $block_cells]
+}
+set fields {-fields {slew cap input_pins fanout} -digits 1}
+foreach {group filter} $groups {
+  foreach side {max min} {
+    set handle [open $report a]
+    puts $handle "GROUP $group $side"
+    close $handle
+    report_checks -path_delay $side -group_path_count $paths -endpoint_path_count 1 -sort_by_slack \
+      {*}$fields {*}$filter >> $report
+  }
+}
+puts "END"

@@ -99,6 +99,83 @@ Other targets: `make model`, `make traces`, `make bench`, `make mutants`,
 | doc/ | specification, interface, design review (reStructuredText) |
 | runs/ | the runs table, run records and layout pictures |
 
+## Building
+
+Both levels are built with OpenROAD-flow-scripts in six stages (synth, floorplan,
+place, cts, route and finish), the slice in build/adf_slice and the top in
+build/baboon_adf. The top reads the slice's LEF and Liberty from
+build/adf_slice/views, so you build the slice and its views first:
+
+    make slice-finish
+    make slice-views SLICE_VIEW_SOURCE=6_final
+    make top-finish
+
+A stage is rebuilt when the content of one of its inputs changes, never because of
+a file's date. This matters because a fresh checkout gives every file a new date
+while build/ may survive from an earlier one. Before each stage, make hashes the
+stage's inputs together with the previous stage's stamp (scripts/stage_stamp.py) and
+compares the result with the stamp kept in build/LEVEL/stamps/. When they differ,
+or the stage's database is missing, the stage and every later one are cleared and
+rebuilt, and make prints which inputs changed. When they match, the stage is not
+touched. A missing input file stops make with an error.
+
+| Stage | Inputs hashed, besides the previous stage's stamp |
+|---|---|
+| synth | config.mk, the RTL files, the SDC, the slice's LEF and Liberty (top only) |
+| floorplan | floorplan hooks (`FOOTPRINT_TCL`, `MACRO_PLACEMENT_TCL`, `PDN_TCL`, `POST_FLOORPLAN_TCL` and the like) |
+| place | placement hooks (`POST_GLOBAL_PLACE_TCL`, `POST_DETAIL_PLACE_TCL` and the like) |
+| cts | `PRE_CTS_TCL`, `POST_CTS_TCL` |
+| route | global and detailed routing hooks |
+| finish | fill and final report hooks |
+| views (slice) | flow/adf_slice/write_views.tcl and `SLICE_VIEW_SOURCE` |
+
+A hook belongs to the stage that ORFS gives its variable in
+`$FLOW_HOME/scripts/variables.yaml`, and every project file that a hook or an SDC
+sources (flow/scan/, flow/common/) counts with that stage. Platform files are not
+hashed. Note that config.mk belongs to synth, so any change in it rebuilds the whole
+level.
+
+To build somewhere other than build/, set `WORK_ROOT`, for example
+`make slice-place WORK_ROOT=build/trial NUM_CORES=4`. The signoff configurations read
+only build/.
+
+`make signoff` rebuilds what has changed of both levels to GDS, writes the slice's
+views from the routed slice, runs `signoff run` on the slice and then on the top
+(whose levels check needs the slice's run), runs the project's own checks with
+`CHECKS_TOP=--require-top` and the flat timing check, and collects the hand-off
+views. Any failing step stops it. A signoff verdict of SIGNOFF OPEN exits 0 and
+lets the run go on, so you read each level's verdict on the last line of its run.
+A full run takes hours.
+
+The hand-off views of each level are collected in build/handoff/LEVEL/ by
+`make handoff`, after a signoff run of that level:
+
+| File | Source |
+|---|---|
+| LEVEL.gds | ORFS 6_final.gds |
+| LEVEL.lef, LEVEL_CORNER.lib | slice: views from 6_final (slow, fast, typ); top: ORFS abstract from 6_final, one session per corner (slow, fast) |
+| LEVEL.v, LEVEL_synth.v | ORFS 6_final.v and the synthesized 1_2_yosys.v |
+| LEVEL_CORNER.spef | build/signoff/LEVEL/parasitics/ |
+| LEVEL.func.sdc, LEVEL.shift.sdc | constraints/ |
+
+## Make targets
+
+| Target | Does |
+|---|---|
+| `make ci` | the landing checks |
+| `make signoff` | both levels to GDS, `signoff run` of each, the project's own checks, hand-off |
+| `make slice-synth` ... `make slice-finish` | the slice up to that stage (synth, floorplan, place, cts, route, finish) |
+| `make slice-gp` | the slice's global placement on a current floorplan |
+| `make slice-views` | the slice's LEF and Liberty per corner, from `SLICE_VIEW_SOURCE` (3_place or 6_final) |
+| `make top-synth` ... `make top-finish` | the top up to that stage, reading the slice's views |
+| `make top-gp` | the top's global placement on a current floorplan |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/ |
+| `make bench`, `make coverage`, `make mutants` | signoff's function checks at both levels |
+| `make early` | `signoff run --early` on both levels |
+| `make checks`, `make check-floorplan` | the project's own checks |
+| `make model`, `make traces` | the reference model's checks and the port traces |
+| `make clean-slice`, `make clean-top` | remove a level's build and stamps |
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS
