@@ -646,6 +646,24 @@ drives the top region, the ingress strip and the clock pin of every slice, and i
 is balanced against each slice's own insertion delay. ``reg_clk`` drives only the
 north strip.
 
+The top's tree is built as follows (``flow/baboon_adf``):
+
+- Until the tree exists, each slice's clock pin is given an ideal latency of minus
+  the slice view's longest insertion (about 261 ps at SS), so that placement times
+  the request and response paths against the slice's registers and not its pin.
+- The tree builder clusters the slices and the 96 clock gates at most two to a
+  buffer within 25 um. Its default of four within 341 um spread the gated branches
+  over 120 ps.
+- Clock nets are routed on M6 and M7 and estimated as M6 before routing. Over the
+  slices only these layers are free, and on M4 the nets to the eastern slices took
+  the crowded strip along their pin edge.
+- After the tree, a buffer is put in front of each slice clock pin that arrives
+  more than 10 ps early against the registers' mean, until none does.
+- The top's scan chains are stitched again after the tree. Flops are grouped by
+  the net at their clock pin, the groups are ordered by clock arrival in bins of
+  40 ps, latest first, and by location within a bin. A chain hop into a later bin
+  never occurs, so scan hops between branches need no hold repair.
+
 Derived sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -7,13 +7,15 @@ export PLATFORM = asap7
 export REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export TOP_FLOW_DIR := $(REPO_DIR)/flow/baboon_adf
 export WORK_HOME ?= $(REPO_DIR)/build/baboon_adf
-export NUM_CORES ?= 6
+export NUM_CORES ?= 8
 
 # slice abstract
 export SLICE_VIEWS ?= $(REPO_DIR)/build/adf_slice/views
 export SLICE_LEF = $(SLICE_VIEWS)/adf_slice.lef
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/adf_slice_slow.lib
+export SLICE_GDS ?= $(REPO_DIR)/build/adf_slice/results/asap7/adf_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # corners
 export CORNER = WC
@@ -64,6 +66,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {40 40}
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_place.tcl
 
 # clock tree and repair
+# The stock macro clustering put up to four clock gates and slices on one
+# buffer across 341 um, and gated branches spread by 120 ps
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size 2 -macro_clustering_max_diameter 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export TOP_SLICE_TRIM ?= 1
@@ -74,6 +80,11 @@ export SETUP_SLACK_MARGIN = 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets on M6 and M7 pass over the slices. On M4 and up, the nets to
+# the eastern slices took the crowded strip along their pin edge and arrived
+# 60 to 80 ps after the estimate.
+export MIN_CLK_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

@@ -2,11 +2,14 @@
 
 source $::env(TOP_FLOW_DIR)/clock_report.tcl
 source $::env(TOP_FLOW_DIR)/slice_clocks.tcl
+source $::env(REPO_DIR)/flow/scan/stitch_chains.tcl
 
-# Port budgets follow the built tree, so read the constraints again before repair
+# Port budgets follow the built tree, so read the constraints again before
+# repair, without the slices' ideal latency
+unset_clock_latency [get_pins u_slice*/core_clk]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 # Trim the slices' clock pins to their views' insertion
@@ -17,6 +20,23 @@ if { $::env(TOP_SLICE_TRIM) } {
   estimate_parasitics -placement
 }
 
+# Stitch the chains again along the tree. Chains stitched by location hop
+# between branches up to 120 ps apart, and hold repair stalls on them.
+proc flop_clock_arrival { inst } {
+  return [pin_clock_arrival [$inst getName]/CLK slow]
+}
+sta::worst_slack_cmd max
+set scan_chains::arrival_command flop_clock_arrival
+set core_chains [stitch_scan_chains core_clk {16 17 18}]
+set register_chains [stitch_scan_chains reg_clk {19}]
+check_scan_chains {16 17 18 19} [concat $core_chains $register_chains]
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach chain [concat $core_chains $register_chains] {
+  puts $chain_file $chain
+}
+close $chain_file
+estimate_parasitics -placement
+
 # Report the tree as built
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 report_slice_clocks
@@ -26,12 +46,11 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup, then hold, then legalize. Hold repair stalls on scan hops
-# between gated and free branches of the tree and then adds buffers without
-# gain, so its buffers are capped at 5% of the instances. Reaching the cap is
-# an error (RSZ-0060) that keeps the buffers already inserted.
+# Repair setup, then hold, then legalize. Hold buffers are capped at 10% of
+# the instances, so that a stalled repair ends. Reaching the cap is an error
+# (RSZ-0060) that keeps the buffers already inserted.
 repair_timing_helper -setup
-if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
+if { [catch { repair_timing_helper -hold -max_buffer_percent 10 } message] } {
   utl::warn FLW 21 "hold repair stopped: $message"
 }
 detailed_placement

@@ -35,3 +35,10 @@ foreach layer [[$block getTech] getLayers] {
 # Swap every flop for its scan twin, with SE on scan_en
 source $::env(REPO_DIR)/flow/scan/replace_flops.tcl
 replace_scan_flops scan_en
+
+# Time the slices as the built tree will clock them. Their registers are
+# balanced with the top's, so their clock pins lead by the view's insertion.
+# Placement then sees the request paths' real budget. The post-tree hook
+# removes this latency again.
+source $::env(TOP_FLOW_DIR)/clock_report.tcl
+set_clock_latency -[lindex [slice_insertion slow] 1] [get_pins u_slice*/core_clk]

@@ -1,5 +1,5 @@
 # Before the clock tree
 
-# Estimate clock wires as M5, where the trunks run, in place of the
+# Estimate clock wires as M6, where the flow routes them, in place of the
 # platform's default clock resistance
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6

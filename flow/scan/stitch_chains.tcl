@@ -3,6 +3,11 @@
 namespace eval scan_chains {
   variable buffer_master BUFx2_ASAP7_75t_L
   variable band_height 5.4
+  variable group_band_height 21.6
+  # Set once the clock tree is built: a command that gives a flop's clock
+  # arrival in ps, and the width of the arrival bins that order the chains
+  variable arrival_command ""
+  variable arrival_bin 40.0
 }
 
 # Follow a clock pin back through buffers, inverters and clock gates to the
@@ -207,18 +212,25 @@ proc scan_chains::drive_output { port net } {
     set load [$buffer findITerm A]
   }
 
-  # Drop the tie cell that held the buffer's input
+  # Drop the tie cell that held the buffer's input. On a restitch the old
+  # net is returned, since buffers of the old chain may drive it.
   set old [$load getNet]
+  set kept ""
   if { $old != "NULL" } {
     $load disconnect
     foreach iterm [$old getITerms] {
-      drop_tie [$iterm getInst]
+      if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+        drop_tie [$iterm getInst]
+      }
     }
     if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } {
       odb::dbNet_destroy $old
+    } else {
+      set kept $old
     }
   }
   $load connect $net
+  return $kept
 }
 
 # Order units of flops in bands across the block, west to east and back
@@ -238,6 +250,94 @@ proc scan_chains::serpentine { units } {
     lappend ordered [lindex $item 2]
   }
   return $ordered
+}
+
+# Order units after the clock tree. Units are grouped by the net at their
+# clock pin, so that most hops stay on one leaf of the tree. Groups fall into
+# bins of clock arrival, latest first, and each bin is ordered by location. A
+# hop into a later bin never occurs, so no hop between bins can miss hold.
+proc scan_chains::order_by_tree { units } {
+  variable arrival_command
+  variable arrival_bin
+  variable band_height
+  variable group_band_height
+
+  set groups [dict create]
+  foreach unit $units {
+    set net [[[lindex $unit 0] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $unit
+  }
+
+  set bins [dict create]
+  dict for {net members} $groups {
+    set total 0.0
+    set count 0
+    foreach unit $members {
+      foreach inst $unit {
+        set arrival [{*}$arrival_command $inst]
+        if { $arrival eq "" } {
+          error "stitch_scan_chains: no clock arrival at [$inst getName]"
+        }
+        set total [expr { $total + $arrival }]
+        incr count
+      }
+    }
+    set bin [expr { int(floor($total / $count / $arrival_bin)) }]
+    dict lappend bins $bin [list [lindex $members 0 0] [serpentine $members]]
+  }
+
+  set ordered {}
+  foreach bin [lsort -integer -decreasing [dict keys $bins]] {
+    set saved $band_height
+    set band_height $group_band_height
+    set placed_groups [serpentine [dict get $bins $bin]]
+    set band_height $saved
+    foreach group $placed_groups {
+      lappend ordered {*}[lindex $group 1]
+    }
+  }
+  return $ordered
+}
+
+# Remove the buffers and inverters that fed scan inputs before a restitch and
+# now drive nothing. Each net in the list is followed back to its source.
+proc scan_chains::drop_orphans { nets } {
+  set removed 0
+  while { [llength $nets] } {
+    set next {}
+    foreach net $nets {
+      if { [llength [$net getBTerms]] } {
+        continue
+      }
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        } else {
+          incr loads
+        }
+      }
+      if { $loads } {
+        continue
+      }
+      if { $driver ne "" } {
+        set inst [$driver getInst]
+        if { ![is_buffer $inst] || [llength [input_iterms $inst]] != 1 } {
+          continue
+        }
+        set input [[lindex [input_iterms $inst] 0] getNet]
+        odb::dbInst_destroy $inst
+        incr removed
+        if { $input ne "NULL" } {
+          lappend next $input
+        }
+      }
+      odb::dbNet_destroy $net
+    }
+    set nets [lsort -unique $next]
+  }
+  return $removed
 }
 
 # Stitch the scan flops of one clock into chains between scan_in[k] and
@@ -284,7 +384,11 @@ proc stitch_scan_chains { clock_port indices {first_stage_pattern *first_stage*}
       lappend units [list $inst]
     }
   }
-  set units [scan_chains::serpentine $units]
+  if { $scan_chains::arrival_command eq "" } {
+    set units [scan_chains::serpentine $units]
+  } else {
+    set units [scan_chains::order_by_tree $units]
+  }
 
   # Cut the order into chains of nearly equal length
   set total [llength $flops]
@@ -321,9 +425,11 @@ proc stitch_scan_chains { clock_port indices {first_stage_pattern *first_stage*}
     # Connect scan inputs from the previous flop's output
     set net [scan_chains::input_net $in_port]
     set names {}
+    set old_nets {}
     foreach inst $order {
       set scan_input [$inst findITerm SI]
       if { [$scan_input getNet] != "NULL" } {
+        lappend old_nets [$scan_input getNet]
         $scan_input disconnect
       }
       $scan_input connect $net
@@ -335,7 +441,14 @@ proc stitch_scan_chains { clock_port indices {first_stage_pattern *first_stage*}
       }
       lappend names [$inst getName]
     }
-    scan_chains::drive_output $out_port $net
+    set old_output [scan_chains::drive_output $out_port $net]
+    if { $old_output ne "" } {
+      lappend old_nets $old_output
+    }
+    set removed [scan_chains::drop_orphans [lsort -unique $old_nets]]
+    if { $removed } {
+      puts "stitch_scan_chains: removed $removed buffers left without loads"
+    }
 
     puts "stitch_scan_chains: $in_port -> $out_port on $clock_port, [llength $order] flops"
     lappend result $names
