@@ -148,19 +148,19 @@ handoff-slice:
 	$(call copy_spef,build/signoff/adf_slice,$(SLICE_HANDOFF),adf_slice)
 	@echo "handoff: $$(ls $(SLICE_HANDOFF) | wc -l) files in $(SLICE_HANDOFF)"
 
-# The top's Liberty is written from 6_final in one session per corner,
-# because with both corners loaded every arc gets the slow clock-to-output.
+# The top's views are written from 6_final as the slice's are, one session
+# per corner and without the SDC's driving cells
 handoff-top:
 	$(MAKE) --no-print-directory top-finish
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/baboon_adf.gds
-	for corner in slow fast; do \
-	  rm -f $(TOP_RESULTS)/baboon_adf_$$corner.lib; \
-	  $(TOP_FLOW) do-generate_abstract CORNERS=$$corner; \
-	  cp $(TOP_RESULTS)/baboon_adf_$$corner.lib $(TOP_HANDOFF)/baboon_adf_$$corner.lib; \
+	for corner in slow fast typ; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+	    VIEW_DIR=$(abspath $(TOP_HANDOFF)) VIEW_SDC=$(CURDIR)/constraints/baboon_adf.func.sdc \
+	    VIEW_MACRO_LIBS=$(abspath $(SLICE_VIEWS))/adf_slice_@.lib RUN_LOG_NAME_STEM=handoff_$$corner; \
 	done
-	cp $(TOP_RESULTS)/baboon_adf.lef $(TOP_HANDOFF)/baboon_adf.lef
+	rm -f $(TOP_HANDOFF)/baboon_adf_*.sdc
 	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/baboon_adf.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_HANDOFF)/baboon_adf_synth.v
 	cp constraints/baboon_adf.func.sdc constraints/baboon_adf.shift.sdc $(TOP_HANDOFF)/

@@ -86,12 +86,13 @@ VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,adf_slice.lef adf_slice_slow.lib adf_sl
 
 slice-views: slice-$(VIEW_STAGE)
 	@status=0; \
-	$(STAMP) check views $(SLICE_STAMP_ARGS) --after $(VIEW_STAGE) --input flow/adf_slice/write_views.tcl \
+	$(STAMP) check views $(SLICE_STAMP_ARGS) --after $(VIEW_STAGE) --input flow/common/write_views.tcl \
 	  --value VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(addprefix --result ,$(VIEW_FILES)) || status=$$?; \
 	if [ $$status -eq 1 ]; then \
 	  rm -f $(SLICE_WORK)/stamps/views.json $(VIEW_FILES); \
 	  for corner in slow fast typ; do \
-	    $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/adf_slice/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) RUN_LOG_NAME_STEM=views_$$corner; \
+	    $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) \
+	      VIEW_DIR=$(abspath $(SLICE_VIEWS)) VIEW_SDC=$(CURDIR)/constraints/adf_slice.func.sdc RUN_LOG_NAME_STEM=views_$$corner; \
 	  done; \
 	  $(STAMP) write views $(SLICE_STAMP_ARGS) $(addprefix --result ,$(VIEW_FILES)); \
 	elif [ $$status -ne 0 ]; then \

@@ -1,17 +1,18 @@
-# Slice abstract views
+# Abstract views of a level
 
-# Write the slice's LEF and the Liberty view of one corner (VIEW_CORNER:
-# slow, fast or typ) from a database of the slice flow (VIEW_SOURCE, by
-# default 3_place). Each corner needs a session of its own, because with
-# several corners loaded every view gets the slow clock-to-output. The
-# constraints are the functional ones without set_driving_cell, which
-# write_timing_model would otherwise count into every arc.
+# Write the LEF and the Liberty view of one corner (VIEW_CORNER: slow, fast or
+# typ) of DESIGN_NAME into VIEW_DIR, from a database of the flow (VIEW_SOURCE,
+# by default 3_place) and the functional SDC (VIEW_SDC). Each corner needs a
+# session of its own, because with several corners loaded every view gets the
+# slow clock-to-output. The SDC's set_driving_cell lines are left out, since
+# write_timing_model would otherwise count the driver into every arc.
 
 source $::env(PLATFORM_TCL)
 
+set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
 set source [expr { [info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place" }]
-set views $::env(SLICE_VIEWS)
+set views $::env(VIEW_DIR)
 file mkdir $views
 
 # Read the corner's libraries only
@@ -19,17 +20,23 @@ set library_lists { slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typ TC_NLDM_LI
 if { ![dict exists $library_lists $corner] } {
   error "write_views: VIEW_CORNER must be slow, fast or typ, not $corner"
 }
+set libraries $::env([dict get $library_lists $corner])
+if { [info exists ::env(VIEW_MACRO_LIBS)] } {
+  lappend libraries {*}[string map [list @ $corner] $::env(VIEW_MACRO_LIBS)]
+} else {
+  lappend libraries {*}$::env(ADDITIONAL_LIBS)
+}
 define_corners $corner
-foreach library [concat $::env([dict get $library_lists $corner]) $::env(ADDITIONAL_LIBS)] {
+foreach library $libraries {
   read_liberty -corner $corner $library
 }
 read_db $::env(RESULTS_DIR)/$source.odb
 
 # Constrain without the input drivers
-set sdc_in [open $::env(SLICE_SDC)]
+set sdc_in [open $::env(VIEW_SDC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
-set view_sdc $views/adf_slice_$corner.sdc
+set view_sdc $views/${design}_$corner.sdc
 set sdc_out [open $view_sdc w]
 foreach line [split $sdc_text "\n"] {
   if { ![string match "set_driving_cell *" [string trimleft $line]] } {
@@ -55,6 +62,6 @@ if { [file exists $::env(RESULTS_DIR)/$source.spef] } {
 }
 
 # Write the views
-write_timing_model -library_name adf_slice_$corner -cell_name adf_slice $views/adf_slice_$corner.lib
-write_abstract_lef -bloat_occupied_layers $views/adf_slice.lef
-puts "write_views: $views/adf_slice_$corner.lib and adf_slice.lef from $source"
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+puts "write_views: $views/${design}_$corner.lib and $design.lef from $source"

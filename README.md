@@ -127,7 +127,7 @@ touched. A missing input file stops make with an error.
 | cts | `PRE_CTS_TCL`, `POST_CTS_TCL` |
 | route | global and detailed routing hooks |
 | finish | fill and final report hooks |
-| views (slice) | flow/adf_slice/write_views.tcl and `SLICE_VIEW_SOURCE` |
+| views (slice) | flow/common/write_views.tcl and `SLICE_VIEW_SOURCE` |
 
 A hook belongs to the stage that ORFS gives its variable in
 `$FLOW_HOME/scripts/variables.yaml`, and every project file that a hook or an SDC
@@ -153,7 +153,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | File | Source |
 |---|---|
 | LEVEL.gds | ORFS 6_final.gds |
-| LEVEL.lef, LEVEL_CORNER.lib | slice: views from 6_final (slow, fast, typ); top: ORFS abstract from 6_final, one session per corner (slow, fast) |
+| LEVEL.lef, LEVEL_CORNER.lib | views from 6_final (slow, fast, typ), one session per corner, from the functional SDC without its driving cells |
 | LEVEL.v, LEVEL_synth.v | ORFS 6_final.v and the synthesized 1_2_yosys.v |
 | LEVEL_CORNER.spef | build/signoff/LEVEL/parasitics/ |
 | LEVEL.func.sdc, LEVEL.shift.sdc | constraints/ |
