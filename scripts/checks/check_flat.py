@@ -14,7 +14,12 @@ from openroad_run import CHECKS, PLATFORM, REPO, CheckError, say
 CHECK = "check-flat"
 BUILD = os.path.join(REPO, "build", "flat")
 THREADS = 3
-CORNERS = {"slow": ("SS", "WC_NLDM_LIB_FILES_T"), "fast": ("FF", "BC_NLDM_LIB_FILES_T")}
+CORNERS = {"slow": ("SS", "WC_NLDM_LIB_FILES_T"), "fast": ("FF", "BC_NLDM_LIB_FILES_T"),
+           "typ": ("TT", "TC_NLDM_LIB_FILES_T")}
+SLACK_CORNERS = ("slow", "fast")
+# signoff's clock-pin slew limit for ASAP7, at the typical corner
+SLEW_CORNER = "typ"
+SLEW_LIMIT_PS = 60.0
 FLAVOURS = ("LVT", "RVT", "SLVT")
 MACRO_LIBS = ("fakeram_256x64.lib", "fakeram_256x128.lib")
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -148,7 +153,7 @@ def run_sta(environment, log_path, timeout, threads):
 
 
 def parse_session(lines):
-    figures = {"unannotated": [], "counts": {}}
+    figures = {"unannotated": [], "counts": {}, "registers": [], "tree": []}
     for line in lines:
         fields = line.split()
         if not fields:
@@ -165,6 +170,16 @@ def parse_session(lines):
             if len(fields) != 5:
                 raise CheckError(f"unparsed line: {line}")
             figures[fields[1]] = (float(fields[2]), float(fields[3]), int(fields[4]))
+        elif fields[0] == "REGISTER":
+            if len(fields) != 6:
+                raise CheckError(f"unparsed line: {line}")
+            early, late = (None, None) if "none" in fields[4:] else (float(fields[4]), float(fields[5]))
+            figures["registers"].append((fields[1], fields[2], fields[3], early, late))
+        elif fields[0] == "TREE":
+            if len(fields) != 6:
+                raise CheckError(f"unparsed line: {line}")
+            slew = None if fields[4] == "none" else float(fields[4])
+            figures["tree"].append((fields[1], fields[2], fields[3], slew, fields[5] == "1"))
     for key in ("blocks", "max", "min"):
         if key not in figures:
             raise CheckError(f"no {key} figures in the session")
@@ -194,6 +209,82 @@ def parse_paths(path):
     return groups
 
 
+# Clocks
+
+def clock_figures(figures, top):
+    """Arrival statistics per clock and group, and the clock tree slews."""
+    macros = {os.path.splitext(name)[0] for name in MACRO_LIBS}
+    blocks = figures["blocks"]
+    clocks = {}
+    unclocked, shared, macro_pins = [], [], []
+    for clock, pin, cell, early, late in figures["registers"]:
+        if cell in macros:
+            macro_pins.append(pin)
+        elif clock == "none" or early is None:
+            unclocked.append(pin)
+        elif "," in clock:
+            shared.append(pin)
+        else:
+            group = next((block for block in blocks if pin.startswith(block + "/")), top)
+            clocks.setdefault(clock, {}).setdefault(group, []).append(((early + late) / 2, pin))
+    if not clocks:
+        raise CheckError("no register with a clock arrival")
+
+    table = {}
+    for clock, groups in clocks.items():
+        every = [arrival for members in groups.values() for arrival in members]
+        rows = []
+        own = groups.get(top)
+        own_mean = sum(value for value, _ in own) / len(own) if own else None
+        for group in [top] + blocks:
+            if group not in groups:
+                continue
+            values = [value for value, _ in groups[group]]
+            mean = sum(values) / len(values)
+            offset = mean - own_mean if group != top and own_mean is not None else None
+            rows.append((group, len(values), min(values), mean, max(values), offset))
+        low, high = min(every), max(every)
+        table[clock] = {"rows": rows, "skew": high[0] - low[0], "earliest": low, "latest": high}
+
+    judged = [pin for pin in figures["tree"] if not pin[4]]
+    return {"clocks": table, "unclocked": unclocked, "shared": shared, "macro_pins": macro_pins,
+            "register_pins": {pin for _, pin, cell, _, _ in figures["registers"] if cell not in macros},
+            "slews": sorted(judged, key=lambda pin: -(pin[3] or 0.0)),
+            "boundary": sorted((pin for pin in figures["tree"] if pin[4]), key=lambda pin: -(pin[3] or 0.0))}
+
+
+def clock_lines(clock_report):
+    lines = []
+    for clock, found in sorted(clock_report["clocks"].items()):
+        lines.append(f"{clock}: skew {found['skew']:.1f} ps over all registers, earliest {found['earliest'][0]:.1f} ps "
+                     f"at {found['earliest'][1]}, latest {found['latest'][0]:.1f} ps at {found['latest'][1]}")
+        lines.append(f"    {'registers':<14} {'count':>6} {'min':>8} {'mean':>8} {'max':>8} {'offset':>8}")
+        for group, count, low, mean, high, offset in found["rows"]:
+            offset_text = f"{offset:>8.1f}" if offset is not None else f"{'':>8}"
+            lines.append(f"    {group:<14} {count:>6} {low:>8.1f} {mean:>8.1f} {high:>8.1f} {offset_text}")
+    return lines
+
+
+def write_clock_report(path, clock_report):
+    lines = ["", "CLOCKS", "",
+             "Clock arrival (ps) at the clock pin of every register, midway between early and late,",
+             "from the clock's rising edge. The offset is a group's mean less the mean of the",
+             "top's own registers.", ""]
+    lines += clock_lines(clock_report)
+    lines += ["", f"Registers without a clock: {len(clock_report['unclocked'])}",
+              f"Registers with several clocks: {len(clock_report['shared'])}",
+              f"Macro clock pins, left out: {len(clock_report['macro_pins'])}"]
+    lines += [f"    {pin}" for pin in clock_report["unclocked"] + clock_report["shared"]]
+    lines += ["", "Slew (ps) at every pin of the clock trees, worst first", ""]
+    for name, cell, direction, slew, _ in clock_report["slews"]:
+        lines.append(f"{'none' if slew is None else f'{slew:.1f}':>8}  {name} ({cell}, {direction})")
+    for name, cell, direction, slew, _ in clock_report["boundary"]:
+        lines.append(f"{'none' if slew is None else f'{slew:.1f}':>8}  {name} ({cell}, {direction}, "
+                     f"load of a clock port, not judged)")
+    with open(path, "a") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 # Levels
 
 def mode_name(sdc):
@@ -206,12 +297,14 @@ def time_session(environment, log, timeout, threads):
     lines = run_sta(environment, log, timeout, threads)
     figures = parse_session(lines)
     figures["groups"] = parse_paths(environment["FLAT_REPORT"])
+    figures["clock_report"] = clock_figures(figures, environment["FLAT_TOP"])
+    write_clock_report(environment["FLAT_REPORT"], figures["clock_report"])
     figures["warnings"] = [line for line in lines if line.startswith("Warning") and "Creating black box" not in line]
     figures["seconds"] = time.time() - started
     return figures
 
 
-def judge_session(label, figures, jobs, arguments):
+def judge_session(label, corner, figures, jobs, arguments):
     problems = []
 
     # slice copies
@@ -242,8 +335,10 @@ def judge_session(label, figures, jobs, arguments):
     for side, check in (("max", "setup"), ("min", "hold")):
         worst, total, count = figures[side]
         verdict = "pass" if worst >= 0 else "FAIL"
+        if corner not in SLACK_CORNERS:
+            verdict = "reported, judged at the slow and fast corners"
         say(CHECK, f"{label}: {check} WNS {worst:.1f} ps, TNS {total:.1f} ps, {count} violating endpoints: {verdict}")
-        if worst < 0:
+        if worst < 0 and corner in SLACK_CORNERS:
             problems.append(f"{label}: {check} WNS {worst:.1f} ps")
         for group, title in GROUPS.items():
             if (group, side) not in figures["groups"]:
@@ -253,6 +348,47 @@ def judge_session(label, figures, jobs, arguments):
                 say(CHECK, f"    {check}, {title}: no path")
             else:
                 say(CHECK, f"    {check}, {title}: {found[0]:.1f} ps from {found[1]} to {found[2]}")
+
+    # clock arrival across the levels
+    clock_report = figures["clock_report"]
+    for line in clock_lines(clock_report):
+        say(CHECK, f"{label}: {line}" if not line.startswith(" ") else line)
+    for kind, pins in (("without a clock", clock_report["unclocked"]), ("with several clocks", clock_report["shared"])):
+        if pins:
+            say(CHECK, f"{label}: {len(pins)} registers {kind}, left out, e.g. {pins[0]}")
+
+    # clock tree slew
+    slews = clock_report["slews"]
+    untimed = [pin for pin in slews if pin[3] is None]
+    over = [pin for pin in slews if pin[3] is not None and pin[3] > SLEW_LIMIT_PS]
+    worst = next((pin for pin in slews if pin[3] is not None), None)
+    registers = [pin for pin in slews if pin[3] is not None and pin[0] in clock_report["register_pins"]]
+    worst_text = f"worst {worst[3]:.1f} ps at {worst[0]} ({worst[1]})" if worst else "no slew"
+    if registers:
+        worst_text += f", at a register {registers[0][3]:.1f} ps ({registers[0][0]})"
+    if corner == SLEW_CORNER:
+        verdict = "pass" if worst and not over and not untimed else "FAIL"
+    else:
+        verdict = f"reported, judged at {SLEW_CORNER}"
+    say(CHECK, f"{label}: clock tree slew at {len(slews)} pins ({len(registers)} register clock pins), {worst_text}, "
+               f"limit {SLEW_LIMIT_PS:g} ps: {verdict}")
+    if over:
+        say(CHECK, f"{label}: {len(over)} clock tree pins over {SLEW_LIMIT_PS:g} ps, worst:")
+        for name, cell, _, slew, _ in over[:5]:
+            say(CHECK, f"    {name} ({cell}) {slew:.1f} ps")
+    if untimed:
+        say(CHECK, f"{label}: {len(untimed)} clock tree pins without a slew, e.g. {untimed[0][0]}")
+    for name, cell, _, slew, _ in clock_report["boundary"][:3]:
+        slew_text = "no slew" if slew is None else f"{slew:.1f} ps"
+        say(CHECK, f"{label}: clock port load {name} ({cell}) {slew_text}, set by the SDC's driving cell, not judged")
+    if corner == SLEW_CORNER:
+        if not worst:
+            problems.append(f"{label}: no clock tree pin with a slew")
+        if over:
+            names = ", ".join(f"{name} {slew:.1f} ps" for name, _, _, slew, _ in over[:3])
+            problems.append(f"{label}: {len(over)} clock tree pins over {SLEW_LIMIT_PS:g} ps, worst {names}")
+        if untimed:
+            problems.append(f"{label}: {len(untimed)} clock tree pins without a slew")
     return problems
 
 
@@ -294,7 +430,7 @@ def check_level(level, jobs, arguments, rows):
                 say(CHECK, f"{label}: {error}")
                 problems.append(f"{label}: {error}")
                 continue
-            problems += judge_session(label, figures, jobs, arguments)
+            problems += judge_session(label, corner, figures, jobs, arguments)
             say(CHECK, f"{label}: paths in {os.path.relpath(environment['FLAT_REPORT'], REPO)} "
                        f"({figures['seconds']:.0f} s)")
             rows.append((level, mode, corner, figures))
@@ -321,6 +457,20 @@ def write_summary(rows, failures, inputs, path):
                 if group != "all" and found is not None:
                     lines.append(f"{level} {mode} {corner} {check:<5} {title:<15} {found[0]:>8.1f}  "
                                  f"{found[1]} -> {found[2]}")
+    if rows:
+        lines += ["", "Clock arrival (ps) at the register clock pins, midway between early and late.",
+                  "The offset is a group's mean less the mean of the top's own registers.", ""]
+    for level, mode, corner, figures in rows:
+        lines += [f"{level} {mode} {corner} {line}" if not line.startswith(" ") else line
+                  for line in clock_lines(figures["clock_report"])]
+    if rows:
+        lines += ["", f"Clock tree slew (ps), judged against {SLEW_LIMIT_PS:g} ps at {SLEW_CORNER}", "",
+                  f"{'level':<11} {'mode':<6} {'corner':<6} {'pins':>6} {'over':>5} {'worst':>7}  pin"]
+    for level, mode, corner, figures in rows:
+        slews = [pin for pin in figures["clock_report"]["slews"] if pin[3] is not None]
+        over = sum(1 for pin in slews if pin[3] > SLEW_LIMIT_PS)
+        worst = f"{slews[0][3]:>7.1f}  {slews[0][0]}" if slews else f"{'none':>7}"
+        lines.append(f"{level:<11} {mode:<6} {corner:<6} {len(figures['clock_report']['slews']):>6} {over:>5} {worst}")
     lines += ["", "Result: " + ("FAIL" if failures else "PASS")] + [f"  {problem}" for problem in failures]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")

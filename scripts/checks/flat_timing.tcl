@@ -75,6 +75,56 @@ foreach side {max min} {
   puts "SLACK $side $worst $total [sta::endpoint_violation_count $side]"
 }
 
+# Clock arrival at every register, from its clock's rising edge
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set clocks [get_property $pin clocks]
+  set names [join [lsort [lmap clock $clocks {get_name $clock}]] ,]
+  set early none
+  set late none
+  set min_rise [get_property $pin arrival_min_rise]
+  set max_rise [get_property $pin arrival_max_rise]
+  if {[llength $clocks] == 1 && $min_rise ne "" && $max_rise ne ""} {
+    set edge [sta::time_sta_ui [[lindex $clocks 0] time rise]]
+    set early [expr {$min_rise - $edge}]
+    set late [expr {$max_rise - $edge}]
+  }
+  puts "REGISTER [expr {$names eq "" ? "none" : $names}] [get_full_name $pin] [get_property $cell ref_name] $early $late"
+}
+
+# Slew at every leaf pin that carries a clock. The loads of a clock port take
+# their slew from the SDC's driving cell, so they are marked apart.
+set boundary {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $source]] eq ""} {
+      continue
+    }
+    set net [get_nets -quiet [get_full_name $source]]
+    if {$net ne ""} {
+      foreach load [sta::net_load_pins $net] {
+        dict set boundary [get_full_name $load] 1
+      }
+    }
+  }
+}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} {
+    continue
+  }
+  set direction [get_property $pin direction]
+  if {$direction ne "input" && $direction ne "output"} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} {
+    set slew none
+  }
+  set cell [get_cells -of_objects $pin]
+  puts "TREE $name [get_property $cell ref_name] $direction $slew [dict exists $boundary $name]"
+}
+
 # Worst paths of each group, into the report
 set report $::env(FLAT_REPORT)
 set paths $::env(FLAT_PATHS)

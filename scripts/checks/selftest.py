@@ -10,9 +10,9 @@ CASES_FOLDER = "tests/cases/checks"
 PYTHON = sys.executable
 TIMEOUT = 1800
 
-FLAT_SMALL = ["check_flat.py", "--only", "top", "--top-out", f"{CASES_FOLDER}/flat_small/top",
-              "--top-module", "flat_small", "--slice-module", "flat_part", "--slices", "2",
-              "--top-sdc", f"{CASES_FOLDER}/flat_small.sdc"]
+FLAT_PARTS = ["check_flat.py", "--only", "top", "--top-module", "flat_small", "--slice-module", "flat_part",
+              "--slices", "2", "--top-sdc", f"{CASES_FOLDER}/flat_small.sdc"]
+FLAT_SMALL = FLAT_PARTS + ["--top-out", f"{CASES_FOLDER}/flat_small/top"]
 
 CASES = [
     ("xreset: SRAM models that OR each write",
@@ -50,6 +50,15 @@ CASES = [
     ("flat: part copies without extracted nets",
      FLAT_SMALL + ["--slice-out", f"{CASES_FOLDER}/flat_small/part_unextracted", "--corners", "slow"],
      ["unannotated: u_slice0/r_first/QN", "at most 5 allowed", "FAIL"]),
+    ("flat: top without its typical SPEF",
+     FLAT_SMALL + ["--slice-out", f"{CASES_FOLDER}/flat_small/part", "--corners", "typ"],
+     [f"missing {CASES_FOLDER}/flat_small/top/parasitics/TT.spef", "FAIL"]),
+    ("flat: clock net too heavy for the slew limit at typical",
+     FLAT_PARTS + ["--top-out", f"{CASES_FOLDER}/flat_small/top_heavy_clock",
+                   "--slice-out", f"{CASES_FOLDER}/flat_small/part", "--corners", "typ"],
+     ["clk: skew 0.1 ps over all registers", "u_slice0            1     60.8     60.8     60.8      0.1",
+      "clock tree slew at 5 pins (4 register clock pins)", "5 clock tree pins over 60 ps",
+      "u_slice0/r_first/CLK (DFFHQNx1_ASAP7_75t_R) 113.3 ps", "FAIL"]),
     ("clocks: slew limit below every clock pin",
      ["check_clocks.py", "--level", "clocks_small", "--db", f"{CASES_FOLDER}/clocks_small.def",
       "--sdc", f"{CASES_FOLDER}/clocks_small.sdc"],
