@@ -42,6 +42,7 @@ set step [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
 set side 15
 set index 0
 set tie_nets {}
+set spares {}
 foreach {cell_name total} $spare_mix {
   set master [$db findMaster $cell_name]
   for {set copy 0} {$copy < $total} {incr copy} {
@@ -54,7 +55,7 @@ foreach {cell_name total} $spare_mix {
       odb::dbITerm_connect [$tie findITerm L] $tie_net
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
-      $tie setDoNotTouch 1
+      lappend spares $tie
       lappend tie_nets $tie_net
     }
     set inst [odb::dbInst_create $block $master spare_$index]
@@ -66,12 +67,17 @@ foreach {cell_name total} $spare_mix {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
+    lappend spares $inst
     incr index
   }
+}
+
+# Connect the supplies first, since global_connect skips dont_touch cells
+global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
 }
 foreach tie_net $tie_nets {
   $tie_net setDoNotTouch 1
 }
-global_connect
 utl::info FLW 7 "spares: $index gates around ([expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}])"
