@@ -24,7 +24,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/baboon_adf/config.mk \
 .PHONY: help ci model traces traces-check bench bench-slice bench-top mutants \
 	coverage coverage-slice coverage-top slice-gp top-gp check-floorplan check-floorplan-faults \
 	early early-slice early-top placed-slice lock clean-slice clean-top \
-	handoff handoff-slice handoff-top signoff
+	handoff handoff-slice handoff-top signoff pictures
 
 help:
 	@echo "make ci              the landing checks (what .ci/run calls)"
@@ -205,6 +205,13 @@ signoff:
 	$(MAKE) --no-print-directory handoff SLICE_VIEW_SOURCE=6_final || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: done; each level's verdict is the last line of its signoff run above"
+
+# routed layout pictures for runs/
+pictures:
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_DB=$(SLICE_RESULTS)/6_final.odb \
+	  PICTURE_PNG=runs/adf_slice_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_RESULTS)/6_final.odb \
+	  PICTURE_PNG=runs/baboon_adf_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
 
 # landing checks
 ci:
