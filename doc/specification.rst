@@ -783,6 +783,16 @@ port is driven by BUFx2_ASAP7_75t_R and loaded with 8 fF. These budgets stand in
 ``signoff/adf_slice.toml`` and ``constraints/adf_slice.func.sdc``, and the top's
 paths into and out of the slices are timed against the slice's Liberty views.
 
+RTL freeze
+----------
+
+The RTL of both levels (rtl/) is frozen at commit ``f62a51d``, whose change, a
+register for the maintenance operand, came from the top's first clock-tree runs
+(run record "Top: clock tree, routing and first full pass"). A later change to the
+RTL needs a reason from a timing or sign-off report, a review finding or a failing
+test, and its commit message names that reason. The ECO revision is made on the
+routed database and is not part of the frozen RTL.
+
 ECO revision
 ------------
 

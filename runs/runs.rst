@@ -119,3 +119,36 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - 83,469 um2 placed
      - 22,355 synthesized
      - baboon_adf_cts_trial.rst
+   * - top r1
+     - ``baboon_adf``
+     - 4_cts (tree and repair)
+     - +0.01 ps (-455 ps before repair)
+     - 0
+     - +15.0 ps (1,072 hold buffers)
+     - not run
+     - not run
+     - 83,809 um2, 47%
+     - 22,277 synthesized
+     - baboon_adf_route.rst
+   * - top r1
+     - ``baboon_adf``
+     - 5_1_grt (global route and repair)
+     - -7.5 ps
+     - -116 ps
+     - +13.7 ps (346 more hold buffers)
+     - 0
+     - not run
+     - 83,935 um2, 48%
+     - 22,277 synthesized
+     - baboon_adf_route.rst
+   * - top r1
+     - ``baboon_adf``
+     - 6_final, whole signoff run
+     - -36.8 ps
+     - -1,129 ps
+     - -7.2 ps SS, -6.8 ps FF (9 endpoints)
+     - 0
+     - 0 (router); drc deck: M6.W.2 and V7.M7.EN.1 at the grid's via stacks
+     - die 178,320 um2, cells 3,855 um2
+     - 22,269 synthesized
+     - baboon_adf_route.rst

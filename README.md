@@ -9,62 +9,81 @@ levels: the lookup slice `adf_slice` (five SRAMs), hardened once and placed eigh
 times, and the top `baboon_adf`, which holds the ingress ports, the 18-entry issue
 window, dispatch, two reorder buffers, maintenance and the register port.
 
-![Placed top](runs/baboon_adf_placed.png)
+![Routed top](runs/baboon_adf_routed.png)
 
-The placed top (run 4 in runs/runs.rst, drawn by scripts/layout_picture.py): the
-eight slices in rose, the receive packet buffer's quarter in purple, the issue window
-in red, the reorder buffers in blue, ingress in green, maintenance in cyan, the
-register port in yellow and dispatch in orange.
+The routed top of run r1 (runs/baboon_adf_route.rst), drawn by
+flow/common/save_picture.tcl with the supply nets hidden: the eight slices in rose,
+the receive packet buffer's quarter in purple, the top's logic between the slices at
+the inner corner of the L. runs/adf_slice_routed.png shows the routed slice.
 
 The design is not signed off. The slice `adf_slice` passes its whole sign-off run
-at its own level (SIGNOFF PASS, runs/adf_slice_signoff.rst). The top is placed on
-its designed floorplan at full size (eight slices, 40 SRAMs), and its clock tree,
-routing and sign-off are still to come. The table gives what is measured and what is
-still open.
+(SIGNOFF PASS). The top has been taken through its clock tree, routing and GDS at
+full size, and its first whole sign-off run gives SIGNOFF FAIL on the misses that
+signoff/pending lists. The table gives what is measured and what is still open.
 
 ## Targets against measured results
 
+Top figures come from run r1: the flow of commit `3279b02` run stage by stage
+(runs/baboon_adf_route.rst), judged by `signoff run signoff/baboon_adf.toml -D variant=r1`.
+Slice figures come from `signoff run signoff/adf_slice.toml` on the slice that
+`make signoff` rebuilt at commit `4050445`. Figures that involve the SRAMs rest on the
+typical-only fakeram Liberty with a 10% derate and are estimates.
+
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.636 (RTL, workload run); model 1.645 | `make bench-top` (signoff bench and goals), `35acdb9` | met on RTL |
-| Latency without conflicts | at most 12 cycles | 10 cycles | `make bench-top`, `35acdb9` | met on RTL |
-| Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles | bench run `grant_seq`, `35acdb9` | met on RTL |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +150 ps routed, both modes | signoff run, runs/adf_slice_signoff.rst, `f83f8cb` | signed off (slice level) |
-| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -6.2 ps after detailed placement, 0.0 ps after placement's setup repair (placed, ideal clock) | runs/baboon_adf_placement.rst, run 4, `35acdb9` | open: no clock tree yet |
-| Hold at SS and FF | slack at least 0 | slice +11.3 ps (SS), +13.5 ps (FF); top not measured with a tree | signoff run, runs/adf_slice_signoff.rst, `f83f8cb` | slice signed off; top open |
-| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass | `make early` (CI), `8d17b71` | met before routing |
-| SLVT share | at most 28% of cells | slice 0.5%, top 12.7% | `make check-vt` on the placed levels (top run 2) | met so far |
-| Slice starting utilization | 53% | 52.9% (CORE_UTILIZATION 53) | `make check-util`, slice placement | met |
-| Channels between slices | at most 12 um | 10.8 um | `make check-util`, top placement | met |
-| Static IR drop per rail | 0.5% slice, 1.5% top | slice 0.136% VDD, 0.121% VSS (estimate: typical-only SRAM power); top not run | signoff run, `f83f8cb` | slice signed off; top open |
-| Cells | slice 40,000 and top 30,000 planned at most | slice 4,935; top 22,347 own cells | flow synthesis (slice sign-off run, top run 4), `f83f8cb`, `35acdb9` | met |
-| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% / 98.6% | `signoff run ... --only coverage`, `2935244` | met |
-| Mutants | 26 of 30 and 14 of 20 | slice passes; top 27 of 30 and 18 of 20 | `make mutants`, `2536bf2` | met |
-| Outline, pin edges, slots, chains | as planned | check_floorplan passes on both placed levels | `make check-floorplan` | met |
-| DRC, LVS, equivalence, gate simulation, power | no error | slice: all pass, 22.2 mW at TT (estimate); top: not run | signoff run, `f83f8cb` | slice signed off; top open |
+| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run); model 1.645 | signoff bench and goals, r1 run, `3279b02` | met on RTL |
+| Latency without conflicts | at most 12 cycles | 10 cycles | signoff goals, r1 run, `3279b02` | met on RTL |
+| Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles | bench run `grant_seq`, `3279b02` | met on RTL |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +149.7 ps routed, both modes | slice signoff run, `4050445` | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -36.8 ps (72 endpoints, the maintenance operand register) | r1 signoff run, `3279b02` | open (pending) |
+| Hold at SS and FF | slack at least 0 | slice +11.3 / +13.5 ps; top -7.2 ps SS, -6.8 ps FF (9 endpoints) | signoff runs as above | slice met; top open (pending) |
+| Flat timing across both levels | slack at least 0 | paths into and out of the slices +133.6 ps setup, +24.8 ps hold at SS; the top's own misses as above | `make check-flat` on the r1 run | open with the top's misses |
+| Clock-pin slew at TT | at most 60 ps | slice 26.6 ps; top 73.1 ps at 13 ingress port registers | signoff clocks, `make check-clocks` | slice met; top open (pending) |
+| Port registers against the mean clock arrival | within 5% of the period | top: ingress port registers 75 ps early at SS | signoff clocks, r1 | open (pending) |
+| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs as above | met |
+| SLVT share | at most 28% of cells | slice 0.4%, top 10.0% | `make check-vt` on both routed levels | met |
+| Slice starting utilization | 53% | 52.9% | `make check-util` | met |
+| Channels between slices | at most 12 um | 10.8 um | `make check-util` | met |
+| Static IR drop per rail | 0.5% slice, 1.5% top | slice 0.136% (estimate); top not measured: the spare cells' supply pins are on no net | signoff ir | slice met; top open (pending) |
+| Cells | slice 40,000 and top 30,000 planned at most | slice 4,935; top 22,269 own cells | signoff size | met |
+| Coverage | 90% of lines and branches | both levels pass (top 100% of lines, 98.6% of branches) | signoff coverage, in CI | met |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass | signoff mutants | met |
+| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan` on both routed levels | met |
+| Reset with four-state simulation | no unknown control output | slice and top pass | `make check-xreset` | met |
+| DRC, LVS, equivalence, gate simulation | no error | slice: all pass. Top: LVS, equivalence and rtl pass; DRC fails M6.W.2 and V7.M7.EN.1 at the grid's via stacks; gate simulation stops on a slice assertion at start-up | signoff runs as above | slice signed off; top open (pending) |
+| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.7 mW with the slices (estimate) | signoff power | reported |
 | ECO revision | signed off like the base | not built | | open |
 
 ## Status
 
-Closed at this point: the specification and interface (doc/), the reference model
-with the window depth (18 entries) and reorder-buffer depth (34 slots) it sets, the RTL
-of both levels, the testbenches (all runs pass on the RTL at both levels; coverage
-and mutants meet their bars), the constraints of both modes, and the floorplans of
-both levels through placement.
+Closed: the specification and interface (doc/), the reference model, the RTL of
+both levels, frozen at commit `f62a51d` (the specification, section RTL freeze), the
+testbenches with coverage and mutants, the constraints of both modes, the floorplans,
+the clock trees, scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF
+PASS), flat timing, and the project's own checks on the routed levels.
 
-The slice is signed off at its level: `signoff run signoff/adf_slice.toml` gives
-SIGNOFF PASS in both modes, and runs/signoff.csv holds its figures.
+Open, each with its row in signoff/pending:
 
-Open: the top's clock tree, routing and GDS and its whole `signoff run` (at the top
-only lock, design, bench, goals, coverage, mutants and the early constraint checks
-have been run); flat timing across the hierarchy; the scan shift simulation and clock
-checks on the top's final database; `make signoff`; RTL freeze; the ECO revision.
-A first clock-tree trial of the top (runs/baboon_adf_cts_trial.rst) routes globally
-without overflow, but on global-route parasitics it leaves -245 ps of setup and
--145 ps of hold: gated and free clock branches arrive 125 ps apart, scan chains
-stitched by location hop between them, and the slices' clock balance does not
-survive routing. The SRAM figures rest on the typical-only fakeram Liberty with a
-10% derate and are estimates.
+- The top's setup (-36.8 ps), hold (-7.2 ps) and slew misses on the maintenance
+  operand register's wires and at two inputs. The ECO stage flow/baboon_adf/eco.tcl
+  repairs them on signoff's parasitics (setup +10.5 ps and hold +10.1 ps on its own
+  timing, 115 cells) but its detailed route did not finish in this pass, so the
+  routed top is the unrepaired r1.
+- DRC at the power grid's via stacks from M5 to M8 (M6.W.2, V7.M7.EN.1).
+- The ingress port registers' gated clock branch: 75 ps early at SS and 73 ps of slew
+  at TT. The project's own clock check also finds 67 tree pins over 60 ps at TT, the
+  worst (150 ps) at leaf buffer inputs on long M6 clock nets.
+- Gate-level simulation at the top stops at 1 ns from every start on the slice RTL's
+  op-spacing assertion, which is live while the top's reset synchronizer still holds
+  its random start. The fix is an assertion guard, an RTL change after freeze.
+- The spare cells' supply pins (grid, ir): fixed in the flow, not in the r1 layout.
+- `make signoff` has been run from the committed flow through the slice (rebuilt
+  from its floorplan on a changed input), the slice views and the top up to detailed
+  route, and was stopped there for time. The top's routed database comes from run
+  r1, the same flow stage by stage. A whole `make signoff` run takes about four
+  hours.
+- The eastern slices' clocks arrive 72 to 85 ps late on routed wires (absorbed by
+  repair; cause not found), and the ECO revision is not built.
 
 ## Using the repository
 
@@ -72,17 +91,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the locked limits, the design description, the testbenches and the goals
-of both levels with `signoff` (with mutants), the reference model and its traces,
-takes the slice through placement with the floorplan check and signoff's placement,
-macro and supply checks, writes the slice's views, synthesizes the top, runs
-`signoff --early` on both levels and the project's own checks that need no routed
-database. It takes about 10 minutes on 15 cores and ends with a line
-`ci: N passed, N failed`.
+It checks the locked limits, the design description, the testbenches, coverage and
+the goals of both levels with `signoff` (with mutants), the reference model and its
+traces, takes the slice through placement with the floorplan check and signoff's
+placement, macro and supply checks, writes the slice's views, synthesizes the top,
+runs `signoff --early` on both levels and the project's own checks that need no
+routed database, each with its bad input. It takes about 13 minutes on 15 cores and
+ends with a line `ci: N passed, N failed`.
 
-Other targets: `make model`, `make traces`, `make bench`, `make mutants`,
-`make slice-place`, `make slice-views`, `make top-place`, `make check-floorplan`,
-`make checks` (the project's own checks) and `make early`. `make help` lists them.
+`make signoff` is the full pass: both levels to GDS, a `signoff run` of each, the
+project's own checks on the final databases (with flat timing) and the hand-off
+views. The targets are listed under Make targets below, and `make help` prints them.
 
 | folder | contents |
 |---|---|
