@@ -231,6 +231,18 @@ beside the slices' request pins, 166 ps of wire away from the select.
      - first run
      - recorded on the final run
 
+With the crossings and unread inputs listed, the pending rows written and the figures
+recorded, the same layout was judged whole again (commit ``e683847``):
+
+.. code-block:: text
+
+   signoff run signoff/baboon_adf.toml -D variant=r1 -j 8
+   OPEN  drc          3 of 5 items passed, 1924 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN baboon_adf (not signed off): 23 passed; open: gatesim, grid, ir, drc,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 Flat timing and own checks
 --------------------------
 
@@ -265,8 +277,12 @@ routes them again. Its repair on r1 (variant r1eco) reached setup +10.5 ps and h
 50 of them to a faster Vt). Two attempts stopped before routing: incremental global
 routing around the repair failed on a partly routed net (``RSZ-0074``), and
 ``detailed_route -bottom_routing_layer`` is refused by this OpenROAD (``DRT-0509``).
-The third attempt's detailed route re-checks every tile at 4 threads and did not
-finish within this pass, so no repaired layout has been judged.
+The third attempt's detailed route works through every tile at 4 threads. After 25
+minutes its first iteration had covered 60% of the tiles with 2,467 markers and
+rising, and the run was stopped, so no repaired layout has been judged. The 315
+nets whose wires it drops, several of them long nets to the slices, are likely too
+many for a local repair. Dropping only the wires near moved pins, or routing
+the ECO's nets with the rest held, is the next step.
 
 Open
 ----

@@ -53,6 +53,17 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 9,952 um2, 55.5%
      - 4,935 synthesized, 7,168 placed
      - adf_slice_signoff.rst
+   * - slice, rebuilt by make signoff
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +149.7 ps
+     - 0
+     - +11.3 ps SS, +13.5 ps FF
+     - 0
+     - 0 judged
+     - die 9,952 um2
+     - 4,935 synthesized
+     - baboon_adf_route.rst (SIGNOFF PASS, figures equal to the earlier sign-off)
    * - top, W = 24
      - ``baboon_adf``
      - 3_6 (repair after placement)

@@ -18,15 +18,16 @@ the inner corner of the L. runs/adf_slice_routed.png shows the routed slice.
 
 The design is not signed off. The slice `adf_slice` passes its whole sign-off run
 (SIGNOFF PASS). The top has been taken through its clock tree, routing and GDS at
-full size, and its first whole sign-off run gives SIGNOFF FAIL on the misses that
-signoff/pending lists. The table gives what is measured and what is still open.
+full size, and its whole sign-off run gives SIGNOFF OPEN: 23 checks pass, and
+gatesim, grid, ir, drc, slack, clocks and electrical stay open with the rows of
+signoff/pending. The table gives what is measured and what is still open.
 
 ## Targets against measured results
 
 Top figures come from run r1: the flow of commit `3279b02` run stage by stage
 (runs/baboon_adf_route.rst), judged by `signoff run signoff/baboon_adf.toml -D variant=r1`.
 Slice figures come from `signoff run signoff/adf_slice.toml` on the slice that
-`make signoff` rebuilt at commit `4050445`. Figures that involve the SRAMs rest on the
+`make signoff` rebuilt at commit `3279b02`. Figures that involve the SRAMs rest on the
 typical-only fakeram Liberty with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
@@ -34,7 +35,7 @@ typical-only fakeram Liberty with a 10% derate and are estimates.
 | Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run); model 1.645 | signoff bench and goals, r1 run, `3279b02` | met on RTL |
 | Latency without conflicts | at most 12 cycles | 10 cycles | signoff goals, r1 run, `3279b02` | met on RTL |
 | Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles | bench run `grant_seq`, `3279b02` | met on RTL |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +149.7 ps routed, both modes | slice signoff run, `4050445` | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +149.7 ps routed, both modes | slice signoff run, `3279b02` | signed off (slice level) |
 | Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -36.8 ps (72 endpoints, the maintenance operand register) | r1 signoff run, `3279b02` | open (pending) |
 | Hold at SS and FF | slack at least 0 | slice +11.3 / +13.5 ps; top -7.2 ps SS, -6.8 ps FF (9 endpoints) | signoff runs as above | slice met; top open (pending) |
 | Flat timing across both levels | slack at least 0 | paths into and out of the slices +133.6 ps setup, +24.8 ps hold at SS; the top's own misses as above | `make check-flat` on the r1 run | open with the top's misses |
@@ -67,8 +68,8 @@ Open, each with its row in signoff/pending:
 - The top's setup (-36.8 ps), hold (-7.2 ps) and slew misses on the maintenance
   operand register's wires and at two inputs. The ECO stage flow/baboon_adf/eco.tcl
   repairs them on signoff's parasitics (setup +10.5 ps and hold +10.1 ps on its own
-  timing, 115 cells) but its detailed route did not finish in this pass, so the
-  routed top is the unrepaired r1.
+  timing, 115 cells), but its detailed route was stopped after 25 minutes with its
+  markers rising, so the routed top is the unrepaired r1.
 - DRC at the power grid's via stacks from M5 to M8 (M6.W.2, V7.M7.EN.1).
 - The ingress port registers' gated clock branch: 75 ps early at SS and 73 ps of slew
   at TT. The project's own clock check also finds 67 tree pins over 60 ps at TT, the
