@@ -384,9 +384,20 @@ module adf_slice
     end
   end
 
-  // Check the op spacing that the issue logic guarantees
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(req_valid & (request_valid | access_valid | decode_valid)));
+  // Check the op spacing that the issue logic guarantees. The checks start at
+  // the first reset: before it, the issue logic and the reset synchronizer
+  // that drive these inputs hold whatever state power-up left. This register
+  // feeds only the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(read_access & ((|way_write) | row_write)));
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !(req_valid & (request_valid | access_valid | decode_valid)));
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !(read_access & ((|way_write) | row_write)));
 
 endmodule

@@ -562,7 +562,9 @@ module baboon_adf_tb;
           && (!vrd_valid_now[port] || vrd_data_now[port] != verdict_waiting_data[port]))
         fail($sformatf("port %0d: verdict %h withdrawn before its transfer", port, verdict_waiting_data[port]));
       verdict_waiting[port] = 1'b0;
-      if (vrd_valid_now[port] && !core_quiet) begin
+      // Before the first reset has acted, the verdict ports carry whatever
+      // state power-up left, and no header has been accepted yet.
+      if (vrd_valid_now[port] && !core_quiet && core_resets_seen != 0) begin
         if (!latency_shown[port] && scoreboard[port].size() != 0) begin
           latency = int'(cycle - scoreboard[port][0].accept_cycle);
           latency_shown[port] = 1'b1;
