@@ -793,6 +793,17 @@ RTL needs a reason from a timing or sign-off report, a review finding or a faili
 test, and its commit message names that reason. The ECO revision is made on the
 routed database and is not part of the frozen RTL.
 
+Changes after freeze:
+
+- ``3407c44`` guards the slice's two op-spacing assertions until the slice's first
+  reset. Reason: a failing test. The top's gate-level simulation (signoff gatesim
+  on run r1) stopped at 1 ns from every random start, because the assertions were
+  live while the top's reset synchronizer still held its power-up state. The guard
+  register feeds only the assertions and is not in the netlist, but the mapping of
+  the slice's logic changed with it (4,993 cells after synthesis against 4,935), so
+  the slice is rebuilt and judged again. The same commit makes the top bench judge
+  verdict transfers only once a core reset has acted.
+
 ECO revision
 ------------
 

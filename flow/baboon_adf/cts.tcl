@@ -2,6 +2,7 @@
 
 source $::env(TOP_FLOW_DIR)/clock_report.tcl
 source $::env(TOP_FLOW_DIR)/slice_clocks.tcl
+source $::env(TOP_FLOW_DIR)/port_clocks.tcl
 source $::env(REPO_DIR)/flow/scan/stitch_chains.tcl
 
 # Port budgets follow the built tree, so read the constraints again before
@@ -19,6 +20,14 @@ if { $::env(TOP_SLICE_TRIM) } {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Move the port registers' early gated branches to the registers' mean
+report_port_clocks core_clk slow
+balance_port_clocks core_clk
+detailed_placement
+estimate_parasitics -placement
+report_port_clocks core_clk slow
+report_port_clocks core_clk fast
 
 # Stitch the chains again along the tree. Chains stitched by location hop
 # between branches up to 120 ps apart, and hold repair stalls on them.

@@ -16,11 +16,14 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# The default via arrays above M6 break the deck's cut spacing (V6 and V8)
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# The default via arrays above M6 break the deck's cut spacing (V6 and V8).
+# A stack from a 0.12 um M5 strap to the 1.6 um M8 strap drew M6 pads 1.54 um
+# tall (M6.W.2 allows 0.64) and V7 cuts past the M7 pad's end (V7.M7.EN.1);
+# six rows of cuts give 0.44 um pads and equal cut rows on every layer.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Via stacks from the M8 mesh down to each slice's M5 supply pins
 define_pdn_grid -name slices -macro -cells adf_slice -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
