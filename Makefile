@@ -24,7 +24,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/baboon_adf/config.mk \
 .PHONY: help ci model traces traces-check bench bench-slice bench-top mutants \
 	coverage coverage-slice coverage-top slice-gp top-gp check-floorplan check-floorplan-faults \
 	early early-slice early-top placed-slice lock clean-slice clean-top \
-	handoff handoff-slice handoff-top signoff pictures
+	handoff handoff-slice handoff-top signoff pictures top-eco
 
 help:
 	@echo "make ci              the landing checks (what .ci/run calls)"
@@ -40,6 +40,7 @@ help:
 	@echo "make top-finish      the top from RTL to a routed, filled GDS"
 	@echo "make signoff         both levels to GDS, signoff run of each, the project's own checks, hand-off"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
+	@echo "make top-eco         timing ECO on the routed top (variant eco), on signoff's last parasitics"
 	@echo "make check-floorplan floorplan and scan targets on the placed databases"
 	@echo "make early           signoff --early on both levels"
 	@echo "make checks         the project's own checks (reset X-state, scan shift, Vt share, utilization, clocks)"
@@ -205,6 +206,26 @@ signoff:
 	$(MAKE) --no-print-directory handoff SLICE_VIEW_SOURCE=6_final || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: done; each level's verdict is the last line of its signoff run above"
+
+# Timing ECO on the routed top: flow/baboon_adf/eco.tcl repairs a copy of the
+# base variant (variant eco) on the parasitics of the top's last whole signoff
+# run, routes the changes, and the flow's final report and GDS follow. Judge it
+# with: signoff run signoff/baboon_adf.toml -D variant=eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco
+TOP_ECO_SPEF = $(TOP_WORK)/eco_spef
+ECO_SPEF_SOURCE ?= build/signoff/baboon_adf/parasitics
+ECO_ARGS = ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_HALO=2
+top-eco:
+	@test -f $(TOP_RESULTS)/6_1_fill.odb || { echo "top-eco: no routed top in $(TOP_RESULTS)"; exit 1; }
+	@test -f $(ECO_SPEF_SOURCE)/SS.spef -a -f $(ECO_SPEF_SOURCE)/FF.spef || { echo "top-eco: no SPEF in $(ECO_SPEF_SOURCE)"; exit 1; }
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_SPEF) $(TOP_WORK)/logs/asap7/baboon_adf/eco
+	mkdir -p $(TOP_ECO_SPEF)
+	cp $(ECO_SPEF_SOURCE)/SS.spef $(ECO_SPEF_SOURCE)/FF.spef $(TOP_ECO_SPEF)/
+	cp -a $(TOP_RESULTS) $(TOP_ECO_RESULTS)
+	$(TOP_FLOW) FLOW_VARIANT=eco $(ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	@# ORFS's run target returns tee's status, so the script's last line decides
+	grep -q "^eco: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco/6_0_eco.log
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # routed layout pictures for runs/
 pictures:

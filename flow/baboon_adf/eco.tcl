@@ -6,6 +6,9 @@
 # and GDS steps (do-6_report do-gds) follow it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+# The flow's cell list: without it repair takes the weak hold buffers and the
+# xp cells that the flow bars (an HB1xp67 drove a 35 fF wire at 686 ps)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Connect every supply pin, the spares' too, which global_connect skips
 # while they are dont_touch
@@ -35,8 +38,10 @@ report_worst_slack -min
 # this timing and signoff's
 remove_fillers
 set masters [dict create]
+set locations [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -58,19 +63,56 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Drop the old wires of every net on a new or resized cell, whose pins no
-# longer match them, so that the router draws them again. Incremental global
-# routing around repair stopped on a partly routed net (RSZ-0074), so global
-# routing runs again in full and the router keeps every wire left in place.
-set changed_nets [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+# Drop the old wires of every net on a new, resized or moved cell, whose pins
+# no longer match them, so that the router draws them again. The router also
+# stopped on an untouched pin beside such cells, which its old wires left
+# without an access point (DRT-1231), so the nets of every cell within
+# ECO_HALO um of a changed one are dropped too. Incremental global routing
+# around repair stopped on a partly routed net (RSZ-0074), so global routing
+# runs again in full; it routes only the nets without wires.
+set block [ord::get_db_block]
+set halo [expr { round([info exists ::env(ECO_HALO)] ? $::env(ECO_HALO) * [$block getDbUnitsPerMicron] : 2 * [$block getDbUnitsPerMicron]) }]
+set changed_boxes {}
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+       && [dict get $locations $name] eq [$inst getLocation] } {
     continue
   }
+  dict set changed_cells $name 1
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+                              [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+}
+proc eco_overlaps { box boxes } {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other a0 b0 a1 b1
+    if { $x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+set changed_nets [dict create]
+set near_cells 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { ![eco_overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $changed_boxes] } {
+    continue
+  }
+  incr near_cells
+  # A clock net keeps its wires unless its own pins changed, so that the
+  # tree stays as it was built and timed
+  set own [dict exists $changed_cells [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+         && ($own || [$net getSigType] ne "CLOCK") } {
       dict set changed_nets [$net getName] $net
     }
   }
@@ -83,21 +125,50 @@ dict for {name net} $changed_nets {
     incr dropped
   }
 }
-puts "eco: [expr { [llength [[ord::get_db_block] getInsts]] - [dict size $masters] }] cells added, wires of $dropped nets dropped"
+puts "eco: [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added, [llength $changed_boxes] changed or moved, $near_cells cells within the halo, wires of $dropped nets dropped"
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -verbose
 
 # Route the changed nets, fill the rows and connect the supplies again
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# A pin that the router still finds without an access point (DRT-1231) has
+# its cell's nets dropped as well, and the route runs again, at most thrice.
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 } message] } {
+    break
+  }
+  # The error names only its id; the pin is in the log that the flow keeps
+  flush stdout
+  set log_text ""
+  set log_file [file join $::env(LOG_DIR) [expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco" }].log]
+  if { [file exists $log_file] } {
+    set stream [open $log_file]
+    set log_text [read $stream]
+    close $stream
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $log_text]
+  if { $attempt >= 3 || $message ne "DRT-1231" || [llength $pins] == 0 } {
+    error "eco: detailed route failed: $message"
+  }
+  set inst_name [lindex $pins end]
+  set inst [$block findInst [string map {\\ ""} $inst_name]]
+  if { $inst eq "NULL" } {
+    error "eco: detailed route failed on $inst_name, which is not an instance: $message"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: attempt $attempt stopped at $inst_name without an access point; its nets dropped"
+  global_route -allow_congestion -verbose
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Report the result on estimated parasitics for the changed nets
-estimate_parasitics -placement
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-
+# The flow's final report (do-6_report) times the result on extracted
+# parasitics; placement estimates of every net here would not compare
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: done"
