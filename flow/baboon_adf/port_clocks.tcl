@@ -4,7 +4,8 @@
 # registers' mean arrival (the specification's clock limits). The tree builder
 # balances a gated branch against the free ones only coarsely, and the ingress
 # port registers' branch came out 75 ps early. A buffer in front of the clock
-# gate moves the whole branch later, as delay_slice_clock does for a slice.
+# gate moves the whole branch later, as delay_slice_clock does for a slice
+# (delay_clock_pin in slice_clocks.tcl).
 
 # Data ports: every port except clocks, resets, scan and test controls
 proc port_is_data { name } {
@@ -12,87 +13,72 @@ proc port_is_data { name } {
                  && ![string match scan_* $name] && ![string match test_* $name] }]
 }
 
+# Names of the flops reached from nets through combinational cells: forward
+# to the flops whose D pins the nets feed, or backward to the flops that drive
+# them. Slices and clock gates end a path.
+proc trace_to_flops { nets direction } {
+  if { $direction eq "forward" } {
+    set near isInputSignal
+    set far isOutputSignal
+  } else {
+    set near isOutputSignal
+    set far isInputSignal
+  }
+  set found [dict create]
+  set seen [dict create]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if { [dict exists $seen [$net getId]] } {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm $near] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [string match ICG* [$master getName]] } {
+        continue
+      }
+      if { [$master isSequential] } {
+        if { $direction ne "forward" || [[$iterm getMTerm] getName] eq "D" } {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if { [$other $far] && [$other getNet] ne "NULL" } {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Names of the flops of one clock that capture from a data input or launch to
-# a data output, found through the combinational cells between them
+# a data output
 proc port_register_names { clock } {
   set clocked [dict create]
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     dict set clocked [[sta::sta_to_db_inst $cell] getName] 1
   }
-  set block [ord::get_db_block]
-  set found [dict create]
-  set seen [dict create]
-  set forward {}
-  set backward {}
-  foreach bterm [$block getBTerms] {
+  set inputs {}
+  set outputs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if { $net eq "NULL" || ![port_is_data [$bterm getName]] } {
       continue
     }
     if { [$bterm getIoType] eq "INPUT" } {
-      lappend forward $net
+      lappend inputs $net
     } elseif { [$bterm getIoType] eq "OUTPUT" } {
-      lappend backward $net
+      lappend outputs $net
     }
   }
-  # from the inputs to the first flops
-  while { [llength $forward] > 0 } {
-    set net [lindex $forward end]
-    set forward [lrange $forward 0 end-1]
-    if { [dict exists $seen f[$net getId]] } {
-      continue
-    }
-    dict set seen f[$net getId] 1
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { [$master isBlock] || [string match ICG* [$master getName]] } {
-        continue
-      }
-      if { [$master isSequential] } {
-        if { [[$iterm getMTerm] getName] eq "D" } {
-          dict set found [$inst getName] 1
-        }
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          lappend forward [$output getNet]
-        }
-      }
-    }
-  }
-  # from the outputs back to the last flops
-  while { [llength $backward] > 0 } {
-    set net [lindex $backward end]
-    set backward [lrange $backward 0 end-1]
-    if { [dict exists $seen b[$net getId]] } {
-      continue
-    }
-    dict set seen b[$net getId] 1
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isOutputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { [$master isBlock] || [string match ICG* [$master getName]] } {
-        continue
-      }
-      if { [$master isSequential] } {
-        dict set found [$inst getName] 1
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
-          lappend backward [$input getNet]
-        }
-      }
-    }
-  }
+  set found [dict merge [trace_to_flops $inputs forward] [trace_to_flops $outputs backward]]
   set names {}
   foreach name [dict keys $found] {
     if { [dict exists $clocked $name] } {
@@ -133,23 +119,6 @@ proc clock_gate_of { inst_name } {
     set net [$input getNet]
   }
   return ""
-}
-
-# Put a buffer right in front of an instance's clock pin
-proc delay_clock_pin { inst pin_name name master } {
-  set block [ord::get_db_block]
-  set pin [$inst findITerm $pin_name]
-  set box [$pin getBBox]
-  set input [$pin getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  $pin disconnect
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
 }
 
 # Delay each clock gate whose port registers arrive, on average, more than

@@ -10,12 +10,12 @@ proc slice_instances { } {
   return $slices
 }
 
-# Put a buffer right in front of a slice clock pin. The buffer and its output
-# net get different names, because SPEF would read a node of the net as a pin
-# of the buffer.
-proc delay_slice_clock { inst name master } {
+# Put a buffer right in front of an instance's clock pin. The buffer and its
+# output net get different names, because SPEF would read a node of the net as
+# a pin of the buffer.
+proc delay_clock_pin { inst pin_name name master } {
   set block [ord::get_db_block]
-  set pin [$inst findITerm core_clk]
+  set pin [$inst findITerm $pin_name]
   set box [$pin getBBox]
   set input [$pin getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
@@ -27,6 +27,10 @@ proc delay_slice_clock { inst name master } {
   $pin connect $net
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+}
+
+proc delay_slice_clock { inst name master } {
+  delay_clock_pin $inst core_clk $name $master
 }
 
 # Delay each slice clock pin, one buffer at a time, until the slice's pin
