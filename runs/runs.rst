@@ -163,3 +163,47 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2, cells 3,855 um2
      - 22,269 synthesized
      - baboon_adf_route.rst
+   * - slice r2 (``make signoff``, ``d69bc2e``)
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +113.9 ps
+     - 0
+     - +18.8 ps
+     - 0
+     - 0 (router); drc deck passes
+     - die 9,952 um2, cells 998 um2
+     - 4,993 synthesized
+     - baboon_adf_r2.rst
+   * - top r2 (``make signoff``, ``d69bc2e``)
+     - ``baboon_adf``
+     - 5_1_grt (global route and repair)
+     - +0.12 ps
+     - 0
+     - +15.0 ps
+     - 0
+     - not run
+     - 
+     - 22,269 synthesized
+     - baboon_adf_r2.rst
+   * - top r2 (``make signoff``, ``d69bc2e``)
+     - ``baboon_adf``
+     - 6_final, whole signoff run
+     - -27.6 ps
+     - -602 ps
+     - -15.9 ps SS, -9.1 ps TT, -4.3 ps FF
+     - 0
+     - 0 (router); drc deck passes
+     - die 178,320 um2, cells 3,970 um2
+     - 22,269 synthesized
+     - baboon_adf_r2.rst
+   * - top ECO trial r1eco2
+     - ``baboon_adf``
+     - 6_final after the ECO (no signoff run)
+     - -297 ps (final report)
+     - -953 ps
+     - not judged
+     - 
+     - 0 (router)
+     - 
+     - 
+     - baboon_adf_r2.rst

@@ -11,80 +11,80 @@ window, dispatch, two reorder buffers, maintenance and the register port.
 
 ![Routed top](runs/baboon_adf_routed.png)
 
-The routed top of run r1 (runs/baboon_adf_route.rst), drawn by
+The routed top of run r2 (runs/baboon_adf_r2.rst), drawn by
 flow/common/save_picture.tcl with the supply nets hidden: the eight slices in rose,
 the receive packet buffer's quarter in purple, the top's logic between the slices at
 the inner corner of the L. runs/adf_slice_routed.png shows the routed slice.
 
-The design is not signed off. The slice `adf_slice` passes its whole sign-off run
-(SIGNOFF PASS). The top has been taken through its clock tree, routing and GDS at
-full size, and its whole sign-off run gives SIGNOFF OPEN: 23 checks pass, and
-gatesim, grid, ir, drc, slack, clocks and electrical stay open with the rows of
-signoff/pending. The table gives what is measured and what is still open.
+The design is not signed off. Run r2 is `make signoff` on a clean clone of commit
+`d69bc2e`: it rebuilt both levels from RTL to GDS, judged each with a whole
+`signoff run`, ran the project's own checks and wrote the hand-off views, in 2 h 37
+min. The slice passes its whole sign-off run (SIGNOFF PASS). The top's whole run
+gives SIGNOFF OPEN: slack, electrical and ir stay open with the rows of
+signoff/pending, and every other check passes. The table gives what is measured and
+what is still open.
 
 ## Targets against measured results
 
-Top figures come from run r1: the flow of commit `3279b02` run stage by stage
-(runs/baboon_adf_route.rst), judged by `signoff run signoff/baboon_adf.toml -D variant=r1`.
-Slice figures come from `signoff run signoff/adf_slice.toml` on the slice that
-`make signoff` rebuilt at commit `3279b02`. Figures that involve the SRAMs rest on the
-typical-only fakeram Liberty with a 10% derate and are estimates.
+Figures come from run r2 (commit `d69bc2e`, runs/baboon_adf_r2.rst), judged by
+`signoff run signoff/adf_slice.toml` and `signoff run signoff/baboon_adf.toml` on
+its databases, with signoff/pending and runs/signoff.csv as committed beside this
+table. A later commit rearranged the tree step's scripts (`16f9d73`; on r2's
+placement they print the same slice and port clock lines), so `make signoff` at the
+head rebuilds the top from its tree. Figures
+that involve the SRAMs rest on the typical-only fakeram Liberty with a 10% derate
+and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run); model 1.645 | signoff bench and goals, r1 run, `3279b02` | met on RTL |
-| Latency without conflicts | at most 12 cycles | 10 cycles | signoff goals, r1 run, `3279b02` | met on RTL |
-| Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles | bench run `grant_seq`, `3279b02` | met on RTL |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +149.7 ps routed, both modes | slice signoff run, `3279b02` | signed off (slice level) |
-| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -36.8 ps (72 endpoints, the maintenance operand register) | r1 signoff run, `3279b02` | open (pending) |
-| Hold at SS and FF | slack at least 0 | slice +11.3 / +13.5 ps; top -7.2 ps SS, -6.8 ps FF (9 endpoints) | signoff runs as above | slice met; top open (pending) |
-| Flat timing across both levels | slack at least 0 | paths into and out of the slices +133.6 ps setup, +24.8 ps hold at SS; the top's own misses as above | `make check-flat` on the r1 run | open with the top's misses |
-| Clock-pin slew at TT | at most 60 ps | slice 26.6 ps; top 73.1 ps at 13 ingress port registers | signoff clocks, `make check-clocks` | slice met; top open (pending) |
-| Port registers against the mean clock arrival | within 5% of the period | top: ingress port registers 75 ps early at SS | signoff clocks, r1 | open (pending) |
-| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs as above | met |
-| SLVT share | at most 28% of cells | slice 0.4%, top 10.0% | `make check-vt` on both routed levels | met |
-| Slice starting utilization | 53% | 52.9% | `make check-util` | met |
-| Channels between slices | at most 12 um | 10.8 um | `make check-util` | met |
-| Static IR drop per rail | 0.5% slice, 1.5% top | slice 0.136% (estimate); top not measured: the spare cells' supply pins are on no net | signoff ir | slice met; top open (pending) |
-| Cells | slice 40,000 and top 30,000 planned at most | slice 4,935; top 22,269 own cells | signoff size | met |
-| Coverage | 90% of lines and branches | both levels pass (top 100% of lines, 98.6% of branches) | signoff coverage, in CI | met |
-| Mutants | 26 of 30 and 14 of 20 | both levels pass | signoff mutants | met |
-| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan` on both routed levels | met |
-| Reset with four-state simulation | no unknown control output | slice and top pass | `make check-xreset` | met |
-| DRC, LVS, equivalence, gate simulation | no error | slice: all pass. Top: LVS, equivalence and rtl pass; DRC fails M6.W.2 and V7.M7.EN.1 at the grid's via stacks; gate simulation stops on a slice assertion at start-up | signoff runs as above | slice signed off; top open (pending) |
-| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.7 mW with the slices (estimate) | signoff power | reported |
+| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run); model 1.645 | signoff bench and goals, r2, `d69bc2e` | met on RTL |
+| Latency without conflicts | at most 12 cycles | 10 cycles | signoff goals, r2, `d69bc2e` | met on RTL |
+| Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles | bench run `grant_seq`, r2, `d69bc2e` | met on RTL |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff run, r2 | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -27.6 ps (82 endpoints, in the issue loop) | top signoff run, r2 | open (pending) |
+| Hold at SS, TT and FF | slack at least 0 | slice +18.8 ps; top -15.9 ps SS, -9.1 ps TT, -4.3 ps FF (scan_in[17] into its chain's first flop) | signoff runs, r2 | slice met; top open (pending) |
+| Flat timing across both levels | slack at least 0 | paths between the levels: setup +48.8 ps into the slices, +168.1 ps out; hold +60.1 ps (FF) into, +14.1 ps (FF) out. The top's own paths: setup -27.6 ps, hold -27.2 ps SS (1 endpoint), -7.8 ps FF (9) | `make check-flat`, r2 | open with the top's misses |
+| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 59.1 ps | signoff clocks, r2 | met |
+| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 24 pins over, worst 149.2 ps at the slice clock pin of u_slice3 | `make check-clocks`, r2 | slice met; top open |
+| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps; top 49.9 ps | signoff clocks, r2 | met |
+| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r2 | met |
+| SLVT share | at most 28% of cells | slice 0.5%, top 9.7% | `make check-vt`, r2 | met |
+| Slice starting utilization | 53% | 52.9% | `make check-util`, r2 | met |
+| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r2 | met |
+| Static IR drop per rail | 0.5% slice, 1.5% top | slice 0.144%; top 5.85% VDD, 5.75% VSS at the slices, 3.0% at the top's own cells | signoff ir, r2 | slice met; top open (pending) |
+| Cells | slice 40,000 and top 30,000 planned at most | slice 4,993; top 22,269 own cells | signoff size, r2 | met |
+| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r2 and CI | met |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass | signoff mutants, r2 | met |
+| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r2 | met |
+| Reset with four-state simulation | no unknown control output | slice and top pass | `make check-xreset`, r2 | met |
+| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r2 | met |
+| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.6 mW with the slices (estimate) | signoff power, r2 | reported |
 | ECO revision | signed off like the base | not built | | open |
 
 ## Status
 
 Closed: the specification and interface (doc/), the reference model, the RTL of
-both levels, frozen at commit `f62a51d` (the specification, section RTL freeze), the
-testbenches with coverage and mutants, the constraints of both modes, the floorplans,
-the clock trees, scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF
-PASS), flat timing, and the project's own checks on the routed levels.
+both levels, frozen at commit `f62a51d` with one change after freeze (`3407c44`, an
+assertion guard; the specification, section RTL freeze), the testbenches with
+coverage and mutants, the constraints of both modes, the floorplans, the clock
+trees, scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS),
+`make signoff` from a clean checkout, flat timing, and the project's own checks on
+the routed levels.
 
-Open, each with its row in signoff/pending:
+Open, each with its row in signoff/pending where signoff judges it:
 
-- The top's setup (-36.8 ps), hold (-7.2 ps) and slew misses on the maintenance
-  operand register's wires and at two inputs. The ECO stage flow/baboon_adf/eco.tcl
-  repairs them on signoff's parasitics (setup +10.5 ps and hold +10.1 ps on its own
-  timing, 115 cells), but its detailed route was stopped after 25 minutes with its
-  markers rising, so the routed top is the unrepaired r1.
-- DRC at the power grid's via stacks from M5 to M8 (M6.W.2, V7.M7.EN.1).
-- The ingress port registers' gated clock branch: 75 ps early at SS and 73 ps of slew
-  at TT. The project's own clock check also finds 67 tree pins over 60 ps at TT, the
-  worst (150 ps) at leaf buffer inputs on long M6 clock nets.
-- Gate-level simulation at the top stops at 1 ns from every start on the slice RTL's
-  op-spacing assertion, which is live while the top's reset synchronizer still holds
-  its random start. The fix is an assertion guard, an RTL change after freeze.
-- The spare cells' supply pins (grid, ir): fixed in the flow, not in the r1 layout.
-- `make signoff` has been run from the committed flow through the slice (rebuilt
-  from its floorplan on a changed input), the slice views and the top up to detailed
-  route, and was stopped there for time. The top's routed database comes from run
-  r1, the same flow stage by stage. A whole `make signoff` run takes about four
-  hours.
-- The eastern slices' clocks arrive 72 to 85 ps late on routed wires (absorbed by
-  repair; cause not found), and the ECO revision is not built.
+- The top's setup (-27.6 ps, 82 endpoints in the issue loop), hold (-15.9 ps at
+  one scan input) and slew (46 pins over 320 ps at SS). `make top-eco` repairs the
+  routed top on signoff's parasitics. On r2 its repair reached +11.4 ps of setup
+  and +10.1 ps of hold on its own timing (148 cells resized, 39 hold buffers); its
+  routed result is not yet judged (runs/baboon_adf_r2.rst, ECO stage trials).
+- IR drop at the top: 5.85% on VDD and 5.75% on VSS against 1.5%, at the slices,
+  whose whole current enters the grid at one node in the analysis; the top's own
+  cells reach 3.0%. The bump feed model and the strap widths are not yet revisited.
+- The project's clock check at the top: 24 tree pins over 60 ps at TT, the worst
+  the clock pins of slices 3 and 4 (149 and 118 ps) and leaf buffer inputs.
+- Flat hold is 11 ps worse than signoff's at the same scan input (-27.2 ps at SS).
+- The ECO revision is not built.
 
 ## Using the repository
 
@@ -163,9 +163,10 @@ only build/.
 views from the routed slice, runs `signoff run` on the slice and then on the top
 (whose levels check needs the slice's run), runs the project's own checks with
 `CHECKS_TOP=--require-top` and the flat timing check, and collects the hand-off
-views. Any failing step stops it. A signoff verdict of SIGNOFF OPEN exits 0 and
-lets the run go on, so you read each level's verdict on the last line of its run.
-A full run takes hours.
+views. A failing build step stops it. The signoff runs, the checks and the hand-off
+run even after one of them fails, and make then fails at the end, naming them; a
+verdict of SIGNOFF OPEN exits 0. You read each level's verdict on the last line of
+its run. Run r2, from a clean clone, took 2 h 37 min.
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
@@ -190,6 +191,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make top-synth` ... `make top-finish` | the top up to that stage, reading the slice's views |
 | `make top-gp` | the top's global placement on a current floorplan |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/ |
+| `make top-eco` | the timing ECO on the routed top (variant `eco`, flow/baboon_adf/eco.tcl), on the parasitics of the top's last signoff run |
 | `make bench`, `make coverage`, `make mutants` | signoff's function checks at both levels |
 | `make early` | `signoff run --early` on both levels |
 | `make checks`, `make check-floorplan` | the project's own checks |
