@@ -294,5 +294,19 @@ ECO on r2 (``make top-eco``)
       eco: 45 cells added, 188 changed or moved, 7427 cells within the halo, wires of 9082 nets dropped
       [INFO DRT-0199]   Number of violations = 16890.
 
-   Its detailed route was still running when this record was written, so no
-   repaired layout of r2 has been judged.
+   Its detailed route stopped in the third iteration, 55 minutes in, on another
+   scan enable pin outside the halo:
+
+   .. code-block:: text
+
+      [INFO DRT-0199]   Number of violations = 16890.
+      [INFO DRT-0199]   Number of violations = 2148.
+      [ERROR DRT-1231] Pin u_rob0.g_slot\[26\].stored_verdict\[11\]$_DFF_P_/SE does not have access point
+      Error: eco.tcl, 165 eco: detailed route failed on u_rob0.g_slot\[26\].stored_verdict\[11\]$_DFF_P_, which is not an instance: DRT-1231
+
+   The retry found the pin in the log but did not strip the name's escapes, so it
+   stopped instead of dropping that cell's nets and routing again; the script now
+   strips them. Each retry repeats the whole route (about an hour at 6 threads),
+   and both failures so far were on scan enable pins (SE), so dropping the scan
+   enable nets of every cell in the halo is the next thing to try. No repaired
+   layout of r2 has been judged.

@@ -150,7 +150,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
     error "eco: detailed route failed: $message"
   }
   set inst_name [lindex $pins end]
-  set inst [$block findInst [string map {\\ ""} $inst_name]]
+  set inst [$block findInst [string map [list "\\" ""] $inst_name]]
   if { $inst eq "NULL" } {
     error "eco: detailed route failed on $inst_name, which is not an instance: $message"
   }

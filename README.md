@@ -76,8 +76,10 @@ Open, each with its row in signoff/pending where signoff judges it:
 - The top's setup (-27.6 ps, 82 endpoints in the issue loop), hold (-15.9 ps at
   one scan input) and slew (46 pins over 320 ps at SS). `make top-eco` repairs the
   routed top on signoff's parasitics. On r2 its repair reached +11.4 ps of setup
-  and +10.1 ps of hold on its own timing (148 cells resized, 39 hold buffers); its
-  routed result is not yet judged (runs/baboon_adf_r2.rst, ECO stage trials).
+  and +10.1 ps of hold on its own timing (148 cells resized, 39 hold buffers), but
+  its detailed route stopped on a scan enable pin without an access point
+  (DRT-1231), so no repaired layout has been judged (runs/baboon_adf_r2.rst, ECO
+  stage trials).
 - IR drop at the top: 5.85% on VDD and 5.75% on VSS against 1.5%, at the slices,
   whose whole current enters the grid at one node in the analysis; the top's own
   cells reach 3.0%. The bump feed model and the strap widths are not yet revisited.
