@@ -195,6 +195,20 @@ IR drop, newly measured
    of the drop is elsewhere: the feed model (one source point on one M9 strap a
    bump) and the thin M9 straps are the next things to examine.
 
+   A trial of the feed model (``signoff run --only ir`` on r2 with a copy of the
+   configuration, not committed): each bump as nine points 2 um apart along its
+   strap, over 16 um, as a pad of that size would touch it. The integration notes
+   give no pad size, so 16 um is an assumption of the trial:
+
+   .. code-block:: text
+
+      fail drop/VDD: 4.5884 % (at most 1.5), 32.1 mV at u_slice7 (177.012, 301.86)
+      fail drop/VSS: 4.0937 % (at most 1.5), 28.7 mV at u_slice0 (38.58, 120.424)
+
+   The top's own cells then read 1.88% on VDD and 3.05% on VSS (from
+   ``ir/NET.voltage.csv``). The point model accounts for about 1.3 points at the
+   slices; even with it spread, both rails stay over the limit.
+
 The slice's setup slack fell from +149.7 to +113.9 ps: its netlist changed with the
 assertion guard (4,993 cells against 4,935). The record was taken again on r2 (below).
 
