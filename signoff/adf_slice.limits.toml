@@ -2,12 +2,13 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: a ceiling of twice the estimate of 20,000 cells
-cells = 40000
+# planned size: a ceiling of twice the corrected estimate of 5,000 cells
+# (first synthesis 4,970 cells against the first estimate of 20,000)
+cells = 10000
 
-# the slice's share of the 2% drop per rail
+# the slice's share of the 2% drop per rail; the top keeps 1.75%
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.25
 
 [routing]
 top_layer = "M5"

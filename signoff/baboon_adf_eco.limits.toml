@@ -5,8 +5,10 @@ kit = "asap7"
 # planned size: a ceiling of twice the top's own estimate of 15,000 cells
 cells = 30000
 
+# the top's share of the 2% drop per rail: the slice keeps 0.25%, since it
+# measured 0.144% on its routed layout
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.75
 
 [routing]
 top_layer = "M7"
@@ -91,3 +93,9 @@ min = 1.6
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# outline: the bounding square of the L, side 2Q, with Q = 211.14 um from
+# slices at 53% starting utilization, 10.8 um channels and the 0.54 um grid
+[[goal]]
+figure = "die_area_um2"
+max = 178400
