@@ -67,15 +67,22 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_place.tcl
 
 # clock tree and repair
 # The stock macro clustering put up to four clock gates and slices on one
-# buffer across 341 um, and gated branches spread by 120 ps
+# buffer across 341 um, and gated branches spread by 120 ps. Tree nets of up
+# to 180 um gave 80 to 150 ps of slew at TT in run r2, so the trunk gets a
+# buffer every 50 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -macro_clustering_size 2 -macro_clustering_max_diameter 25
+  -macro_clustering_size 2 -macro_clustering_max_diameter 25 \
+  -distance_between_buffers 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export TOP_SLICE_TRIM ?= 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Detailed routing took 28 ps from the issue loop's global-route slack in run
+# r2, and 46 pins ended over the slew limit after extraction
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -13,8 +13,18 @@ read_sdc $::env(TOP_SDC)
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
-# Trim the slices' clock pins to their views' insertion
+# Repair the core scan inputs for hold with 30 ps more margin. In run r2,
+# routing put the first flop of a chain 31 ps later than this step's estimate.
+set scan_inputs {}
+for {set bit 0} {$bit < 19} {incr bit} {
+  lappend scan_inputs [get_ports "scan_in\[$bit\]"]
+}
+set_input_delay {*}[at_mean_arrival core_clk] -min -30 $scan_inputs
+
+# Drive each slice's clock pin from a buffer beside it, then trim the pins to
+# their views' insertion
 report_slice_clocks
+buffer_slice_clock_pins
 if { $::env(TOP_SLICE_TRIM) } {
   balance_slice_clocks
   detailed_placement
@@ -56,12 +66,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup, then hold, then legalize. Hold buffers are capped at 10% of
-# the instances, so that a stalled repair ends. Reaching the cap is an error
-# (RSZ-0060) that keeps the buffers already inserted.
+# the instances, and reaching the cap (RSZ-0060) stops the flow.
 repair_timing_helper -setup
-if { [catch { repair_timing_helper -hold -max_buffer_percent 10 } message] } {
-  utl::warn FLW 21 "hold repair stopped: $message"
-}
+repair_timing_helper -hold -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
