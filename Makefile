@@ -24,7 +24,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/baboon_adf/config.mk \
 .PHONY: help ci model traces traces-check bench bench-slice bench-top mutants \
 	coverage coverage-slice coverage-top slice-gp top-gp check-floorplan check-floorplan-faults \
 	early early-slice early-top placed-slice lock clean-slice clean-top \
-	handoff handoff-slice handoff-top signoff pictures top-eco
+	handoff handoff-slice handoff-top signoff pictures top-eco bumps bumps-check
 
 help:
 	@echo "make ci              the landing checks (what .ci/run calls)"
@@ -39,6 +39,7 @@ help:
 	@echo "make top-place       the top from RTL to detailed placement (needs slice-views)"
 	@echo "make top-finish      the top from RTL to a routed, filled GDS"
 	@echo "make signoff         both levels to GDS, signoff run of each, the project's own checks, hand-off"
+	@echo "make bumps           the supply bump feed points of signoff's IR check, from the top's floorplan"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make top-eco         timing ECO on the routed top (variant eco), on signoff's last parasitics"
 	@echo "make check-floorplan floorplan and scan targets on the placed databases"
@@ -67,8 +68,11 @@ bench: bench-slice bench-top
 bench-slice:
 	signoff run signoff/adf_slice.toml --only lock,design,bench -j $(JOBS) --out build/signoff/adf_slice.bench
 
-bench-top:
-	signoff run signoff/baboon_adf.toml --only lock,design,bench,goals -j $(JOBS) --out build/signoff/baboon_adf.bench
+# The outline goal needs the die area, which the placement check measures on
+# the placed top
+bench-top: top-place
+	signoff run signoff/baboon_adf.toml --only lock,design,bench,placement,goals -D stage=3_place \
+	  -j $(JOBS) --out build/signoff/baboon_adf.bench
 
 mutants:
 	signoff run signoff/adf_slice.toml --only mutants -j $(JOBS) --out build/signoff/adf_slice.mutants
@@ -124,6 +128,15 @@ early-slice:
 
 early-top:
 	signoff run signoff/baboon_adf.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/baboon_adf.early
+
+# Supply bump feed points of signoff's IR check, from the top's floorplan
+BUMPS = signoff/baboon_adf.bumps.toml
+bumps: top-floorplan
+	ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=$(BUMPS) openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+
+bumps-check: top-floorplan
+	ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=$(TOP_WORK)/bumps.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+	diff -q $(BUMPS) $(TOP_WORK)/bumps.toml || { echo "bumps-check: $(BUMPS) differs from the floorplan's; run make bumps"; exit 1; }
 
 # Hand-off views
 # The copies come from the current databases and from the last full
@@ -196,6 +209,7 @@ signoff:
 	$(MAKE) --no-print-directory top-finish
 	@# Judge every level and check even after a failure, and fail at the end
 	@failed=""; \
+	$(MAKE) --no-print-directory bumps-check || failed="$$failed bumps-check"; \
 	echo "signoff: signoff run of the slice"; \
 	signoff run signoff/adf_slice.toml -j $(JOBS) || failed="$$failed slice-signoff"; \
 	echo "signoff: signoff run of the top"; \

@@ -32,7 +32,6 @@ step() {
 (
   step lock signoff lock
   step bench-slice make --no-print-directory bench-slice JOBS=4
-  step bench-top make --no-print-directory bench-top JOBS=4
   step coverage-slice make --no-print-directory coverage-slice JOBS=4
   step coverage-top make --no-print-directory coverage-top JOBS=4
   step mutants make --no-print-directory mutants JOBS=4
@@ -55,6 +54,12 @@ step slice-views make --no-print-directory slice-views
 # synthesize the top and hold its constraints to the limits
 step top-synth make --no-print-directory top-synth
 step early-top make --no-print-directory early-top JOBS=4
+
+# place the top, hold it to its floorplan targets, and judge its bench and
+# goals, the outline among them
+step top-place make --no-print-directory top-place
+step check-floorplan-top python3 scripts/check_floorplan.py top build/baboon_adf/results/asap7/baboon_adf/base/3_place.odb
+step bench-top make --no-print-directory bench-top JOBS=4
 
 # run the project's own checks that need no routed database
 step check-xreset make --no-print-directory check-xreset
