@@ -67,12 +67,9 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_place.tcl
 
 # clock tree and repair
 # The stock macro clustering put up to four clock gates and slices on one
-# buffer across 341 um, and gated branches spread by 120 ps. Tree nets of up
-# to 180 um gave 80 to 150 ps of slew at TT in run r2, so the trunk gets a
-# buffer every 50 um.
+# buffer across 341 um, and gated branches spread by 120 ps
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -macro_clustering_size 2 -macro_clustering_max_diameter 25 \
-  -distance_between_buffers 50
+  -macro_clustering_size 2 -macro_clustering_max_diameter 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export TOP_SLICE_TRIM ?= 1

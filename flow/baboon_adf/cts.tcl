@@ -21,10 +21,14 @@ for {set bit 0} {$bit < 19} {incr bit} {
 }
 set_input_delay {*}[at_mean_arrival core_clk] -min -30 $scan_inputs
 
-# Drive each slice's clock pin from a buffer beside it, then trim the pins to
-# their views' insertion
+# Buffer long tree nets. The tree builder drove leaf buffers and two slices'
+# clock pins over 100 to 180 um of wire, 75 pins over 60 ps of slew at SS on
+# run r2's tree, and one after this repair.
+repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+
+# Trim the slices' clock pins to their views' insertion
 report_slice_clocks
-buffer_slice_clock_pins
 if { $::env(TOP_SLICE_TRIM) } {
   balance_slice_clocks
   detailed_placement

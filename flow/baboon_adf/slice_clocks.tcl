@@ -29,14 +29,6 @@ proc delay_clock_pin { inst pin_name name master } {
   $buffer setPlacementStatus PLACED
 }
 
-# The tree builder drove two slices' clock pins over 120 to 160 um of wire in
-# run r2, with up to 149 ps of slew at the pin
-proc buffer_slice_clock_pins { } {
-  foreach inst [slice_instances] {
-    delay_slice_clock $inst slice_clock_[$inst getName]_pin BUFx4f_ASAP7_75t_L
-  }
-}
-
 proc delay_slice_clock { inst name master } {
   delay_clock_pin $inst core_clk $name $master
 }
