@@ -41,7 +41,7 @@ help:
 	@echo "make signoff         both levels to GDS, signoff run of each, the project's own checks, hand-off"
 	@echo "make bumps           the supply bump feed points of signoff's IR check, from the top's floorplan"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
-	@echo "make top-eco         timing ECO on the routed top (variant eco), on signoff's last parasitics"
+	@echo "make top-eco         the top's post-route timing ECO (variant eco), which signoff judges"
 	@echo "make check-floorplan floorplan and scan targets on the placed databases"
 	@echo "make early           signoff --early on both levels"
 	@echo "make checks         the project's own checks (reset X-state, scan shift, Vt share, utilization, clocks)"
@@ -71,7 +71,7 @@ bench-slice:
 # The outline goal needs the die area, which the placement check measures on
 # the placed top
 bench-top: top-place
-	signoff run signoff/baboon_adf.toml --only lock,design,bench,placement,goals -D stage=3_place \
+	signoff run signoff/baboon_adf.toml --only lock,design,bench,placement,goals -D variant=base -D stage=3_place \
 	  -j $(JOBS) --out build/signoff/baboon_adf.bench
 
 mutants:
@@ -162,20 +162,20 @@ handoff-slice:
 	$(call copy_spef,build/signoff/adf_slice,$(SLICE_HANDOFF),adf_slice)
 	@echo "handoff: $$(ls $(SLICE_HANDOFF) | wc -l) files in $(SLICE_HANDOFF)"
 
-# The top's views are written from 6_final as the slice's are, one session
-# per corner and without the SDC's driving cells
+# The top's views are written from the timing ECO's 6_final as the slice's
+# are, one session per corner and without the SDC's driving cells
 handoff-top:
-	$(MAKE) --no-print-directory top-finish
+	$(MAKE) --no-print-directory top-eco
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/baboon_adf.gds
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_HANDOFF)/baboon_adf.gds
 	for corner in slow fast typ; do \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
 	    VIEW_DIR=$(abspath $(TOP_HANDOFF)) VIEW_SDC=$(CURDIR)/constraints/baboon_adf.func.sdc \
 	    VIEW_MACRO_LIBS=$(abspath $(SLICE_VIEWS))/adf_slice_@.lib RUN_LOG_NAME_STEM=handoff_$$corner; \
 	done
 	rm -f $(TOP_HANDOFF)/baboon_adf_*.sdc
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/baboon_adf.v
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_HANDOFF)/baboon_adf.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_HANDOFF)/baboon_adf_synth.v
 	cp constraints/baboon_adf.func.sdc constraints/baboon_adf.shift.sdc $(TOP_HANDOFF)/
 	$(call copy_spef,build/signoff/baboon_adf,$(TOP_HANDOFF),baboon_adf)
@@ -205,8 +205,8 @@ signoff:
 	$(MAKE) --no-print-directory slice-finish
 	@echo "signoff: slice views from the routed slice"
 	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=6_final
-	@echo "signoff: top flow to GDS"
-	$(MAKE) --no-print-directory top-finish
+	@echo "signoff: top flow to GDS and its post-route timing ECO"
+	$(MAKE) --no-print-directory top-eco
 	@# Judge every level and check even after a failure, and fail at the end
 	@failed=""; \
 	$(MAKE) --no-print-directory bumps-check || failed="$$failed bumps-check"; \
@@ -221,31 +221,11 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: done; each level's verdict is the last line of its signoff run above"
 
-# Timing ECO on the routed top: flow/baboon_adf/eco.tcl repairs a copy of the
-# base variant (variant eco) on the parasitics of the top's last whole signoff
-# run, routes the changes, and the flow's final report and GDS follow. Judge it
-# with: signoff run signoff/baboon_adf.toml -D variant=eco
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco
-TOP_ECO_SPEF = $(TOP_WORK)/eco_spef
-ECO_SPEF_SOURCE ?= build/signoff/baboon_adf/parasitics
-ECO_ARGS = ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_HALO=2
-top-eco:
-	@test -f $(TOP_RESULTS)/6_1_fill.odb || { echo "top-eco: no routed top in $(TOP_RESULTS)"; exit 1; }
-	@test -f $(ECO_SPEF_SOURCE)/SS.spef -a -f $(ECO_SPEF_SOURCE)/FF.spef || { echo "top-eco: no SPEF in $(ECO_SPEF_SOURCE)"; exit 1; }
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_SPEF) $(TOP_WORK)/logs/asap7/baboon_adf/eco
-	mkdir -p $(TOP_ECO_SPEF)
-	cp $(ECO_SPEF_SOURCE)/SS.spef $(ECO_SPEF_SOURCE)/FF.spef $(TOP_ECO_SPEF)/
-	cp -a $(TOP_RESULTS) $(TOP_ECO_RESULTS)
-	$(TOP_FLOW) FLOW_VARIANT=eco $(ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	@# ORFS's run target returns tee's status, so the script's last line decides
-	grep -q "^eco: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco/6_0_eco.log
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-
 # routed layout pictures for runs/
 pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_DB=$(SLICE_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/adf_slice_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_RESULTS)/6_final.odb \
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_ECO_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/baboon_adf_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
 
 # landing checks

@@ -56,7 +56,7 @@ TOP_STAMP_ARGS = --config flow/baboon_adf/config.mk --work $(TOP_WORK) --views $
 SLICE_RESULTS_PATH = $(SLICE_WORK)/results/asap7/adf_slice/base
 TOP_RESULTS_PATH = $(TOP_WORK)/results/asap7/baboon_adf/base
 
-.PHONY: $(addprefix slice-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES)) slice-views
+.PHONY: $(addprefix slice-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES)) slice-views top-eco
 
 # slice stages
 slice-synth:
@@ -117,3 +117,32 @@ top-route: top-cts
 
 top-finish: top-route
 	@$(call flow_stage,TOP,finish,route)
+
+# Post-route timing ECO of the top, in flow variant eco: eco.tcl repairs a copy
+# of the routed base on the parasitics that signoff extracts from it, routes
+# the changes, and the flow's final report and GDS follow. signoff, the
+# checks and the hand-off judge its result.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco
+TOP_ECO_SPEF = build/signoff/baboon_adf.pre_eco/parasitics
+ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_HALO=2 NUM_CORES=8
+ECO_RESULTS = $(addprefix --result $(TOP_ECO_RESULTS)/,6_final.odb 6_final.gds)
+
+top-eco: top-finish
+	@status=0; \
+	$(STAMP) check eco $(TOP_STAMP_ARGS) --after finish --input flow/baboon_adf/eco.tcl \
+	  $(addprefix --value ,$(ECO_SETTINGS)) $(ECO_RESULTS) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  rm -f $(TOP_WORK)/stamps/eco.json; \
+	  rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/baboon_adf/eco $(TOP_WORK)/reports/asap7/baboon_adf/eco; \
+	  signoff run signoff/baboon_adf.toml --only parasitics -D variant=base -j $(JOBS) \
+	    --out build/signoff/baboon_adf.pre_eco; \
+	  test -f $(TOP_ECO_SPEF)/SS.spef -a -f $(TOP_ECO_SPEF)/FF.spef; \
+	  cp -a $(TOP_RESULTS_PATH) $(TOP_ECO_RESULTS); \
+	  $(TOP_FLOW) FLOW_VARIANT=eco ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) $(ECO_SETTINGS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
+	  grep -q "^eco: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco/6_0_eco.log; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds; \
+	  $(STAMP) write eco $(TOP_STAMP_ARGS) $(ECO_RESULTS); \
+	elif [ $$status -ne 0 ]; then \
+	  exit $$status; \
+	fi

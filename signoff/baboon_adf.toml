@@ -3,10 +3,10 @@ include = ["signoff/baboon_adf.limits.toml", "signoff/baboon_adf.bumps.toml"]
 design = "designs/baboon_adf.json"
 patience = 4
 
-# the flow variant judged; trial layouts with -D variant=NAME, and CI's
-# placed top with -D stage=3_place
+# The layout judged is the post-route timing ECO's (variant eco). CI judges
+# the placed base with -D variant=base -D stage=3_place.
 [vars]
-variant = "base"
+variant = "eco"
 stage = "6_final"
 
 [files]

@@ -21,16 +21,21 @@ def say(check, text):
     print(f"{check}: {text}", flush=True)
 
 
-def results_folder(level):
-    return os.path.join(REPO, "build", level, "results", "asap7", level, "base")
+# The top's post-route timing ECO (flow variant eco) follows its base flow
+VARIANTS = {"adf_slice": ["base"], "baboon_adf": ["eco", "base"]}
+
+
+def results_folder(level, variant="base"):
+    return os.path.join(REPO, "build", level, "results", "asap7", level, variant)
 
 
 def latest_database(level, stages):
     """Return the first existing database of the stages, latest first."""
     for stage in stages:
-        path = os.path.join(results_folder(level), stage)
-        if os.path.isfile(path):
-            return path
+        for variant in VARIANTS[level]:
+            path = os.path.join(results_folder(level, variant), stage)
+            if os.path.isfile(path):
+                return path
     return None
 
 
