@@ -6,4 +6,5 @@ Baboon-ADF
 
    specification
    interface
+   integration
    design_review

@@ -512,33 +512,7 @@ alone, together with the other, or in any cycle of a register access.
 Integration notes
 -----------------
 
-The outline is an L of three quarters of a square. The receive packet buffer takes
-the northeast quarter and abuts the notch's two inner edges, which carry no pins.
-The filter places no cells and routes no signals in that quarter, and its power grid
-stops at the notch.
-
-.. list-table:: Pin edges
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Edge
-     - Pins
-   * - west, southwest quarter
-     - ``ing0_*``, ``ing1_*``, next to the receive parsers
-   * - south
-     - ``vrd0_*``, ``vrd1_*`` toward DMA, with ``core_clk``, ``core_rst_n``,
-       ``scan_en``, ``scan_in`` and ``scan_out`` beside them
-   * - north, northwest quarter
-     - ``reg_*``
-   * - notch edges
-     - none
-
-The top's power mesh is on M8 and M9. Feed it from a regular array of supply bumps
-on M9 at a pitch of 50 um for each rail in both directions, with the VSS array offset
-from the VDD array by 25 um in each direction. The static IR drop budget is 1.5% per
-rail for the top's grid from the bumps down to the slices' M5 supply pins, and 0.5%
-inside each slice.
-
-The parsers abut the ingress pins and may use up to 440 ps of the cycle. DMA sits
-farther away and may use up to 550 ps. The register port's inputs and outputs have
-2.25 ns each.
+The chip integrator's view of the block is given in the document Baboon-ADF
+integration notes. It covers the outline and pin edges, the supply bumps that the
+package must provide, clocks and resets, scan, the port budgets, the slice abstract
+and how each revision is rebuilt.

@@ -1,0 +1,472 @@
+Baboon-ADF integration notes
+============================
+
+Baboon-ADF is placed in the chip as one hard block, the top ``baboon_adf`` with its
+eight slices inside it. The block is an L beside the receive packet buffer, with the
+ingress ports toward the receive parsers, the verdict ports toward receive DMA and
+the register port toward the register master. It is fed from supply bumps over its
+own area and runs on two clocks, ``core_clk`` and ``reg_clk``. You build it, judge
+it and write its hand-off views with the Makefile of this repository.
+
+Outline and pins
+----------------
+
+The outline is an L that covers three quarters of a square of side 2Q, with
+Q = 211.14 um. The die is the bounding square of 422.28 um on a side (178,320 um2),
+within the specification's limit of 178,400 um2 on the die area. Q follows from the
+slice, which is 58.32 by 170.64 um at the starting utilization of 53%. From the
+west edge to the notch lie 9.18 um of edge margin and strip, two slot pitches of
+69.12 um (a slice and a 10.8 um channel), a third slice and half a channel, which
+gives 211.14 um on the 0.54 um grid.
+
+The northeast quarter, Q by Q (44,580 um2), belongs to the receive packet buffer,
+which abuts the notch's two inner edges. The top leaves that quarter free. It has no
+rows there, places no cells, routes no signals on any layer, puts no pins on its
+edges, and its power grid stops at the notch.
+
+.. list-table:: Pin edges (positions from the die's lower left corner, for the present slice size)
+   :header-rows: 1
+   :widths: 22 20 8 38 12
+
+   * - Edge
+     - Span
+     - Layer
+     - Pins
+     - Count
+   * - west, southwest quarter
+     - y = 1.08 to 103.41 um
+     - M4
+     - ``ing0_valid``, ``ing0_ready``, ``ing0_hdr[63:0]``
+     - 66
+   * - west, southwest quarter
+     - y = 103.41 to 205.74 um
+     - M4
+     - ``ing1_valid``, ``ing1_ready``, ``ing1_hdr[63:0]``
+     - 66
+   * - south, below the top region
+     - x = 147.42 to 205.74 um
+     - M5
+     - ``vrd0_*``, ``vrd1_*``, ``core_clk``, ``core_rst_n``, ``scan_en``,
+       ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 79
+   * - north, northwest quarter
+     - x = 1.08 to 205.74 um
+     - M5
+     - ``reg_*``, ``reg_clk`` and ``reg_rst_n`` among them
+     - 77
+   * - every other edge, the notch's inner edges among them
+     -
+     -
+     - none
+     - 0
+
+The top's LEF gives the exact pin positions. The top routes signals on M2 to M7.
+Each slice obstructs M1 to M5, so over the slices the top routes signals on M6 and
+M7 only. M8 and M9 carry the supply mesh and no signals.
+
+Note that the top's LEF, as ``make handoff`` writes it with
+``write_abstract_lef -bloat_occupied_layers``, is the bounding square with
+obstructions on every layer over all of it, the notch included. It therefore does
+not yet describe the L, and the receive packet buffer cannot be placed against it
+as it stands.
+
+Supply bumps and pads
+---------------------
+
+The top's supply pins are its M9 straps, and the package feeds them through bumps
+over the block. Signoff's static IR drop check assumes the bump arrays and pads
+below, so the package must provide them.
+
+.. list-table:: Bump arrays (centres from the die's lower left corner, i and j from 0)
+   :header-rows: 1
+   :widths: 12 40 20 28
+
+   * - Rail
+     - Bump centres
+     - Pitch
+     - Bumps on the L
+   * - VDD
+     - x = 25 + 50 i um, y = 25 + 50 j um
+     - 50 um in x and y
+     - 48
+   * - VSS
+     - x = 50 + 50 i um, y = 50 + 50 j um
+     - 50 um in x and y
+     - 48
+
+Each rail has its own 50 um grid in both directions, so away from the die's edges
+no point of the mesh is farther than about 35 um from a bump of each rail. The VSS
+array is offset from the VDD array by 25 um in each direction. Every bump inside the
+arrays then has four bumps of the other rail around it, 35.4 um away, and the supply
+current returns close to where it enters. Bump positions over the notch stay empty.
+
+Each bump lands on a 20 um square pad. A micro-bump of that size at the 35.4 um
+spacing of opposite rails leaves about 15 um between neighbouring bumps, the usual
+proportion for a micro-bump at that pitch. Because the pads are square, their edges
+are 5 um apart in x and in y (7.1 um corner to corner). Each pad must join every
+M9 strap of its own rail that runs wholly under it, three or four straps at the
+pitch below, and no strap of the other rail.
+
+.. list-table:: Top power mesh
+   :header-rows: 1
+   :widths: 16 22 20 42
+
+   * - Layer
+     - Width
+     - Pitch
+     - Extent
+   * - M9, vertical
+     - 1.8 um, 0.4 um apart
+     - 5.4 um per VDD and VSS pair
+     - the whole L, stopping at the notch, and the top's supply pins
+   * - M8, horizontal
+     - 1.8 um, 0.4 um apart
+     - 5.4 um per pair
+     - the whole L, stopping at the notch
+   * - M5, vertical
+     - 0.12 um, 0.072 um apart
+     - 5.4 um per pair
+     - over the top's own rows
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along the top's rows
+
+The M8 and M9 straps take two thirds of each layer. Via stacks connect M8 to M9, M8
+to the top's M5 straps, and M8 to each slice's M5 supply pins.
+
+The static IR drop limit is 2% per rail (14 mV of the 0.7 V supply). Because the
+drops of the two levels add, it is shared as 0.25% inside each slice and 1.75% at
+the top, from the bumps down to the slices' M5 supply pins and the top's own cells.
+The slice measured 0.144% in run r2.
+
+Signoff's IR check feeds the mesh where the pads touch it, with one feed point per
+strap width along each M9 strap of the pad's rail under the pad. These feed points
+are generated from the top's floorplan by ``scripts/bump_sources.tcl`` into
+``signoff/baboon_adf.bumps.toml``, which ``make bumps`` writes. Bumps over the notch
+or over no strap of their rail are left out. ``make signoff`` generates the file
+again from the current floorplan and fails when the committed file differs from
+it. Run ``make bumps`` and commit the result whenever the outline or the mesh
+changes.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 26 18 14 28
+
+   * - Clock
+     - Enters
+     - ``func``
+     - ``shift``
+     - Drives
+   * - ``core_clk``
+     - south edge, below the top region
+     - 1.111 ns (900 MHz)
+     - 10 ns (100 MHz)
+     - the top's core logic and the clock pin of every slice
+   * - ``reg_clk``
+     - north edge, northwest quarter
+     - 5 ns (200 MHz)
+     - 10 ns (100 MHz)
+     - the register port along the north edge
+
+The two clocks are asynchronous to each other, and the block needs no phase relation
+between them. Both are constrained with an uncertainty of 33 ps for setup and 8 ps
+for hold, and with 5% on-chip variation.
+
+.. list-table:: Resets (both active low)
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - Reset
+     - Enters
+     - Synchronized by
+     - Minimum assertion
+   * - ``core_rst_n``
+     - south edge
+     - two flops (``adf_sync``) on ``core_clk``, then one more register that drives
+       every core flop of the top and the slices
+     - 8 ``core_clk`` cycles
+   * - ``reg_rst_n``
+     - north edge
+     - two flops (``adf_sync``) on ``reg_clk``
+     - 4 ``reg_clk`` cycles
+
+Both clocks must run while either reset is held, because every flop has a
+synchronous reset or none. The kit's scan flops have no asynchronous reset. You can
+assert and release either reset at any time, with no relation to either clock. The
+core reset acts three ``core_clk`` edges after ``core_rst_n`` falls and ends three
+edges after it rises. The constraints bound the wire from each reset pin to its
+synchronizer to one core period and give it no hold check. What each reset does to
+the ports is in the interface description, sections Core reset alone and Register
+reset alone.
+
+Port budgets
+------------
+
+A budget is the part of the cycle that the logic outside the block may use. An
+input may arrive up to its budget after the clock edge, and the logic that takes an
+output may use up to its budget before the next edge. Every budget is measured from
+the mean arrival of its clock at the block's registers, not from the clock pin, so
+the block's clock insertion is not part of it. The budgets hold when the chip's clock
+tree brings the clock to the flops outside at about the same time as to the block's
+registers. Every minimum delay is 0.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 14 24 22 12 12 16
+
+   * - Interface
+     - Inputs
+     - Outputs
+     - Clock
+     - Budget
+     - Output load
+   * - ingress (the parsers abut)
+     - ``ingN_valid``, ``ingN_hdr``
+     - ``ingN_ready``
+     - ``core_clk``
+     - 440 ps
+     - 3 fF
+   * - verdict (DMA sits farther away)
+     - ``vrdN_ready``
+     - ``vrdN_valid``, ``vrdN_data``
+     - ``core_clk``
+     - 550 ps
+     - 8 fF
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 2.25 ns
+     - 8 fF
+   * - scan, bits 0 to 18
+     - ``scan_en``, ``scan_in[18:0]``
+     - ``scan_out[18:0]``
+     - ``core_clk``
+     - 444 ps (40%)
+     - 8 fF
+   * - scan, bit 19
+     - ``scan_in[19]``
+     - ``scan_out[19]``
+     - ``reg_clk``
+     - 2 ns (40%)
+     - 8 fF
+
+The constraints drive every input with BUFx2_ASAP7_75t_R. In scan shift every
+port has 40% of the 10 ns period, 4 ns, on its own clock. The resets have no budget
+and are bounded as given under Clocks and resets.
+
+Scan
+----
+
+Every flop of both levels is a scan flop, and every clock gate is opened in shift by
+``scan_en`` through the test enable of the kit's ICG. In shift, hold ``scan_en`` at
+1 and run both clocks at 10 ns. In functional operation hold ``scan_en`` at 0, which
+the functional constraints assume. Shift does not depend on the resets.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 15
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``core_clk``
+     - the two chains of each slice, slice k on bits 2k+1 and 2k
+   * - 16 to 18
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - ``core_clk``
+     - the top's core flops
+   * - 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``reg_clk``
+     - the top's register port flops
+
+Each chain stays in one clock domain and ends on no synchronizer's first stage. The
+kit's scan flops have only an inverted output, so a chain can invert its data. The
+flow writes the order of each level's chains to ``scan_chains.txt`` beside the
+level's databases. That file is not among the hand-off views, and the netlist gives
+each chain's order and polarity.
+
+``make check-scan`` checks shift on each level's latest database. It writes the
+netlist, traces every chain through buffers and inverters (chains 0 to 15 through
+the slice's own netlist), and compares the chains with the flow's chain list. It
+then simulates shift with ``scan_en`` at 1, both clocks at 10 ns and every other
+input at 0, the resets included. A random pattern is shifted through every chain,
+and each ``scan_out`` bit is compared with the bit that entered its chain one chain
+length earlier. Any mismatch, or a chain that differs from the list, fails the
+check.
+
+Slice abstract
+--------------
+
+The top reads each slice as a hard macro through its abstract, a LEF and a Liberty
+view per corner, which ``make slice-views`` writes into ``build/adf_slice/views``.
+The views come from the routed slice with ``SLICE_VIEW_SOURCE=6_final``, as
+``make signoff`` and ``make handoff`` build them, and from the placed slice by
+default, for early work on the top.
+
+.. list-table:: Slice LEF
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Contents
+   * - outline
+     - 58.32 by 170.64 um, class BLOCK
+   * - signal pins
+     - 119, all on M5 along the north edge: requests, then clock, reset and scan,
+       then responses, west to east
+   * - supply pins
+     - VDD and VSS as the slice's M5 straps, 0.12 um wide at 2.976 um per pair
+   * - obstructions
+     - M1 to M5 over the whole core area
+
+The top places slices 0 to 4 as drawn and mirrors slices 5 to 7 about the horizontal
+axis, so that every slice's pins face the boundary between the two bands.
+
+.. list-table:: Slice Liberty views
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Corner
+   * - ``adf_slice_slow.lib``
+     - SS, 0.63 V, 100 C
+   * - ``adf_slice_typ.lib``
+     - TT, 0.70 V, 25 C
+   * - ``adf_slice_fast.lib``
+     - FF, 0.77 V, 0 C
+
+Each view holds the setup and hold of every input against the rise of ``core_clk``,
+the clock-to-output of every output, the pin capacitances, and the clock insertion
+of ``core_clk`` as its shortest and longest clock tree paths. Each corner's view is
+written in a session of its own, with that corner's libraries alone, because with
+several corners loaded every view got the slow clock-to-output. The session reads
+the slice's functional SDC without its ``set_driving_cell`` lines, because
+``write_timing_model`` would otherwise count the driving cell into every arc. Views
+from the routed slice use its extracted parasitics, and views from the placed slice
+use estimates. The slice's port budgets are given in the specification, section
+Slice port budgets.
+
+The slice's registers are clocked after the insertion of the slice's own tree, which
+the view gives as its clock tree paths. The top balances against the longest of them
+at the slow corner. Until its tree exists, the top gives each slice clock pin an
+ideal latency of minus that insertion, so that placement times the request and
+response paths against the slice's registers. After the tree is built and its long
+nets are buffered, a buffer is put in front of every slice clock pin whose arrival
+plus the insertion is more than 10 ps ahead of the mean arrival at the top's
+registers, one round at a time, until none is. The slices' registers then see
+``core_clk`` at about the same time as the top's.
+
+Revisions and rebuilds
+----------------------
+
+Base revision
+~~~~~~~~~~~~~
+
+``make signoff`` rebuilds and judges the base revision from a clean checkout. It
+must run in the default build folder, because the signoff configurations read
+``build/``. It runs these steps:
+
+1. the slice from RTL to a routed, filled GDS,
+2. the slice's views from the routed slice,
+3. the top from RTL to GDS, reading those views,
+4. the comparison of the committed bump feed points with the floorplan's,
+5. a whole ``signoff run`` of the slice, then of the top, whose levels check reads
+   the slice's run,
+6. the project's own checks with the top required: reset X-state, Vt share,
+   utilization, scan shift, clock slew and flat timing,
+7. the hand-off views.
+
+A failing build step stops it. Steps 4 to 7 run even after one of them fails, and
+make then fails at the end and names them. A verdict of SIGNOFF OPEN exits 0, so
+you read each level's verdict on the last line of its run. In run r2 the whole pass
+took about 2 h 40 min on a machine of 15 cores, with 8 threads for the flows and
+for signoff.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` collects the views of both levels after a signoff run of each. It
+first writes the slice's views again from the routed slice where they are stale and
+brings the top up to date to GDS. Each level's folder is cleared and filled anew.
+
+.. list-table:: Files in build/handoff/LEVEL/ (LEVEL is adf_slice or baboon_adf)
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Source
+   * - ``LEVEL.gds``
+     - the flow's ``6_final.gds``
+   * - ``LEVEL.lef``
+     - abstract written from ``6_final``
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - written from ``6_final``, one session per corner, from the functional SDC
+       without its driving cells (the top's with the slice's views of the same
+       corner)
+   * - ``LEVEL.v``
+     - the flow's final netlist ``6_final.v``
+   * - ``LEVEL_synth.v``
+     - the synthesized netlist ``1_2_yosys.v``
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the level's last whole signoff run, ``build/signoff/LEVEL/parasitics/``
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``constraints/``
+
+Besides these, the target rewrites the slice's views and their SDCs in
+``build/adf_slice/views`` when they are stale, and the logs of the top's view
+sessions (``handoff_slow`` and the like) go to the top's log folder. The SPEF are
+taken from the last signoff run, so run signoff after the last rebuild of a level.
+The target fails when a level has no SPEF. The netlists instantiate
+``fakeram_256x64`` and ``fakeram_256x128``. Simulate them with the models in
+``sim/``, because the kit's models OR a written word into the stored one.
+
+Timing ECO stage
+~~~~~~~~~~~~~~~~
+
+``make top-eco`` repairs the routed base top for timing without rebuilding it. It
+copies the base results of the top to the flow variant ``eco`` and reads the SS and
+FF parasitics of the top's last whole signoff run. It then repairs setup and hold
+with 10 ps of margin, using the flow's cells only, and legalizes with every
+unchanged cell held. It drops the wires of every net on a changed cell or within
+2 um of one, keeps the clock nets' wires unless their own pins changed, routes
+again, and writes the variant's final report and GDS. It needs a routed top
+(``6_1_fill.odb``) and that run's SPEF. You judge the result with
+``signoff run signoff/baboon_adf.toml -D variant=eco``.
+
+Functional ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional ECO's change is kept as patches in ``eco/``, which make applies to a
+copy, so the base revision rebuilds unchanged. Its make targets are ``eco-source``,
+``eco-traces`` and ``eco-bench``, and its sign-off configuration is
+``signoff/baboon_adf_eco.toml``.
+
+Estimates
+---------
+
+The SRAMs are the kit's fakeram macros, whose Liberty view is typical only. The
+slice reads that one view at every corner, and its constraints derate the SRAMs'
+delays by 10% in place of the 5% on-chip variation of the standard cells. The
+figures that rest on this model are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Basis
+   * - SRAM timing at SS and FF
+     - the typical arcs with a 10% derate, on the paths inside each slice
+   * - power
+     - the SRAMs' power from the typical view at every corner
+   * - static IR drop
+     - the SRAMs' power taken as 1.5 mW per 256x64 and 2.5 mW per 256x128 macro
