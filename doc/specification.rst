@@ -638,8 +638,9 @@ Slices route signals on M2 to M5 and have their supply pins on M5. The top route
 signals on M2 to M7, over the slices, and its power mesh is on M8 and M9, with M5
 straps over its own rows and via stacks down to the slices' M5 supply pins. The
 static IR drop limit of 2% per rail is shared, because the drops of the two levels
-add: 0.5% inside a slice and 1.5% at the top, with 1.5 mW per 256x64 and 2.5 mW per
-256x128 macro.
+add: 0.25% inside a slice and 1.75% at the top, with 1.5 mW per 256x64 and 2.5 mW
+per 256x128 macro. The slice's share was cut from 0.5% once its routed layout
+measured 0.144% (run r2).
 
 ``core_clk`` enters on the south edge below the top region. The top's clock tree
 drives the top region, the ingress strip and the clock pin of every slice, and it
@@ -752,17 +753,19 @@ half as large again as the estimate, mostly in the issue window and its age matr
    * - ``adf_slice``
      - 20,000 cells
      - 4,970 cells (959 flops, 8 clock gates) and 5 SRAMs
-     - 40,000
+     - 10,000
    * - ``baboon_adf``, own logic
      - 15,000 cells
      - about 22,300 cells at W = 18 (22,347 in the latest placement run; about 26,900 at W = 24)
      - 30,000
 
 The corrected planned sizes are 5,000 cells for the slice and 22,500 cells for the
-top's own logic. The locked limits keep their ceilings, which both levels are well
-within. With the slice at its measured size, a slot of 58.3 by 170.6 um holds it at
-53% utilization, and Q is 211 um (a square of 422 um with its northeast quarter
-removed). The band north of the SRAM columns in each slice is nearly empty, because
+top's own logic. The slice's ceiling is twice its corrected size, and the top keeps
+its ceiling of 30,000. With the slice at its measured size, a slot of 58.3 by 170.6
+um holds it at 53% utilization, and Q is 211.14 um (a square of 422.28 um with its
+northeast quarter removed). The outline joined the limits at RTL freeze as a goal on
+the die area of at most 178,400 um2, the bounding square of that L. CI measures the
+die on the placed top. The band north of the SRAM columns in each slice is nearly empty, because
 53% of a core sized around the SRAM columns is more than the logic needs.
 
 Slice port budgets
