@@ -172,7 +172,8 @@ handoff-top:
 	for corner in slow fast typ; do \
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
 	    VIEW_DIR=$(abspath $(TOP_HANDOFF)) VIEW_SDC=$(CURDIR)/constraints/baboon_adf.func.sdc \
-	    VIEW_MACRO_LIBS=$(abspath $(SLICE_VIEWS))/adf_slice_@.lib RUN_LOG_NAME_STEM=handoff_$$corner; \
+	    VIEW_MACRO_LIBS=$(abspath $(SLICE_VIEWS))/adf_slice_@.lib RUN_LOG_NAME_STEM=handoff_$$corner \
+	    VIEW_NOTCH=$$(tclsh flow/baboon_adf/outline.tcl quarter $(SLICE_VIEWS)/adf_slice.lef); \
 	done
 	rm -f $(TOP_HANDOFF)/baboon_adf_*.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_HANDOFF)/baboon_adf.v

@@ -64,11 +64,10 @@ The top's LEF gives the exact pin positions. The top routes signals on M2 to M7.
 Each slice obstructs M1 to M5, so over the slices the top routes signals on M6 and
 M7 only. M8 and M9 carry the supply mesh and no signals.
 
-Note that the top's LEF, as ``make handoff`` writes it with
-``write_abstract_lef -bloat_occupied_layers``, is the bounding square with
-obstructions on every layer over all of it, the notch included. It therefore does
-not yet describe the L, and the receive packet buffer cannot be placed against it
-as it stands.
+The top's LEF, as ``make handoff`` writes it, has the bounding square as its size
+and obstructs the L on every layer, so the notch is free for the receive packet
+buffer. The technology LEF has no overlap layer, so the L is given only by the
+obstructions.
 
 Supply bumps and pads
 ---------------------

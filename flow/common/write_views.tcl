@@ -64,4 +64,20 @@ if { [file exists $::env(RESULTS_DIR)/$source.spef] } {
 # Write the views
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+# Obstruct only the L of a top with a notch (VIEW_NOTCH, the side of the
+# quarter left free), so that the block beside it can be placed in the notch
+if { [info exists ::env(VIEW_NOTCH)] } {
+  set quarter $::env(VIEW_NOTCH)
+  set stream [open $views/$design.lef]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {RECT\s+0 0 (\S+) (\S+) ;} $text whole width height] } {
+    error "write_views: no obstruction over the whole die in $views/$design.lef"
+  }
+  set text [string map [list $whole "RECT  0 0 $width $quarter ;\n     RECT  0 $quarter $quarter $height ;"] $text]
+  set stream [open $views/$design.lef w]
+  puts -nonewline $stream $text
+  close $stream
+}
 puts "write_views: $views/${design}_$corner.lib and $design.lef from $source"
