@@ -162,6 +162,10 @@ def parse_session(lines):
             figures["blocks"] = fields[2:]
         elif fields[0] == "BLOCK":
             figures.setdefault("block_cells", {})[fields[1]] = int(fields[2])
+        elif fields[0] == "REFERENCE":
+            if len(fields) != 3:
+                raise CheckError(f"unparsed line: {line}")
+            figures.setdefault("references", []).append((fields[1], fields[2]))
         elif fields[0] == "ANNOTATION":
             figures["counts"][fields[1]] = int(fields[2])
         elif fields[0] == "UNANNOTATED":
@@ -348,6 +352,10 @@ def judge_session(label, corner, figures, jobs, arguments):
                 say(CHECK, f"    {check}, {title}: no path")
             else:
                 say(CHECK, f"    {check}, {title}: {found[0]:.1f} ps from {found[1]} to {found[2]}")
+
+    # input and output reference pins
+    for clock, pin in figures.get("references", []):
+        say(CHECK, f"{label}: {clock} budgets count from {pin}, the level's own register nearest the mean")
 
     # clock arrival across the levels
     clock_report = figures["clock_report"]

@@ -29,14 +29,60 @@ foreach block $blocks {
   read_spef -path [get_full_name $block] $::env(FLAT_BLOCK_SPEF)
 }
 
+# Count the port budgets from the level's own registers, as signoff does with
+# the blocks as Liberty views and the SRAMs as macros. In sta the SDC's helper
+# would take every register of the flat netlist, the SRAMs too, so its
+# register list is narrowed each time that the SDC sources the helper.
+set sram_cells {fakeram_256x64 fakeram_256x128}
+set block_prefixes [lmap block $blocks {string cat [get_full_name $block] /}]
+proc narrow_clock_arrival {args} {
+  if {[info commands ::clock_arrival::latencies] eq ""
+      || [string match *every_latency* [info body ::clock_arrival::latencies]]} {
+    return
+  }
+  if {[info commands ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [every_latency $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set inside 0
+        foreach prefix $::block_prefixes {
+          if {[string first $prefix $name] == 0} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+  proc ::clock_arrival::macros {} {
+    return $::sram_cells
+  }
+}
+trace add execution source leave narrow_clock_arrival
+
 # Read the mode as after the clock tree
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+trace remove execution source leave narrow_clock_arrival
+if {[info commands ::clock_arrival::measure] ne "" && [info commands ::clock_arrival::every_latency] eq ""} {
+  error "the SDC's clock arrival helper has no register list to narrow"
+}
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  puts "REFERENCE [join [split $name ,]]"
+}
 
 # The SRAM views are typical only, so their delays get 10% instead of 5%,
 # as in the block's own constraints, which the top's do not repeat.
-foreach macro {fakeram_256x64 fakeram_256x128} {
+foreach macro $sram_cells {
   set cells [get_lib_cells -quiet */$macro]
   if {[llength $cells] > 0} {
     set_timing_derate -early 0.90 -cell_delay $cells

@@ -63,12 +63,28 @@ CASES = [
      ["check_clocks.py", "--level", "clocks_small", "--db", f"{CASES_FOLDER}/clocks_small.def",
       "--sdc", f"{CASES_FOLDER}/clocks_small.sdc"],
      ["over the limit", "FAIL"]),
+    ("flat: budgets from a clock arrival helper without a register list",
+     FLAT_PARTS + ["--top-sdc", f"{CASES_FOLDER}/flat_helper_unknown.sdc", "--top-out", f"{CASES_FOLDER}/flat_small/top",
+                   "--slice-out", f"{CASES_FOLDER}/flat_small/part", "--corners", "slow"],
+     ["no register list to narrow", "FAIL"]),
+    ("eco-count: 210 cells moved, resized, removed or added",
+     ["eco_count.py", f"{CASES_FOLDER}/eco_count_base.def", f"{CASES_FOLDER}/eco_count_changed.def"],
+     ["added: 10", "removed: 20", "resized: 30", "moved: 150", "210 cells changed in all, at most 200: FAIL"]),
+]
+
+# Cases that read the top's whole signoff run in build/signoff, which only
+# make signoff has
+SIGNOFF_CASES = [
+    ("ir: one bump a rail, at the die's corner",
+     ["check_ir.py", "--sources", f"{CASES_FOLDER}/ir_corner_bumps.toml"],
+     ["VDD: solving with 1 feed points", "VDD: worst", "VSS: worst", "FAIL (VDD, VSS)"]),
 ]
 
 
 def main():
+    cases = CASES + (SIGNOFF_CASES if "--signoff" in sys.argv[1:] else [])
     failures = 0
-    for title, command, expected in CASES:
+    for title, command, expected in cases:
         print(f"checks-selftest: {title}", flush=True)
         script = os.path.join(REPO, "scripts", "checks", command[0])
         try:
@@ -93,9 +109,9 @@ def main():
             print(f"checks-selftest:   failed as expected ({last.strip()})", flush=True)
 
     if failures:
-        print(f"checks-selftest: FAIL ({failures} of {len(CASES)} cases)", flush=True)
+        print(f"checks-selftest: FAIL ({failures} of {len(cases)} cases)", flush=True)
         return 1
-    print(f"checks-selftest: PASS ({len(CASES)} cases)", flush=True)
+    print(f"checks-selftest: PASS ({len(cases)} cases)", flush=True)
     return 0
 
 
