@@ -47,6 +47,7 @@ help:
 	@echo "make checks         the project's own checks (reset X-state, scan shift, Vt share, utilization, clocks)"
 
 include mk/checks.mk
+include mk/eco.mk
 
 # reference model
 model:

@@ -47,7 +47,7 @@ of ``tb/baboon_adf_tb.sv``.
      - high
      - The drain of R3 waits for it too. The ECO changes only the hold bits'
        input.
-     - ``+test=teardown`` on the ECO revision, which is not built yet
+     - ``+test=teardown`` on the ECO revision (``make eco-bench``), case 8
    * - R5
      - The serial second grant takes about 28 logic levels at 24 entries (about
        1,100 ps before wires) and does not close at 900 MHz.
@@ -102,9 +102,10 @@ of ``tb/baboon_adf_tb.sv``.
      - high
      - The hold bit is loaded at the window write from the incoming header and the
        next teardown state.
-     - ``+test=teardown`` checks that every header of J accepted after the command
-       is held and misses; the ports cannot single out the header written in the
-       decode cycle itself
+     - ``+test=teardown`` case 3 at the decode cycle, which finds that cycle from
+       the first lookup that a reserved walk step delays, and the assertion of
+       ``tb/adf_issue_check.sv`` on every window write (``make issue-check`` and
+       ``make eco-issue-check``, RTL only)
    * - S4
      - After a core reset alone the accepted headers' verdicts are lost, and DMA
        pairs the next verdicts with the old packets.
@@ -119,7 +120,7 @@ of ``tb/baboon_adf_tb.sv``.
      - ECO revision only: exempt in the drain too, and a vnet-7 header of J after a
        port's recorded point advances the point past itself. Not built in the base
        revision.
-     - ``+test=teardown`` on the ECO revision, which is not built yet
+     - ``+test=teardown`` on the ECO revision (``make eco-bench``), cases 9 and 10
    * - S6
      - One port drains first and wraps its reorder buffer positions while the other
        port still drains. New headers of J then compare as before the point and are

@@ -35,6 +35,8 @@ step() {
   step coverage-slice make --no-print-directory coverage-slice JOBS=4
   step coverage-top make --no-print-directory coverage-top JOBS=4
   step mutants make --no-print-directory mutants JOBS=4
+  step issue-check make --no-print-directory issue-check
+  step eco-issue-check make --no-print-directory eco-issue-check
   echo "$passed $failed ${failures[*]:-}" >"$log_dir/function.status"
 ) &
 function_checks=$!
@@ -60,6 +62,7 @@ step early-top make --no-print-directory early-top JOBS=4
 step top-place make --no-print-directory top-place
 step check-floorplan-top python3 scripts/check_floorplan.py top build/baboon_adf/results/asap7/baboon_adf/base/3_place.odb
 step bench-top make --no-print-directory bench-top JOBS=4
+step eco-bench make --no-print-directory eco-bench
 
 # run the project's own checks that need no routed database
 step check-xreset make --no-print-directory check-xreset

@@ -77,3 +77,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's chains are stitched after floorplan; the RTL ties the top's scan_out bits low"
+
+# hold bit of a header written in a teardown's decode cycle
+[[fault]]
+patch = "tests/faults/hold_at_write.patch"
+fails = "bench"

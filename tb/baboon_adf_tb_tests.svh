@@ -585,6 +585,219 @@
     exclude_job_enable = 1'b0;
   endtask
 
+  // wait for a directed header's acceptance or verdict
+  task automatic wait_accept(int id, string what);
+    longint start;
+    start = cycle;
+    while (!accept_cycle_of.exists(id)) begin
+      core_wait(1);
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: header not accepted", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_verdict(int id, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!result_verdict.exists(id)) begin
+      core_wait(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no verdict after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // new job whose sets lie late in the walk, with an entry on virtual network 7
+  task automatic management_job(output logic [23:0] job);
+    int slice;
+    int set;
+    int way;
+    do
+      job = 24'(random64());
+    while (tb_set_of(job, 4'd0) < 200);
+    slice = tb_slice_of(job, 4'd7);
+    set = tb_set_of(job, 4'd7);
+    way = 0;
+    while (way_used[slice][set][way])
+      way = (way + 1) % 4;
+    write_entry(slice, set, way, tb_entry(job, 4'd7, 7'(random64()), 6'(random64())), 1'b0);
+    way_used[slice][set][way] = 1'b1;
+  endtask
+
+  // case 3 at the decode cycle: the job's headers enter the window in every
+  // cycle around the decode, and the one written in the decode cycle itself
+  // must be held from its first cycle there
+  // Port 0 keeps the even slices busy with lookups in every free cycle, so
+  // their first walk steps wait until the slices are reserved. The RTL reserves
+  // them 17 cycles after the decode, one cycle before the reference model does,
+  // so the first lookup that a reservation delays was accepted 15 cycles after
+  // the decode. Port 1 sends the job's headers to the odd slices, which are
+  // free in the cycle after each one's window write.
+  task automatic teardown_decode_cycle();
+    logic [23:0] job;
+    int vnet_of_slice [8];
+    int probe_ids [$];
+    int job_ids [$];
+    longint start;
+    longint request_cycle;
+    longint decode_cycle;
+    longint accepted;
+    int slice;
+    int set;
+    int way;
+    int written_before;
+    int written_in;
+    logic [27:0] key;
+    logic ok;
+
+    // a job whose odd slices are reached by networks other than 7
+    do
+      job = 24'(random64());
+    while (tb_set_of(job, 4'd0) < 200 || tb_slice_of(job, 4'd7) % 2 != 0);
+    for (int vnet = 0; vnet < 8; vnet++) begin
+      slice = tb_slice_of(job, 4'(vnet));
+      vnet_of_slice[slice] = vnet;
+      if (slice % 2 == 0)
+        continue;
+      set = tb_set_of(job, 4'(vnet));
+      way = 0;
+      while (way_used[slice][set][way])
+        way = (way + 1) % 4;
+      write_entry(slice, set, way, tb_entry(job, 4'(vnet), 7'(random64()), 6'(random64())), 1'b0);
+      way_used[slice][set][way] = 1'b1;
+    end
+    note($sformatf("case 3: job %h written into the window in every cycle around the decode", job));
+    exclude_job_enable = 1'b1;
+    exclude_job = job;
+
+    // schedule one header per port and cycle, each to a free slice
+    start = cycle + 20;
+    for (int index = 0; index < 160; index++) begin
+      key = key_of_slice(2 * ((int'(start) + index) % 4));
+      probe_ids.push_back(offer_header(0, {key, 8'd1, 28'(random64())}, 1'b1, start + longint'(index)));
+      job_ids.push_back(offer_header(1, {job, 4'(vnet_of_slice[2 * ((int'(start) + index) % 4) + 1]), 8'd0,
+                                         28'(random64())}, 1'b1, start + longint'(index)));
+    end
+    fork
+      teardown(job, ok);
+      begin
+        @(posedge reg_req);
+        request_cycle = cycle;
+        core_wait(34);
+        offers[1].delete();
+      end
+    join
+    if (!ok)
+      fail("case 3: teardown not acknowledged");
+    drain(3000);
+
+    // find the decode cycle from the first delayed lookup
+    decode_cycle = -1;
+    foreach (probe_ids[index]) begin
+      if (!accept_cycle_of.exists(probe_ids[index]) || accept_cycle_of[probe_ids[index]] < request_cycle)
+        continue;
+      if (result_cycle[probe_ids[index]] - accept_cycle_of[probe_ids[index]] != CONFLICT_FREE_LATENCY) begin
+        decode_cycle = accept_cycle_of[probe_ids[index]] - 15;
+        break;
+      end
+    end
+    if (decode_cycle < request_cycle || decode_cycle > request_cycle + 32) begin
+      fail($sformatf("case 3: decode cycle %0d not found after the request in cycle %0d", decode_cycle, request_cycle));
+    end else begin
+      written_before = 0;
+      written_in = 0;
+      foreach (job_ids[index]) begin
+        if (!accept_cycle_of.exists(job_ids[index]))
+          continue;
+        accepted = accept_cycle_of[job_ids[index]];
+        if (accepted == decode_cycle - 2 || accepted == decode_cycle - 1) begin
+          if (accepted == decode_cycle - 2)
+            written_before++;
+          else
+            written_in++;
+          note($sformatf("case 3: header accepted %0d cycles before the decode gave %h", decode_cycle - accepted,
+                         result_verdict[job_ids[index]]));
+        end
+        if (accepted <= decode_cycle - 2 && !result_verdict[job_ids[index]][15])
+          fail($sformatf("case 3: header written %0d cycles before the decode gave %h, not admitted",
+                         decode_cycle - accepted - 1, result_verdict[job_ids[index]]));
+        if (accepted >= decode_cycle - 1 && result_verdict[job_ids[index]] != TB_VERDICT_NO_ENTRY)
+          fail($sformatf("case 3: header written %0d cycles after the decode gave %h, not held",
+                         accepted + 1 - decode_cycle, result_verdict[job_ids[index]]));
+      end
+      note($sformatf("case 3: request in cycle %0d, decode in cycle %0d", request_cycle, decode_cycle));
+      if (written_before != 1 || written_in != 1)
+        fail("case 3: no header of the job written in the decode cycle and the one before");
+    end
+    exclude_job_enable = 1'b0;
+  endtask
+
+  // case 7: headers of the job on virtual network 7, one on each port early in
+  // the walk and one on the given port in the drain
+  // The other port's DMA stalls to keep the drain open. A held header of the
+  // job on another network marks the drain: it is released in the first drain
+  // cycle and its verdict leaves eight cycles after that.
+  task automatic teardown_management(int port);
+    logic [23:0] job;
+    int other;
+    int marker_id;
+    int walk_ids [2];
+    int drain_id;
+    longint latency;
+    logic [27:0] key;
+    logic ok;
+
+    other = 1 - port;
+    management_job(job);
+    note($sformatf("case 7: job %h on virtual network 7 in the walk, and in the drain on port %0d", job, port));
+    exclude_job_enable = 1'b1;
+    exclude_job = job;
+    dma_ready_percent[other] = 0;
+    for (int index = 0; index < 4; index++) begin
+      key = key_of_slice(random_below(8));
+      void'(offer_header(other, {key, 8'd1, 28'(random64())}, 1'b1, 0));
+    end
+    core_wait(30);
+    fork
+      teardown(job, ok);
+      begin
+        @(posedge reg_req);
+        core_wait(60);
+        for (int index = 0; index < 2; index++)
+          walk_ids[index] = offer_header(index, {job, 4'd7, 8'd0, 28'(random64())}, 1'b1, 0);
+        marker_id = offer_header(port, {job, 4'd0, 8'd0, 28'(random64())}, 1'b1, 0);
+        wait_verdict(marker_id, 4000, "case 7: drain marker");
+        drain_id = offer_header(port, {job, 4'd7, 8'd0, 28'(random64())}, 1'b1, 0);
+        wait_accept(drain_id, "case 7");
+        core_wait(100);
+        dma_ready_percent[other] = 100;
+      end
+    join
+    if (!ok)
+      fail("case 7: teardown not acknowledged");
+    drain(2000);
+
+    note($sformatf("case 7: walk headers left %0d and %0d cycles after accept, drain header %0d cycles after accept and %0d before the acknowledge",
+                   result_cycle[walk_ids[0]] - accept_cycle_of[walk_ids[0]],
+                   result_cycle[walk_ids[1]] - accept_cycle_of[walk_ids[1]],
+                   result_cycle[drain_id] - accept_cycle_of[drain_id], ack_rise_cycle - result_cycle[drain_id]));
+
+    // check that both were held
+    for (int index = 0; index < 2; index++) begin
+      latency = result_cycle[walk_ids[index]] - accept_cycle_of[walk_ids[index]];
+      if (result_verdict[walk_ids[index]] != TB_VERDICT_NO_ENTRY || (index == port && latency < 500))
+        fail($sformatf("case 7: header on port %0d accepted in the walk gave %h after %0d cycles, not held", index,
+                       result_verdict[walk_ids[index]], latency));
+    end
+    if (result_verdict[drain_id] != TB_VERDICT_NO_ENTRY || result_cycle[drain_id] + 30 < ack_rise_cycle)
+      fail($sformatf("case 7: header accepted in the drain gave %h in cycle %0d, acknowledge in cycle %0d, not held",
+                     result_verdict[drain_id], result_cycle[drain_id], ack_rise_cycle));
+    exclude_job_enable = 1'b0;
+  endtask
+
   task automatic test_teardown();
     logic [23:0] jobs [8];
     int busy_slices [8];
@@ -749,6 +962,7 @@
         fail($sformatf("case 3: stimulus missed its window (%0d admitted before, %0d held after)", admitted_before,
                        held_after));
     end
+    teardown_decode_cycle();
 
     // second-review case 6: port 1 stalled, port 0 drains and wraps its ROB
     note("case 6: port 0 drains and wraps while port 1 stalls");
@@ -793,6 +1007,9 @@
         fail($sformatf("case 6: held header gave %h in cycle %0d, acknowledge in cycle %0d",
                        result_verdict[held_ids[index]], result_cycle[held_ids[index]], ack_rise_cycle));
     exclude_job_enable = 1'b0;
+
+    teardown_management(0);
+    teardown_management(1);
     finish_run();
   endtask
 

@@ -1,0 +1,77 @@
+# Functional ECO revision
+
+# The frozen RTL, model and testbench stay as they are, so make still rebuilds
+# the base revision. The ECO's changes are the patches in eco/, applied in name
+# order to a copy, which designs/baboon_adf_eco.json names file by file.
+ECO_SOURCE = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check
+
+# copy the sources and apply the patches
+# Every hunk must apply where it was made, without offset or fuzz, so that a
+# change of a frozen file stops here instead of shifting a hunk.
+eco-source:
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/"; exit 1; }
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl model tb designs $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-source: $$patch"; \
+	  patch -p1 -d $(ECO_SOURCE) --dry-run --batch --forward --fuzz=0 -i $(CURDIR)/$$patch > $(ECO_SOURCE)/patch.log 2>&1 \
+	    || { cat $(ECO_SOURCE)/patch.log; echo "eco-source: $$patch does not apply"; exit 1; }; \
+	  if grep -q "succeeded at" $(ECO_SOURCE)/patch.log; then \
+	    cat $(ECO_SOURCE)/patch.log; echo "eco-source: $$patch applies only with an offset or fuzz"; exit 1; \
+	  fi; \
+	  patch -p1 -d $(ECO_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch; \
+	done
+	rm -f $(ECO_SOURCE)/patch.log
+
+# regenerate the port traces from the patched model, inside the copy
+eco-traces: eco-source
+	cd $(ECO_SOURCE) && $(PYTHON) model/make_traces.py
+
+eco-bench: eco-traces top-place
+	signoff run signoff/baboon_adf_eco.toml --only lock,design,bench,placement,goals -D variant=base -D stage=3_place \
+	  -j 4 --out build/signoff/baboon_adf_eco.bench
+
+# Issue-window assertions
+# The bench that signoff runs may not reach inside the design, so the
+# assertions of tb/adf_issue_check.sv, bound into adf_issue, run in a build of
+# the same bench outside signoff, on each revision's RTL. A netlist has no
+# adf_issue, so they cover the RTL only.
+ISSUE_CHECK_RUNS ?= teardown regport reset_cycles
+ISSUE_CHECK_RTL = adf_pkg adf_clock_gate adf_sync adf_sram_256x64 adf_sram_256x128 adf_secded_enc adf_secded_dec \
+	adf_slice adf_ingress adf_issue adf_dispatch adf_rob adf_maint adf_regport baboon_adf
+
+# build the bench from source folder $(1) in $(2), then run each run and judge its log
+define issue_check
+rm -rf $(2)
+mkdir -p $(2)
+@echo "$(3): building the bench with the issue-window assertions"
+verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 --top-module baboon_adf_tb \
+  --Mdir $(2)/obj -o bench -I$(1)/tb -I$(1)/rtl sim/fakeram_256x64.v sim/fakeram_256x128.v \
+  scripts/checks/xreset/icg_model.v $(foreach module,$(ISSUE_CHECK_RTL),$(1)/rtl/$(module).sv) \
+  $(1)/tb/adf_tb_pkg.sv $(1)/tb/adf_issue_check.sv $(1)/tb/baboon_adf_tb.sv > $(2)/build.log 2>&1 \
+  || { tail -n 20 $(2)/build.log; echo "$(3): build failed"; exit 1; }
+failed=0; \
+for run in $(ISSUE_CHECK_RUNS); do \
+  $(2)/obj/bench +test=$$run > $(2)/$$run.log 2>&1 || true; \
+  if grep -q "^BENCH PASS" $(2)/$$run.log && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" $(2)/$$run.log; then \
+    echo "$(3): +test=$$run passed"; \
+  else \
+    grep -m 5 "ERROR\|Assertion failed\|%Error" $(2)/$$run.log || tail -n 5 $(2)/$$run.log; \
+    echo "$(3): +test=$$run FAILED, log in $(2)/$$run.log"; \
+    failed=1; \
+  fi; \
+done; \
+exit $$failed
+endef
+
+issue-check:
+	$(call issue_check,.,build/issue_check/base,issue-check)
+
+eco-issue-check: eco-source
+	$(call issue_check,$(ECO_SOURCE),build/issue_check/eco,eco-issue-check)
