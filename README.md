@@ -94,17 +94,19 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the locked limits, the design description, the testbenches, coverage and
-the goals of both levels with `signoff` (with mutants), the reference model and its
-traces, takes the slice through placement with the floorplan check and signoff's
-placement, macro and supply checks, writes the slice's views, synthesizes the top,
-runs `signoff --early` on both levels and the project's own checks that need no
-routed database, each with its bad input. It takes about 13 minutes on 15 cores and
-ends with a line `ci: N passed, N failed`.
+It checks the locked limits, the design description, the testbenches and coverage
+of both levels with `signoff` (with mutants), the reference model and its traces,
+and the issue window's assertions on both revisions. It takes the slice through
+placement with the floorplan check and signoff's placement, macro and supply checks,
+writes the slice's views, synthesizes and places the top, and judges the top's bench
+and goals, the outline among them, on the placed top for both revisions. It runs
+`signoff --early` on both levels and the project's own checks that need no routed
+database, each with its bad input. It takes about 19 minutes on 15 cores and ends
+with a line `ci: N passed, N failed`.
 
-`make signoff` is the full pass: both levels to GDS, a `signoff run` of each, the
-project's own checks on the final databases (with flat timing) and the hand-off
-views. The targets are listed under Make targets below, and `make help` prints them.
+`make signoff` is the full pass: both levels to GDS, the top's post-route timing
+ECO, a `signoff run` of each, the project's own checks on the final databases (with
+flat timing and the IR check) and the hand-off views. The targets are listed under Make targets below, and `make help` prints them.
 
 | folder | contents |
 |---|---|
@@ -162,10 +164,11 @@ To build somewhere other than build/, set `WORK_ROOT`, for example
 only build/.
 
 `make signoff` rebuilds what has changed of both levels to GDS, writes the slice's
-views from the routed slice, runs `signoff run` on the slice and then on the top
-(whose levels check needs the slice's run), runs the project's own checks with
-`CHECKS_TOP=--require-top` and the flat timing check, and collects the hand-off
-views. A failing build step stops it. The signoff runs, the checks and the hand-off
+views from the routed slice, and runs the top's post-route timing ECO (`make
+top-eco`, its own stamped stage, flow variant `eco`). It then compares the bump feed
+points with the top's floorplan (`make bumps-check`), runs `signoff run` on the slice
+and then on the top (whose levels check needs the slice's run), runs the project's
+own checks with `CHECKS_TOP=--require-top`, and collects the hand-off views. A failing build step stops it. The signoff runs, the checks and the hand-off
 run even after one of them fails, and make then fails at the end, naming them; a
 verdict of SIGNOFF OPEN exits 0. You read each level's verdict on the last line of
 its run. Run r2, from a clean clone, took 2 h 37 min.
@@ -175,7 +178,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 
 | File | Source |
 |---|---|
-| LEVEL.gds | ORFS 6_final.gds |
+| LEVEL.gds | ORFS 6_final.gds (the top's of variant `eco`) |
 | LEVEL.lef, LEVEL_CORNER.lib | views from 6_final (slow, fast, typ), one session per corner, from the functional SDC without its driving cells |
 | LEVEL.v, LEVEL_synth.v | ORFS 6_final.v and the synthesized 1_2_yosys.v |
 | LEVEL_CORNER.spef | build/signoff/LEVEL/parasitics/ |
@@ -193,10 +196,13 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make top-synth` ... `make top-finish` | the top up to that stage, reading the slice's views |
 | `make top-gp` | the top's global placement on a current floorplan |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/ |
-| `make top-eco` | the timing ECO on the routed top (variant `eco`, flow/baboon_adf/eco.tcl), on the parasitics of the top's last signoff run |
+| `make top-eco` | the top's post-route timing ECO (variant `eco`, flow/baboon_adf/eco.tcl) on the parasitics that signoff extracts from the routed base; signoff, the checks and the hand-off judge its result |
+| `make bumps`, `make bumps-check` | write or compare signoff/baboon_adf.bumps.toml, the supply bump feed points, from the top's floorplan |
+| `make eco-source`, `make eco-bench` | the functional ECO revision: the patches of eco/ applied to a copy in build/eco, and its bench and goals |
+| `make issue-check`, `make eco-issue-check` | the issue window's bound assertions (tb/adf_issue_check.sv) on the RTL of each revision |
 | `make bench`, `make coverage`, `make mutants` | signoff's function checks at both levels |
 | `make early` | `signoff run --early` on both levels |
-| `make checks`, `make check-floorplan` | the project's own checks |
+| `make checks`, `make check-floorplan` | the project's own checks (reset, Vt share, utilization, scan shift, clock tree, flat timing, IR with the slices' current at their pins) |
 | `make model`, `make traces` | the reference model's checks and the port traces |
 | `make clean-slice`, `make clean-top` | remove a level's build and stamps |
 
