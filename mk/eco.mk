@@ -6,7 +6,7 @@
 ECO_SOURCE = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check
+.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check top-eco-rev eco-rev-equiv
 
 # copy the sources and apply the patches
 # Every hunk must apply where it was made, without offset or fuzz, so that a
@@ -75,3 +75,43 @@ issue-check:
 
 eco-issue-check: eco-source
 	$(call issue_check,$(ECO_SOURCE),build/issue_check/eco,eco-issue-check)
+
+# Layout of the ECO revision (flow variant eco_rev): the patched RTL is
+# synthesized into the variant, and flow/baboon_adf/eco_function.tcl patches
+# a copy of the base's routed top at each changed register's D pin, with the
+# spare cells first
+TOP_ECO_REV_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco_rev
+ECO_REV_SETTINGS = ECO_SPARE_RADIUS=150 ECO_HALO=2 NUM_CORES=8
+ECO_REV_RESULTS = $(addprefix --result $(TOP_ECO_REV_RESULTS)/,1_2_yosys.v 6_final.odb 6_final.gds)
+ECO_REV_RTL = $(ECO_SOURCE)/rtl/adf_pkg.sv \
+  $(filter-out %/adf_pkg.sv %/adf_slice.sv $(wildcard $(ECO_SOURCE)/rtl/adf_sram_*.sv),$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+
+top-eco-rev: top-eco eco-source
+	@status=0; \
+	$(STAMP) check eco_rev $(TOP_STAMP_ARGS) --after eco --input flow/baboon_adf/eco_function.tcl \
+	  --input flow/baboon_adf/eco_function_netlist.tcl $(addprefix --input ,$(ECO_PATCHES)) \
+	  $(addprefix --value ,$(ECO_REV_SETTINGS)) $(ECO_REV_RESULTS) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  rm -f $(TOP_WORK)/stamps/eco_rev.json; \
+	  rm -rf $(TOP_ECO_REV_RESULTS) $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev \
+	    $(TOP_WORK)/reports/asap7/baboon_adf/eco_rev $(TOP_WORK)/objects/asap7/baboon_adf/eco_rev; \
+	  cp -a $(TOP_ECO_RESULTS) $(TOP_ECO_REV_RESULTS); \
+	  rm -f $(TOP_ECO_REV_RESULTS)/1_*; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_rev VERILOG_FILES="$(abspath $(ECO_REV_RTL))" synth; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_rev $(ECO_REV_SETTINGS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function; \
+	  grep -q "^eco_function: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_function.log; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_rev do-6_report do-gds; \
+	  $(STAMP) write eco_rev $(TOP_STAMP_ARGS) $(ECO_REV_RESULTS); \
+	elif [ $$status -ne 0 ]; then exit $$status; fi
+
+# the ECO's netlist against the synthesized patched RTL, registers and slices
+# cut at their pins
+ECO_REV_EQUIV = build/eco_rev_equiv
+ECO_REV_LIBS = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*))
+eco-rev-equiv: top-eco-rev
+	mkdir -p $(ECO_REV_EQUIV)
+	CHECK_DB=$(TOP_ECO_REV_RESULTS)/6_final.odb CHECK_NETLIST=$(ECO_REV_EQUIV)/final.v \
+	  openroad -no_init -no_splash -exit scripts/checks/write_netlist.tcl > $(ECO_REV_EQUIV)/netlist.log
+	$(PYTHON) scripts/eco_equiv.py $(TOP_ECO_REV_RESULTS)/1_2_yosys.v $(ECO_REV_EQUIV)/final.v \
+	  --libs $(ECO_REV_LIBS) --boxes $(SLICE_VIEWS)/adf_slice_slow.lib --out $(ECO_REV_EQUIV)
