@@ -167,6 +167,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Remove the supply vias that a trimmed M8 strap at the notch covers only in
+# part, also on databases whose grid was built before post_pdn.tcl did it
+source $::env(TOP_FLOW_DIR)/grid_vias.tcl
+remove_partial_grid_vias
+
 # The flow's final report (do-6_report) times the result on extracted
 # parasitics; placement estimates of every net here would not compare
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
