@@ -223,12 +223,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: done; each level's verdict is the last line of its signoff run above"
 
-# routed layout pictures for runs/
+# routed layout pictures for runs/, and the top's VDD drop map from make check-ir
 pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_DB=$(SLICE_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/adf_slice_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_ECO_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/baboon_adf_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
+	$(PYTHON) scripts/ir_map.py build/checks/ir/VDD.voltage.csv runs/baboon_adf_vdd_drop.png --supply 0.7 \
+	  --limit-pct 1.75 --die $$(tclsh flow/baboon_adf/outline.tcl die $(SLICE_VIEWS)/adf_slice.lef | cut -d' ' -f3-4)
 
 # landing checks
 ci:
