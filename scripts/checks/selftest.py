@@ -76,7 +76,7 @@ CASES = [
 # make signoff has
 SIGNOFF_CASES = [
     ("ir: one bump a rail, at the die's corner",
-     ["check_ir.py", "--sources", f"{CASES_FOLDER}/ir_corner_bumps.toml"],
+     ["check_ir.py", "--sources", f"{CASES_FOLDER}/ir_corner_bumps.toml", "--out", "build/checks/ir_selftest"],
      ["VDD: solving with 1 feed points", "VDD: worst", "VSS: worst", "FAIL (VDD, VSS)"]),
 ]
 
