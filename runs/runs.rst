@@ -207,3 +207,58 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - 
      - 
      - baboon_adf_r2.rst
+   * - grid trial on r2's layout
+     - ``baboon_adf``
+     - grid rebuilt on 6_final, IR only
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - IR 1.97% / 2.06% (slice nodes), 0.86% / 0.79% (top cells)
+     - 
+     - baboon_adf_grid_trial.rst
+   * - slice r3 (``make signoff``, ``77ab348``)
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +113.9 ps
+     - 0
+     - +18.8 ps
+     - 0
+     - 0 (router); drc deck passes
+     - die 9,952 um2, cells 998 um2
+     - 4,993 synthesized
+     - baboon_adf_r3.rst
+   * - top r3 (``make signoff``, ``77ab348``)
+     - ``baboon_adf``
+     - 5_1_grt (global route and repair)
+     - +2.92 ps
+     - 0
+     - +14.98 ps
+     - 0
+     - not run
+     - 
+     - 22,269 synthesized
+     - baboon_adf_r3.rst
+   * - top r3 (``make signoff``, ``77ab348``)
+     - ``baboon_adf``
+     - 6_final, whole signoff run
+     - -19.9 ps
+     - -45.5 ps
+     - -1.8 ps FF, SS and TT met
+     - 0
+     - 0 (router); drc deck: V8.AUX.1, 281
+     - die 178,320 um2, cells 3,992 um2
+     - 22,269 synthesized, 25,531 placed
+     - baboon_adf_r3.rst
+   * - top r3, timing ECO (``31cf855``, judged by ``d34141c``)
+     - ``baboon_adf``
+     - 6_final of variant eco, whole signoff run
+     - -25.6 ps
+     - -56.2 ps
+     - met
+     - 0
+     - 0 (router); drc deck passes
+     - die 178,320 um2
+     - 116 cells changed
+     - baboon_adf_r3.rst
