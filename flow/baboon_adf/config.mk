@@ -7,7 +7,7 @@ export PLATFORM = asap7
 export REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export TOP_FLOW_DIR := $(REPO_DIR)/flow/baboon_adf
 export WORK_HOME ?= $(REPO_DIR)/build/baboon_adf
-export NUM_CORES ?= 8
+export NUM_CORES ?= 12
 
 # slice abstract
 export SLICE_VIEWS ?= $(REPO_DIR)/build/adf_slice/views

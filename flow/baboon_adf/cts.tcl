@@ -27,6 +27,77 @@ set_input_delay {*}[at_mean_arrival core_clk] -min -30 $scan_inputs
 repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 
+# Split tree nets that drive more than 12 buffers and nothing else. On run r3's tree one BUFx24
+# drove 20 leaf and delay buffers over 43 um, and their inputs saw 147 ps of
+# slew at TT. Each group of loads, taken in order along the net's longer side,
+# gets its own BUFx24 at its centre.
+proc split_clock_net { net max_loads } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { ![string match {[BI][UN][FV]*} [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+    lappend loads $iterm
+  }
+  set count [llength $loads]
+  if { $count <= $max_loads } {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set groups [expr { ($count + $max_loads - 1) / $max_loads }]
+  set size [expr { ($count + $groups - 1) / $groups }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach entry [lrange $keyed [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]] {
+      set iterm [lindex $entry 1]
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set x [expr { $x + $pin_x }]
+      set y [expr { $y + $pin_y }]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set x [expr { $x / [llength $pins] / $dbu }]
+    set y [expr { $y / [llength $pins] / $dbu }]
+    set name split_[$net getId]_$group
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list $x $y] -buffer_name ${name}_buffer -net_name $name
+  }
+  return $groups
+}
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] eq "CLOCK" && [split_clock_net $net 12] > 0 } {
+    incr split
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if { [string match split_* [$net getName]] } {
+    $net setSigType CLOCK
+  }
+}
+puts "clock nets split: $split"
+detailed_placement
+estimate_parasitics -placement
+
 # Trim the slices' clock pins to their views' insertion
 report_slice_clocks
 if { $::env(TOP_SLICE_TRIM) } {

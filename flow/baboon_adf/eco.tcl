@@ -24,9 +24,13 @@ foreach inst $untouched {
   $inst setDoNotTouch 1
 }
 
-# Time as the flow does, on the extracted parasitics
+# Time as the flow does, on the extracted parasitics. Placement estimates
+# come first, so that the nets that repair changes are estimated again; with
+# no estimate they fell back to wire load models (EST-0027) and run r3's hold
+# buffers were timed without wire, 25 ps short of signoff's setup.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
 foreach {corner name} {slow SS fast FF} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
 }
@@ -45,7 +49,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Hold buffers stay off paths with less setup slack than ECO_HOLD_SETUP_MARGIN,
+# which covers the routing of the new wires
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
+report_tns
+report_worst_slack -max
+report_worst_slack -min
 
 # Legalize with every unchanged cell held, so that only new and resized
 # cells move

@@ -123,7 +123,10 @@ proc clock_gate_of { inst_name } {
 
 # Delay each clock gate whose port registers arrive, on average, more than
 # the tolerance before the registers' mean at the slow corner, one buffer a
-# round. Port registers on free branches are reported, not moved.
+# round. A port register on a free branch is its own group and gets the
+# buffer at its own clock pin, with half the tolerance. In run r3,
+# u_maint.slice_op[1] sat on a free leaf 60 ps before the mean in signoff's
+# timing, where this step's estimate showed no port register past 43 ps.
 proc balance_port_clocks { clock {tolerance 20.0} {rounds 8} } {
   set block [ord::get_db_block]
   set limit [expr { 0.05 * [get_property [get_clocks $clock] period] }]
@@ -133,11 +136,11 @@ proc balance_port_clocks { clock {tolerance 20.0} {rounds 8} } {
     set gate [clock_gate_of $name]
     if { $gate eq "" } {
       incr free
-      continue
+      set gate $name
     }
     dict lappend by_gate $gate $name
   }
-  puts [format "port clocks: %d gates, %d port registers on free branches, limit %.1f ps" \
+  puts [format "port clocks: %d groups, %d port registers on free branches, limit %.1f ps" \
     [dict size $by_gate] $free $limit]
   for { set round 0 } { $round < $rounds } { incr round } {
     estimate_parasitics -placement
@@ -158,8 +161,10 @@ proc balance_port_clocks { clock {tolerance 20.0} {rounds 8} } {
         continue
       }
       set gate_mean [expr { $sum / $count }]
-      if { $gate_mean + $tolerance < $mean } {
-        delay_clock_pin [$block findInst $gate] CLK port_clock_${gate}_$round BUFx4f_ASAP7_75t_L
+      set allowed [expr { $gate eq [lindex $names 0] ? $tolerance / 2 : $tolerance }]
+      if { $gate_mean + $allowed < $mean } {
+        set buffer_name port_clock_[string map [list "\\" "" "\[" _ "\]" _ . _ "\$" _] $gate]_$round
+        delay_clock_pin [$block findInst $gate] CLK $buffer_name BUFx4f_ASAP7_75t_L
         incr delayed
         puts [format "port clocks: round %d, %s (%d port registers) at %.1f ps against mean %.1f ps, delayed" \
           $round $gate $count $gate_mean $mean]
