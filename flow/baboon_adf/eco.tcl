@@ -47,6 +47,48 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set locations [$inst getName] [$inst getLocation]
 }
+# Buffer each net over the slew limit on its extracted wires right at its
+# driver. repair_design judges its own fix on placement estimates, and in run
+# r3 it left four drivers of slice inputs at up to 348 ps after routing.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name] } {
+    dict set slew_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+  }
+}
+set slew_buffers 0
+foreach net_name [dict keys $slew_nets] {
+  set net [sta::sta_to_db_net [get_nets $net_name]]
+  if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+    puts "eco: $net_name over the slew limit left to repair_design"
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if { [get_property $pin direction] eq "input" } {
+      lappend loads $pin
+    }
+  }
+  if { $driver eq "" || [llength $loads] == 0 } {
+    continue
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+  incr slew_buffers
+}
+puts "eco: $slew_buffers nets over the slew limit buffered at their drivers"
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
