@@ -106,9 +106,11 @@ if { $::env(TOP_SLICE_TRIM) } {
   estimate_parasitics -placement
 }
 
-# Move the port registers' early gated branches to the registers' mean
+# Move the port registers' early gated branches and the registers on branch
+# nets to the registers' mean
 report_port_clocks core_clk slow
 balance_port_clocks core_clk
+balance_branch_registers core_clk
 detailed_placement
 estimate_parasitics -placement
 report_port_clocks core_clk slow

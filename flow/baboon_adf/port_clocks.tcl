@@ -123,10 +123,7 @@ proc clock_gate_of { inst_name } {
 
 # Delay each clock gate whose port registers arrive, on average, more than
 # the tolerance before the registers' mean at the slow corner, one buffer a
-# round. A port register on a free branch is its own group and gets the
-# buffer at its own clock pin, with half the tolerance. In run r3,
-# u_maint.slice_op[1] sat on a free leaf 60 ps before the mean in signoff's
-# timing, where this step's estimate showed no port register past 43 ps.
+# round. Port registers on free branches are reported, not moved.
 proc balance_port_clocks { clock {tolerance 20.0} {rounds 8} } {
   set block [ord::get_db_block]
   set limit [expr { 0.05 * [get_property [get_clocks $clock] period] }]
@@ -136,11 +133,11 @@ proc balance_port_clocks { clock {tolerance 20.0} {rounds 8} } {
     set gate [clock_gate_of $name]
     if { $gate eq "" } {
       incr free
-      set gate $name
+      continue
     }
     dict lappend by_gate $gate $name
   }
-  puts [format "port clocks: %d groups, %d port registers on free branches, limit %.1f ps" \
+  puts [format "port clocks: %d gates, %d port registers on free branches, limit %.1f ps" \
     [dict size $by_gate] $free $limit]
   for { set round 0 } { $round < $rounds } { incr round } {
     estimate_parasitics -placement
@@ -161,10 +158,8 @@ proc balance_port_clocks { clock {tolerance 20.0} {rounds 8} } {
         continue
       }
       set gate_mean [expr { $sum / $count }]
-      set allowed [expr { $gate eq [lindex $names 0] ? $tolerance / 2 : $tolerance }]
-      if { $gate_mean + $allowed < $mean } {
-        set buffer_name port_clock_[string map [list "\\" "" "\[" _ "\]" _ . _ "\$" _] $gate]_$round
-        delay_clock_pin [$block findInst $gate] CLK $buffer_name BUFx4f_ASAP7_75t_L
+      if { $gate_mean + $tolerance < $mean } {
+        delay_clock_pin [$block findInst $gate] CLK port_clock_${gate}_$round BUFx4f_ASAP7_75t_L
         incr delayed
         puts [format "port clocks: round %d, %s (%d port registers) at %.1f ps against mean %.1f ps, delayed" \
           $round $gate $count $gate_mean $mean]
@@ -203,4 +198,50 @@ proc report_port_clocks { clock corner } {
   }
   puts [format "port clocks %s %s: %d port registers, %d over %.1f ps, worst %.1f ps at %s" \
     $clock $corner $count $over $limit $worst $worst_name]
+}
+
+# Delay the free-branch registers that the tree builder hung on a branch net
+# beside tree buffers, a leaf stage before their peers, one buffer a round
+# until they reach the registers' mean at the slow corner. Gated branches are
+# left to the clock gates' balance. On run r3's tree this was
+# u_maint.slice_op[1], 53 ps early in this step's estimate and 60 ps in
+# signoff's timing, which counts it among the port registers.
+proc balance_branch_registers { clock {tolerance 20.0} {rounds 4} } {
+  set block [ord::get_db_block]
+  set names {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set pin [$inst findITerm CLK]
+    if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+      continue
+    }
+    foreach iterm [[$pin getNet] getITerms] {
+      if { [$iterm isInputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]] } {
+        if { [clock_gate_of [$inst getName]] eq "" } {
+          lappend names [$inst getName]
+        }
+        break
+      }
+    }
+  }
+  for { set round 0 } { $round < $rounds } { incr round } {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival $clock slow]
+    set delayed 0
+    foreach name $names {
+      set arrival [pin_clock_arrival $name/CLK slow]
+      if { $arrival ne "" && $arrival + $tolerance < $mean } {
+        set buffer_name branch_clock_[string map [list "\\" "" "\[" _ "\]" _ . _ "\$" _] $name]_$round
+        delay_clock_pin [$block findInst $name] CLK $buffer_name BUFx4f_ASAP7_75t_L
+        incr delayed
+        puts [format "branch clocks: round %d, %s at %.1f ps against mean %.1f ps, delayed" \
+          $round $name $arrival $mean]
+      }
+    }
+    if { $delayed == 0 } {
+      return
+    }
+  }
+  utl::warn FLW 23 "branch registers not balanced after $rounds rounds"
 }
