@@ -24,7 +24,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/baboon_adf/config.mk \
 .PHONY: help ci model traces traces-check bench bench-slice bench-top mutants \
 	coverage coverage-slice coverage-top slice-gp top-gp check-floorplan check-floorplan-faults \
 	early early-slice early-top placed-slice lock clean-slice clean-top \
-	handoff handoff-slice handoff-top signoff pictures top-eco bumps bumps-check
+	handoff handoff-slice handoff-top handoff-eco-rev handoff-all signoff pictures top-eco bumps bumps-check
 
 help:
 	@echo "make ci              the landing checks (what .ci/run calls)"
@@ -38,13 +38,20 @@ help:
 	@echo "make slice-views     the slice abstract (LEF, Liberty per corner) for the top"
 	@echo "make top-place       the top from RTL to detailed placement (needs slice-views)"
 	@echo "make top-finish      the top from RTL to a routed, filled GDS"
-	@echo "make signoff         both levels to GDS, signoff run of each, the project's own checks, hand-off"
+	@echo "make signoff         both levels to GDS, signoff run of each, the project's own checks, hand-off,"
+	@echo "                     then the ECO revision's top, its cell count, equivalence, signoff run, checks, hand-off"
 	@echo "make bumps           the supply bump feed points of signoff's IR check, from the top's floorplan"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff-eco-rev the same views of the ECO revision's top in build/handoff/baboon_adf_eco"
+	@echo "make handoff-all     the hand-off views of both revisions"
 	@echo "make top-eco         the top's post-route timing ECO (variant eco), which signoff judges"
+	@echo "make top-eco-rev     the ECO revision's top (variant eco_rev), patched from the timing ECO's"
+	@echo "make eco-count       cells added, removed, resized or moved by the ECO revision (at most 200)"
+	@echo "make eco-rev-equiv   the ECO revision's netlist against its patched RTL"
 	@echo "make check-floorplan floorplan and scan targets on the placed databases"
 	@echo "make early           signoff --early on both levels"
-	@echo "make checks         the project's own checks (reset X-state, scan shift, Vt share, utilization, clocks)"
+	@echo "make checks          the project's own checks (reset X-state, scan shift, Vt share, utilization, clocks)"
+	@echo "make checks-eco-rev  the same checks on the ECO revision's top, in build/checks/eco_rev"
 
 include mk/checks.mk
 include mk/eco.mk
@@ -163,25 +170,43 @@ handoff-slice:
 	$(call copy_spef,build/signoff/adf_slice,$(SLICE_HANDOFF),adf_slice)
 	@echo "handoff: $$(ls $(SLICE_HANDOFF) | wc -l) files in $(SLICE_HANDOFF)"
 
-# The top's views are written from the timing ECO's 6_final as the slice's
-# are, one session per corner and without the SDC's driving cells
 handoff-top:
 	$(MAKE) --no-print-directory top-eco
-	rm -rf $(TOP_HANDOFF)
-	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_HANDOFF)/baboon_adf.gds
-	for corner in slow fast typ; do \
-	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
-	    VIEW_DIR=$(abspath $(TOP_HANDOFF)) VIEW_SDC=$(CURDIR)/constraints/baboon_adf.func.sdc \
-	    VIEW_MACRO_LIBS=$(abspath $(SLICE_VIEWS))/adf_slice_@.lib RUN_LOG_NAME_STEM=handoff_$$corner \
-	    VIEW_NOTCH=$$(tclsh flow/baboon_adf/outline.tcl quarter $(SLICE_VIEWS)/adf_slice.lef); \
-	done
-	rm -f $(TOP_HANDOFF)/baboon_adf_*.sdc
-	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_HANDOFF)/baboon_adf.v
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_HANDOFF)/baboon_adf_synth.v
-	cp constraints/baboon_adf.func.sdc constraints/baboon_adf.shift.sdc $(TOP_HANDOFF)/
-	$(call copy_spef,build/signoff/baboon_adf,$(TOP_HANDOFF),baboon_adf)
-	@echo "handoff: $$(ls $(TOP_HANDOFF) | wc -l) files in $(TOP_HANDOFF)"
+	$(call top_handoff,eco,$(TOP_ECO_RESULTS),$(TOP_HANDOFF),$(TOP_RESULTS)/1_2_yosys.v,build/signoff/baboon_adf)
+
+# The ECO revision's slice is the base's, whose views serve both revisions
+ECO_REV_HANDOFF = $(HANDOFF)/baboon_adf_eco
+
+handoff-eco-rev:
+	$(MAKE) --no-print-directory top-eco-rev
+	$(call top_handoff,eco_rev,$(TOP_ECO_REV_RESULTS),$(ECO_REV_HANDOFF),$(TOP_ECO_REV_RESULTS)/1_2_yosys.v,build/signoff/baboon_adf_eco)
+
+# both revisions; make handoff alone stays the base's, which needs no ECO layout
+handoff-all:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-eco-rev
+
+# Write the top's views of flow variant $(1) from its results $(2) into $(3),
+# with the synthesized netlist $(4) and the SPEF of signoff output $(5). LEF
+# and Liberty come from 6_final as the slice's do, one session per corner and
+# without the SDC's driving cells.
+define top_handoff
+rm -rf $(3)
+mkdir -p $(3)
+cp $(2)/6_final.gds $(3)/baboon_adf.gds
+for corner in slow fast typ; do \
+  $(TOP_FLOW) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+    VIEW_DIR=$(abspath $(3)) VIEW_SDC=$(CURDIR)/constraints/baboon_adf.func.sdc \
+    VIEW_MACRO_LIBS=$(abspath $(SLICE_VIEWS))/adf_slice_@.lib RUN_LOG_NAME_STEM=handoff_$$corner \
+    VIEW_NOTCH=$$(tclsh flow/baboon_adf/outline.tcl quarter $(SLICE_VIEWS)/adf_slice.lef); \
+done
+rm -f $(3)/baboon_adf_*.sdc
+cp $(2)/6_final.v $(3)/baboon_adf.v
+cp $(4) $(3)/baboon_adf_synth.v
+cp constraints/baboon_adf.func.sdc constraints/baboon_adf.shift.sdc $(3)/
+$(call copy_spef,$(5),$(3),baboon_adf)
+@echo "handoff: $$(ls $(3) | wc -l) files in $(3)"
+endef
 
 # copy the SPEF of every corner from signoff output $(1) to $(2) as $(3)_CORNER.spef
 define copy_spef
@@ -200,7 +225,9 @@ endef
 # Full rebuild and sign-off
 # Only the default build folders are judged, because the signoff
 # configurations name them. The slice's run must pass before the top's,
-# whose levels check reads it.
+# whose levels check reads it. The ECO revision is built and judged after the
+# base. When its layout fails, none of its later steps run, since the copy
+# that its build starts from would be judged in its place.
 signoff:
 	@[ "$(WORK_ROOT)" = build ] || { echo "signoff: WORK_ROOT must be build, not $(WORK_ROOT)"; exit 1; }
 	@echo "signoff: slice flow to GDS"
@@ -220,8 +247,25 @@ signoff:
 	$(MAKE) --no-print-directory -k checks CHECKS_TOP=--require-top || failed="$$failed checks"; \
 	echo "signoff: hand-off views"; \
 	$(MAKE) --no-print-directory handoff SLICE_VIEW_SOURCE=6_final || failed="$$failed handoff"; \
+	echo "signoff: ECO revision's top from the timing ECO's"; \
+	if $(MAKE) --no-print-directory top-eco-rev; then \
+	  echo "signoff: cells changed by the ECO"; \
+	  $(MAKE) --no-print-directory eco-count || failed="$$failed eco-count"; \
+	  echo "signoff: ECO revision's netlist against its patched RTL"; \
+	  $(MAKE) --no-print-directory eco-rev-equiv || failed="$$failed eco-rev-equiv"; \
+	  echo "signoff: signoff run of the ECO revision"; \
+	  signoff run signoff/baboon_adf_eco.toml -j $(JOBS) --out build/signoff/baboon_adf_eco \
+	    || failed="$$failed eco-rev-signoff"; \
+	  echo "signoff: the project's own checks on the ECO revision"; \
+	  $(MAKE) --no-print-directory checks-eco-rev || failed="$$failed checks-eco-rev"; \
+	  echo "signoff: hand-off views of the ECO revision"; \
+	  $(MAKE) --no-print-directory handoff-eco-rev || failed="$$failed handoff-eco-rev"; \
+	else \
+	  echo "signoff: the ECO revision's layout failed, so it was not judged"; \
+	  failed="$$failed top-eco-rev"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: done; each level's verdict is the last line of its signoff run above"
+	echo "signoff: done; each verdict is the last line of its signoff run above"
 
 # routed layout pictures for runs/, and the top's VDD drop map from make check-ir
 pictures:

@@ -819,7 +819,7 @@ revision does not contain the change.
 
 The change adds no flop. It is made as a script on the routed top database with at
 most 200 cells added, resized or moved, with spare cells placed beside
-``adf_issue`` from the first layout. The clock tree, the scan chains and the slice
+``adf_issue`` and ``adf_maint`` from the first layout. The clock tree, the scan chains and the slice
 databases stay as they are.
 
 Reference model and results

@@ -29,7 +29,23 @@ ECO revision: headers of the teardown job on virtual network 7 are never held
           & ((phase == PHASE_WALK) | drained | after_point);
    endfunction
  
-@@ -399,17 +401,19 @@
+@@ -75,6 +77,7 @@
+   logic [SLICES-1:0]    entry_slice [W];
+   logic [7:0]           entry_sequence [W];
+   logic [23:0]          entry_job [W];
++  logic [3:0]           entry_vnet [W];
+   logic [W-1:0]         entry_port;
+ 
+   // slice state
+@@ -249,6 +252,7 @@
+ 
+     assign entry_lookup[i] = stored_lookup;
+     assign entry_job[i] = stored_lookup.job;
++    assign entry_vnet[i] = stored_lookup.vnet;
+     assign entry_port[i] = stored_lookup.port;
+     assign entry_slice[i] = stored_slice;
+     assign entry_sequence[i] = stored_sequence;
+@@ -399,17 +403,19 @@
    // compute the hold bits of the next cycle
    // A header written now takes its hold bit from the incoming fields, so the bit
    // is right in the first cycle the entry can be granted.
@@ -45,7 +61,7 @@ ECO revision: headers of the teardown job on virtual network 7 are never held
      logic        stored_held;
  
      assign stored_job = entry_job[i];
-+    assign stored_vnet = entry_lookup[i].vnet;
++    assign stored_vnet = entry_vnet[i];
      assign stored_port = entry_port[i];
 -    assign stored_held = held(stored_job, stored_port, entry_sequence[i], hold_phase, td_job_next, point[0], point[1], drained[0], drained[1]);
 +    assign stored_held = held(stored_job, stored_vnet, stored_port, entry_sequence[i], hold_phase, td_job_next, point[0], point[1], drained[0], drained[1]);

@@ -1,7 +1,7 @@
 ECO revision: a header on virtual network 7 moves its port's drain point past itself
 --- a/rtl/adf_issue.sv
 +++ b/rtl/adf_issue.sv
-@@ -376,13 +376,14 @@
+@@ -378,13 +378,14 @@
  
    // follow the teardown state
    // The hold bits use copies of the point and drained registers instead of their

@@ -6,7 +6,8 @@
 ECO_SOURCE = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check top-eco-rev eco-rev-equiv
+.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check top-eco-rev eco-rev-equiv eco-count \
+	eco-rev-layout checks-eco-rev
 
 # copy the sources and apply the patches
 # Every hunk must apply where it was made, without offset or fuzz, so that a
@@ -115,3 +116,21 @@ eco-rev-equiv: top-eco-rev
 	  openroad -no_init -no_splash -exit scripts/checks/write_netlist.tcl > $(ECO_REV_EQUIV)/netlist.log
 	$(PYTHON) scripts/eco_equiv.py $(TOP_ECO_REV_RESULTS)/1_2_yosys.v $(ECO_REV_EQUIV)/final.v \
 	  --libs $(ECO_REV_LIBS) --boxes $(SLICE_VIEWS)/adf_slice_slow.lib --out $(ECO_REV_EQUIV)
+
+# cells that the ECO revision adds, removes, resizes or moves against the
+# timing ECO's top that it starts from, at most 200
+eco-count: top-eco-rev
+	$(PYTHON) scripts/checks/eco_count.py $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_REV_RESULTS)/6_final.odb
+
+# Project checks on the ECO revision
+# top-eco-rev copies the timing ECO's results, 6_final.odb included, before it
+# patches them, so a revision whose build stopped halfway is recognised by its
+# missing stamp and is never judged.
+ECO_REV_CHECKS = check-xreset check-scan check-flat check-clocks check-vt check-util check-ir
+
+eco-rev-layout:
+	@test -f $(TOP_WORK)/stamps/eco_rev.json -a -f $(TOP_ECO_REV_RESULTS)/6_final.odb \
+	  || { echo "eco-rev-layout: no finished ECO revision in $(TOP_ECO_REV_RESULTS); run make top-eco-rev"; exit 1; }
+
+checks-eco-rev:
+	$(MAKE) --no-print-directory -k $(ECO_REV_CHECKS) CHECKS_REVISION=eco_rev

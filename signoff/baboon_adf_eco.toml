@@ -15,6 +15,21 @@ synth = "build/baboon_adf/results/asap7/baboon_adf/$variant/1_2_yosys.v"
 odb = "build/baboon_adf/results/asap7/baboon_adf/$variant/$stage.odb"
 gds = "build/baboon_adf/results/asap7/baboon_adf/$variant/6_final.gds"
 
+# The ECO is a script on the base's final routed top (the timing ECO's
+# variant): the clock tree, the ports and pins, the outline and every placed
+# cell stay as they were. Spares change only their connections. A tie cell
+# whose spares are all used is deleted with its net.
+[frozen]
+start = "build/baboon_adf/results/asap7/baboon_adf/eco/6_final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+except = ["spare_tie_*"]
+reason = "the ECO frees the tie cell of a group of spares once all ten are used"
+
+# The limit of 200 cells added, resized or moved is counted by
+# scripts/checks/eco_count.py (make eco-count), since frozen's figures exist only
+# after the ECO's layout and CI judges this configuration's goals on the
+# placed base
+
 # Inputs that the function never reads (interface, ports and register map)
 [[allow]]
 what = "unread_input"

@@ -485,6 +485,7 @@ def write_summary(rows, failures, inputs, path):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", choices=["slice", "top"], help="time one level (default: both)")
     parser.add_argument("--slice-out", default=os.path.join(REPO, "build", "signoff", "adf_slice"),
@@ -502,8 +503,10 @@ def main():
     parser.add_argument("--jobs", type=int, choices=range(1, THREADS + 1), default=THREADS,
                         help="sessions at a time")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--build", default=BUILD, help="folder for logs and reports (default: build/flat)")
     arguments = parser.parse_args()
 
+    BUILD = os.path.abspath(arguments.build)
     os.makedirs(BUILD, exist_ok=True)
     slice_out = os.path.abspath(arguments.slice_out)
     top_out = os.path.abspath(arguments.top_out or os.path.join(REPO, "build", "signoff", "baboon_adf"))

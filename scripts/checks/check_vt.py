@@ -77,6 +77,7 @@ def main():
                         help="database of a level (default: the latest stage in build/LEVEL)")
     parser.add_argument("--netlist", help="judge a gate-level netlist instead of the levels")
     parser.add_argument("--top", help="top module of --netlist")
+    parser.add_argument("--level", choices=list(LEVELS) + ["both"], default="both")
     parser.add_argument("--require-top", action="store_true",
                         help="fail when the top has no database yet")
     arguments = parser.parse_args()
@@ -94,7 +95,7 @@ def main():
                                               "CHECK_LEFS": " ".join(cell_lefs())}))
     else:
         given = dict(item.split("=", 1) for item in arguments.db)
-        for level in LEVELS:
+        for level in LEVELS if arguments.level == "both" else [arguments.level]:
             source = given.get(level) or latest_database(level, STAGES)
             if source is None:
                 if level == "baboon_adf" and not arguments.require_top:

@@ -41,24 +41,24 @@ def qualify_ports(text, package, names):
     return "\n".join(lines), count
 
 
-def prepare_sources(build):
+def prepare_sources(build, rtl):
     # Icarus 13 evaluates a wildcard-imported package constant wrongly inside a
     # port connection (rtl/adf_slice.sv row staging gate). The run-time copy
     # names the package explicitly there, which has the same meaning.
-    package_path = os.path.join(REPO, "rtl", "adf_pkg.sv")
+    package_path = os.path.join(rtl, "adf_pkg.sv")
     if not os.path.isfile(package_path):
         raise RuntimeError(f"missing {package_path}")
     with open(package_path) as handle:
         package_text = handle.read()
     package_name = re.search(r"^\s*package\s+(\w+)\s*;", package_text, re.M)
     if not package_name:
-        raise RuntimeError("no package declaration in rtl/adf_pkg.sv")
+        raise RuntimeError(f"no package declaration in {os.path.relpath(package_path, REPO)}")
     names = package_constants(package_text)
     copy_folder = os.path.join(build, "rtl")
     os.makedirs(copy_folder, exist_ok=True)
     sources = [package_path]
     total = 0
-    for path in sorted(glob.glob(os.path.join(REPO, "rtl", "*.sv"))):
+    for path in sorted(glob.glob(os.path.join(rtl, "*.sv"))):
         if path == package_path:
             continue
         with open(path) as handle:
@@ -138,15 +138,22 @@ def main():
     parser.add_argument("--core-reset-cycles", type=int, default=8)
     parser.add_argument("--reg-reset-cycles", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rtl", default=os.path.join(REPO, "rtl"),
+                        help="RTL folder, such as the ECO revision's patched copy")
     parser.add_argument("--build", default=os.path.join(REPO, "build", "checks", "xreset"))
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
 
+    arguments.build = os.path.abspath(arguments.build)
+    rtl = os.path.abspath(arguments.rtl)
     os.makedirs(arguments.build, exist_ok=True)
     models = [os.path.abspath(path) for path in arguments.sram_models]
+    say(f"RTL: {os.path.relpath(rtl, REPO)}")
     say(f"SRAM models: {', '.join(os.path.relpath(path, REPO) for path in models)}")
     try:
-        sources, _ = prepare_sources(arguments.build)
+        if not os.path.isdir(rtl):
+            raise RuntimeError(f"missing RTL folder {rtl}")
+        sources, _ = prepare_sources(arguments.build, rtl)
     except (OSError, RuntimeError) as error:
         say(str(error))
         say("FAIL")

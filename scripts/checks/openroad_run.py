@@ -7,7 +7,8 @@ REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
 CHECKS = os.path.join(REPO, "scripts", "checks")
-BUILD = os.path.join(REPO, "build", "checks")
+# CHECKS_BUILD keeps a revision's logs and outputs apart from the base's
+BUILD = os.path.join(REPO, os.environ.get("CHECKS_BUILD") or os.path.join("build", "checks"))
 THREADS = 2
 
 LEVELS = ("adf_slice", "baboon_adf")
@@ -21,8 +22,12 @@ def say(check, text):
     print(f"{check}: {text}", flush=True)
 
 
-# The top's post-route timing ECO (flow variant eco) follows its base flow
+# The top's post-route timing ECO (flow variant eco) follows its base flow.
+# CHECKS_TOP_VARIANTS replaces the top's list (eco_rev for the ECO revision),
+# and an empty list finds no top database at all.
 VARIANTS = {"adf_slice": ["base"], "baboon_adf": ["eco", "base"]}
+if "CHECKS_TOP_VARIANTS" in os.environ:
+    VARIANTS["baboon_adf"] = os.environ["CHECKS_TOP_VARIANTS"].split()
 
 
 def results_folder(level, variant="base"):
