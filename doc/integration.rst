@@ -382,18 +382,27 @@ must run in the default build folder, because the signoff configurations read
    the slice's run,
 6. the project's own checks with the top required: reset X-state, Vt share,
    utilization, scan shift, clock slew and flat timing,
-7. the hand-off views.
+7. the hand-off views,
+8. the ECO revision's top (``make top-eco-rev``), then its cell count against the
+   base (``make eco-count``), its equivalence with the patched RTL
+   (``make eco-rev-equiv``), a whole ``signoff run`` of
+   ``signoff/baboon_adf_eco.toml``, the own checks on it (``make checks-eco-rev``)
+   and its hand-off views (``make handoff-eco-rev``).
 
-A failing build step stops it. Steps 4 to 7 run even after one of them fails, and
-make then fails at the end and names them. A verdict of SIGNOFF OPEN exits 0, so
-you read each level's verdict on the last line of its run. In run r2 the whole pass
-took about 2 h 40 min on a machine of 15 cores, with 8 threads for the flows and
-for signoff.
+A failing build step of the base stops it. Steps 4 to 8 run even after one of them
+fails, and make then fails at the end and names them. When the ECO revision's
+layout fails, none of its later steps run. A verdict of SIGNOFF OPEN exits 0, so
+you read each level's verdict on the last line of its run. In run r2 the base's
+pass took about 2 h 40 min on a machine of 15 cores, with 8 threads for the flows
+and for signoff. The top's flow and its timing ECO now run at 12 threads.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` collects the views of both levels after a signoff run of each. It
+``make handoff`` collects the views of both levels after a signoff run of each, and
+``make handoff-eco-rev`` those of the ECO revision's top in
+``build/handoff/baboon_adf_eco``, with its own SPEF and synthesized netlist. The
+slice's views serve both revisions. ``make handoff-all`` writes both. It
 first writes the slice's views again from the routed slice where they are stale and
 brings the top up to date to GDS. Each level's folder is cleared and filled anew.
 
@@ -433,9 +442,11 @@ Timing ECO stage
 
 ``make top-eco`` repairs the routed base top for timing without rebuilding it. It
 copies the base results of the top to the flow variant ``eco`` and reads the SS and
-FF parasitics of the top's last whole signoff run. It then repairs setup and hold
-with 10 ps of margin, using the flow's cells only, and legalizes with every
-unchanged cell held. It drops the wires of every net on a changed cell or within
+FF parasitics that signoff extracts from the routed base. It first buffers, at its
+driver, every net over the slew limit on those parasitics, then repairs slew and
+setup with 10 ps of setup margin, and hold with 5 ps of hold margin while keeping
+25 ps of setup slack, using the flow's cells only. Nets that repair changes are
+timed on placement estimates. It legalizes with every unchanged cell held. It drops the wires of every net on a changed cell or within
 2 um of one, keeps the clock nets' wires unless their own pins changed, routes
 again, and writes the variant's final report and GDS. It needs a routed top
 (``6_1_fill.odb``) and that run's SPEF. You judge the result with
@@ -446,8 +457,14 @@ Functional ECO revision
 
 The functional ECO's change is kept as patches in ``eco/``, which make applies to a
 copy, so the base revision rebuilds unchanged. Its make targets are ``eco-source``,
-``eco-traces`` and ``eco-bench``, and its sign-off configuration is
-``signoff/baboon_adf_eco.toml``.
+``eco-traces`` and ``eco-bench`` for the function, and ``top-eco-rev``,
+``eco-count``, ``eco-rev-equiv``, ``checks-eco-rev`` and ``handoff-eco-rev`` for the
+layout. ``top-eco-rev`` synthesizes the patched RTL into the flow variant
+``eco_rev`` and runs ``flow/baboon_adf/eco_function.tcl`` on a copy of the timing
+ECO's final database, taking gates from the spare cells beside ``adf_issue`` (200)
+and ``adf_maint`` (80). Its sign-off configuration is
+``signoff/baboon_adf_eco.toml``, whose ``[frozen]`` table compares the result with
+the base's final database.
 
 Estimates
 ---------

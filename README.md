@@ -121,7 +121,8 @@ with a line `ci: N passed, N failed`.
 
 `make signoff` is the full pass: both levels to GDS, the top's post-route timing
 ECO, a `signoff run` of each, the project's own checks on the final databases (with
-flat timing and the IR check) and the hand-off views. The targets are listed under Make targets below, and `make help` prints them.
+flat timing and the IR check) and the hand-off views, then the same for the
+functional ECO revision's top, built from the base's final database. The targets are listed under Make targets below, and `make help` prints them.
 
 | folder | contents |
 |---|---|
@@ -183,7 +184,12 @@ views from the routed slice, and runs the top's post-route timing ECO (`make
 top-eco`, its own stamped stage, flow variant `eco`). It then compares the bump feed
 points with the top's floorplan (`make bumps-check`), runs `signoff run` on the slice
 and then on the top (whose levels check needs the slice's run), runs the project's
-own checks with `CHECKS_TOP=--require-top`, and collects the hand-off views. A failing build step stops it. The signoff runs, the checks and the hand-off
+own checks with `CHECKS_TOP=--require-top`, and collects the hand-off views. It then
+builds the ECO revision's top (`make top-eco-rev`, variant `eco_rev`), counts the
+cells that it changed (`make eco-count`, at most 200), proves it against the patched
+RTL (`make eco-rev-equiv`), runs `signoff run` on signoff/baboon_adf_eco.toml, the
+own checks on it (`make checks-eco-rev`) and its hand-off (`make handoff-eco-rev`). A
+failing build step of the base stops it. The signoff runs, the checks and the hand-off
 run even after one of them fails, and make then fails at the end, naming them; a
 verdict of SIGNOFF OPEN exits 0. You read each level's verdict on the last line of
 its run. Run r3, from a clean clone and without the timing ECO stage, took 3 h 21 min; the ECO stage took about 1 h 40 min more.
@@ -204,7 +210,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | Target | Does |
 |---|---|
 | `make ci` | the landing checks |
-| `make signoff` | both levels to GDS, `signoff run` of each, the project's own checks, hand-off |
+| `make signoff` | both levels to GDS, `signoff run` of each, the project's own checks, hand-off, then the ECO revision's top, count, proof, `signoff run`, checks and hand-off |
 | `make slice-synth` ... `make slice-finish` | the slice up to that stage (synth, floorplan, place, cts, route, finish) |
 | `make slice-gp` | the slice's global placement on a current floorplan |
 | `make slice-views` | the slice's LEF and Liberty per corner, from `SLICE_VIEW_SOURCE` (3_place or 6_final) |
@@ -214,6 +220,8 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make top-eco` | the top's post-route timing ECO (variant `eco`, flow/baboon_adf/eco.tcl) on the parasitics that signoff extracts from the routed base; signoff, the checks and the hand-off judge its result |
 | `make bumps`, `make bumps-check` | write or compare signoff/baboon_adf.bumps.toml, the supply bump feed points, from the top's floorplan |
 | `make eco-source`, `make eco-bench` | the functional ECO revision: the patches of eco/ applied to a copy in build/eco, and its bench and goals |
+| `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, the cells it changed (at most 200), and its netlist against the patched RTL |
+| `make checks-eco-rev`, `make handoff-eco-rev`, `make handoff-all` | the own checks on the ECO revision (build/checks/eco_rev), its hand-off views (build/handoff/baboon_adf_eco), both revisions' hand-off |
 | `make issue-check`, `make eco-issue-check` | the issue window's bound assertions (tb/adf_issue_check.sv) on the RTL of each revision |
 | `make bench`, `make coverage`, `make mutants` | signoff's function checks at both levels |
 | `make early` | `signoff run --early` on both levels |
