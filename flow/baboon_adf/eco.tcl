@@ -56,7 +56,14 @@ set slew_report [sta::redirect_string_end]
 set slew_nets [dict create]
 foreach line [split $slew_report "\n"] {
   if { [regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name] } {
-    dict set slew_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+    set objects [get_pins -quiet $pin_name]
+    if { [llength $objects] == 0 } {
+      set objects [get_ports -quiet $pin_name]
+    }
+    if { [llength $objects] == 0 } {
+      error "eco: $pin_name, over the slew limit, is neither a pin nor a port"
+    }
+    dict set slew_nets [get_full_name [get_nets -of_objects $objects]] 1
   }
 }
 set slew_buffers 0
