@@ -9,6 +9,7 @@ set units [$block getDbUnitsPerMicron]
 set patch_dir $::env(OBJECTS_DIR)/eco_function
 file mkdir $patch_dir
 set start_time [clock seconds]
+estimate_parasitics -placement
 
 # Index the cells by their RTL names, registers without their cell suffix
 set ::eco_registers [dict create]
@@ -27,9 +28,11 @@ puts "eco_function: [dict size $::eco_registers] cells"
 # hold bits are cleared for vnet-7 headers, and a moved point loads the
 # port's next sequence number, with its drained flag from the compares at
 # that point. No old gate becomes dead. Every register output is a QN pin,
-# so the patch reads the inverted state.
+# so the patch reads the inverted state. Each signal is taken from the net
+# of its buffer tree nearest the point registers that it serves.
 set ::eco_ports [dict create]
 set ::eco_net_ports [dict create]
+set ::eco_net_anchors [dict create]
 proc add_input { port net } {
   if { $net eq "NULL" } {
     utl::error FLW 51 "eco_function: no net for patch input $port"
@@ -38,29 +41,47 @@ proc add_input { port net } {
   dict set ::eco_net_ports [$net getName] $port
 }
 
-add_input core_reset_qn [eco_pin_net core_reset_n QN]
-add_input start_qn [eco_pin_net u_maint.command_start QN]
+set point_names {}
+for { set bit 0 } { $bit < 16 } { incr bit } {
+  lappend point_names "u_maint.point\[$bit\]"
+}
+set maint_target [eco_centre $point_names]
+set port_targets [list [eco_centre [lrange $point_names 0 7]] [eco_centre [lrange $point_names 8 15]]]
+
+add_input core_reset_qn [eco_near_net [eco_pin_net core_reset_n QN] $maint_target]
+add_input start_qn [eco_near_net [eco_pin_net u_maint.command_start QN] $maint_target]
 for { set bit 0 } { $bit < 3 } { incr bit } {
-  add_input op_qn_$bit [eco_pin_net "u_maint.command_op\[$bit\]" QN]
+  add_input op_qn_$bit [eco_near_net [eco_pin_net "u_maint.command_op\[$bit\]" QN] $maint_target]
 }
 for { set bit 0 } { $bit < 2 } { incr bit } {
-  add_input phase_qn_$bit [eco_pin_net "u_maint.phase\[$bit\]" QN]
+  add_input phase_qn_$bit [eco_near_net [eco_pin_net "u_maint.phase\[$bit\]" QN] $maint_target]
 }
 for { set bit 0 } { $bit < 24 } { incr bit } {
-  add_input job_qn_$bit [eco_pin_net "u_maint.job\[$bit\]" QN]
+  add_input job_qn_$bit [eco_near_net [eco_pin_net "u_maint.job\[$bit\]" QN] $maint_target]
 }
 
 for { set port 0 } { $port < 2 } { incr port } {
-  add_input drained_qn_$port [eco_pin_net "u_maint.drained\[$port\]" QN]
-  add_input valid_$port [eco_port_net ing${port}_valid]
-  add_input ready_qn_$port [eco_pin_net u_ingress${port}.ing_ready QN]
-  add_input vrd_valid_qn_$port [eco_pin_net u_rob${port}.vrd_valid QN]
+  set target [lindex $port_targets $port]
+  add_input drained_qn_$port [eco_near_net [eco_pin_net "u_maint.drained\[$port\]" QN] $target]
+  add_input valid_$port [eco_port_net ing${port}_valid $target]
+  add_input ready_qn_$port [eco_near_net [eco_pin_net u_ingress${port}.ing_ready QN] $target]
+  add_input vrd_valid_qn_$port [eco_near_net [eco_pin_net u_rob${port}.vrd_valid QN] $target]
+  add_input vrd_ready_$port [eco_port_net vrd${port}_ready $target]
   for { set bit 36 } { $bit < 64 } { incr bit } {
-    add_input header_${port}_$bit [eco_port_net "ing${port}_hdr\[$bit\]"]
+    add_input header_${port}_$bit [eco_port_net "ing${port}_hdr\[$bit\]" $target]
   }
   for { set bit 0 } { $bit < 8 } { incr bit } {
-    add_input following_qn_${port}_$bit [eco_pin_net "u_ingress${port}.sequence_following\[$bit\]" QN]
-    add_input transfer_qn_${port}_$bit [eco_pin_net "u_rob${port}.transfer_count\[$bit\]" QN]
+    add_input following_qn_${port}_$bit [eco_near_net [eco_pin_net "u_ingress${port}.sequence_following\[$bit\]" QN] $target]
+    add_input transfer_qn_${port}_$bit [eco_near_net [eco_pin_net "u_rob${port}.transfer_count\[$bit\]" QN] $target]
+  }
+}
+
+# Record the setup slack of each register tap before the patch loads it
+set tap_slacks [dict create]
+dict for {port net} $::eco_ports {
+  set driver [eco_driver $net]
+  if { [string match *qn* $port] && $driver ne "NULL" } {
+    dict set tap_slacks $port [get_property [sta::find_pin [$driver getName]] slack_max]
   }
 }
 
@@ -173,63 +194,43 @@ for { set entry 0 } { $entry < $window_depth } { incr entry } {
   add_input write_$entry [[$gate findITerm ENA] getNet]
 }
 
-# Write the patch core
-# The core gives the keep and load terms; the last gate before each register
-# is placed by this script, so that the late old next state passes one gate.
-set patch_file $patch_dir/patch.v
-set stream [open $patch_file w]
-puts $stream "module eco_function_core ("
-set port_lines {}
-dict for {port net} $::eco_ports {
-  lappend port_lines "  input $port"
-}
-foreach port [concat [eco_seq keep_hold_ 18] {keep_point_0 keep_point_1 load_point_qn_0 load_point_qn_1 drained_idle_0 drained_idle_1 drained_ready_0 drained_ready_1}] {
-  lappend port_lines "  output $port"
-}
-puts $stream "[join $port_lines ",\n"]\n);"
-puts $stream [eco_function_logic $window_depth]
-foreach copy $copies {
-  puts $stream $copy
-}
-puts $stream "endmodule"
-close $stream
+# Write and map the patch core
+# The core gives the terms that come from registers alone, mapped to the
+# spares' functions. The header's compare and the last gate before each
+# register are built by this script, so that the late header and the late
+# old next state pass few gates.
+set core_file $patch_dir/core.v
+set core_outputs [concat {older_keep younger_keep} [eco_seq stored_keep_ $window_depth] [eco_seq older_select_ $window_depth] \
+  {accept_open_0 accept_open_1 drained_now_0 drained_now_1 drained_next_0 drained_next_1}]
+eco_write_core $core_file eco_function_core $core_outputs \
+  [join [concat [list [eco_hold_logic $window_depth] [eco_port_logic]] $copies] "\n"]
+eco_map_core $core_file eco_function_core $patch_dir/core.blif $patch_dir/yosys.log
+lassign [eco_read_blif $patch_dir/core.blif core_] gates aliases
+puts "eco_function: core mapped to [llength $gates] cells"
 
-# Map the core to the flow's LVT cells
-set blif_file $patch_dir/patch.blif
-eco_map_core $patch_file $blif_file $patch_dir/yosys.log
-set core_cells [eco_read_blif $blif_file]
-puts "eco_function: core mapped to [llength [lindex $core_cells 0]] cells"
-
-# Add the last gate before each changed register
-set gates [lindex $core_cells 0]
-set aliases [lindex $core_cells 1]
+# Add the header compare and the last gate before each changed register
 set register_loads [dict create]
+set ::eco_complements 0
 for { set entry 0 } { $entry < $window_depth } { incr entry } {
   set flop [dict get $::eco_registers "u_issue.hold\[$entry\]"]
   set old [[$flop findITerm D] getNet]
-  lappend gates [list AND2x2_ASAP7_75t_L [dict create A old_hold_$entry B keep_hold_$entry Y new_hold_$entry]]
+  set gates [concat $gates [eco_hold_gates $entry $aliases]]
   dict set ::eco_ports old_hold_$entry $old
   dict set register_loads new_hold_$entry [$flop findITerm D]
 }
 for { set port 0 } { $port < 2 } { incr port } {
+  set gates [concat $gates [eco_port_gates $port [lindex $port_targets $port]]]
   for { set bit 0 } { $bit < 8 } { incr bit } {
     set flop [dict get $::eco_registers "u_maint.point\[[expr { 8 * $port + $bit }]\]"]
-    set old [[$flop findITerm D] getNet]
-    lappend gates [list NOR2x1_ASAP7_75t_L [dict create A following_qn_${port}_$bit B load_point_qn_$port Y point_value_${port}_$bit]]
-    lappend gates [list AO21x1_ASAP7_75t_L [dict create A1 keep_point_$port A2 old_point_${port}_$bit B point_value_${port}_$bit Y new_point_${port}_$bit]]
-    dict set ::eco_ports old_point_${port}_$bit $old
+    dict set ::eco_ports old_point_${port}_$bit [[$flop findITerm D] getNet]
     dict set register_loads new_point_${port}_$bit [$flop findITerm D]
   }
-  # The transfer strobe comes late from vrdN_ready, so it selects between
-  # the two drain compares in the last gate
   set flop [dict get $::eco_registers "u_maint.drained\[$port\]"]
-  set old [[$flop findITerm D] getNet]
-  dict set ::eco_ports vrd_ready_$port [eco_port_net vrd${port}_ready]
-  lappend gates [list INVx1_ASAP7_75t_L [dict create A vrd_ready_$port Y vrd_idle_$port]]
-  lappend gates [list AO222x2_ASAP7_75t_L [dict create A1 keep_point_$port A2 old_drained_$port B1 vrd_ready_$port B2 drained_ready_$port C1 vrd_idle_$port C2 drained_idle_$port Y new_drained_$port]]
-  dict set ::eco_ports old_drained_$port $old
+  dict set ::eco_ports old_drained_$port [[$flop findITerm D] getNet]
   dict set register_loads new_drained_$port [$flop findITerm D]
 }
+
+puts "eco_function: $::eco_complements late complements found in the base"
 
 # Record the base placement, then take out the fill
 remove_fillers
@@ -241,10 +242,40 @@ foreach inst [$block getInsts] {
 }
 
 # Build the patch from spares, or new cells where a kind runs out
-set spare_radius [expr { round([expr { [info exists ::env(ECO_SPARE_RADIUS)] ? $::env(ECO_SPARE_RADIUS) : 150 }] * $units) }]
-set built [eco_build $gates $aliases $::eco_ports $register_loads $spare_radius]
+set radii [dict create]
+foreach {kind name default} {{} ECO_SPARE_RADIUS 60 late ECO_LATE_RADIUS 10} {
+  dict set radii $kind [expr { round(([info exists ::env($name)] ? $::env($name) : $default) * $units) }]
+}
+set built [eco_build $gates $aliases $::eco_ports $register_loads $radii]
 lassign $built used_spares new_cells changed_nets
 puts "eco_function: [llength $used_spares] spares used, [llength $new_cells] new cells"
+set new_masters [dict create]
+foreach inst $new_cells {
+  dict incr new_masters [[$inst getMaster] getName]
+}
+puts "eco_function: new cells by master: $new_masters"
+
+# Buffer the register taps whose nets have little slack
+# A long stub from such a net to the patch slows the base path that the net
+# already times (the command registers feed the issue loop).
+set tap_slack_limit 150
+set tap_reach [expr { 10 * $units }]
+set patch_cells [dict create]
+foreach inst [concat $used_spares $new_cells] {
+  dict set patch_cells [$inst getName] 1
+}
+dict for {port slack} $tap_slacks {
+  if { $slack >= $tap_slack_limit } {
+    continue
+  }
+  set net [dict get $::eco_ports $port]
+  set buffer [eco_isolate $net $patch_cells $tap_reach $port]
+  if { $buffer ne "NULL" } {
+    lappend new_cells $buffer
+    dict set changed_nets [$net getName] $net
+    puts [format "eco_function: tap %s (%.1f ps) buffered" $port $slack]
+  }
+}
 
 # Free the tie cells whose spares are all used
 # A net left with only its tie pin gets no route guide, and the detailed
@@ -269,18 +300,75 @@ foreach inst [$block getInsts] {
 puts "eco_function: $freed_ties tie cells freed with their last spare"
 
 # Legalize with every unchanged cell held, so that only new cells move
+eco_legalize $masters
+
+# Repair the patch alone
+# Every other cell and net is held, so repair can only resize the patch's
+# cells and buffer the nets that the patch drives. A spare that it resizes
+# gets its own master back, since a resized spare would count as changed.
+# The buffers count with the new cells.
+estimate_parasitics -placement
+set patch_nets [dict create]
+set own_cells [dict create]
+foreach inst [concat $used_spares $new_cells] {
+  dict set own_cells [$inst getName] 1
+}
+foreach inst [concat $used_spares $new_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    set own 1
+    foreach load [$net getITerms] {
+      if { ![dict exists $own_cells [[$load getInst] getName]] } {
+        set own 0
+      }
+    }
+    if { $own } {
+      dict set patch_nets [$net getName] 1
+    }
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]] } {
-    $inst setPlacementStatus LOCKED
+  if { ![dict exists $own_cells [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
     lappend held $inst
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+foreach net [$block getNets] {
+  if { ![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
 }
-check_placement
+# Placement parasitics read the long compare nets about 180 ps faster than
+# global routing does, so setup repair aims that far above zero.
+repair_design
+repair_timing -setup -setup_margin 180 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set restored 0
+foreach inst $used_spares {
+  set master [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+  if { [$inst getMaster] ne $master } {
+    $inst swapMaster $master
+    incr restored
+  }
+}
+puts "eco_function: $restored resized spares restored"
+set repair_cells 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $masters [$inst getName]] && ![dict exists $own_cells [$inst getName]] } {
+    lappend new_cells $inst
+    incr repair_cells
+  }
+}
+puts "eco_function: repair added $repair_cells cells"
+eco_legalize $masters
 
 # Time the changed registers on placement parasitics
 estimate_parasitics -placement

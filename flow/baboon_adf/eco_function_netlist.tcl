@@ -15,20 +15,67 @@ proc eco_pin_net { register pin } {
   return [$iterm getNet]
 }
 
-# Take a port's net after its input buffer, where it has one
-proc eco_port_net { port } {
-  set net [[ord::get_db_block] findNet $port]
-  if { $net eq "NULL" } {
+proc eco_iterm_location { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Take a signal from the net of its buffer tree that comes nearest the target
+# The patch then adds only a short stub to that net, and its gates sit where
+# the signal already arrives, instead of loading the source with a long wire.
+proc eco_near_net { net target } {
+  lassign $target target_x target_y
+  set best $net
+  set best_distance -1
+  set front [list $net]
+  for { set level 0 } { $level < 16 && [llength $front] > 0 } { incr level } {
+    set next {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        lassign [eco_iterm_location $iterm] x y
+        set distance [expr { abs($x - $target_x) + abs($y - $target_y) }]
+        if { $best_distance < 0 || $distance < $best_distance } {
+          set best $current
+          set best_distance $distance
+          set best_location [list $x $y]
+        }
+        set inst [$iterm getInst]
+        if { [string match BUF* [[$inst getMaster] getName]] } {
+          set output [[$inst findITerm Y] getNet]
+          if { $output ne "NULL" } {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  if { $best_distance >= 0 } {
+    dict set ::eco_net_anchors [$best getName] $best_location
+  }
+  return $best
+}
+
+proc eco_port_net { port target } {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if { $bterm eq "NULL" } {
     utl::error FLW 62 "eco_function: no port $port"
   }
-  set iterms [$net getITerms]
-  if { [llength $iterms] == 1 } {
-    set inst [[lindex $iterms 0] getInst]
-    if { [string match BUF* [[$inst getMaster] getName]] } {
-      return [[$inst findITerm Y] getNet]
-    }
+  return [eco_near_net [$bterm getNet] $target]
+}
+
+proc eco_centre { names } {
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [[eco_register $name] getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
   }
-  return $net
+  return [list [expr { $sum_x / [llength $names] }] [expr { $sum_y / [llength $names] }]]
 }
 
 proc eco_driver { net } {
@@ -147,44 +194,191 @@ proc eco_bus { prefix low high } {
   return "{[join $names {, }]}"
 }
 
-# The changed next-state terms, from the ECO revision's RTL
-proc eco_function_logic { window_depth } {
+# The drain terms of both ports, from the ECO revision's RTL
+proc eco_port_logic { } {
   set text "  wire core_reset = ~core_reset_qn;
   wire \[2:0\] op = ~[eco_bus op_qn_ 0 2];
   wire walk_start = ~start_qn & (op == 3'd4);
   wire \[1:0\] phase = ~[eco_bus phase_qn_ 0 1];
   wire \[1:0\] drained = ~[eco_bus drained_qn_ 0 1];
-  wire \[23:0\] job = ~[eco_bus job_qn_ 0 23];
   wire drain_open = (phase == 2'd2) & ~(&drained);
 "
   for { set port 0 } { $port < 2 } { incr port } {
     append text "
-  wire \[23:0\] header_job_$port = [eco_bus header_${port}_ 40 63];
-  wire \[3:0\] header_vnet_$port = [eco_bus header_${port}_ 36 39];
-  wire accept_$port = valid_$port & ~ready_qn_$port;
-  wire moved_$port = drain_open & accept_$port & (header_job_$port == job) & (header_vnet_$port == 4'd7);
   wire \[7:0\] following_$port = ~[eco_bus following_qn_${port}_ 0 7];
   wire \[7:0\] transferred_$port = ~[eco_bus transfer_qn_${port}_ 0 7];
   wire \[7:0\] transferred_next_$port = transferred_$port + 8'd1;
-  wire value_$port = moved_$port & core_reset & ~walk_start;
-  wire now_$port = value_$port & (transferred_$port == following_$port);
-  wire after_$port = value_$port & (transferred_next_$port == following_$port);
-  assign keep_point_$port = ~moved_$port;
-  assign load_point_qn_$port = ~(moved_$port & core_reset);
-  assign drained_idle_$port = now_$port;
-  assign drained_ready_$port = ~vrd_valid_qn_$port ? after_$port : now_$port;
-"
-  }
-  append text "
-  wire older_management = [eco_bus older_vnet_ 0 3] == 4'd7;
-  wire younger_management = [eco_bus younger_vnet_ 0 3] == 4'd7;
-"
-  for { set entry 0 } { $entry < $window_depth } { incr entry } {
-    append text "  wire \[3:0\] vnet_$entry = ~[eco_bus vnet_qn_${entry}_ 0 3];
-  assign keep_hold_$entry = ~(write_$entry ? (older_write_$entry ? older_management : younger_management) : (vnet_$entry == 4'd7));
+  wire steady_$port = core_reset & ~walk_start;
+  assign accept_open_$port = drain_open & ~ready_qn_$port;
+  assign drained_now_$port = steady_$port & (transferred_$port == following_$port);
+  assign drained_next_$port = steady_$port & (~vrd_valid_qn_$port ? transferred_next_$port == following_$port : transferred_$port == following_$port);
 "
   }
   return $text
+}
+
+# The early terms of the hold bits, from the ECO revision's RTL: whether
+# the older header, the younger header and each stored entry may be held,
+# and each entry's older-header select
+proc eco_hold_logic { window_depth } {
+  set text "  assign older_keep = ~([eco_bus older_vnet_ 0 3] == 4'd7);
+  assign younger_keep = ~([eco_bus younger_vnet_ 0 3] == 4'd7);
+"
+  for { set entry 0 } { $entry < $window_depth } { incr entry } {
+    append text "  assign stored_keep_$entry = ~(~[eco_bus vnet_qn_${entry}_ 0 3] == 4'd7);
+  assign older_select_$entry = older_write_$entry;
+"
+  }
+  return $text
+}
+
+# The complement of a net, where an inverter already makes it
+proc eco_complement { net } {
+  set driver [eco_driver $net]
+  if { $driver ne "NULL" && [regexp {^INVx} [[[$driver getInst] getMaster] getName]] } {
+    return [[[$driver getInst] findITerm A] getNet]
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^INVx} [[[$iterm getInst] getMaster] getName]] } {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        return $output
+      }
+    }
+  }
+  return "NULL"
+}
+
+# The gates of one hold bit
+# The write enable and the older-header select come late from the window
+# write, so each drives one AO22 before the register's AND2, with its
+# complement from the base's own inverter where there is one, else from a
+# spare inverter.
+proc eco_hold_gates { entry aliases } {
+  set gates {}
+  foreach name [list write_$entry older_select_$entry] {
+    set source $name
+    while { [dict exists $aliases $source] } {
+      set source [dict get $aliases $source]
+    }
+    set complement "NULL"
+    if { [dict exists $::eco_ports $source] } {
+      set complement [eco_complement [dict get $::eco_ports $source]]
+    }
+    if { $complement ne "NULL" } {
+      dict set ::eco_ports ${name}_n $complement
+      dict set ::eco_net_ports [$complement getName] ${name}_n
+      incr ::eco_complements
+    } else {
+      lappend gates [list INVx1_ASAP7_75t_L [dict create A $name Y ${name}_n] {}]
+    }
+  }
+  lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 older_select_$entry A2 older_keep B1 older_select_${entry}_n B2 younger_keep Y select_keep_$entry] late]
+  lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 write_$entry A2 select_keep_$entry B1 write_${entry}_n B2 stored_keep_$entry Y keep_hold_$entry] late]
+  lappend gates [list AND2x2_ASAP7_75t_L [dict create A old_hold_$entry B keep_hold_$entry Y new_hold_$entry] late]
+  return $gates
+}
+
+# Write a core module that takes every patch input
+proc eco_write_core { file module outputs body } {
+  set stream [open $file w]
+  set port_lines {}
+  dict for {port net} $::eco_ports {
+    lappend port_lines "  input $port"
+  }
+  foreach port $outputs {
+    lappend port_lines "  output $port"
+  }
+  puts $stream "module $module (\n[join $port_lines ",\n"]\n);"
+  puts $stream $body
+  puts $stream "endmodule"
+  close $stream
+}
+
+proc eco_signal_location { name } {
+  set net [dict get $::eco_ports $name]
+  if { [dict exists $::eco_net_anchors [$net getName]] } {
+    return [dict get $::eco_net_anchors [$net getName]]
+  }
+  return [eco_net_location $net]
+}
+
+proc eco_mean_location { locations } {
+  set sum_x 0
+  set sum_y 0
+  foreach location $locations {
+    lassign $location x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  return [list [expr { $sum_x / [llength $locations] }] [expr { $sum_y / [llength $locations] }]]
+}
+
+# Reduce located terms in groups of three, farthest from the target first,
+# so that each gate joins terms that arrive side by side
+proc eco_reduce { gates_name terms master prefix target } {
+  upvar 1 $gates_name gates
+  lassign $target target_x target_y
+  set keyed {}
+  foreach term $terms {
+    lassign [lindex $term 1] x y
+    lappend keyed [list {*}$term [expr { abs($x - $target_x) + abs($y - $target_y) }]]
+  }
+  set outputs {}
+  set group 0
+  foreach {first second third} [lsort -real -decreasing -index 2 $keyed] {
+    set output $prefix$group
+    incr group
+    set place [eco_mean_location [list [lindex $first 1] [lindex $second 1] [lindex $third 1]]]
+    lappend gates [list $master [dict create A [lindex $first 0] B [lindex $second 0] C [lindex $third 0] Y $output] late $place]
+    lappend outputs [list $output $place]
+  }
+  return $outputs
+}
+
+# The gates of one port's moved point, built by hand for the late header
+# Each miss term is high when one field of the accepted header rules out a
+# move: 24 job bits against the teardown job (QN, so XNOR gives the
+# difference), vnet bits 36 to 38 low, bit 39 high, or no accept in the
+# drain. Three levels of NOR3, NAND3 and NOR3 then give the move.
+proc eco_port_gates { port target } {
+  set gates {}
+  set misses {}
+  for { set bit 0 } { $bit < 24 } { incr bit } {
+    set header header_${port}_[expr { 40 + $bit }]
+    set place [eco_signal_location $header]
+    lappend gates [list XNOR2x2_ASAP7_75t_L [dict create A $header B job_qn_$bit Y miss_${port}_$bit] late $place]
+    lappend misses [list miss_${port}_$bit $place]
+  }
+  set place [eco_mean_location [lmap bit {36 37 38} { eco_signal_location header_${port}_$bit }]]
+  lappend gates [list NAND3x1_ASAP7_75t_L [dict create A header_${port}_36 B header_${port}_37 C header_${port}_38 Y miss_${port}_vnet] late $place]
+  lappend misses [list miss_${port}_vnet $place]
+  set place [eco_signal_location valid_$port]
+  lappend gates [list NAND2x1_ASAP7_75t_L [dict create A valid_$port B accept_open_$port Y miss_${port}_accept] late $place]
+  lappend misses [list miss_${port}_accept $place]
+  lappend misses [list header_${port}_39 [eco_signal_location header_${port}_39]]
+
+  # The last stage sits halfway from the compare to the registers, since it
+  # drives the long wire to them
+  set matches [eco_reduce gates $misses NOR3x1_ASAP7_75t_L match_${port}_ $target]
+  set differs [eco_reduce gates $matches NAND3x1_ASAP7_75t_L differ_${port}_ $target]
+  lassign [lmap term $differs { lindex $term 0 }] a b c
+  set place [eco_mean_location [list [eco_mean_location [lmap term $differs { lindex $term 1 }]] $target]]
+  lappend gates [list NOR3x2_ASAP7_75t_L [dict create A $a B $b C $c Y moved_$port] late $place]
+  lappend gates [list OR3x2_ASAP7_75t_L [dict create A $a B $b C $c Y keep_$port] late $place]
+
+  # load the port's next sequence number into a moved point
+  for { set bit 0 } { $bit < 8 } { incr bit } {
+    lappend gates [list NOR2x1_ASAP7_75t_L [dict create A core_reset_qn B following_qn_${port}_$bit Y point_value_${port}_$bit] {}]
+    lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 keep_$port A2 old_point_${port}_$bit B1 moved_$port B2 point_value_${port}_$bit Y new_point_${port}_$bit] late]
+  }
+
+  # The transfer strobe comes late from vrdN_ready, so it selects between
+  # the two drain compares just before the last gate
+  lappend gates [list INVx1_ASAP7_75t_L [dict create A vrd_ready_$port Y vrd_idle_$port] late]
+  lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 vrd_ready_$port A2 drained_next_$port B1 vrd_idle_$port B2 drained_now_$port Y drained_value_$port] late]
+  lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 keep_$port A2 old_drained_$port B1 moved_$port B2 drained_value_$port Y new_drained_$port] late]
+  return $gates
 }
 
 # Combinational Liberty files of the corner, all flavors or LVT only
@@ -249,37 +443,65 @@ proc eco_older_first { d_net first second work_dir } {
   utl::error FLW 69 "eco_function: cannot tell the older header's field, proved: $proved"
 }
 
-# Map the core with yosys to the flow's LVT cells
-proc eco_map_core { patch_file blif_file log_file } {
+# Map the core with yosys to the flow's LVT cells of the spares' functions,
+# so that most of its gates can take a spare
+# ABC has crashed (status B) on some cell subsets, for one when the AO
+# library kept AO21 alone, so AO33 and AO333 stay in the set, and a crash
+# falls back to every LVT cell.
+proc eco_map_core { patch_file module blif_file log_file } {
+  set dont_use [lmap pattern $::env(DONT_USE_CELLS) { string cat "-dont_use " $pattern }]
+  set other_functions {AND3* AND4* AND5* OR3* OR4* OR5* NAND3* NOR3* AOI* OAI* XNOR* MAJ* CKINV*
+    AO22* AO211* AO221* AO222* AO31* AO32* AO322* AO331* AO332* OA22* OA211* OA221* OA222* OA3*}
+  set spare_dont_use [concat $dont_use [lmap pattern $other_functions { string cat "-dont_use " $pattern }]]
+  if { [catch { eco_run_abc $patch_file $module $blif_file $log_file $spare_dont_use } message] } {
+    puts "eco_function: mapping $module to the spares' functions failed ($message), mapping to every LVT cell"
+    if { [catch { eco_run_abc $patch_file $module $blif_file $log_file $dont_use } message] } {
+      utl::error FLW 64 "eco_function: yosys failed on $module, see $log_file: $message"
+    }
+  }
+}
+
+proc eco_run_abc { patch_file module blif_file log_file dont_use } {
   set model_libs [eco_libs all]
   set map_libs [eco_libs LVT]
-  set dont_use [lmap pattern $::env(DONT_USE_CELLS) { string cat "-dont_use " $pattern }]
   set script [file rootname $blif_file].ys
   set stream [open $script w]
   foreach lib $model_libs {
     puts $stream "read_liberty -ignore_miss_func $lib"
   }
   puts $stream "read_verilog -sv $patch_file"
-  puts $stream "hierarchy -top eco_function_core"
-  puts $stream "synth -flatten -top eco_function_core"
-  puts $stream "abc -D $::env(ABC_CLOCK_PERIOD_IN_PS) [join [lmap lib $map_libs { string cat "-liberty " $lib }]] [join $dont_use]"
+  puts $stream "hierarchy -top $module"
+  puts $stream "synth -flatten -top $module"
+  puts $stream "abc -D $::env(ABC_CLOCK_PERIOD_IN_PS) [join [lmap lib $map_libs { string cat "-liberty " $lib }]] -liberty_args -v [join $dont_use]"
   puts $stream "opt_clean -purge"
   puts $stream "stat"
   puts $stream "write_blif $blif_file"
   close $stream
-  if { [catch { exec yosys -q -l $log_file -s $script } message] } {
-    utl::error FLW 64 "eco_function: yosys failed on the patch core, see $log_file: $message"
-  }
+  # -liberty_args keeps ABC off yosys's shared SCL cache, which a run with
+  # other dont_use cells may have filled
+  exec yosys -q -l $log_file -s $script
 }
 
-# Cells and plain connections of a mapped BLIF
-proc eco_read_blif { blif_file } {
+# Cells and plain connections of a mapped BLIF, with the prefix on every
+# name that is not a port of the core
+proc eco_read_blif { blif_file prefix } {
   set stream [open $blif_file]
   set text [string map {"\\\n" " "} [read $stream]]
   close $stream
   set gates {}
   set aliases [dict create]
+  set ports [dict create]
   set lines [split $text "\n"]
+  foreach fields $lines {
+    if { [lindex $fields 0] in {.inputs .outputs} } {
+      foreach port [lrange $fields 1 end] {
+        dict set ports $port 1
+      }
+    }
+  }
+  set rename [list apply {{ports prefix name} {
+    expr { [dict exists $ports $name] ? $name : "$prefix$name" }
+  }} $ports $prefix]
   for { set index 0 } { $index < [llength $lines] } { incr index } {
     set fields [lindex $lines $index]
     switch -- [lindex $fields 0] {
@@ -287,14 +509,14 @@ proc eco_read_blif { blif_file } {
         set pins [dict create]
         foreach pair [lrange $fields 2 end] {
           set split [string first = $pair]
-          dict set pins [string range $pair 0 [expr { $split - 1 }]] [string range $pair [expr { $split + 1 }] end]
+          dict set pins [string range $pair 0 [expr { $split - 1 }]] [{*}$rename [string range $pair [expr { $split + 1 }] end]]
         }
         lappend gates [list [lindex $fields 1] $pins]
       }
       .names {
         set row [string trim [lindex $lines [expr { $index + 1 }]]]
         if { [llength $fields] == 3 && $row eq "1 1" } {
-          dict set aliases [lindex $fields 2] [lindex $fields 1]
+          dict set aliases [{*}$rename [lindex $fields 2]] [{*}$rename [lindex $fields 1]]
         } elseif { [llength $fields] == 2 && [lindex $fields 1] in {"\$false" "\$true" "\$undef"} } {
           continue
         } else {
@@ -307,7 +529,9 @@ proc eco_read_blif { blif_file } {
 }
 
 proc eco_family { master } {
-  regexp {^(.+?)x[0-9]+(f|p[0-9]+)?_(ASAP7_75t_\w+)$} $master -> gate strength flavor
+  if { ![regexp {^(.+?)x[0-9]+(f|p[0-9]+)?_(ASAP7_75t_\w+)$} $master -> gate strength flavor] } {
+    return ""
+  }
   return "${gate}_$flavor"
 }
 
@@ -335,9 +559,11 @@ proc eco_net_location { net } {
   return [[$iterm getInst] getLocation]
 }
 
-# Instantiate the patch: a spare of the gate's master within the radius of
-# its estimated place, or else a new cell there
-proc eco_build { gates aliases ports register_loads radius } {
+# Instantiate the patch: a spare of the gate's function within the radius of
+# its estimated place, or else a new cell there. A gate marked late takes a
+# spare only within the late radius, and first, since the distance adds to
+# its path.
+proc eco_build { gates aliases ports register_loads radii } {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -351,7 +577,7 @@ proc eco_build { gates aliases ports register_loads radius } {
   }
   set gate_list {}
   foreach gate $gates {
-    lassign $gate master pins
+    lassign $gate master pins kind place
     set resolved [dict create]
     dict for {pin name} $pins {
       if { [dict exists $resolve $name] } {
@@ -359,31 +585,57 @@ proc eco_build { gates aliases ports register_loads radius } {
       }
       dict set resolved $pin $name
     }
-    lappend gate_list [list $master $resolved]
+    lappend gate_list [list $master $resolved $kind $place]
   }
 
   # anchor each patch net on the cells that it already reaches
+  # Register outputs settle early in the cycle, so they pull the gates less
+  # than the late nets and the registers that the patch feeds.
   set anchors [dict create]
+  set weights [dict create]
   dict for {name net} $ports {
-    dict set anchors $name [eco_net_location $net]
+    if { [dict exists $::eco_net_anchors [$net getName]] } {
+      dict set anchors $name [dict get $::eco_net_anchors [$net getName]]
+    } else {
+      dict set anchors $name [eco_net_location $net]
+    }
+    dict set weights $name [expr { [string match *qn* $name] ? 0.3 : 1.0 }]
   }
   dict for {name iterm} $register_loads {
     dict set anchors $name [[$iterm getInst] getLocation]
+    dict set weights $name 2.0
   }
 
   # place the gates by averaging their neighbours
+  # A late gate keeps the place that its builder gave it, and a late gate
+  # that drives a changed register sits at that register.
   set count [llength $gate_list]
   set positions {}
+  set fixed {}
   foreach gate $gate_list {
+    lassign $gate master pins kind place
+    if { $kind eq "late" && $place eq {} } {
+      dict for {pin name} $pins {
+        if { [dict exists $register_loads $name] } {
+          set place [[[dict get $register_loads $name] getInst] getLocation]
+        }
+      }
+    }
+    lappend fixed [expr { $place ne {} }]
+    if { $place ne {} } {
+      lappend positions $place
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set known 0
     dict for {pin name} [lindex $gate 1] {
       if { [dict exists $anchors $name] } {
         lassign [dict get $anchors $name] x y
-        set sum_x [expr { $sum_x + $x }]
-        set sum_y [expr { $sum_y + $y }]
-        incr known
+        set weight [dict get $weights $name]
+        set sum_x [expr { $sum_x + $weight * $x }]
+        set sum_y [expr { $sum_y + $weight * $y }]
+        set known [expr { $known + $weight }]
       }
     }
     if { $known == 0 } {
@@ -401,22 +653,27 @@ proc eco_build { gates aliases ports register_loads radius } {
   for { set round 0 } { $round < 30 } { incr round } {
     set moved {}
     for { set index 0 } { $index < $count } { incr index } {
+      if { [lindex $fixed $index] } {
+        lappend moved [lindex $positions $index]
+        continue
+      }
       set sum_x 0
       set sum_y 0
       set known 0
       dict for {pin name} [lindex $gate_list $index 1] {
         if { [dict exists $anchors $name] } {
           lassign [dict get $anchors $name] x y
-          set sum_x [expr { $sum_x + $x }]
-          set sum_y [expr { $sum_y + $y }]
-          incr known
+          set weight [dict get $weights $name]
+          set sum_x [expr { $sum_x + $weight * $x }]
+          set sum_y [expr { $sum_y + $weight * $y }]
+          set known [expr { $known + $weight }]
         }
         foreach other [dict get $net_gates $name] {
           if { $other != $index && [lindex $positions $other] ne {} } {
             lassign [lindex $positions $other] x y
             set sum_x [expr { $sum_x + $x }]
             set sum_y [expr { $sum_y + $y }]
-            incr known
+            set known [expr { $known + 1.0 }]
           }
         }
       }
@@ -452,11 +709,20 @@ proc eco_build { gates aliases ports register_loads radius } {
   set used {}
   set created {}
   set cell_index 0
-  for { set index 0 } { $index < $count } { incr index } {
-    lassign [lindex $gate_list $index] master_name pins
+  set order {}
+  foreach kind {late {}} {
+    for { set index 0 } { $index < $count } { incr index } {
+      if { [lindex $gate_list $index 2] eq $kind } {
+        lappend order $index
+      }
+    }
+  }
+  foreach index $order {
+    lassign [lindex $gate_list $index] master_name pins kind
     lassign [lindex $positions $index] x y
     set inst "NULL"
     set family [eco_family $master_name]
+    set reach [dict get $radii $kind]
     if { [dict exists $spares $family] } {
       set best -1
       set best_distance 0
@@ -469,7 +735,7 @@ proc eco_build { gates aliases ports register_loads radius } {
           set best_distance $distance
         }
       }
-      if { $best >= 0 && $best_distance <= $radius } {
+      if { $best >= 0 && $best_distance <= $reach } {
         set inst [lindex $candidates $best]
         dict set spares $family [lreplace $candidates $best $best]
         $inst setDoNotTouch 0
@@ -527,15 +793,97 @@ proc eco_build { gates aliases ports register_loads radius } {
   return [list $used $created $changed_nets]
 }
 
-# Worst setup and hold slack of each group of changed registers
-proc eco_report_slacks { } {
-  foreach pattern {u_issue.hold*/D u_maint.point*/D u_maint.drained*/D} {
-    set setup 1e9
-    set hold 1e9
-    foreach pin [get_pins $pattern] {
-      set setup [expr { min($setup, [get_property $pin slack_max]) }]
-      set hold [expr { min($hold, [get_property $pin slack_min]) }]
+# Give the patch's pins on an existing net their own buffer, placed at the
+# net's pin nearest to them, when they lie farther than the reach from every
+# pin of the net
+proc eco_isolate { net patch_cells reach name } {
+  set block [ord::get_db_block]
+  set own {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if { [dict exists $patch_cells [[$iterm getInst] getName]] } {
+      lappend own $iterm
+    } else {
+      lappend others $iterm
     }
-    puts [format "eco_function: %s worst setup slack %.1f ps, hold slack %.1f ps" $pattern $setup $hold]
+  }
+  if { [llength $own] == 0 || [llength $others] == 0 } {
+    return "NULL"
+  }
+  set farthest 0
+  foreach iterm $own {
+    lassign [eco_iterm_location $iterm] x y
+    set nearest -1
+    foreach other $others {
+      lassign [eco_iterm_location $other] ox oy
+      set distance [expr { abs($x - $ox) + abs($y - $oy) }]
+      if { $nearest < 0 || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    set farthest [expr { max($farthest, $nearest) }]
+  }
+  if { $farthest <= $reach } {
+    return "NULL"
+  }
+  lassign [eco_mean_location [lmap iterm $own { eco_iterm_location $iterm }]] centre_x centre_y
+  set site {}
+  set nearest -1
+  foreach other $others {
+    lassign [eco_iterm_location $other] ox oy
+    set distance [expr { abs($centre_x - $ox) + abs($centre_y - $oy) }]
+    if { $nearest < 0 || $distance < $nearest } {
+      set nearest $distance
+      set site [list $ox $oy]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_function_tap_$name]
+  $buffer setLocation {*}$site
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block eco_function_tap_net_$name]
+  foreach iterm $own {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# Legalize with every unchanged cell of the base held, so that only new and
+# resized cells move
+proc eco_legalize { masters } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+         && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Worst setup and hold slack of each group of changed registers, by corner
+proc eco_report_slacks { } {
+  foreach corner {slow fast} {
+    foreach pattern {u_issue.hold*/D u_maint.point*/D u_maint.drained*/D} {
+      set setup 1e9
+      set hold 1e9
+      foreach pin [get_pins $pattern] {
+        foreach path [find_timing_paths -to $pin -corner $corner -path_delay max] {
+          set setup [expr { min($setup, [get_property $path slack]) }]
+        }
+        foreach path [find_timing_paths -to $pin -corner $corner -path_delay min] {
+          set hold [expr { min($hold, [get_property $path slack]) }]
+        }
+      }
+      puts [format "eco_function: %s %s worst setup slack %.1f ps, hold slack %.1f ps" $corner $pattern $setup $hold]
+    }
   }
 }

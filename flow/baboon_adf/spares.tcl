@@ -1,13 +1,14 @@
 # Spare cells beside adf_issue and adf_maint
 
 # Two hundred gates of the kinds an issue-loop change needs beside adf_issue,
-# and eighty beside adf_maint, all in LVT. The second group serves the
-# teardown's drain point: in the ECO revision's trial on run r2, gates taken
-# from beside adf_issue sat 140 um from adf_maint and missed setup. No spare
-# flop is made, since a dont_touch flop stops the clock tree builder
-# (ODB-0370).
+# and eighty beside adf_maint's drain-point registers, all in LVT. In the ECO
+# revision's trial on run r2, gates taken from beside adf_issue sat 140 um from
+# adf_maint and missed setup. Run r4 centred the second group on all of
+# adf_maint's flops, 160 um from the point registers, where its command
+# registers pulled it. No spare flop is made, since a dont_touch flop stops
+# the clock tree builder (ODB-0370).
 set spare_groups {
-  u_issue {
+  {u_issue.*} {
     INVx1_ASAP7_75t_L 40
     NAND2x1_ASAP7_75t_L 30
     NOR2x1_ASAP7_75t_L 30
@@ -18,7 +19,7 @@ set spare_groups {
     OA21x2_ASAP7_75t_L 15
     BUFx2_ASAP7_75t_L 15
   }
-  u_maint {
+  {u_maint.point* u_maint.drained*} {
     INVx1_ASAP7_75t_L 16
     NAND2x1_ASAP7_75t_L 12
     NOR2x1_ASAP7_75t_L 12
@@ -41,21 +42,28 @@ set index 0
 set tie_nets {}
 set spares {}
 
-foreach {module spare_mix} $spare_groups {
-  # Find the centre of the module's placed flops
+foreach {patterns spare_mix} $spare_groups {
+  # Find the centre of the placed flops that the patterns name
   set sum_x 0
   set sum_y 0
   set count 0
   foreach inst [$block getInsts] {
-    if {![string match $module.* [$inst getName]]} continue
     if {![[$inst getMaster] isSequential]} continue
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
     lassign [$inst getLocation] x y
     incr sum_x $x
     incr sum_y $y
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 6 "spares: no flop of $module found"
+    utl::error FLW 6 "spares: no flop matches $patterns"
   }
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
@@ -91,7 +99,7 @@ foreach {module spare_mix} $spare_groups {
       incr index
     }
   }
-  utl::info FLW 7 "spares: [expr {$index - $first}] gates around $module at ([expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}])"
+  utl::info FLW 7 "spares: [expr {$index - $first}] gates around $patterns at ([expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}])"
 }
 
 # Connect the supplies first, since global_connect skips dont_touch cells
