@@ -10,20 +10,6 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 # xp cells that the flow bars (an HB1xp67 drove a 35 fF wire at 686 ps)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Connect every supply pin, the spares' too, which global_connect skips
-# while they are dont_touch
-set untouched {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [$inst isDoNotTouch] } {
-    $inst setDoNotTouch 0
-    lappend untouched $inst
-  }
-}
-global_connect
-foreach inst $untouched {
-  $inst setDoNotTouch 1
-}
-
 # Time as the flow does, on the extracted parasitics. Placement estimates
 # come first, so that the nets that repair changes are estimated again; with
 # no estimate they fell back to wire load models (EST-0027) and run r3's hold
@@ -224,7 +210,21 @@ for { set attempt 1 } { 1 } { incr attempt } {
   global_route -allow_congestion -verbose
 }
 filler_placement $::env(FILL_CELLS)
+
+# Connect every supply pin, the spares' too, which global_connect skips
+# while they are dont_touch. Done before repair, this left insert_buffer
+# with an inconsistent parasitics state (EST-0104) on run r4.
+set untouched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 # Remove the supply vias that a trimmed M8 strap at the notch covers only in
