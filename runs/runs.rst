@@ -262,3 +262,36 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 116 cells changed
      - baboon_adf_r3.rst
+   * - slice r4 (``make signoff``, ``0364ed6``)
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +113.9 ps
+     - 0
+     - +18.8 ps
+     - 0
+     - 0 (router); drc deck passes
+     - die 9,952 um2, cells 998 um2
+     - 4,993 synthesized
+     - baboon_adf_r4.rst
+   * - top r4 (``make signoff``, ``0364ed6``)
+     - ``baboon_adf``
+     - 5_1_grt (global route and repair)
+     - +8.98 ps
+     - 0
+     - +9.26 ps
+     - 0
+     - not run
+     - 
+     - 22,269 synthesized
+     - baboon_adf_r4.rst
+   * - top r4, timing ECO (``ef4d864``)
+     - ``baboon_adf``
+     - 6_final of variant eco, whole signoff run
+     - +16.3 ps
+     - 0
+     - -4.3 ps FF (5 endpoints), SS and TT met
+     - 0
+     - 0 (router); drc deck passes
+     - die 178,320 um2, cells 3,917 um2
+     - 35 cells added, 38 changed or moved; 24,464 placed
+     - baboon_adf_r4.rst

@@ -11,56 +11,60 @@ window, dispatch, two reorder buffers, maintenance and the register port.
 
 ![Routed top](runs/baboon_adf_routed.png)
 
-The routed top of run r3 after its post-route timing ECO (runs/baboon_adf_r3.rst),
+The routed top of run r4 after its post-route timing ECO (runs/baboon_adf_r4.rst),
 drawn by flow/common/save_picture.tcl with the supply nets hidden: the eight slices
 in rose, the receive packet buffer's quarter in purple, the top's logic between the
 slices at the inner corner of the L. runs/adf_slice_routed.png shows the routed
 slice, and runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR
 check, on a scale from 0 to the 1.75% limit.
 
-The design is not signed off. Run r3 is `make signoff` on a clean clone of commit
-`77ab348` (3 h 21 min), followed by the post-route timing ECO, which is now a stage
-of `make signoff`, on r3's routed top, with that layout judged by commit `d34141c`.
-The slice passes its whole sign-off run (SIGNOFF PASS). The top's whole run gives
-SIGNOFF OPEN (25 passed; open: ir, slack, clocks, electrical). The table gives what is measured and what is still open; every open item
+The design is not signed off. Run r4 is `make signoff` on a clean clone of commit
+`6f75a74`, moved to `0364ed6` before any top stage changed, which rebuilt both
+levels to GDS in 2 h 18 min. Its timing ECO stage stopped on an OpenROAD error and
+ran again, fixed, from the commands of its recipe in the same clone with commit
+`ef4d864`; the record says why make itself could not be rerun. The slice passes its
+whole sign-off run (SIGNOFF PASS). The top's whole run of the ECO's layout gives
+SIGNOFF FAIL (25 passed; failed: slack, clocks; open: ir, electrical), and with the
+pending rows committed beside this table those items read open. Setup now meets at
+the top. The table gives what is measured and what is still open; every open item
 stands in signoff/pending with its cause.
 
 ## Targets against measured results
 
-Figures come from run r3 (runs/baboon_adf_r3.rst): the slice's signoff run of
-`77ab348` and the top's signoff run of its timing ECO's layout (`d34141c`), with
+Figures come from run r4 (runs/baboon_adf_r4.rst): the slice's signoff run and the
+top's signoff run of its timing ECO's layout, both in the r4 clone at `ef4d864`, with
 signoff/pending and runs/signoff.csv as committed beside this table. Figures that
 involve the SRAMs rest on the typical-only fakeram Liberty with a 10% derate and are
 estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r3; ECO bench, `8624ad2` | met on RTL |
-| Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r3 | met on RTL |
-| Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles, both revisions | bench run `grant_seq`, r3 | met on RTL |
-| Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r3 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff run, r3 | signed off (slice level) |
-| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -25.6 ps, 4 endpoints (ing0_valid to u_maint.drained[0], behind two hold buffers of the ECO); the base layout read -19.9 ps (3 endpoints), r2 -27.6 ps (82) | top signoff run, r3 ECO | open (pending) |
-| Hold at SS, TT and FF | slack at least 0 | slice +18.8 ps; top met at every corner and mode (the base layout read -1.8 ps at FF) | signoff runs, r3 ECO | met |
-| Slew at SS | at most 320 ps | 4 pins over, worst 348 ps (46 in r2) | top signoff run, r3 ECO | open (pending) |
-| Flat timing across both levels | slack at least 0 | setup -25.6 ps SS (4 endpoints, as signoff); hold +36.1 ps SS, +3.7 ps FF. Between the levels: setup +46.8 ps into the slices, +123.1 ps out; hold at least +11.7 ps (FF) | `make check-flat`, r3 ECO | open with the top's setup miss; flat and signoff now agree |
-| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 41.9 ps (59.1 ps in r2) | signoff clocks, r3 ECO | met |
-| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 19 pins over, worst 147.0 ps, the inputs of the 20 BUFx24 leaf and delay buffers on one 43 um net (clknet_2_2_1_core_clk) | `make check-clocks`, r3 ECO | slice met; top open |
-| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps; top 60.0 ps at u_maint.slice_op[1] (r2 49.9 ps) | signoff clocks, r3 ECO | open (pending) |
-| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r3 | met |
-| SLVT share | at most 28% of cells | slice 0.5%, top 10.2% | `make check-vt`, r3 ECO | met |
-| Slice starting utilization | 53% | 52.9% | `make check-util`, r3 | met |
-| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r3 | met |
-| Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r3 | met |
-| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes, 0.74% / 0.73% at the top's own cells; check-ir, with each slice's current at its via landings, 0.96% VDD / 0.53% VSS (top cells; slices 0.15% to 0.37%), pass | signoff ir and `make check-ir`, r3 ECO | open (pending, 'tool:'); the top's cells met |
-| Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 own cells | signoff size, r3 | met |
-| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r3 and CI | met |
-| Mutants | 26 of 30 and 14 of 20 | both levels pass | signoff mutants, r3 | met |
-| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r3 ECO | met |
-| Reset with four-state simulation | no unknown control output | slice and top pass | `make check-xreset`, r3 ECO | met |
-| DRC, LVS, equivalence, gate simulation | no error | both levels pass; the base layout's V8.AUX.1 markers at the notch (281) are gone after grid_vias.tcl | signoff runs, r3 ECO | met |
-| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 186.1 mW with the slices (estimate) | signoff power, r3 ECO | reported |
-| ECO revision | signed off like the base | patches, bench and goals pass (14 of 14 runs); the layout script adds 196 cells and is proved equal to the patched RTL on r2's layout, but misses setup by up to 734 ps there and its route did not finish | `make eco-bench`, `8624ad2`; functional ECO trial on r2 | open |
+| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r4; ECO bench, CI of `ef4d864` | met on RTL |
+| Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r4 | met on RTL |
+| Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles, both revisions | bench run `grant_seq`, r4 | met on RTL |
+| Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r4 and CI | met |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff run, r4 | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +16.3 ps (issue loop, u_issue.busy[0] to u_issue.grant_b[36]); the routed base read +4.5 ps before the ECO; r3 -25.6 ps | top signoff run, r4 ECO | met |
+| Hold at SS, TT and FF | slack at least 0 | slice +18.8 ps; top +10.1 ps SS, +3.0 ps TT, -4.3 ps FF at 5 endpoints (ing0_hdr[30] to u_ingress0.port_endpoint[2]), after the ECO's route redrew nets that its repair had timed | signoff runs, r4 ECO | open (pending) |
+| Slew at SS | at most 320 ps | 4 pins over at SS (2 at TT, 1 at FF), worst 365.7 ps, on nets that the ECO's route redrew; the 7 over the limit on the base's wires were buffered | top signoff run, r4 ECO | open (pending) |
+| Flat timing across both levels | slack at least 0 | setup +16.3 ps SS and hold -4.3 ps FF (5 endpoints), as signoff | `make check-flat`, r4 ECO | open with the top's hold miss; flat and signoff agree |
+| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 39.4 ps | signoff clocks, r4 ECO | met |
+| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 7 pins over, worst 170.2 ps at u_slice2's clock pin and 114.8 ps at a repeater of `repair_clock_nets`; r3's 20-buffer net was split | `make check-clocks`, r4 ECO | slice met; top open |
+| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps; top 149.1 ps late at u_dispatch.rsp_uncorrectable[2], at the end of 158 um of repeated clock wire (r3: 60.0 ps early at u_maint.slice_op[1], now within) | signoff clocks, r4 ECO | open (pending) |
+| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r4 | met |
+| SLVT share | at most 28% of cells | slice 0.5%, top 11.7% | `make check-vt`, r4 ECO | met |
+| Slice starting utilization | 53% | 52.9% | `make check-util`, r4 | met |
+| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r4 | met |
+| Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r4 | met |
+| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same with signoff 1.6d); check-ir, with each slice's current at its via landings, 0.74% VDD / 0.82% VSS (top cells; slices 0.15% to 0.38%), pass | signoff ir and `make check-ir`, r4 ECO | open (pending, 'tool:'); the top's cells met |
+| Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 own cells | signoff size, r4 | met |
+| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r4 and CI | met |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass | signoff mutants, r4 | met |
+| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r4 ECO | met |
+| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r4 ECO; patched RTL at `0bb5cc1` | met |
+| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r4 ECO | met |
+| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 186.0 mW with the slices (estimate) | signoff power, r4 ECO | reported |
+| ECO revision | signed off like the base | patches, bench and goals pass (14 of 14 runs); `make signoff` now builds and judges it after the base. The layout script, reworked, reads at global route on r4's base +7.7 ps (hold bits), -0.1 ps (point) and +5.8 ps (drained) of setup with hold met, and is proved equal to the patched RTL, but changes 239 cells there (limit 200), since r4's adf_maint spares sat 160 um from the point registers; spares.tcl now puts them there (197 cells in a trial, -17.7 ps). Not routed | ECO trials on r4's global route; CI of `ef4d864` | open |
 
 ## Status
 
@@ -69,36 +73,36 @@ model, the RTL of both levels, frozen at commit `f62a51d` with one change after
 freeze (`3407c44`, an assertion guard; the specification, section RTL freeze), the
 testbenches with coverage and mutants, the constraints of both modes, the floorplans,
 the power grid and bump pads, the clock trees, scan, routing and GDS of both levels,
-the slice's sign-off (SIGNOFF PASS), `make signoff` from a clean checkout with the
-post-route timing ECO as a stage, flat timing, the IR check with the slices' current
-at their pins, and the project's own checks on the routed levels. The functional ECO
-revision's RTL, model and testbench patches pass its bench.
+the slice's sign-off (SIGNOFF PASS), the top's setup (+16.3 ps), flat timing that
+agrees with signoff, the IR check with the slices' current at their pins, and the
+project's own checks on the routed levels. The functional ECO revision's RTL, model
+and testbench patches pass its bench, and `make signoff` now builds and judges the
+revision after the base.
 
 Open, each with its row in signoff/pending:
 
-- Setup at the top: -25.6 ps at SS, 4 endpoints. The timing ECO closed the base
-  layout's misses (-19.9 ps at u_maint.operand, -1.8 ps of hold at FF, 8 slew pins)
-  but put two hold buffers on the input ing0_valid, whose new wires its repair timed
-  by wire load, so ing0_valid to u_maint.drained[0] now misses. The issue loop, which
-  held r2's 82 failing endpoints, meets.
-- Slew: 4 pins over 320 ps at SS (worst 348 ps), from 46 in r2.
-- Port skew at the top: 60.0 ps against 55.5 ps at u_maint.slice_op[1]. The tree
-  step's new clock repeaters left that register's free branch early, and the port
-  clock step moves only gated branches.
-- The project's clock check at the top: 19 tree pins over 60 ps at TT, the inputs
-  of 20 BUFx24 buffers on one tree net; the repeaters fixed the long wires of r2
-  (slice clock pins 149 and 118 ps) but not this load.
+- Hold at the top: -4.3 ps at FF, 5 endpoints behind the ingress inputs. The
+  timing ECO read +5.0 ps after its repair, but its route redraws every net within
+  2 um of a changed cell (1,484 nets for 73 cells) and nothing times them again.
+- Slew: 4 pins over 320 ps at SS, worst 365.7 ps, also on nets that the ECO's route
+  redrew. The ECO buffered the 7 nets over the limit on the base's own wires.
+- Port skew at the top: 149.1 ps late at u_dispatch.rsp_uncorrectable[2], whose leaf
+  buffer ended up 47 um beyond it at the end of 158 um of clock wire with three of
+  `repair_clock_nets`'s repeaters. The tree step's estimate put every port register
+  within 34 ps of the mean.
+- The project's clock check at the top: 7 tree pins over 60 ps at TT, the worst
+  170.2 ps at u_slice2's clock pin and 114.8 ps at a BUFx6f repeater. Both come from
+  the same repeaters, sized on an M6 estimate of the clock wires.
 - IR drop at the top in signoff's analysis: 1.97% and 2.06% at the slices' single
-  nodes, against 1.75%. The row is marked 'tool:': the analysis puts each slice's
-  whole current on the middle of the slice's own M5 pin strips
-  (runs/baboon_adf_r3.rst). The top's own cells read 0.74% and 0.73% there, and the
-  project's check-ir passes.
-- Flat timing fails with the top's setup miss; flat and signoff now agree to the
-  picosecond on the top's paths.
-- The functional ECO revision's layout: its script and equivalence proof exist, but
-  the patched paths miss setup by up to 734 ps on r2's layout because the spares
-  sit far from u_maint, and its route has not finished. Its signoff configuration
-  has no [frozen] table yet, and no release run was made.
+  nodes, against 1.75%, also with signoff 1.6d. The row is marked 'tool:': the
+  analysis puts each slice's whole current on the middle of the slice's own M5 pin
+  strips (runs/baboon_adf_r3.rst). The project's check-ir passes (0.74% and 0.82%).
+- Flat timing fails with the top's hold miss.
+- The functional ECO revision's layout: its reworked script meets setup at global
+  route within a few picoseconds and is proved equal to the patched RTL, but changed
+  239 cells on r4's spares against a limit of 200; the adf_maint spares now sit at
+  the drain-point registers, which takes a new base layout. It has not been routed,
+  and no release run was made.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
   teardown's decode (c+17) than the reference model and the specification's rule
   (c+18). The port traces have no register commands, so grant_seq does not see it.
@@ -192,7 +196,7 @@ own checks on it (`make checks-eco-rev`) and its hand-off (`make handoff-eco-rev
 failing build step of the base stops it. The signoff runs, the checks and the hand-off
 run even after one of them fails, and make then fails at the end, naming them; a
 verdict of SIGNOFF OPEN exits 0. You read each level's verdict on the last line of
-its run. Run r3, from a clean clone and without the timing ECO stage, took 3 h 21 min; the ECO stage took about 1 h 40 min more.
+its run. Run r4 took 2 h 18 min to GDS with the top at 12 threads, the timing ECO stage 65 minutes, and the top's signoff run 31 minutes at 12 jobs.
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
