@@ -221,6 +221,18 @@ signoff-case selftest ran as ``make checks-selftest-signoff``):
 - check-flat fails: setup +16.3 ps at SS, hold -4.3 ps at FF at 5 endpoints, the same
   figures as signoff.
 
+Second ECO round, tried
+-----------------------
+
+A second round of ``eco.tcl`` on the ECO's own routed output, with signoff's
+parasitics of that layout and no halo (``ECO_HALO=0``), read +16.3 ps of setup and
+-0.9 ps of hold in one session, and then stopped at its first ``insert_buffer``
+with ``EST-0104`` (inconsistent parasitics state). Caught, the error recurred on
+each of the 4 slew nets and then in ``repair_design``, so the round cannot repair
+that database. The first round's own start, the flow's routed base, repaired
+cleanly once ``global_connect`` had moved after the route; what differs in the
+ECO's output database was not found.
+
 Not run or not checked
 ----------------------
 
