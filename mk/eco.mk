@@ -90,7 +90,7 @@ ECO_REV_RTL = $(ECO_SOURCE)/rtl/adf_pkg.sv \
 top-eco-rev: top-eco eco-source
 	@status=0; \
 	$(STAMP) check eco_rev $(TOP_STAMP_ARGS) --after eco --input flow/baboon_adf/eco_function.tcl \
-	  --input flow/baboon_adf/eco_function_netlist.tcl $(addprefix --input ,$(ECO_PATCHES)) \
+	  --input flow/baboon_adf/eco_function_netlist.tcl --input flow/baboon_adf/eco_legalize.tcl $(addprefix --input ,$(ECO_PATCHES)) \
 	  $(addprefix --value ,$(ECO_REV_SETTINGS)) $(ECO_REV_RESULTS) || status=$$?; \
 	if [ $$status -eq 1 ]; then \
 	  rm -f $(TOP_WORK)/stamps/eco_rev.json; \

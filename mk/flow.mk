@@ -129,7 +129,7 @@ ECO_RESULTS = $(addprefix --result $(TOP_ECO_RESULTS)/,6_final.odb 6_final.gds)
 
 top-eco: top-finish
 	@status=0; \
-	$(STAMP) check eco $(TOP_STAMP_ARGS) --after finish --input flow/baboon_adf/eco.tcl \
+	$(STAMP) check eco $(TOP_STAMP_ARGS) --after finish --input flow/baboon_adf/eco.tcl --input flow/baboon_adf/eco_legalize.tcl \
 	  $(addprefix --value ,$(ECO_SETTINGS)) $(ECO_RESULTS) || status=$$?; \
 	if [ $$status -eq 1 ]; then \
 	  rm -f $(TOP_WORK)/stamps/eco.json; \

@@ -93,21 +93,9 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Legalize with every unchanged cell held, so that only new and resized
-# cells move
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+# Legalize with every unchanged cell held
+source $::env(TOP_FLOW_DIR)/eco_legalize.tcl
+eco_legalize $masters
 
 # Drop the old wires of every net on a new, resized or moved cell, whose pins
 # no longer match them, so that the router draws them again. The router also

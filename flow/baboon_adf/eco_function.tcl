@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(TOP_FLOW_DIR)/eco_function_netlist.tcl
+source $::env(TOP_FLOW_DIR)/eco_legalize.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
