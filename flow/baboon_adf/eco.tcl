@@ -10,6 +10,11 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 # xp cells that the flow bars (an HB1xp67 drove a 35 fF wire at 686 ps)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Remove the fill before any timing. Removed after the placement estimates,
+# it left insert_buffer and repair_design with an inconsistent parasitics
+# state (EST-0104) on r4's ECO layout.
+remove_fillers
+
 # Time as the flow does, on the extracted parasitics. Placement estimates
 # come first, so that the nets that repair changes are estimated again; with
 # no estimate they fell back to wire load models (EST-0027) and run r3's hold
@@ -26,7 +31,6 @@ report_worst_slack -min
 
 # Repair slew, then setup and hold, with margins that cover the gap between
 # this timing and signoff's
-remove_fillers
 set masters [dict create]
 set locations [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
