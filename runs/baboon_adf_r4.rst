@@ -228,10 +228,22 @@ A second round of ``eco.tcl`` on the ECO's own routed output, with signoff's
 parasitics of that layout and no halo (``ECO_HALO=0``), read +16.3 ps of setup and
 -0.9 ps of hold in one session, and then stopped at its first ``insert_buffer``
 with ``EST-0104`` (inconsistent parasitics state). Caught, the error recurred on
-each of the 4 slew nets and then in ``repair_design``, so the round cannot repair
-that database. The first round's own start, the flow's routed base, repaired
-cleanly once ``global_connect`` had moved after the route; what differs in the
-ECO's output database was not found.
+each of the 4 slew nets and then in ``repair_design``. Removing the fill before the
+placement estimates instead of after them (commit ``bba9372``) cured it: the repair
+then buffered the 4 nets over the slew limit, added 9 hold buffers and read +16.3 ps
+of setup and +5.0 ps of hold on its own timing::
+
+   eco: 4 nets over the slew limit buffered at their drivers
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   worst slack max 16.26
+   worst slack min 5.01
+   eco: 13 cells added, 13 changed or moved, 46 cells within the halo, wires of 68 nets dropped
+
+The route of its 68 nets was stopped unfinished for the session's end: the first
+iteration ran over the whole die for 19 minutes at 12 threads and left 674 markers,
+the next two 328 and 326, and the fourth was at 181 when it was stopped. The round's
+layout was therefore not judged. Its markers fell much more slowly than the first
+round's (7,345 to 0 in 58 minutes), which was not looked into.
 
 Not run or not checked
 ----------------------
@@ -242,3 +254,4 @@ Not run or not checked
 - The flow's own final report of the base and the logs of the top's place, tree,
   route and finish steps were cleared; their figures above were read before that.
 - The functional ECO revision was not built on r4's routed top.
+- The second ECO round's route did not finish, and its layout was not judged.

@@ -83,7 +83,10 @@ Open, each with its row in signoff/pending:
 
 - Hold at the top: -4.3 ps at FF, 5 endpoints behind the ingress inputs. The
   timing ECO read +5.0 ps after its repair, but its route redraws every net within
-  2 um of a changed cell (1,484 nets for 73 cells) and nothing times them again.
+  2 um of a changed cell (1,484 nets for 73 cells) and nothing times them again. A
+  second round on the ECO's layout, without the halo, repairs these and the slew
+  pins on its own timing (9 hold buffers, 4 slew buffers), but its route was stopped unfinished (326
+  markers after three iterations), so it was not judged.
 - Slew: 4 pins over 320 ps at SS, worst 365.7 ps, also on nets that the ECO's route
   redrew. The ECO buffered the 7 nets over the limit on the base's own wires.
 - Port skew at the top: 149.1 ps late at u_dispatch.rsp_uncorrectable[2], whose leaf
