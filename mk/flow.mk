@@ -124,7 +124,10 @@ top-finish: top-route
 # checks and the hand-off judge its result.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco
 TOP_ECO_SPEF = build/signoff/baboon_adf.pre_eco/parasitics
-ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_MARGIN=25 ECO_HALO=2 NUM_CORES=12
+# Run r4's ECO read +5.0 ps of hold at FF after repair and signoff -4.3 ps on
+# the rerouted nets, so hold repair keeps 15 ps; its four slew misses lay on
+# such nets too, so repair_design keeps the flow's slew margin.
+ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_HOLD_SETUP_MARGIN=25 ECO_SLEW_MARGIN=20 ECO_HALO=2 NUM_CORES=12
 ECO_RESULTS = $(addprefix --result $(TOP_ECO_RESULTS)/,6_final.odb 6_final.gds)
 
 top-eco: top-finish

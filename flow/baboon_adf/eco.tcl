@@ -86,7 +86,8 @@ foreach net_name [dict keys $slew_nets] {
   incr slew_buffers
 }
 puts "eco: $slew_buffers nets over the slew limit buffered at their drivers"
-repair_design -verbose
+# The margin covers nets that the route below draws again (ECO_SLEW_MARGIN %)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Hold buffers stay off paths with less setup slack than ECO_HOLD_SETUP_MARGIN,
