@@ -67,10 +67,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {40 40}
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_place.tcl
 
 # clock tree and repair
-# The stock macro clustering put up to four clock gates and slices on one
-# buffer across 341 um, and gated branches spread by 120 ps
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -macro_clustering_size 2 -macro_clustering_max_diameter 25
+# The tree is built for the top's registers only; the slices are taken off
+# the clock before it and fed from their own trunk after it (slice_trunk.tcl)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export TOP_SLICE_TRIM ?= 1

@@ -3,6 +3,7 @@
 source $::env(TOP_FLOW_DIR)/clock_report.tcl
 source $::env(TOP_FLOW_DIR)/slice_clocks.tcl
 source $::env(TOP_FLOW_DIR)/port_clocks.tcl
+source $::env(TOP_FLOW_DIR)/slice_trunk.tcl
 source $::env(REPO_DIR)/flow/scan/stitch_chains.tcl
 
 # Port budgets follow the built tree, so read the constraints again before
@@ -95,6 +96,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "clock nets split: $split"
+
+# Feed the slices from their own trunk, built after the repeaters and splits
+# above so that neither changes it
+build_slice_trunk
 detailed_placement
 estimate_parasitics -placement
 
