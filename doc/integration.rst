@@ -164,7 +164,7 @@ Clocks and resets
      - south edge, below the top region
      - 1.111 ns (900 MHz)
      - 10 ns (100 MHz)
-     - the top's core logic and the clock pin of every slice
+     - the top's core logic, and the clock pin of every slice through the slices' own trunk
    * - ``reg_clk``
      - north edge, northwest quarter
      - 5 ns (200 MHz)
@@ -358,8 +358,10 @@ The slice's registers are clocked after the insertion of the slice's own tree, w
 the view gives as its clock tree paths. The top balances against the longest of them
 at the slow corner. Until its tree exists, the top gives each slice clock pin an
 ideal latency of minus that insertion, so that placement times the request and
-response paths against the slice's registers. After the tree is built and its long
-nets are buffered, a buffer is put in front of every slice clock pin whose arrival
+response paths against the slice's registers. The slice clock pins are not on the
+top's register tree: a trunk of buffers along the bottom band and up the channels
+between the lower slices drives them from the clock port, with a buffer a few um
+from each column of pins. After the trunk is built, a buffer is put in front of every slice clock pin whose arrival
 plus the insertion is more than 10 ps ahead of the mean arrival at the top's
 registers, one round at a time, until none is. The slices' registers then see
 ``core_clk`` at about the same time as the top's.

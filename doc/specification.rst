@@ -643,23 +643,35 @@ per 256x128 macro. The slice's share was cut from 0.5% once its routed layout
 measured 0.144% (run r2).
 
 ``core_clk`` enters on the south edge below the top region. The top's clock tree
-drives the top region, the ingress strip and the clock pin of every slice, and it
-is balanced against each slice's own insertion delay. ``reg_clk`` drives only the
-north strip.
+drives the top region and the ingress strip, a trunk of its own drives the clock
+pin of every slice, and the slices are balanced against each slice's own insertion
+delay. ``reg_clk`` drives only the north strip.
 
-The top's tree is built as follows (``flow/baboon_adf``):
+The top's clock is built as follows (``flow/baboon_adf``):
 
 - Until the tree exists, each slice's clock pin is given an ideal latency of minus
-  the slice view's longest insertion (about 261 ps at SS), so that placement times
+  the slice view's longest insertion (about 236 ps at SS), so that placement times
   the request and response paths against the slice's registers and not its pin.
-- The tree builder clusters the slices and the 96 clock gates at most two to a
-  buffer within 25 um. Its default of four within 341 um spread the gated branches
-  over 120 ps.
+- The slice clock pins are taken off ``core_clk`` before the tree, so that the tree
+  builder drives the top's registers and clock gates only (``slice_trunk.tcl``).
+  All eight pins lie on the 10.8 um band between the two slice rows, which the
+  slice buses fill. On run r4 the tree reached them along that band: its clock
+  nets found no free M6 track there and were routed 2.4 to 3.8 times their span
+  over the slices, and two slice pins and five repeaters ended over 60 ps of slew
+  at TT.
+- After the tree, the slices' trunk starts at a buffer beside the clock port and
+  runs along the bottom band, with a buffer every 110 um. Each column of slice
+  pins (a lower and an upper slice share one x position in the west) gets a tap
+  buffer on the trunk, a riser up the nearest channel between the lower slices
+  with a repeater at most every 110 um, and a buffer beside its pins that drives
+  them over a few um. Every trunk net drives only buffers, so global routing holds
+  it to the clock layers; only the last few um to a pin use the signal layers.
 - Clock nets are routed on M6 and M7 and estimated as M6 before routing. Over the
-  slices only these layers are free, and on M4 the nets to the eastern slices took
-  the crowded strip along their pin edge.
-- After the tree, a buffer is put in front of each slice clock pin that arrives
-  more than 10 ps early against the registers' mean, until none does.
+  slices only these layers are free.
+- After the trunk, a buffer is put in front of each slice clock pin that arrives
+  more than 10 ps early against the registers' mean, until none does. A slice
+  that arrives late stays as it is; in a trial of the tree step on run r4's
+  placement the farthest, u_slice4, arrived 19 ps late at SS.
 - The top's scan chains are stitched again after the tree. Flops are grouped by
   the net at their clock pin, the groups are ordered by clock arrival in bins of
   40 ps, latest first, and by location within a bin. A chain hop into a later bin

@@ -295,3 +295,14 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2, cells 3,917 um2
      - 35 cells added, 38 changed or moved; 24,464 placed
      - baboon_adf_r4.rst
+   * - top slice-trunk trial k1 (on r4's placement)
+     - ``baboon_adf``
+     - 5_1_grt (global route and repair)
+     - +16.35 ps
+     - 0
+     - +14.85 ps
+     - 0
+     - not run
+     - 
+     - 24,174 placed
+     - baboon_adf_trunk_trial.rst
