@@ -97,9 +97,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "clock nets split: $split"
 
-# Feed the slices from their own trunk, built after the repeaters and splits
-# above so that neither changes it
-build_slice_trunk
+# Feed the slices, and the register tree's buffers east of the middle column,
+# from their own trunk, built after the repeaters and splits above so that
+# neither changes it
+set east_columns [take_east_clock_buffers]
+remove_idle_clock_buffers $::slice_trunk_idle_nets
+build_slice_trunk $east_columns
+restore_east_arrivals
 detailed_placement
 estimate_parasitics -placement
 

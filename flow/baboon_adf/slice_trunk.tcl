@@ -97,8 +97,10 @@ proc slice_trunk_channels { } {
   return [list $channels [expr { double($bottom_row) / $dbu }]]
 }
 
-# After the tree: feed the slices' clock pins from the port
-proc build_slice_trunk { } {
+# After the tree: feed the slices' clock pins, and the register-tree pins in
+# extra_columns ({name x y iterm} each), from the port. The tap buffer of each
+# column is kept in ::slice_trunk_taps by the column's name.
+proc build_slice_trunk { {extra_columns {}} } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -116,15 +118,21 @@ proc build_slice_trunk { } {
     }
     set box [$pin getBBox]
     set x [expr { round(([$box xMin] + [$box xMax]) / 2.0 / $dbu) }]
-    dict lappend columns $x [list $pin [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+    dict lappend columns slice_trunk_$x [list $pin [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }] $x]
   }
+  foreach column $extra_columns {
+    lassign $column name x y pin
+    dict lappend columns $name [list $pin $y $x]
+  }
+  set ::slice_trunk_taps [dict create]
 
   lassign [slice_trunk_channels] channels bottom_row
   set trunk_y [expr { ([$core yMin] / double($dbu) + $bottom_row) / 2.0 }]
 
   # Each column's riser goes up the nearest point of a channel
   set risers {}
-  dict for {x pins} $columns {
+  dict for {name pins} $columns {
+    set x [lindex $pins 0 2]
     set best ""
     foreach channel $channels {
       lassign $channel low high
@@ -138,7 +146,7 @@ proc build_slice_trunk { } {
       lappend ys [lindex $entry 1]
     }
     set pin_y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 }]
-    lappend risers [list $best $x $pin_y $pins]
+    lappend risers [list $best $x $pin_y $pins $name]
   }
   set risers [lsort -real -index 0 $risers]
 
@@ -158,7 +166,7 @@ proc build_slice_trunk { } {
     set span_end [expr { $port_x + $side * $::slice_trunk_step / 2.0 }]
     set band 0
     foreach riser [lsort -real -index 0 {*}[expr { $side < 0 ? "-decreasing" : "-increasing" }] $taps] {
-      lassign $riser riser_x pin_x pin_y pins
+      lassign $riser riser_x pin_x pin_y pins name
       while { ($riser_x - $span_end) * $side > 0 } {
         incr band
         set span_net [slice_trunk_buffer slice_trunk_band_[expr { $side < 0 ? "west" : "east" }]_$band \
@@ -166,8 +174,8 @@ proc build_slice_trunk { } {
         set span_end [expr { $span_end + $side * $::slice_trunk_step }]
         incr count
       }
-      set name slice_trunk_[expr { round($pin_x) }]
       set riser_net [slice_trunk_buffer ${name}_tap $::slice_trunk_buffer $riser_x $trunk_y $span_net]
+      dict set ::slice_trunk_taps $name [$block findInst ${name}_tap]
       incr count
       # the riser, repeated every step up the channel, then across to the pins
       set length [expr { abs($pin_y - $trunk_y) + abs($pin_x - $riser_x) }]
@@ -184,5 +192,170 @@ proc build_slice_trunk { } {
       }
     }
   }
-  puts "slice trunk: [llength $risers] columns of slice pins fed by $count buffers from the port"
+  puts "slice trunk: [llength $risers] columns of clock pins fed by $count buffers from the port"
+}
+
+# Register-tree buffers east of the middle column
+#
+# East of the middle column the band is the only place of the top's rows
+# besides the channels, so the register tree reaches a buffer there only along
+# it, through repeaters of repair_clock_nets. On run r4 one such chain to the
+# verdict strip's leaf buffer (clkbuf_leaf_38) was routed 2.9 to 3.3 times its
+# span, two of its repeaters ended over 60 ps of slew at TT, and a register
+# behind it 149 ps late. Each clock buffer there that drives a register or a
+# clock gate is therefore fed from the trunk as a column of its own, and delay
+# buffers at its tap, in the bottom band, bring its loads to the registers'
+# mean arrival at SS.
+
+# The x span, in um, of the channel that holds the clock port
+proc slice_trunk_middle_column { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu }]
+  foreach channel [lindex [slice_trunk_channels] 0] {
+    lassign $channel low high
+    if { $low <= $port_x && $port_x <= $high } {
+      return $channel
+    }
+  }
+  error "slice trunk: no channel between the lower slices holds the clock port at $port_x um"
+}
+
+# Before build_slice_trunk: take the east buffers off their nets and return
+# them as trunk columns, with the arrival at SS that each needs in
+# ::slice_trunk_arrivals
+proc take_east_clock_buffers { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set east [expr { round(([lindex [slice_trunk_middle_column] 1] + 2.5) * $dbu) }]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set ::slice_trunk_idle_nets {}
+  set columns {}
+  set ::slice_trunk_arrivals [dict create]
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if { $output eq "NULL" || ![string match {BUF*} [[$inst getMaster] getName]]
+         || [string match slice_* [$inst getName]] } {
+      continue
+    }
+    set net [$output getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" || [lindex [$inst getLocation] 0] <= $east } {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && ![string match {[BI][UN][FV]*} [[[$iterm getInst] getMaster] getName]] } {
+        set leaf 1
+      }
+    }
+    if { !$leaf } {
+      continue
+    }
+    set name [$inst getName]
+    set arrival [pin_clock_arrival $name/A slow]
+    if { $arrival eq "" } {
+      error "slice trunk: no clock arrives at $name/A"
+    }
+    # the arrival at which its registers meet the registers' mean
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set sink [pin_clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] slow]
+        if { $sink ne "" } {
+          lappend sinks $sink
+        }
+      }
+    }
+    if { $sinks eq {} } {
+      error "slice trunk: no clock arrives at the loads of $name"
+    }
+    set total 0.0
+    foreach sink $sinks {
+      set total [expr { $total + $sink }]
+    }
+    set sink_mean [expr { $total / [llength $sinks] }]
+    set target [expr { $arrival - ($sink_mean - [mean_clock_arrival core_clk slow]) }]
+    set input [$inst findITerm A]
+    lappend ::slice_trunk_idle_nets [[$input getNet] getName]
+    $input disconnect
+    lassign [$inst getLocation] x y
+    set column slice_trunk_reg_[expr { round(double($x) / $dbu) }]
+    dict set ::slice_trunk_arrivals $column [list $name $target]
+    lappend columns [list $column [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $input]
+    puts [format "slice trunk: %s, east of the middle column, at %.1f ps and its loads at %.1f ps against the registers' mean; taken off its net, target %.1f ps" \
+      $name $arrival $sink_mean $target]
+  }
+  return $columns
+}
+
+# Walk up from each net named in nets: while a net drives nothing, remove it
+# and the clock buffer that drives it
+proc remove_idle_clock_buffers { nets } {
+  set removed 0
+  foreach name [lsort -unique $nets] {
+    set net [[ord::get_db_block] findNet $name]
+    while { $net ne "NULL" } {
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loads
+        } elseif { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""
+           || ![string match {BUF*} [[$driver getMaster] getName]] } {
+        break
+      }
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $upstream
+    }
+  }
+  puts "slice trunk: $removed clock buffers left idle were removed"
+}
+
+# After build_slice_trunk: delay each east buffer's column at its tap until
+# its arrival at SS is within tolerance of the one it needs
+proc restore_east_arrivals { {tolerance 10.0} {rounds 16} } {
+  set block [ord::get_db_block]
+  dict for {column entry} $::slice_trunk_arrivals {
+    lassign $entry name target
+    set tap [dict get $::slice_trunk_taps $column]
+    lassign [$tap getLocation] x y
+    for { set round 0 } { 1 } { incr round } {
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set arrival [pin_clock_arrival $name/A slow]
+      if { $arrival + $tolerance >= $target } {
+        break
+      }
+      if { $round >= $rounds } {
+        utl::warn FLW 21 "slice trunk: $name still [format %.1f [expr { $target - $arrival }]] ps early after $rounds delay buffers"
+        break
+      }
+      # a delay buffer right after the tap: it takes over the tap's loads
+      set output [[$tap findITerm Y] getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::slice_trunk_buffer] ${column}_delay_$round]
+      set delayed [odb::dbNet_create $block ${column}_delay_${round}_net]
+      $delayed setSigType CLOCK
+      foreach iterm [$output getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $delayed
+        }
+      }
+      [$delay findITerm A] connect $output
+      [$delay findITerm Y] connect $delayed
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set tap $delay
+    }
+    puts [format "slice trunk: %s at %.1f ps against %.1f ps, %d delay buffers" $name $arrival $target $round]
+  }
 }
