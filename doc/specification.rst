@@ -666,6 +666,13 @@ The top's clock is built as follows (``flow/baboon_adf``):
   with a repeater at most every 110 um, and a buffer beside its pins that drives
   them over a few um. Every trunk net drives only buffers, so global routing holds
   it to the clock layers; only the last few um to a pin use the signal layers.
+- The register tree's leaf buffers east of the middle column, where the top has
+  no rows besides the band and the channels, are fed from the trunk as columns of
+  their own: the repeaters that reached them along the band are removed, and
+  delay buffers beside their tap, in the bottom band, bring their registers to
+  the registers' mean arrival at SS. On r4's placement this took the verdict
+  strip's leaf buffer, whose chain had failed the clock slew check and put a
+  register 149 ps late on run r4.
 - Clock nets are routed on M6 and M7 and estimated as M6 before routing. Over the
   slices only these layers are free.
 - After the trunk, a buffer is put in front of each slice clock pin that arrives

@@ -6,8 +6,8 @@ TT, limit 60 ps): u_slice2's clock pin at 170.2 ps, u_slice3's at 76.4 ps, and f
 repeaters of ``repair_clock_nets`` at 66 to 115 ps. Its port skew miss
 (u_dispatch.rsp_uncorrectable[2], 149.1 ps late at SS) sat behind the same kind of
 repeater chain. This record traces the cause on r4's layout and judges the fix,
-the slices' own trunk (``flow/baboon_adf/slice_trunk.tcl``, commit ``3b8958b``), on
-r4's placement. Figures rest on the slice views, whose SRAMs are modelled at the
+the slices' own trunk (``flow/baboon_adf/slice_trunk.tcl``, commits ``3b8958b`` and
+``24244b6``), on r4's placement. Figures rest on the slice views, whose SRAMs are modelled at the
 typical corner only, so they are estimates.
 
 Cause
@@ -64,9 +64,10 @@ Variants of ``build/baboon_adf`` in a scratch checkout, each starting from r4's
      WORK_HOME=$PWD/build/baboon_adf FLOW_VARIANT=k2 NUM_CORES=3 do-cts
    make ... FLOW_VARIANT=k1 NUM_CORES=4 do-5_1_grt
 
-k1 chained the trunk through a buffer at every column's tap; k2, the committed
-form, spaces the band's buffers by distance, which removed one stage ahead of the
-farthest slice.
+k1 chained the trunk through a buffer at every column's tap; k2 spaces the band's
+buffers by distance, which removed one stage ahead of the farthest slice; k4 adds
+the register tree's leaf buffer east of the middle column as a column of its own
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -75,30 +76,42 @@ farthest slice.
      - r4 (recorded)
      - k1
      - k2
+     - k4
    * - trunk buffers
      - none
      - 19
      - 22
+     - 25, and 6 delay buffers
    * - slices against the register mean, before trims, SS
      - all early
      - -87 .. +53 ps
      - -85 .. +20 ps
+     - as k2
+   * - port registers against the mean, SS, after the step
+     - worst 34.0 ps
+     - 
+     - 
+     - worst 40.5 ps, none over 55.6 ps
    * - after the tree step's repair (setup / hold, estimate)
      - +30.13 / +14.94 ps
      - +30.36 / +14.91 ps
      - +30.36 / +14.91 ps
+     - +30.27 / +14.99 ps
    * - hold buffers at the tree step
      - 1,003
      - 908
      - 906
+     - 715
    * - after global route and repair (setup / hold)
      - +8.98 / +9.26 ps
      - +16.35 / +14.85 ps
      - not run
+     - see below
    * - global route overflow
      - 0
      - 0
      - not run
+     - see below
 
 At global route (k1) the trunk's 21 nets longer than 20 um are guided at 1.06 to
 1.22 times their span, all on M6 and M7 but one: the riser of the column at
@@ -107,13 +120,29 @@ The slices sit between -13 and +16 ps of the register mean at SS after the trims
 (u_slice4 +15.6 ps, u_slice1 and u_slice6 +13 to +14 ps), since a late slice gets
 no trim.
 
-What the trunk leaves
----------------------
+The register tree east of the middle column
+-------------------------------------------
 
-The register tree still reaches the verdict strip's registers in the band east of
-the middle column through a chain of ``repair_clock_nets`` repeaters along it. On
-k1 those two nets (net7890 and net7891, max_length7892 to wire7891 to wire7890 to
-clkbuf_leaf_38) are guided at 4.3 and 3.4 times their span, as on r4, so the
-failing repeater inputs and the port skew at u_dispatch.rsp_uncorrectable[2] are
-expected to stay. Routed slews were not measured on these trials; run r6 measures
+The trunk alone leaves the register tree reaching the verdict strip's registers in
+the band east of the middle column through a chain of ``repair_clock_nets``
+repeaters along it. On k1 those two nets (net7890 and net7891, max_length7892 to
+wire7891 to wire7890 to clkbuf_leaf_38) are guided at 4.3 and 3.4 times their span,
+as on r4.
+
+In k4 (commit ``24244b6``) each clock buffer east of the middle column that drives a
+register or a clock gate becomes a trunk column: it is taken off its net, the
+repeaters left idle are removed, and delay buffers beside its tap in the bottom
+band bring its registers to the registers' mean at SS. On r4's placement that is
+clkbuf_leaf_38 alone:
+
+.. code-block:: text
+
+   slice trunk: clkbuf_leaf_38_core_clk_regs, east of the middle column, at 538.5 ps and
+     its loads at 574.9 ps against the registers' mean; taken off its net, target 470.0 ps
+   slice trunk: 2 clock buffers left idle were removed
+   slice trunk: 7 columns of clock pins fed by 25 buffers from the port
+   slice trunk: clkbuf_leaf_38_core_clk_regs at 460.7 ps against 470.0 ps, 6 delay buffers
+
+Its registers had been 41 ps late at the estimate, which is where r4's routed port
+skew miss began. Routed slews were not measured on these trials; run r6 measures
 them.
