@@ -24,7 +24,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/baboon_adf/config.mk \
 .PHONY: help ci model traces traces-check bench bench-slice bench-top mutants \
 	coverage coverage-slice coverage-top slice-gp top-gp check-floorplan check-floorplan-faults \
 	early early-slice early-top placed-slice lock clean-slice clean-top \
-	handoff handoff-slice handoff-top handoff-eco-rev handoff-all signoff pictures top-eco bumps bumps-check
+	handoff handoff-slice handoff-top handoff-eco-rev handoff-all signoff release pictures top-eco bumps bumps-check
 
 help:
 	@echo "make ci              the landing checks (what .ci/run calls)"
@@ -40,6 +40,7 @@ help:
 	@echo "make top-finish      the top from RTL to a routed, filled GDS"
 	@echo "make signoff         both levels to GDS, signoff run of each, the project's own checks, hand-off,"
 	@echo "                     then the ECO revision's top, its cell count, equivalence, signoff run, checks, hand-off"
+	@echo "make release         signoff run --release of the slice, the top and the ECO revision, after make signoff"
 	@echo "make bumps           the supply bump feed points of signoff's IR check, from the top's floorplan"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make handoff-eco-rev the same views of the ECO revision's top in build/handoff/baboon_adf_eco"
@@ -266,6 +267,20 @@ signoff:
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: done; each verdict is the last line of its signoff run above"
+
+# Release bars on every configuration, after make signoff. Each run keeps its
+# own folder and log, and every verdict is printed; any but PASS fails.
+RELEASE_OUT = build/signoff/release
+release:
+	@mkdir -p $(RELEASE_OUT); failed=""; \
+	for config in adf_slice baboon_adf baboon_adf_eco; do \
+	  echo "release: signoff run of $$config"; \
+	  signoff run signoff/$$config.toml --release -j $(JOBS) --out $(RELEASE_OUT)/$$config \
+	    > $(RELEASE_OUT)/$$config.log 2>&1 || failed="$$failed $$config"; \
+	  echo "release: $$config: $$(tail -n 1 $(RELEASE_OUT)/$$config.log)"; \
+	  grep -q '^SIGNOFF PASS' $(RELEASE_OUT)/$$config.log || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: not released:$$failed"; exit 1; fi
 
 # routed layout pictures for runs/, and the top's VDD drop map from make check-ir
 pictures:
