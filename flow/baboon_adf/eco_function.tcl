@@ -50,10 +50,11 @@ set maint_target [eco_centre $point_names]
 set port_targets [list [eco_centre [lrange $point_names 0 7]] [eco_centre [lrange $point_names 8 15]]]
 
 add_input core_reset_qn [eco_near_net [eco_pin_net core_reset_n QN] $maint_target]
-add_input start_qn [eco_near_net [eco_pin_net u_maint.command_start QN] $maint_target]
 for { set bit 0 } { $bit < 3 } { incr bit } {
   add_input op_qn_$bit [eco_near_net [eco_pin_net "u_maint.command_op\[$bit\]" QN] $maint_target]
 }
+set walk_target [eco_mean_location [lmap bit {0 1 2} { eco_signal_location op_qn_$bit }]]
+add_input start_qn [eco_near_net [eco_pin_net u_maint.command_start QN] $walk_target]
 for { set bit 0 } { $bit < 2 } { incr bit } {
   add_input phase_qn_$bit [eco_near_net [eco_pin_net "u_maint.phase\[$bit\]" QN] $maint_target]
 }
@@ -195,40 +196,128 @@ for { set entry 0 } { $entry < $window_depth } { incr entry } {
   add_input write_$entry [[$gate findITerm ENA] getNet]
 }
 
+# Plan the last gate before each changed register
+# A base gate that drives the register alone and has a form with one more
+# input takes the patch's term itself, so that the old path gains no gate.
+# It is replaced after the base placement is recorded, and counts as one
+# cell, as the AND2 that it saves would.
+set hold_plans [dict create]
+for { set entry 0 } { $entry < $window_depth } { incr entry } {
+  set flop [dict get $::eco_registers "u_issue.hold\[$entry\]"]
+  set old [[$flop findITerm D] getNet]
+  set driver [eco_driver $old]
+  set slack [get_property [sta::find_pin [[$flop findITerm D] getName]] slack_max]
+  set plan {}
+  if { $driver ne "NULL" && [llength [$old getITerms]] == 2 } {
+    set plan [eco_fold_plan [$driver getInst]]
+  }
+  if { $plan ne {} } {
+    puts [format "eco_function: hold bit %d (%.1f ps) folded into %s" $entry $slack [[$driver getInst] getName]]
+  }
+  dict set hold_plans $entry $plan
+}
+set drained_folds [dict create]
+for { set port 0 } { $port < 2 } { incr port } {
+  set flop [dict get $::eco_registers "u_maint.drained\[$port\]"]
+  set old [[$flop findITerm D] getNet]
+  set driver [eco_driver $old]
+  set slack [get_property [sta::find_pin [[$flop findITerm D] getName]] slack_max]
+  set fold [expr { $driver ne "NULL" && [llength [$old getITerms]] == 2
+                   && [regexp {^NOR2x[0-9]+_ASAP7_75t_\w+$} [[[$driver getInst] getMaster] getName]] }]
+  if { $fold } {
+    puts [format "eco_function: drained flag %d (%.1f ps) folded into %s" $port $slack [[$driver getInst] getName]]
+  }
+  dict set drained_folds $port $fold
+}
+
 # Write and map the patch core
 # The core gives the terms that come from registers alone, mapped to the
-# spares' functions. The header's compare and the last gate before each
-# register are built by this script, so that the late header and the late
-# old next state pass few gates.
+# spares' functions. The header's compare, the vnet tests of the incoming
+# headers and the last gates before each register are built by this script,
+# so that the late signals pass few gates.
 set core_file $patch_dir/core.v
-set core_outputs [concat {older_keep younger_keep} [eco_seq stored_keep_ $window_depth] [eco_seq older_select_ $window_depth] \
+set core_outputs [concat [eco_seq older_select_ $window_depth] \
   {accept_open_0 accept_open_1 drained_now_0 drained_now_1 drained_next_0 drained_next_1}]
-eco_write_core $core_file eco_function_core $core_outputs \
-  [join [concat [list [eco_hold_logic $window_depth] [eco_port_logic]] $copies] "\n"]
-eco_map_core $core_file eco_function_core $patch_dir/core.blif $patch_dir/yosys.log
+eco_write_core $core_file eco_function_core {steady} $core_outputs \
+  [join [concat [list [eco_select_logic $window_depth] [eco_port_logic]] $copies] "\n"]
+eco_map_core $core_file eco_function_core $patch_dir/core.blif $patch_dir/yosys.log {}
 lassign [eco_read_blif $patch_dir/core.blif core_] gates aliases
 puts "eco_function: core mapped to [llength $gates] cells"
 
+# Map the stored entries' vnet tests apart without AND2
+# They come early from the entry registers, and the core already takes
+# more AND2 than there are spares, while the NAND2 and OR2 spares beside
+# adf_issue stay free.
+set stored_file $patch_dir/stored.v
+eco_write_core $stored_file eco_function_stored {} [eco_seq stored_hold_ $window_depth] [eco_stored_logic $window_depth]
+eco_map_core $stored_file eco_function_stored $patch_dir/stored.blif $patch_dir/stored_yosys.log {AND2*}
+lassign [eco_read_blif $patch_dir/stored.blif stored_] stored_gates stored_aliases
+set gates [concat $gates $stored_gates]
+set aliases [dict merge $aliases $stored_aliases]
+puts "eco_function: stored vnet tests mapped to [llength $stored_gates] cells"
+
+# Add the walk start test where the command registers' trees meet
+# The command registers start the hold bits' critical base path, so their
+# nets get short stubs, and one net takes the test to the drain compares.
+set place [eco_mean_location [list [eco_signal_location op_qn_0] [eco_signal_location op_qn_1]]]
+lappend gates [list NAND2x1_ASAP7_75t_L [dict create A op_qn_1 B op_qn_0 Y op_low_bits] late $place]
+set place [eco_mean_location [list $place [eco_signal_location op_qn_2] [eco_signal_location start_qn]]]
+lappend gates [list NOR3x2_ASAP7_75t_L [dict create A start_qn B op_qn_2 C op_low_bits Y walk_start] late $place]
+lappend gates [list NOR2x1_ASAP7_75t_L [dict create A core_reset_qn B walk_start Y steady] late $maint_target]
+
+# Add the vnet tests of the incoming headers, between their nets and the
+# centre of the hold bits
+set hold_names {}
+for { set entry 0 } { $entry < $window_depth } { incr entry } {
+  lappend hold_names "u_issue.hold\[$entry\]"
+}
+set hold_centre [eco_centre $hold_names]
+foreach header {older younger} {
+  set gates [concat $gates [eco_vnet_gates $header $hold_centre]]
+}
+
 # Add the header compare and the last gate before each changed register
 set register_loads [dict create]
+set folds {}
 set ::eco_complements 0
 for { set entry 0 } { $entry < $window_depth } { incr entry } {
   set flop [dict get $::eco_registers "u_issue.hold\[$entry\]"]
   set old [[$flop findITerm D] getNet]
-  set gates [concat $gates [eco_hold_gates $entry $aliases]]
-  dict set ::eco_ports old_hold_$entry $old
-  dict set register_loads new_hold_$entry [$flop findITerm D]
+  set plan [dict get $hold_plans $entry]
+  if { $plan eq {} } {
+    set gates [concat $gates [eco_hold_gates $entry $aliases and2]]
+    dict set ::eco_ports old_hold_$entry $old
+    dict set register_loads new_hold_$entry [$flop findITerm D]
+    continue
+  }
+  lassign $plan master pins pin polarity
+  set gates [concat $gates [eco_hold_gates $entry $aliases $polarity]]
+  set inst [[eco_driver $old] getInst]
+  set term [expr { $polarity eq "low" ? "keep_hold_n_$entry" : "keep_hold_$entry" }]
+  lappend folds [list $inst $master $pins [list $term $pin]]
 }
 for { set port 0 } { $port < 2 } { incr port } {
-  set gates [concat $gates [eco_port_gates $port [lindex $port_targets $port]]]
+  set flop [dict get $::eco_registers "u_maint.drained\[$port\]"]
+  set old [[$flop findITerm D] getNet]
+  set fold [dict get $drained_folds $port]
+  if { $fold } {
+    set inst [[eco_driver $old] getInst]
+    regexp {^NOR2x[0-9]+_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> flavor
+    set slacks [lmap pin {A B} { get_property [sta::find_pin "[$inst getName]/$pin"] slack_max }]
+    lassign [expr { [lindex $slacks 0] <= [lindex $slacks 1] ? {A B} : {B A} }] critical side
+    dict set ::eco_ports drained_side_$port [[$inst findITerm $side] getNet]
+    lappend folds [list $inst OAI22x1_$flavor [dict create A1 $critical Y Y] \
+      [list drained_either_$port A2 keep_$port B1 drained_value_n_$port B2]]
+  } else {
+    dict set ::eco_ports old_drained_$port $old
+    dict set register_loads new_drained_$port [$flop findITerm D]
+  }
+  set gates [concat $gates [eco_port_gates $port [lindex $port_targets $port] $fold]]
   for { set bit 0 } { $bit < 8 } { incr bit } {
     set flop [dict get $::eco_registers "u_maint.point\[[expr { 8 * $port + $bit }]\]"]
     dict set ::eco_ports old_point_${port}_$bit [[$flop findITerm D] getNet]
     dict set register_loads new_point_${port}_$bit [$flop findITerm D]
   }
-  set flop [dict get $::eco_registers "u_maint.drained\[$port\]"]
-  dict set ::eco_ports old_drained_$port [[$flop findITerm D] getNet]
-  dict set register_loads new_drained_$port [$flop findITerm D]
 }
 
 puts "eco_function: $::eco_complements late complements found in the base"
@@ -241,6 +330,24 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set locations [$inst getName] [$inst getLocation]
 }
+
+# Replace the base gates that take a patch term, each at the register that
+# it drives, so that its weaker output runs no wire
+set replaced {}
+foreach fold $folds {
+  lassign $fold inst master pins terms
+  set inst [eco_replace $inst $master $pins]
+  lappend replaced $inst
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+    }
+  }
+  foreach {term pin} $terms {
+    dict set register_loads $term [$inst findITerm $pin]
+  }
+}
+puts "eco_function: [llength $replaced] base gates replaced by a form with one more input"
 
 # Build the patch from spares, or new cells where a kind runs out
 set radii [dict create]
@@ -311,10 +418,10 @@ eco_legalize $masters
 estimate_parasitics -placement
 set patch_nets [dict create]
 set own_cells [dict create]
-foreach inst [concat $used_spares $new_cells] {
+foreach inst [concat $used_spares $new_cells $replaced] {
   dict set own_cells [$inst getName] 1
 }
-foreach inst [concat $used_spares $new_cells] {
+foreach inst [concat $used_spares $new_cells $replaced] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { ![$iterm isOutputSignal] || $net eq "NULL" } {
@@ -344,11 +451,14 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-# Placement parasitics read the long compare nets about 180 ps faster than
-# global routing does, so setup repair aims that far above zero.
+# Setup repair first sizes the new cells against a wide margin, then
+# buffers only what stays below a narrow one, because every buffer counts.
+# Hold repair keeps 50 ps of setup slack, since a hold buffer on a keep
+# path once took 100 ps of it.
 repair_design
-repair_timing -setup -setup_margin 180 -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 0
+repair_timing -setup -setup_margin 100 -skip_pin_swap -skip_gate_cloning -skip_buffering
+repair_timing -setup -setup_margin 30 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0 -setup_margin 50
 foreach object $held {
   $object setDoNotTouch 0
 }
@@ -387,7 +497,7 @@ report_worst_slack -min
 set halo [expr { round([expr { [info exists ::env(ECO_HALO)] ? $::env(ECO_HALO) : 2 }] * $units) }]
 set changed_boxes {}
 set changed_cells [dict create]
-foreach inst [concat $used_spares $new_cells] {
+foreach inst [concat $used_spares $new_cells $replaced] {
   dict set changed_cells [$inst getName] 1
 }
 foreach inst [$block getInsts] {

@@ -23,10 +23,11 @@ proc eco_iterm_location { iterm } {
 # Take a signal from the net of its buffer tree that comes nearest the target
 # The patch then adds only a short stub to that net, and its gates sit where
 # the signal already arrives, instead of loading the source with a long wire.
+# Of the nets that come within 10 um of the nearest, the one fewest buffers
+# from the source is taken, so that the stub loads the strongest driver.
 proc eco_near_net { net target } {
   lassign $target target_x target_y
-  set best $net
-  set best_distance -1
+  set candidates {}
   set front [list $net]
   for { set level 0 } { $level < 16 && [llength $front] > 0 } { incr level } {
     set next {}
@@ -36,12 +37,7 @@ proc eco_near_net { net target } {
           continue
         }
         lassign [eco_iterm_location $iterm] x y
-        set distance [expr { abs($x - $target_x) + abs($y - $target_y) }]
-        if { $best_distance < 0 || $distance < $best_distance } {
-          set best $current
-          set best_distance $distance
-          set best_location [list $x $y]
-        }
+        lappend candidates [list $current [expr { abs($x - $target_x) + abs($y - $target_y) }] $level [list $x $y]]
         set inst [$iterm getInst]
         if { [string match BUF* [[$inst getMaster] getName]] } {
           set output [[$inst findITerm Y] getNet]
@@ -53,10 +49,16 @@ proc eco_near_net { net target } {
     }
     set front $next
   }
-  if { $best_distance >= 0 } {
-    dict set ::eco_net_anchors [$best getName] $best_location
+  if { [llength $candidates] == 0 } {
+    return $net
   }
-  return $best
+  set nearest [lindex [lsort -real -index 1 $candidates] 0 1]
+  set reach [expr { $nearest + 10 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set best [lindex [lsort -integer -index 2 [lsort -real -index 1 [lmap candidate $candidates {
+    if { [lindex $candidate 1] > $reach } { continue }
+    set candidate }]]] 0]
+  dict set ::eco_net_anchors [[lindex $best 0] getName] [lindex $best 3]
+  return [lindex $best 0]
 }
 
 proc eco_port_net { port target } {
@@ -196,10 +198,7 @@ proc eco_bus { prefix low high } {
 
 # The drain terms of both ports, from the ECO revision's RTL
 proc eco_port_logic { } {
-  set text "  wire core_reset = ~core_reset_qn;
-  wire \[2:0\] op = ~[eco_bus op_qn_ 0 2];
-  wire walk_start = ~start_qn & (op == 3'd4);
-  wire \[1:0\] phase = ~[eco_bus phase_qn_ 0 1];
+  set text "  wire \[1:0\] phase = ~[eco_bus phase_qn_ 0 1];
   wire \[1:0\] drained = ~[eco_bus drained_qn_ 0 1];
   wire drain_open = (phase == 2'd2) & ~(&drained);
 "
@@ -208,28 +207,42 @@ proc eco_port_logic { } {
   wire \[7:0\] following_$port = ~[eco_bus following_qn_${port}_ 0 7];
   wire \[7:0\] transferred_$port = ~[eco_bus transfer_qn_${port}_ 0 7];
   wire \[7:0\] transferred_next_$port = transferred_$port + 8'd1;
-  wire steady_$port = core_reset & ~walk_start;
   assign accept_open_$port = drain_open & ~ready_qn_$port;
-  assign drained_now_$port = steady_$port & (transferred_$port == following_$port);
-  assign drained_next_$port = steady_$port & (~vrd_valid_qn_$port ? transferred_next_$port == following_$port : transferred_$port == following_$port);
+  assign drained_now_$port = steady & (transferred_$port == following_$port);
+  assign drained_next_$port = steady & (~vrd_valid_qn_$port ? transferred_next_$port == following_$port : transferred_$port == following_$port);
 "
   }
   return $text
 }
 
-# The early terms of the hold bits, from the ECO revision's RTL: whether
-# the older header, the younger header and each stored entry may be held,
-# and each entry's older-header select
-proc eco_hold_logic { window_depth } {
-  set text "  assign older_keep = ~([eco_bus older_vnet_ 0 3] == 4'd7);
-  assign younger_keep = ~([eco_bus younger_vnet_ 0 3] == 4'd7);
-"
+# Each entry's older-header select, from the copy of its write select
+proc eco_select_logic { window_depth } {
+  set text ""
   for { set entry 0 } { $entry < $window_depth } { incr entry } {
-    append text "  assign stored_keep_$entry = ~(~[eco_bus vnet_qn_${entry}_ 0 3] == 4'd7);
-  assign older_select_$entry = older_write_$entry;
-"
+    append text "  assign older_select_$entry = older_write_$entry;\n"
   }
   return $text
+}
+
+# Whether each stored entry must be held, from the ECO revision's RTL
+proc eco_stored_logic { window_depth } {
+  set text ""
+  for { set entry 0 } { $entry < $window_depth } { incr entry } {
+    append text "  assign stored_hold_$entry = ~[eco_bus vnet_qn_${entry}_ 0 3] == 4'd7;\n"
+  }
+  return $text
+}
+
+# Whether an incoming header must be held, which is when its vnet is 7, as
+# a NAND3 at its vnet nets and a NOR2 halfway to the hold bits that it
+# drives. The NOR2 drives eighteen gates, so it is a new x2 cell instead of
+# a spare.
+proc eco_vnet_gates { header centre } {
+  set place [eco_mean_location [lmap bit {0 1 2} { eco_signal_location ${header}_vnet_$bit }]]
+  set gates [list [list NAND3x1_ASAP7_75t_L [dict create A ${header}_vnet_0 B ${header}_vnet_1 C ${header}_vnet_2 Y ${header}_vnet_nand] late $place]]
+  set place [eco_mean_location [list [eco_mean_location [list $place [eco_signal_location ${header}_vnet_3]]] $centre]]
+  lappend gates [list NOR2x2_ASAP7_75t_L [dict create A ${header}_vnet_nand B ${header}_vnet_3 Y ${header}_hold] new $place]
+  return $gates
 }
 
 # The complement of a net, where an inverter already makes it
@@ -250,11 +263,13 @@ proc eco_complement { net } {
 }
 
 # The gates of one hold bit
-# The write enable and the older-header select come late from the window
-# write, so each drives one AO22 before the register's AND2, with its
-# complement from the base's own inverter where there is one, else from a
-# spare inverter.
-proc eco_hold_gates { entry aliases } {
+# One AO332 gives the bit's hold term, that is the complement of its keep
+# term, from the write enable, the older-header select and the three vnet
+# tests. The complements of the late selects come from the base's own
+# inverters where there are any, else from an inverter that takes a spare
+# only close by. A base gate that takes the keep term itself (ending low or
+# high, by the polarity it needs) replaces the register's AND2.
+proc eco_hold_gates { entry aliases ending } {
   set gates {}
   foreach name [list write_$entry older_select_$entry] {
     set source $name
@@ -270,20 +285,77 @@ proc eco_hold_gates { entry aliases } {
       dict set ::eco_net_ports [$complement getName] ${name}_n
       incr ::eco_complements
     } else {
-      lappend gates [list INVx1_ASAP7_75t_L [dict create A $name Y ${name}_n] {}]
+      lappend gates [list INVx1_ASAP7_75t_L [dict create A $name Y ${name}_n] late]
     }
   }
-  lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 older_select_$entry A2 older_keep B1 older_select_${entry}_n B2 younger_keep Y select_keep_$entry] late]
-  lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 write_$entry A2 select_keep_$entry B1 write_${entry}_n B2 stored_keep_$entry Y keep_hold_$entry] late]
-  lappend gates [list AND2x2_ASAP7_75t_L [dict create A old_hold_$entry B keep_hold_$entry Y new_hold_$entry] late]
+  lappend gates [list AO332x1_ASAP7_75t_L [dict create A1 write_$entry A2 older_select_$entry A3 older_hold \
+    B1 write_$entry B2 older_select_${entry}_n B3 younger_hold C1 write_${entry}_n C2 stored_hold_$entry Y keep_hold_n_$entry] late]
+  if { $ending ne "low" } {
+    lappend gates [list INVx1_ASAP7_75t_L [dict create A keep_hold_n_$entry Y keep_hold_$entry] late]
+  }
+  if { $ending eq "and2" } {
+    lappend gates [list AND2x2_ASAP7_75t_L [dict create A old_hold_$entry B keep_hold_$entry Y new_hold_$entry] late]
+  }
   return $gates
 }
 
-# Write a core module that takes every patch input
-proc eco_write_core { file module outputs body } {
+# The master that ANDs one more term into a base gate, as that master, its
+# pins by the old pins they take, the pin of the term and the term's
+# polarity, or {} where the flow's cells have none
+proc eco_fold_plan { inst } {
+  if { ![regexp {^([A-Z0-9]+)x[0-9p]+_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> gate flavor] } {
+    return {}
+  }
+  switch -- $gate {
+    AOI21 { return [list AOI211x1_$flavor {A1 A1 A2 A2 B B Y Y} C low] }
+    OAI21 { return [list AOI221x1_$flavor {A1 A1 A2 B B1 A2 B2 B Y Y} C low] }
+    NOR2 { return [list NOR3x1_$flavor {A A B B Y Y} C low] }
+    AND2 { return [list AND3x1_$flavor {A A B B Y Y} C high] }
+    AND3 { return [list AND4x1_$flavor {A A B B C C Y Y} D high] }
+    AND4 { return [list AND5x1_$flavor {A A B B C C D D Y Y} E high] }
+  }
+  return {}
+}
+
+# Replace a base cell in place and under its own name by another master,
+# whose pins take the nets of the old pins that the map gives
+proc eco_replace { inst master_name pin_map } {
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    utl::error FLW 70 "eco_function: no master $master_name"
+  }
+  set name [$inst getName]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set old_nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set old_nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create [ord::get_db_block] $master $name]
+  $new setOrient $orient
+  $new setLocation {*}$location
+  $new setPlacementStatus PLACED
+  dict for {pin old_pin} $pin_map {
+    set net [dict get $old_nets $old_pin]
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$new findITerm $pin] connect $net
+    $net setDoNotTouch $touch
+  }
+  return $new
+}
+
+# Write a core module that takes every patch input and the hand-built
+# terms given
+proc eco_write_core { file module inputs outputs body } {
   set stream [open $file w]
   set port_lines {}
-  dict for {port net} $::eco_ports {
+  foreach port [concat [dict keys $::eco_ports] $inputs] {
     lappend port_lines "  input $port"
   }
   foreach port $outputs {
@@ -314,26 +386,53 @@ proc eco_mean_location { locations } {
   return [list [expr { $sum_x / [llength $locations] }] [expr { $sum_y / [llength $locations] }]]
 }
 
-# Reduce located terms in groups of three, farthest from the target first,
-# so that each gate joins terms that arrive side by side
+# Reduce located terms in groups of three
+# Each group is the term farthest from the target with its two nearest
+# terms, and its gate sits at the member nearest the target, so that no
+# signal runs away from the registers and back.
 proc eco_reduce { gates_name terms master prefix target } {
   upvar 1 $gates_name gates
-  lassign $target target_x target_y
-  set keyed {}
-  foreach term $terms {
-    lassign [lindex $term 1] x y
-    lappend keyed [list {*}$term [expr { abs($x - $target_x) + abs($y - $target_y) }]]
-  }
+  set remaining $terms
   set outputs {}
   set group 0
-  foreach {first second third} [lsort -real -decreasing -index 2 $keyed] {
+  while { [llength $remaining] > 0 } {
+    set farthest [lindex [lsort -real -decreasing -index 1 [lmap term $remaining {
+      list $term [eco_distance [lindex $term 1] $target] }]] 0 0]
+    set remaining [lsearch -all -inline -not -exact $remaining $farthest]
+    set members [list $farthest]
+    foreach neighbour [lrange [lsort -real -index 1 [lmap term $remaining {
+        list $term [eco_distance [lindex $term 1] [lindex $farthest 1]] }]] 0 1] {
+      set term [lindex $neighbour 0]
+      lappend members $term
+      set remaining [lsearch -all -inline -not -exact $remaining $term]
+    }
+    set members [lmap item [lsort -real -index 1 [lmap term $members {
+      list $term [eco_distance [lindex $term 1] $target] }]] { lindex $item 0 }]
+    lassign $members near first second
+    set place [lindex $near 1]
     set output $prefix$group
     incr group
-    set place [eco_mean_location [list [lindex $first 1] [lindex $second 1] [lindex $third 1]]]
-    lappend gates [list $master [dict create A [lindex $first 0] B [lindex $second 0] C [lindex $third 0] Y $output] late $place]
+    set reach [expr { 30 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+    if { [eco_distance [lindex $first 1] $place] > $reach && [eco_distance [lindex $second 1] $place] > $reach
+         && [eco_distance [lindex $first 1] [lindex $second 1]] <= $reach } {
+      # two far members are joined where they lie, so one wire runs to the third
+      set pair [eco_mean_location [list [lindex $first 1] [lindex $second 1]]]
+      lassign [dict get {NOR3x1_ASAP7_75t_L {OR2x2_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
+                         NAND3x1_ASAP7_75t_L {AND2x2_ASAP7_75t_L NAND2x1_ASAP7_75t_L}} $master] pair_master last_master
+      lappend gates [list $pair_master [dict create A [lindex $first 0] B [lindex $second 0] Y ${output}_pair] late $pair]
+      lappend gates [list $last_master [dict create A [lindex $near 0] B ${output}_pair Y $output] late $place]
+    } else {
+      lappend gates [list $master [dict create A [lindex $near 0] B [lindex $first 0] C [lindex $second 0] Y $output] late $place]
+    }
     lappend outputs [list $output $place]
   }
   return $outputs
+}
+
+proc eco_distance { from to } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr { abs($x0 - $x1) + abs($y0 - $y1) }]
 }
 
 # The gates of one port's moved point, built by hand for the late header
@@ -341,7 +440,7 @@ proc eco_reduce { gates_name terms master prefix target } {
 # move: 24 job bits against the teardown job (QN, so XNOR gives the
 # difference), vnet bits 36 to 38 low, bit 39 high, or no accept in the
 # drain. Three levels of NOR3, NAND3 and NOR3 then give the move.
-proc eco_port_gates { port target } {
+proc eco_port_gates { port target fold } {
   set gates {}
   set misses {}
   for { set bit 0 } { $bit < 24 } { incr bit } {
@@ -358,12 +457,14 @@ proc eco_port_gates { port target } {
   lappend misses [list miss_${port}_accept $place]
   lappend misses [list header_${port}_39 [eco_signal_location header_${port}_39]]
 
-  # The last stage sits halfway from the compare to the registers, since it
-  # drives the long wire to them
+  # The last stage sits halfway from the nearest of its inputs to the
+  # registers, since it drives the long wire to them
   set matches [eco_reduce gates $misses NOR3x1_ASAP7_75t_L match_${port}_ $target]
   set differs [eco_reduce gates $matches NAND3x1_ASAP7_75t_L differ_${port}_ $target]
   lassign [lmap term $differs { lindex $term 0 }] a b c
-  set place [eco_mean_location [list [eco_mean_location [lmap term $differs { lindex $term 1 }]] $target]]
+  set nearest [lindex [lsort -real -index 1 [lmap term $differs {
+    list [lindex $term 1] [eco_distance [lindex $term 1] $target] }]] 0 0]
+  set place [eco_mean_location [list $nearest $target]]
   lappend gates [list NOR3x2_ASAP7_75t_L [dict create A $a B $b C $c Y moved_$port] late $place]
   lappend gates [list OR3x2_ASAP7_75t_L [dict create A $a B $b C $c Y keep_$port] late $place]
 
@@ -374,10 +475,17 @@ proc eco_port_gates { port target } {
   }
 
   # The transfer strobe comes late from vrdN_ready, so it selects between
-  # the two drain compares just before the last gate
+  # the two drain compares just before the last gate. A base NOR2 before the
+  # drained flag becomes an OAI22 that takes the select itself, with the
+  # move ORed into its less critical input.
   lappend gates [list INVx1_ASAP7_75t_L [dict create A vrd_ready_$port Y vrd_idle_$port] late]
-  lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 vrd_ready_$port A2 drained_next_$port B1 vrd_idle_$port B2 drained_now_$port Y drained_value_$port] late]
-  lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 keep_$port A2 old_drained_$port B1 moved_$port B2 drained_value_$port Y new_drained_$port] late]
+  if { $fold } {
+    lappend gates [list AOI22x1_ASAP7_75t_L [dict create A1 vrd_ready_$port A2 drained_next_$port B1 vrd_idle_$port B2 drained_now_$port Y drained_value_n_$port] late]
+    lappend gates [list OR2x2_ASAP7_75t_L [dict create A drained_side_$port B moved_$port Y drained_either_$port] late]
+  } else {
+    lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 vrd_ready_$port A2 drained_next_$port B1 vrd_idle_$port B2 drained_now_$port Y drained_value_$port] late]
+    lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 keep_$port A2 old_drained_$port B1 moved_$port B2 drained_value_$port Y new_drained_$port] late]
+  }
   return $gates
 }
 
@@ -443,15 +551,15 @@ proc eco_older_first { d_net first second work_dir } {
   utl::error FLW 69 "eco_function: cannot tell the older header's field, proved: $proved"
 }
 
-# Map the core with yosys to the flow's LVT cells of the spares' functions,
-# so that most of its gates can take a spare
+# Map a core with yosys to the flow's LVT cells of the spares' functions,
+# less those left out, so that most of its gates can take a spare
 # ABC has crashed (status B) on some cell subsets, for one when the AO
 # library kept AO21 alone, so AO33 and AO333 stay in the set, and a crash
 # falls back to every LVT cell.
-proc eco_map_core { patch_file module blif_file log_file } {
+proc eco_map_core { patch_file module blif_file log_file left_out } {
   set dont_use [lmap pattern $::env(DONT_USE_CELLS) { string cat "-dont_use " $pattern }]
-  set other_functions {AND3* AND4* AND5* OR3* OR4* OR5* NAND3* NOR3* AOI* OAI* XNOR* MAJ* CKINV*
-    AO22* AO211* AO221* AO222* AO31* AO32* AO322* AO331* AO332* OA22* OA211* OA221* OA222* OA3*}
+  set other_functions [concat $left_out {AND3* AND4* AND5* OR3* OR4* OR5* NAND3* NOR3* AOI* OAI* XNOR* MAJ* CKINV*
+    AO22* AO211* AO221* AO222* AO31* AO32* AO322* AO331* AO332* OA22* OA211* OA221* OA222* OA3*}]
   set spare_dont_use [concat $dont_use [lmap pattern $other_functions { string cat "-dont_use " $pattern }]]
   if { [catch { eco_run_abc $patch_file $module $blif_file $log_file $spare_dont_use } message] } {
     puts "eco_function: mapping $module to the spares' functions failed ($message), mapping to every LVT cell"
@@ -562,7 +670,7 @@ proc eco_net_location { net } {
 # Instantiate the patch: a spare of the gate's function within the radius of
 # its estimated place, or else a new cell there. A gate marked late takes a
 # spare only within the late radius, and first, since the distance adds to
-# its path.
+# its path. A gate marked new never takes a spare.
 proc eco_build { gates aliases ports register_loads radii } {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -710,7 +818,7 @@ proc eco_build { gates aliases ports register_loads radii } {
   set created {}
   set cell_index 0
   set order {}
-  foreach kind {late {}} {
+  foreach kind {late new {}} {
     for { set index 0 } { $index < $count } { incr index } {
       if { [lindex $gate_list $index 2] eq $kind } {
         lappend order $index
@@ -722,8 +830,8 @@ proc eco_build { gates aliases ports register_loads radii } {
     lassign [lindex $positions $index] x y
     set inst "NULL"
     set family [eco_family $master_name]
-    set reach [dict get $radii $kind]
-    if { [dict exists $spares $family] } {
+    if { $kind ne "new" && [dict exists $spares $family] } {
+      set reach [dict get $radii $kind]
       set best -1
       set best_distance 0
       set candidates [dict get $spares $family]
@@ -786,9 +894,11 @@ proc eco_build { gates aliases ports register_loads radii } {
       utl::error FLW 68 "eco_function: the patch does not drive $name"
     }
     set old [$iterm getNet]
-    $iterm disconnect
+    if { $old ne "NULL" } {
+      $iterm disconnect
+      dict set changed_nets [$old getName] $old
+    }
     $iterm connect [dict get $nets $name]
-    dict set changed_nets [$old getName] $old
   }
   return [list $used $created $changed_nets]
 }
