@@ -106,12 +106,12 @@ the register tree's leaf buffer east of the middle column as a column of its own
      - +8.98 / +9.26 ps
      - +16.35 / +14.85 ps
      - not run
-     - see below
+     - +10.47 / +15.00 ps
    * - global route overflow
      - 0
      - 0
      - not run
-     - see below
+     - 0
 
 At global route (k1) the trunk's 21 nets longer than 20 um are guided at 1.06 to
 1.22 times their span, all on M6 and M7 but one: the riser of the column at
@@ -144,5 +144,8 @@ clkbuf_leaf_38 alone:
    slice trunk: clkbuf_leaf_38_core_clk_regs at 460.7 ps against 470.0 ps, 6 delay buffers
 
 Its registers had been 41 ps late at the estimate, which is where r4's routed port
-skew miss began. Routed slews were not measured on these trials; run r6 measures
-them.
+skew miss began. At k4's global route the slices sat between -9.7 and +44.1 ps of
+the registers' mean at SS (u_slice3 +36.6, u_slice4 +44.1 ps): the register tree
+reads about 20 ps faster on routed wires than on the M6 estimate, and a late slice
+gets no trim. Routed slews were not measured on these trials; run r6 measures them
+(runs/baboon_adf_r6.rst).

@@ -306,3 +306,58 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - 
      - 24,174 placed
      - baboon_adf_trunk_trial.rst
+   * - top slice-trunk trial k4 (on r4's placement)
+     - ``baboon_adf``
+     - 5_1_grt (global route and repair)
+     - +10.47 ps
+     - 0
+     - +15.00 ps
+     - 0
+     - not run
+     - 
+     - 
+     - baboon_adf_trunk_trial.rst
+   * - top r6 (``make signoff``, ``3b8958b`` moved to ``24244b6``)
+     - ``baboon_adf``
+     - 5_1_grt (global route and repair)
+     - +1.39 ps
+     - 0
+     - +15.02 ps
+     - 0
+     - not run
+     - 
+     - 
+     - baboon_adf_r6.rst
+   * - top r6, routed base
+     - ``baboon_adf``
+     - 6_final of variant base, on signoff's parasitics
+     - -15.88 ps
+     - 
+     - +3.83 ps
+     - 0
+     - 0 (router)
+     - die 178,320 um2
+     - 
+     - baboon_adf_r6.rst
+   * - slice r6 (``make signoff``, ``3b8958b``)
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +113.9 ps
+     - 0
+     - +18.8 ps
+     - 0
+     - 0 (router); drc deck passes
+     - die 9,952 um2, cells 998 um2
+     - 4,993 synthesized
+     - baboon_adf_r6.rst
+   * - top r6, timing ECO (``69d0b2b``)
+     - ``baboon_adf``
+     - 6_final of variant eco, whole signoff run
+     - -3.3 ps (4 endpoints)
+     - -5.9 ps
+     - +1.3 ps FF, SS and TT met
+     - 0
+     - 0 (router); drc deck passes
+     - die 178,320 um2, cells 3,856 um2
+     - 152 cells added, 167 changed or moved; 23,990 placed
+     - baboon_adf_r6.rst

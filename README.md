@@ -11,29 +11,32 @@ window, dispatch, two reorder buffers, maintenance and the register port.
 
 ![Routed top](runs/baboon_adf_routed.png)
 
-The routed top of run r4 after its post-route timing ECO (runs/baboon_adf_r4.rst),
+The routed top of run r6 after its post-route timing ECO (runs/baboon_adf_r6.rst),
 drawn by flow/common/save_picture.tcl with the supply nets hidden: the eight slices
 in rose, the receive packet buffer's quarter in purple, the top's logic between the
-slices at the inner corner of the L. runs/adf_slice_routed.png shows the routed
-slice, and runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR
-check, on a scale from 0 to the 1.75% limit.
+slices at the inner corner of the L, and the slices' clock trunk along the bottom
+band and up the channels. runs/adf_slice_routed.png shows the routed slice, and
+runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run r4),
+on a scale from 0 to the 1.75% limit.
 
-The design is not signed off. Run r4 is `make signoff` on a clean clone of commit
-`6f75a74`, moved to `0364ed6` before any top stage changed, which rebuilt both
-levels to GDS in 2 h 18 min. Its timing ECO stage stopped on an OpenROAD error and
-ran again, fixed, from the commands of its recipe in the same clone with commit
-`ef4d864`; the record says why make itself could not be rerun. The slice passes its
-whole sign-off run (SIGNOFF PASS). The top's whole run of the ECO's layout gives
-SIGNOFF FAIL (25 passed; failed: slack, clocks; open: ir, electrical), and with the
-pending rows committed beside this table those items read open. Setup now meets at
-the top. The table gives what is measured and what is still open; every open item
+The design is not signed off. Run r6 is `make signoff` on a clean clone of commit
+`3b8958b`, moved to `24244b6` and started again before the top's tree stage, and
+moved to `69d0b2b` (the ECO revision's script, documents and `make release`) while
+its timing ECO routed. After the timing ECO, the rest of its recipe ran as two jobs
+side by side, the base's and the ECO revision's, with the same commands. The slice
+passes its whole sign-off run (SIGNOFF PASS). The top's run of its timing ECO's
+layout gives SIGNOFF FAIL: hold, the clock tree's slew and the project's clock check
+now pass, while setup misses by 3.3 ps at 4 endpoints, one pin is 7 ps over the slew
+limit, one port register is 2.9 ps outside the port skew limit, and the IR row stays
+'tool:'. The table gives what is measured and what is still open; every open item
 stands in signoff/pending with its cause.
 
 ## Targets against measured results
 
-Figures come from run r4 (runs/baboon_adf_r4.rst): the slice's signoff run and the
-top's signoff run of its timing ECO's layout, both in the r4 clone at `ef4d864`, with
-signoff/pending and runs/signoff.csv as committed beside this table. Figures that
+Figures come from run r6 (runs/baboon_adf_r6.rst): the slice's signoff run and the
+top's signoff run of its timing ECO's layout, in the r6 clone at `69d0b2b`, with
+runs/signoff.csv as committed beside this table, unless a row names run r4
+(runs/baboon_adf_r4.rst). Figures that
 involve the SRAMs rest on the typical-only fakeram Liberty with a 10% derate and are
 estimates.
 
@@ -43,28 +46,28 @@ estimates.
 | Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r4 | met on RTL |
 | Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles, both revisions | bench run `grant_seq`, r4 | met on RTL |
 | Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r4 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff run, r4 | signed off (slice level) |
-| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +16.3 ps (issue loop, u_issue.busy[0] to u_issue.grant_b[36]); the routed base read +4.5 ps before the ECO; r3 -25.6 ps | top signoff run, r4 ECO | met |
-| Hold at SS, TT and FF | slack at least 0 | slice +18.8 ps; top +10.1 ps SS, +3.0 ps TT, -4.3 ps FF at 5 endpoints (ing0_hdr[30] to u_ingress0.port_endpoint[2]), after the ECO's route redrew nets that its repair had timed | signoff runs, r4 ECO | open (pending) |
-| Slew at SS | at most 320 ps | 4 pins over at SS (2 at TT, 1 at FF), worst 365.7 ps, on nets that the ECO's route redrew; the 7 over the limit on the base's wires were buffered | top signoff run, r4 ECO | open (pending) |
-| Flat timing across both levels | slack at least 0 | setup +16.3 ps SS and hold -4.3 ps FF (5 endpoints), as signoff | `make check-flat`, r4 ECO | open with the top's hold miss; flat and signoff agree |
-| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 39.4 ps | signoff clocks, r4 ECO | met |
-| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 7 pins over, worst 170.2 ps at u_slice2's clock pin and 114.8 ps at a repeater of `repair_clock_nets`; r3's 20-buffer net was split | `make check-clocks`, r4 ECO | slice met; top open |
-| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps; top 149.1 ps late at u_dispatch.rsp_uncorrectable[2], at the end of 158 um of repeated clock wire (r3: 60.0 ps early at u_maint.slice_op[1], now within) | signoff clocks, r4 ECO | open (pending) |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff run, r6 | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -3.3 ps at 4 endpoints (u_maint.command_op[2] to u_issue.hold[1]); the ECO's own timing read +10.9 ps before its route redrew 7,780 nets, and the routed base -15.9 ps; +18.2 ps at TT; r4 +16.3 ps | top signoff run, r6 ECO | open (pending) |
+| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +15.6 / +8.3 / +1.3 ps (ing0_hdr[49] to u_ingress0.port_job[9]); r4 -4.3 ps at FF | signoff runs, r6 ECO | met |
+| Slew at SS | at most 320 ps | 1 pin over at SS and TT, _33538_/B at 327.3 ps (r4: 4 pins, 365.7 ps) | top signoff run, r6 ECO | open (pending) |
+| Flat timing across both levels | slack at least 0 | see runs/baboon_adf_r6.rst | `make check-flat`, r6 ECO | open with the top's setup miss |
+| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps (r4); top 39.1 ps | signoff clocks, r6 ECO | met |
+| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 56.7 ps, 0 pins over (r4: 7 pins over, worst 170.2 ps); the slices are fed from their own trunk | `make check-clocks`, r6 ECO | met |
+| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps (r4); top 58.4 ps late at SS at u_maint.operand[5], within at TT and FF (r4: 149.1 ps at u_dispatch.rsp_uncorrectable[2]) | signoff clocks, r6 ECO | open (pending) |
 | Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r4 | met |
-| SLVT share | at most 28% of cells | slice 0.5%, top 11.7% | `make check-vt`, r4 ECO | met |
-| Slice starting utilization | 53% | 52.9% | `make check-util`, r4 | met |
+| SLVT share | at most 28% of cells | both levels pass | `make check-vt`, r6 ECO | met |
+| Slice starting utilization | 53% | 52.9% | `make check-util`, r4 and r6 | met |
 | Channels between slices | at most 12 um | 10.8 um | `make check-util`, r4 | met |
 | Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r4 | met |
-| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same with signoff 1.6d); check-ir, with each slice's current at its via landings, 0.74% VDD / 0.82% VSS (top cells; slices 0.15% to 0.38%), pass | signoff ir and `make check-ir`, r4 ECO | open (pending, 'tool:'); the top's cells met |
+| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6 with signoff 1.6d); check-ir, with each slice's current at its via landings, 0.74% VDD / 0.82% VSS (top cells; slices 0.15% to 0.38%), pass | signoff ir and `make check-ir`, r4 ECO | open (pending, 'tool:'); the top's cells met |
 | Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 own cells | signoff size, r4 | met |
 | Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r4 and CI | met |
 | Mutants | 26 of 30 and 14 of 20 | both levels pass | signoff mutants, r4 | met |
 | Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r4 ECO | met |
 | Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r4 ECO; patched RTL at `0bb5cc1` | met |
-| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r4 ECO | met |
-| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 186.0 mW with the slices (estimate) | signoff power, r4 ECO | reported |
-| ECO revision | signed off like the base | patches, bench and goals pass (14 of 14 runs); `make signoff` now builds and judges it after the base. The layout script, reworked, reads at global route on r4's base +7.7 ps (hold bits), -0.1 ps (point) and +5.8 ps (drained) of setup with hold met, and is proved equal to the patched RTL, but changes 239 cells there (limit 200), since r4's adf_maint spares sat 160 um from the point registers; spares.tcl now puts them there (197 cells in a trial, -17.7 ps). Not routed | ECO trials on r4's global route; CI of `ef4d864` | open |
+| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r6 ECO | met |
+| Power at 1.111 ns, workload | reported | slice 22.2 mW (r4); top 185.3 mW with the slices (estimate) | signoff power, r6 ECO | reported |
+| ECO revision | signed off like the base | patches, bench and goals pass (14 of 14 runs). The reworked layout script, on r6's global route, changes 188 cells (limit 200) and is proved equal to the patched RTL, with the drained flags at -15.3 ps of setup there (an estimate). On r6's timing ECO layout its own timing after repair reads +63.5 ps (hold bits), +87.5 ps (point) and +63.4 ps (drained) at SS and at least +48.3 ps of hold at FF on placement estimates; its route, count, proof and signoff run were still running when this table was written | r6, ECO revision job; trials on r4's and r6's global route | open |
 
 ## Status
 
@@ -72,40 +75,35 @@ Closed: the specification, interface and integration notes (doc/), the reference
 model, the RTL of both levels, frozen at commit `f62a51d` with one change after
 freeze (`3407c44`, an assertion guard; the specification, section RTL freeze), the
 testbenches with coverage and mutants, the constraints of both modes, the floorplans,
-the power grid and bump pads, the clock trees, scan, routing and GDS of both levels,
-the slice's sign-off (SIGNOFF PASS), the top's setup (+16.3 ps), flat timing that
-agrees with signoff, the IR check with the slices' current at their pins, and the
-project's own checks on the routed levels. The functional ECO revision's RTL, model
-and testbench patches pass its bench, and `make signoff` now builds and judges the
-revision after the base.
+the power grid and bump pads, the clock trees (the top's with the slices' own
+trunk), scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS),
+the top's hold at every corner, the clock tree's slew at the top (the project's
+clock check passes), the IR check with
+the slices' current at their pins, and the project's own checks on the routed
+levels that the table lists as met. The functional ECO revision's RTL, model and
+testbench patches pass its bench.
 
 Open, each with its row in signoff/pending:
 
-- Hold at the top: -4.3 ps at FF, 5 endpoints behind the ingress inputs. The
-  timing ECO read +5.0 ps after its repair, but its route redraws every net within
-  2 um of a changed cell (1,484 nets for 73 cells) and nothing times them again. A
-  second round on the ECO's layout, without the halo, repairs these and the slew
-  pins on its own timing (9 hold buffers, 4 slew buffers), but its route was stopped unfinished (326
-  markers after three iterations), so it was not judged.
-- Slew: 4 pins over 320 ps at SS, worst 365.7 ps, also on nets that the ECO's route
-  redrew. The ECO buffered the 7 nets over the limit on the base's own wires.
-- Port skew at the top: 149.1 ps late at u_dispatch.rsp_uncorrectable[2], whose leaf
-  buffer ended up 47 um beyond it at the end of 158 um of clock wire with three of
-  `repair_clock_nets`'s repeaters. The tree step's estimate put every port register
-  within 34 ps of the mean.
-- The project's clock check at the top: 7 tree pins over 60 ps at TT, the worst
-  170.2 ps at u_slice2's clock pin and 114.8 ps at a BUFx6f repeater. Both come from
-  the same repeaters, sized on an M6 estimate of the clock wires.
+- Setup at the top: -3.3 ps at SS at 4 endpoints (u_maint.command_op[2] to
+  u_issue.hold[1]). The timing ECO read +10.9 ps after its repair, but its route
+  redrew every net within 2 um of its 167 changed or moved cells (7,780 nets), and
+  nothing times them again. With 15 ps of hold margin in the ECO, hold now meets
+  at every corner.
+- Slew: 1 pin over 320 ps at SS and TT, 327.3 ps at _33538_/B.
+- Port skew at the top: u_maint.operand[5] is 58.4 ps late at SS against 55.5 ps,
+  within the limit at TT and FF. The slices' own clock trunk removed the repeater
+  chain along the band that put a register 149.1 ps late on r4.
 - IR drop at the top in signoff's analysis: 1.97% and 2.06% at the slices' single
-  nodes, against 1.75%, also with signoff 1.6d. The row is marked 'tool:': the
+  nodes, against 1.75%, also with signoff 1.6d on r6. The row is marked 'tool:': the
   analysis puts each slice's whole current on the middle of the slice's own M5 pin
-  strips (runs/baboon_adf_r3.rst). The project's check-ir passes (0.74% and 0.82%).
-- Flat timing fails with the top's hold miss.
-- The functional ECO revision's layout: its reworked script meets setup at global
-  route within a few picoseconds and is proved equal to the patched RTL, but changed
-  239 cells on r4's spares against a limit of 200; the adf_maint spares now sit at
-  the drain-point registers, which takes a new base layout. It has not been routed,
-  and no release run was made.
+  strips (runs/baboon_adf_r3.rst). The project's check-ir stands in.
+- Flat timing fails with the top's setup miss.
+- The functional ECO revision: its layout script was reworked (19 base gates take a
+  keep term in place and count as resized, the header compare sits near the
+  registers) and r6 built its layout from the timing ECO's, but its route, count,
+  proof and signoff run had not finished when this table was written, so it is not
+  judged here. No release run was made.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
   teardown's decode (c+17) than the reference model and the specification's rule
   (c+18). The port traces have no register commands, so grant_seq does not see it.
@@ -199,7 +197,9 @@ own checks on it (`make checks-eco-rev`) and its hand-off (`make handoff-eco-rev
 failing build step of the base stops it. The signoff runs, the checks and the hand-off
 run even after one of them fails, and make then fails at the end, naming them; a
 verdict of SIGNOFF OPEN exits 0. You read each level's verdict on the last line of
-its run. Run r4 took 2 h 18 min to GDS with the top at 12 threads, the timing ECO stage 65 minutes, and the top's signoff run 31 minutes at 12 jobs.
+its run. In run r6 the top took 1 h 50 min from its tree stage to GDS at 12 threads
+(detailed routing 77 minutes), the timing ECO stage 88 minutes, and the top's
+signoff run about 30 minutes at 8 jobs.
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
@@ -229,6 +229,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make eco-source`, `make eco-bench` | the functional ECO revision: the patches of eco/ applied to a copy in build/eco, and its bench and goals |
 | `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, the cells it changed (at most 200), and its netlist against the patched RTL |
 | `make checks-eco-rev`, `make handoff-eco-rev`, `make handoff-all` | the own checks on the ECO revision (build/checks/eco_rev), its hand-off views (build/handoff/baboon_adf_eco), both revisions' hand-off |
+| `make release` | `signoff run --release` of the slice, the top and the ECO revision, after `make signoff`, each in build/signoff/release/ |
 | `make issue-check`, `make eco-issue-check` | the issue window's bound assertions (tb/adf_issue_check.sv) on the RTL of each revision |
 | `make bench`, `make coverage`, `make mutants` | signoff's function checks at both levels |
 | `make early` | `signoff run --early` on both levels |
