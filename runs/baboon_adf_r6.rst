@@ -147,6 +147,14 @@ DRC, LVS, equivalence, gate simulation, mutants, faults, goals, levels and the
 record of runs/signoff.csv pass. The IR row is 'tool:' as on r3 and r4, and was
 tried again with signoff 1.6d.
 
+Own checks
+----------
+
+check-xreset, check-vt, check-util, check-scan and check-clocks pass on the timing
+ECO's layout. check-flat fails with the setup miss that signoff reads (-3.3 ps at
+SS in the functional mode); its hold (+1.3 ps at FF) and the shift mode meet, and
+its figures equal signoff's.
+
 What failed or is unchecked
 ---------------------------
 

@@ -50,7 +50,7 @@ estimates.
 | Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -3.3 ps at 4 endpoints (u_maint.command_op[2] to u_issue.hold[1]); the ECO's own timing read +10.9 ps before its route redrew 7,780 nets, and the routed base -15.9 ps; +18.2 ps at TT; r4 +16.3 ps | top signoff run, r6 ECO | open (pending) |
 | Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +15.6 / +8.3 / +1.3 ps (ing0_hdr[49] to u_ingress0.port_job[9]); r4 -4.3 ps at FF | signoff runs, r6 ECO | met |
 | Slew at SS | at most 320 ps | 1 pin over at SS and TT, _33538_/B at 327.3 ps (r4: 4 pins, 365.7 ps) | top signoff run, r6 ECO | open (pending) |
-| Flat timing across both levels | slack at least 0 | see runs/baboon_adf_r6.rst | `make check-flat`, r6 ECO | open with the top's setup miss |
+| Flat timing across both levels | slack at least 0 | setup -3.3 ps SS and hold +1.3 ps FF, as signoff | `make check-flat`, r6 ECO | open with the top's setup miss; flat and signoff agree |
 | Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps (r4); top 39.1 ps | signoff clocks, r6 ECO | met |
 | Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 56.7 ps, 0 pins over (r4: 7 pins over, worst 170.2 ps); the slices are fed from their own trunk | `make check-clocks`, r6 ECO | met |
 | Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps (r4); top 58.4 ps late at SS at u_maint.operand[5], within at TT and FF (r4: 149.1 ps at u_dispatch.rsp_uncorrectable[2]) | signoff clocks, r6 ECO | open (pending) |
