@@ -150,8 +150,9 @@ tried again with signoff 1.6d.
 Own checks
 ----------
 
-check-xreset, check-vt, check-util, check-scan and check-clocks pass on the timing
-ECO's layout. check-flat fails with the setup miss that signoff reads (-3.3 ps at
+check-xreset, check-vt, check-util, check-scan, check-clocks and check-ir pass on the
+timing ECO's layout; check-ir reads 0.678% on VDD and 0.704% on VSS at the top's
+cells, and 0.17% to 0.33% at the slices on VDD. check-flat fails with the setup miss that signoff reads (-3.3 ps at
 SS in the functional mode); its hold (+1.3 ps at FF) and the shift mode meet, and
 its figures equal signoff's.
 

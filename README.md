@@ -16,7 +16,7 @@ drawn by flow/common/save_picture.tcl with the supply nets hidden: the eight sli
 in rose, the receive packet buffer's quarter in purple, the top's logic between the
 slices at the inner corner of the L, and the slices' clock trunk along the bottom
 band and up the channels. runs/adf_slice_routed.png shows the routed slice, and
-runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run r4),
+runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run r6),
 on a scale from 0 to the 1.75% limit.
 
 The design is not signed off. Run r6 is `make signoff` on a clean clone of commit
@@ -59,7 +59,7 @@ estimates.
 | Slice starting utilization | 53% | 52.9% | `make check-util`, r4 and r6 | met |
 | Channels between slices | at most 12 um | 10.8 um | `make check-util`, r4 | met |
 | Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r4 | met |
-| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6 with signoff 1.6d); check-ir, with each slice's current at its via landings, 0.74% VDD / 0.82% VSS (top cells; slices 0.15% to 0.38%), pass | signoff ir and `make check-ir`, r4 ECO | open (pending, 'tool:'); the top's cells met |
+| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6 with signoff 1.6d); check-ir, with each slice's current at its via landings, 0.68% VDD / 0.70% VSS (top cells; slices 0.17% to 0.33% on VDD), pass | signoff ir and `make check-ir`, r6 ECO | open (pending, 'tool:'); the top's cells met |
 | Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 own cells | signoff size, r4 | met |
 | Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r4 and CI | met |
 | Mutants | 26 of 30 and 14 of 20 | both levels pass | signoff mutants, r4 | met |
