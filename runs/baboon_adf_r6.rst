@@ -168,6 +168,8 @@ What failed or is unchecked
 - The late slices: u_slice3 and u_slice4 arrive 33 and 41 ps after the registers'
   mean at global route, since the trunk has one more stage to them and a late slice
   gets no trim. Slack on the paths between the levels was not broken down by slice.
-- The ECO revision's job was still routing when this record was written, so its
+- The base's hand-off views were written (``make handoff``, build/handoff/adf_slice
+  and build/handoff/baboon_adf). The ECO revision's job was still routing when this
+  record was written (its first route stopped on DRT-1231 and ran again), so its
   count, proof, signoff run, checks and hand-off are not in it, and no
   ``make release`` was run.
