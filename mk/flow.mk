@@ -120,8 +120,8 @@ top-finish: top-route
 
 # Post-route timing ECO of the top, in flow variant eco: eco.tcl repairs a copy
 # of the routed base on the parasitics that signoff extracts from it, routes
-# the changes, and the flow's final report and GDS follow. signoff, the
-# checks and the hand-off judge its result.
+# the changes, and the flow's final report and GDS follow. Its last round
+# (top-eco-final) follows.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco
 TOP_ECO_SPEF = build/signoff/baboon_adf.pre_eco/parasitics
 # Run r4's ECO read +5.0 ps of hold at FF after repair and signoff -4.3 ps on
@@ -146,6 +146,43 @@ top-eco: top-finish
 	  grep -q "^eco: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco/6_0_eco.log; \
 	  $(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds; \
 	  $(STAMP) write eco $(TOP_STAMP_ARGS) $(ECO_RESULTS); \
+	elif [ $$status -ne 0 ]; then \
+	  exit $$status; \
+	fi
+
+# Final timing ECO round of the top, in flow variant eco_final:
+# eco_final.tcl changes a copy of the timing ECO's routed layout only where
+# signoff's parasitics of that layout show a miss (a late port register, a
+# long wire over the slew target, setup and hold), and routes only the nets
+# whose pins changed. On run r6 the timing ECO's 2 um halo had taken 7,780
+# nets into an untimed route, which left setup at -3.3 ps and one pin at
+# 327.3 ps. signoff, the checks, the hand-off and the ECO revision take its
+# result.
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco_final
+TOP_FINAL_SPEF = build/signoff/baboon_adf.eco_round/parasitics
+# The port skew limit is 5% of the period (55.5 ps); signoff read 58.4 ps
+# where this session's late arrivals read 60.3, so 45 ps leaves margin. The
+# slew target is 20 ps under the 320 ps limit.
+ECO_FINAL_SETTINGS = ECO_PORT_SKEW=45 ECO_CLOCK_REACH=25 ECO_SLEW_TARGET=300 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+  ECO_HOLD_SETUP_MARGIN=15 NUM_CORES=12
+ECO_FINAL_RESULTS = $(addprefix --result $(TOP_FINAL_RESULTS)/,6_final.odb 6_final.gds)
+
+top-eco-final: top-eco
+	@status=0; \
+	$(STAMP) check eco_final $(TOP_STAMP_ARGS) --after eco --input flow/baboon_adf/eco_final.tcl --input flow/baboon_adf/eco_legalize.tcl \
+	  --input flow/baboon_adf/grid_vias.tcl $(addprefix --value ,$(ECO_FINAL_SETTINGS)) $(ECO_FINAL_RESULTS) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  rm -f $(TOP_WORK)/stamps/eco_final.json; \
+	  rm -rf $(TOP_FINAL_RESULTS) $(TOP_WORK)/logs/asap7/baboon_adf/eco_final $(TOP_WORK)/reports/asap7/baboon_adf/eco_final; \
+	  signoff run signoff/baboon_adf.toml --only parasitics -D variant=eco -j $(JOBS) \
+	    --out build/signoff/baboon_adf.eco_round; \
+	  test -f $(TOP_FINAL_SPEF)/SS.spef -a -f $(TOP_FINAL_SPEF)/FF.spef; \
+	  cp -a $(TOP_ECO_RESULTS) $(TOP_FINAL_RESULTS); \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_final ECO_SPEF_DIR=$(abspath $(TOP_FINAL_SPEF)) $(ECO_FINAL_SETTINGS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final; \
+	  grep -q "^eco_final: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco_final/6_0_eco_final.log; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_final do-6_report do-gds; \
+	  $(STAMP) write eco_final $(TOP_STAMP_ARGS) $(ECO_FINAL_RESULTS); \
 	elif [ $$status -ne 0 ]; then \
 	  exit $$status; \
 	fi

@@ -1,0 +1,412 @@
+# Final timing ECO round on the routed top
+
+# Runs on the timing ECO's routed layout (eco.tcl), timed on the parasitics
+# that signoff extracted from it (ECO_SPEF_DIR), and changes only what its
+# misses need, so that the route draws again only the nets whose pins
+# changed. Reads and rewrites 6_1_fill.odb of the flow variant, so that the
+# flow's final report and GDS steps (do-6_report do-gds) follow it.
+#
+# 1. Port registers: a core_clk register on a port path whose clock arrives
+#    more than ECO_PORT_SKEW ps (slow corner) after the port registers' mean
+#    is moved to the nearest leaf net of the same clock source within
+#    ECO_CLOCK_REACH um whose driver arrives within that bound. A clock
+#    repeater left without a load is removed. On run r6 one register hung on
+#    a repeater of its own 62 um from its leaf buffer, 58.4 ps late.
+# 2. Slew: a net with a pin over ECO_SLEW_TARGET ps (slow corner, extracted
+#    wires) gets a buffer halfway between its driver and those pins. A buffer
+#    at the driver (eco.tcl) does not help a long wire that a strong driver
+#    already drives.
+# 3. Setup and hold repair with margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+# The flow's cell list: without it repair takes the weak hold buffers and the
+# xp cells that the flow bars
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+
+# Time as the flow does, on the extracted parasitics; placement estimates come
+# first, so that the nets that change below are estimated again
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+foreach {corner name} {slow SS fast FF} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+}
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Each net's pins, with their cells' masters and locations, so that the nets
+# whose pins change are found after the edits. A change of threshold voltage
+# alone keeps the layout, whose pins are the same.
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PORT [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    dict set net_pins [$net getName] [eco_net_pins $net]
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+proc eco_is_register { master } {
+  set name [$master getName]
+  return [expr { [string match DFF* $name] || [string match SDF* $name] || [string match DHL* $name]
+                 || [string match DLL* $name] }]
+}
+
+# Registers on port paths in the functional mode: reached from a data input
+# through logic alone, or reaching a data output so. Clock, scan and test
+# ports are left out, since the functional mode holds the scan enable.
+proc eco_port_registers { } {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+         || [string match scan_* $name] || [string match test_* $name] || $name in {core_clk reg_clk} } {
+      continue
+    }
+    lappend queue [list [$bterm getIoType] $net]
+  }
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue item]
+    lassign $item direction net
+    if { [dict exists $seen $direction,[$net getName]] } {
+      continue
+    }
+    dict set seen $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [string match ICG* [$master getName]] } {
+        continue
+      }
+      if { $direction eq "INPUT" && [$iterm isInputSignal] } {
+        if { [eco_is_register $master] } {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if { [$other isOutputSignal] && [$other getNet] ne "NULL" } {
+            lappend queue [list INPUT [$other getNet]]
+          }
+        }
+      } elseif { $direction eq "OUTPUT" && [$iterm isOutputSignal] } {
+        if { [eco_is_register $master] } {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if { [$other isInputSignal] && [$other getNet] ne "NULL"
+               && [[$other getNet] getSigType] ni {POWER GROUND CLOCK} } {
+            lappend queue [list OUTPUT [$other getNet]]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# The clock source of a clock net: the net above every buffer that drives it
+proc eco_clock_source { net } {
+  for { set depth 0 } { $depth < 100 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return [$net getName]
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return [$net getName]
+    }
+    set net [$input getNet]
+  }
+  error "eco_final: no clock source above [$net getName] within 100 buffers"
+}
+
+proc eco_late_arrival { pin_name } {
+  set pin [sta::find_pin $pin_name]
+  if { $pin eq "NULL" || $pin eq "" } {
+    error "eco_final: no pin $pin_name"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+# 1. Late port registers
+set limit $::env(ECO_PORT_SKEW)
+set reach [expr { round($::env(ECO_CLOCK_REACH) * $units) }]
+set arrivals [dict create]
+set sum 0.0
+foreach name [eco_port_registers] {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+    continue
+  }
+  set pin [sta::find_pin $name/CLK]
+  if { [get_full_name [get_property $pin clocks]] ne "core_clk" } {
+    continue
+  }
+  set arrival [eco_late_arrival $name/CLK]
+  dict set arrivals $name $arrival
+  set sum [expr { $sum + $arrival }]
+}
+if { [dict size $arrivals] == 0 } {
+  error "eco_final: no core_clk port register found"
+}
+set mean [expr { $sum / [dict size $arrivals] }]
+puts [format "eco_final: %d core_clk port registers, mean clock arrival %.1f ps at the slow corner" [dict size $arrivals] $mean]
+# Leaf nets: clock nets that a buffer drives and that reach register clock pins
+set leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [eco_is_register [[$iterm getInst] getMaster]] } {
+      incr registers
+    }
+  }
+  if { $driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]] } {
+    lappend leaves [list $net $driver $registers]
+  }
+}
+set moved 0
+set moved_registers {}
+set removed 0
+dict for {name arrival} $arrivals {
+  if { $arrival - $mean <= $limit } {
+    continue
+  }
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set source [eco_clock_source $old_net]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance $reach
+  foreach leaf $leaves {
+    lassign $leaf net driver registers
+    if { $net eq $old_net || $registers >= 24 } {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+    if { $distance >= $best_distance } {
+      continue
+    }
+    # 10 ps are left for the wire to the register
+    set leaf_arrival [eco_late_arrival [$driver getName]/Y]
+    if { abs($leaf_arrival - $mean) > $limit - 10 || [eco_clock_source $net] ne $source } {
+      continue
+    }
+    set best $leaf
+    set best_distance $distance
+  }
+  if { $best eq "" } {
+    puts [format "eco_final: %s %.1f ps after the mean, and no leaf of its clock within reach" $name [expr { $arrival - $mean }]]
+    continue
+  }
+  lassign $best net driver registers
+  puts [format "eco_final: %s %.1f ps after the mean moved from %s to %s (%.1f um away, %.1f ps)" \
+          $name [expr { $arrival - $mean }] [$old_net getName] [$net getName] [expr { double($best_distance) / $units }] \
+          [eco_late_arrival [$driver getName]/Y]]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  lappend moved_registers $name
+  incr moved
+  # A repeater left without a load goes, with its output net
+  set old_driver ""
+  set loads 0
+  foreach iterm [$old_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set old_driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if { $loads == 0 && $old_driver ne "" && [string match BUF* [[$old_driver getMaster] getName]] } {
+    puts "eco_final: [$old_driver getName] left without a load and removed"
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $old_net
+    incr removed
+  }
+}
+puts "eco_final: $moved port registers moved to another leaf, $removed clock repeaters removed"
+
+# 2. Long wires over the slew target
+set target $::env(ECO_SLEW_TARGET)
+set slew_nets [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { $pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > $target } {
+        lappend far [list $iterm $pin]
+      }
+    }
+  }
+  if { $driver ne "" && [llength $far] > 0 } {
+    dict set slew_nets [$net getName] [list $driver $far]
+  }
+}
+set slew_buffers 0
+dict for {net_name item} $slew_nets {
+  lassign $item driver far
+  set box [[$driver getInst] getBBox]
+  set dx [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+  set dy [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+  set sx 0.0
+  set sy 0.0
+  set loads {}
+  foreach load $far {
+    lassign $load iterm pin
+    set box [[$iterm getInst] getBBox]
+    set sx [expr { $sx + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sy [expr { $sy + ([$box yMin] + [$box yMax]) / 2.0 }]
+    lappend loads $pin
+  }
+  set mx [expr { ($dx + $sx / [llength $far]) / 2.0 / $units }]
+  set my [expr { ($dy + $sy / [llength $far]) / 2.0 / $units }]
+  puts [format "eco_final: %s, %d pins over %.0f ps, buffered at (%.1f, %.1f) halfway from its driver" \
+          $net_name [llength $far] $target $mx $my]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $mx $my] \
+    -buffer_name eco_final_slew_$slew_buffers -net_name eco_final_slew_net_$slew_buffers
+  incr slew_buffers
+}
+puts "eco_final: $slew_buffers long nets buffered halfway"
+
+# 3. Setup, then hold, on the changed nets' estimates and the rest's extraction
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+foreach name $moved_registers {
+  puts [format "eco_final: %s now at %.1f ps, %.1f ps from the mean" $name [eco_late_arrival $name/CLK] \
+          [expr { [eco_late_arrival $name/CLK] - $mean }]]
+}
+
+# Legalize with every unchanged cell held
+source $::env(TOP_FLOW_DIR)/eco_legalize.tcl
+eco_legalize $masters
+
+# Drop the wires of every net whose pins changed; the router draws them again
+set dropped 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $net_pins $name] && [dict get $net_pins $name] eq [eco_net_pins $net] } {
+    continue
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] } {
+    incr added
+  } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    incr changed
+  }
+}
+puts "eco_final: $added cells added, $changed resized, $removed removed, wires of $dropped nets dropped"
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose
+
+# A pin that the router finds without an access point (DRT-1231) has its
+# cell's nets dropped as well, and the route runs again, at most four times
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_route_drc.rpt -verbose 1 } message] } {
+    break
+  }
+  flush stdout
+  set log_text ""
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if { [file exists $log_file] } {
+    set stream [open $log_file]
+    set log_text [read $stream]
+    close $stream
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $log_text]
+  if { $attempt >= 4 || $message ne "DRT-1231" || [llength $pins] == 0 } {
+    error "eco_final: detailed route failed: $message"
+  }
+  set inst_name [lindex $pins end]
+  set inst [$block findInst [string map [list "\\" ""] $inst_name]]
+  if { $inst eq "NULL" } {
+    error "eco_final: detailed route failed on $inst_name, which is not an instance: $message"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco_final: attempt $attempt stopped at $inst_name without an access point; its nets dropped"
+  global_route -allow_congestion -verbose
+}
+filler_placement $::env(FILL_CELLS)
+
+# Connect every supply pin, the spares' too, which global_connect skips while
+# they are dont_touch
+set untouched {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
+global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+check_placement
+source $::env(TOP_FLOW_DIR)/grid_vias.tcl
+remove_partial_grid_vias
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco_final: done"
