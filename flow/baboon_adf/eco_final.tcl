@@ -1,22 +1,5 @@
 # Final timing ECO round on the routed top
 
-# Runs on the timing ECO's routed layout (eco.tcl), timed on the parasitics
-# that signoff extracted from it (ECO_SPEF_DIR), and changes only what its
-# misses need, so that the route draws again only the nets whose pins
-# changed. Reads and rewrites 6_1_fill.odb of the flow variant, so that the
-# flow's final report and GDS steps (do-6_report do-gds) follow it.
-#
-# 1. Port registers: a core_clk register on a port path whose clock arrives
-#    more than ECO_PORT_SKEW ps (slow corner) after the port registers' mean
-#    is moved to the nearest leaf net of the same clock source within
-#    ECO_CLOCK_REACH um whose driver arrives within that bound. A clock
-#    repeater left without a load is removed. On run r6 one register hung on
-#    a repeater of its own 62 um from its leaf buffer, 58.4 ps late.
-# 2. Slew: a net with a pin over ECO_SLEW_TARGET ps (slow corner, extracted
-#    wires) gets a buffer halfway between its driver and those pins. A buffer
-#    at the driver (eco.tcl) does not help a long wire that a strong driver
-#    already drives.
-# 3. Setup and hold repair with margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 # The flow's cell list: without it repair takes the weak hold buffers and the
@@ -24,8 +7,8 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
-# Time as the flow does, on the extracted parasitics; placement estimates come
-# first, so that the nets that change below are estimated again
+# Time on signoff's parasitics of the timing ECO's layout. Placement estimates
+# come first, so that the nets that change below are estimated again.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
@@ -157,7 +140,9 @@ proc eco_late_arrival { pin_name } {
   return [get_property $pin arrival_max_rise]
 }
 
-# 1. Late port registers
+# Move each port register that arrives over ECO_PORT_SKEW ps after the mean
+# (slow corner) to the nearest leaf of its clock source within reach. On run
+# r6 one register hung on a repeater of its own, 62 um from its leaf buffer.
 set limit $::env(ECO_PORT_SKEW)
 set reach [expr { round($::env(ECO_CLOCK_REACH) * $units) }]
 set arrivals [dict create]
@@ -263,7 +248,9 @@ dict for {name arrival} $arrivals {
 }
 puts "eco_final: $moved port registers moved to another leaf, $removed clock repeaters removed"
 
-# 2. Long wires over the slew target
+# Buffer long wires over ECO_SLEW_TARGET ps halfway between the driver and
+# those pins. A buffer at the driver, as eco.tcl places it, does not help a
+# wire that a strong driver already drives.
 set target $::env(ECO_SLEW_TARGET)
 set slew_nets [dict create]
 foreach net [$block getNets] {
@@ -312,7 +299,7 @@ dict for {net_name item} $slew_nets {
 }
 puts "eco_final: $slew_buffers long nets buffered halfway"
 
-# 3. Setup, then hold, on the changed nets' estimates and the rest's extraction
+# Repair setup, then hold, with small margins
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
 report_tns
