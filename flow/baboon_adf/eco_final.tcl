@@ -54,9 +54,10 @@ proc eco_is_register { master } {
                  || [string match DLL* $name] }]
 }
 
-# Registers on port paths in the functional mode: reached from a data input
-# through logic alone, or reaching a data output so. Clock, scan and test
-# ports are left out, since the functional mode holds the scan enable.
+# Registers on port paths: reached from an input through logic alone, or
+# reaching an output so. The scan inputs count, since their paths to the
+# chains' first scan pins are timed in every mode; the scan enable and the
+# test mode, held constant in the functional mode, and the clocks do not.
 proc eco_port_registers { } {
   set block [ord::get_db_block]
   set registers [dict create]
@@ -66,7 +67,7 @@ proc eco_port_registers { } {
     set net [$bterm getNet]
     set name [$bterm getName]
     if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-         || [string match scan_* $name] || [string match test_* $name] || $name in {core_clk reg_clk} } {
+         || $name eq "scan_en" || [string match test_* $name] || $name in {core_clk reg_clk} } {
       continue
     }
     lappend queue [list [$bterm getIoType] $net]
