@@ -249,6 +249,20 @@ dict for {name arrival} $arrivals {
 }
 puts "eco_final: $moved port registers moved to another leaf, $removed clock repeaters removed"
 
+# Read the parasitics again after the moves, since edits outside the resizer
+# leave its estimates inconsistent (EST-0104 at the next insert_buffer). A
+# moved pin has no extracted wire until the route.
+if { $moved > 0 } {
+  estimate_parasitics -placement
+  foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+  }
+  foreach name $moved_registers {
+    puts [format "eco_final: %s now at %.1f ps, %.1f ps from the mean" $name [eco_late_arrival $name/CLK] \
+            [expr { [eco_late_arrival $name/CLK] - $mean }]]
+  }
+}
+
 # Buffer long wires over ECO_SLEW_TARGET ps halfway between the driver and
 # those pins. A buffer at the driver, as eco.tcl places it, does not help a
 # wire that a strong driver already drives.
