@@ -376,18 +376,20 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { $attempt >= 4 || $message ne "DRT-1231" || [llength $pins] == 0 } {
     error "eco_final: detailed route failed: $message"
   }
-  set inst_name [lindex $pins end]
-  set inst [$block findInst [string map [list "\\" ""] $inst_name]]
-  if { $inst eq "NULL" } {
-    error "eco_final: detailed route failed on $inst_name, which is not an instance: $message"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+  # Take the names as the log gives them, escapes included, as odb keeps them
+  foreach {match inst_name} $pins {
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      error "eco_final: detailed route failed on $inst_name, which is not an instance: $message"
     }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco_final: attempt $attempt stopped at $inst_name without an access point; its nets dropped"
   }
-  puts "eco_final: attempt $attempt stopped at $inst_name without an access point; its nets dropped"
   global_route -allow_congestion -verbose
 }
 filler_placement $::env(FILL_CELLS)
