@@ -378,7 +378,7 @@ must run in the default build folder, because the signoff configurations read
 
 1. the slice from RTL to a routed, filled GDS,
 2. the slice's views from the routed slice,
-3. the top from RTL to GDS, reading those views,
+3. the top from RTL to GDS, reading those views, and its two timing ECO rounds,
 4. the comparison of the committed bump feed points with the floorplan's,
 5. a whole ``signoff run`` of the slice, then of the top, whose levels check reads
    the slice's run,
@@ -439,20 +439,37 @@ The target fails when a level has no SPEF. The netlists instantiate
 ``fakeram_256x64`` and ``fakeram_256x128``. Simulate them with the models in
 ``sim/``, because the kit's models OR a written word into the stored one.
 
-Timing ECO stage
-~~~~~~~~~~~~~~~~
+Timing ECO stages
+~~~~~~~~~~~~~~~~~
 
 ``make top-eco`` repairs the routed base top for timing without rebuilding it. It
 copies the base results of the top to the flow variant ``eco`` and reads the SS and
 FF parasitics that signoff extracts from the routed base. It first buffers, at its
-driver, every net over the slew limit on those parasitics, then repairs slew and
-setup with 10 ps of setup margin, and hold with 5 ps of hold margin while keeping
+driver, every net over the slew limit on those parasitics, then repairs slew with a
+20% margin, setup with 10 ps of margin, and hold with 15 ps of margin while keeping
 25 ps of setup slack, using the flow's cells only. Nets that repair changes are
-timed on placement estimates. It legalizes with every unchanged cell held. It drops the wires of every net on a changed cell or within
-2 um of one, keeps the clock nets' wires unless their own pins changed, routes
-again, and writes the variant's final report and GDS. It needs a routed top
-(``6_1_fill.odb``) and that run's SPEF. You judge the result with
-``signoff run signoff/baboon_adf.toml -D variant=eco``.
+timed on placement estimates. It legalizes with every unchanged cell held, drops
+the wires of every net on a changed cell or within 2 um of one (clock nets keep
+theirs unless their own pins changed), routes again, and writes the variant's final
+report and GDS.
+
+``make top-eco-final`` is the last round, in the flow variant ``eco_final``, on the
+parasitics that signoff extracts from the ``eco`` layout. It changes only what
+those parasitics show as a miss, so that the route draws again only the nets whose
+pins changed:
+
+- A port register whose clock arrives more than 45 ps after the port registers'
+  mean at SS (the limit is 55.5 ps) is moved to the nearest leaf net of the same
+  clock source within 25 um whose buffer arrives near the mean. A clock repeater
+  left without a load is removed.
+- A net with a pin over 300 ps of slew at SS gets a buffer halfway between its
+  driver and those pins.
+- Setup is repaired with 10 ps of margin and hold with 5 ps.
+
+A pin that the router finds without an access point (DRT-1231) has its cell's
+nets dropped too, and the route runs again. Signoff, the own checks, the hand-off
+and the ECO revision take the ``eco_final`` layout. You judge it with
+``signoff run signoff/baboon_adf.toml``, whose default variant it is.
 
 Functional ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,8 +479,8 @@ copy, so the base revision rebuilds unchanged. Its make targets are ``eco-source
 ``eco-traces`` and ``eco-bench`` for the function, and ``top-eco-rev``,
 ``eco-count``, ``eco-rev-equiv``, ``checks-eco-rev`` and ``handoff-eco-rev`` for the
 layout. ``top-eco-rev`` synthesizes the patched RTL into the flow variant
-``eco_rev`` and runs ``flow/baboon_adf/eco_function.tcl`` on a copy of the timing
-ECO's final database, taking gates from the spare cells beside ``adf_issue`` (200)
+``eco_rev`` and runs ``flow/baboon_adf/eco_function.tcl`` on a copy of the last
+timing ECO round's database (``eco_final``), taking gates from the spare cells beside ``adf_issue`` (200)
 and ``adf_maint`` (80). Its sign-off configuration is
 ``signoff/baboon_adf_eco.toml``, whose ``[frozen]`` table compares the result with
 the base's final database.
