@@ -378,7 +378,7 @@ must run in the default build folder, because the signoff configurations read
 
 1. the slice from RTL to a routed, filled GDS,
 2. the slice's views from the routed slice,
-3. the top from RTL to GDS, reading those views, and its two timing ECO rounds,
+3. the top from RTL to GDS, reading those views, and its timing ECO,
 4. the comparison of the committed bump feed points with the floorplan's,
 5. a whole ``signoff run`` of the slice, then of the top, whose levels check reads
    the slice's run,
@@ -453,7 +453,7 @@ the wires of every net on a changed cell or within 2 um of one (clock nets keep
 theirs unless their own pins changed), routes again, and writes the variant's final
 report and GDS.
 
-``make top-eco-final`` is the last round, in the flow variant ``eco_final``, on the
+``make top-eco-final`` is a second round, in the flow variant ``eco_final``, on the
 parasitics that signoff extracts from the ``eco`` layout. It changes only what
 those parasitics show as a miss, so that the route draws again only the nets whose
 pins changed:
@@ -467,9 +467,11 @@ pins changed:
 - Setup is repaired with 10 ps of margin and hold with 5 ps.
 
 A pin that the router finds without an access point (DRT-1231) has its cell's
-nets dropped too, and the route runs again. Signoff, the own checks, the hand-off
-and the ECO revision take the ``eco_final`` layout. You judge it with
-``signoff run signoff/baboon_adf.toml``, whose default variant it is.
+nets dropped too, and the route runs again. The stage fails when the route leaves
+any violation. It is not yet part of ``make signoff``, whose signoff run, checks,
+hand-off and ECO revision take the ``eco`` layout: on run r6 the second attempt of
+its route left 239 violations (runs/baboon_adf_r6.rst). You judge its layout with
+``signoff run signoff/baboon_adf.toml -D variant=eco_final``.
 
 Functional ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,8 +481,8 @@ copy, so the base revision rebuilds unchanged. Its make targets are ``eco-source
 ``eco-traces`` and ``eco-bench`` for the function, and ``top-eco-rev``,
 ``eco-count``, ``eco-rev-equiv``, ``checks-eco-rev`` and ``handoff-eco-rev`` for the
 layout. ``top-eco-rev`` synthesizes the patched RTL into the flow variant
-``eco_rev`` and runs ``flow/baboon_adf/eco_function.tcl`` on a copy of the last
-timing ECO round's database (``eco_final``), taking gates from the spare cells beside ``adf_issue`` (200)
+``eco_rev`` and runs ``flow/baboon_adf/eco_function.tcl`` on a copy of the timing
+ECO's final database, taking gates from the spare cells beside ``adf_issue`` (200)
 and ``adf_maint`` (80). Its sign-off configuration is
 ``signoff/baboon_adf_eco.toml``, whose ``[frozen]`` table compares the result with
 the base's final database.

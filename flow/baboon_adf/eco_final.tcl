@@ -392,6 +392,14 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   global_route -allow_congestion -verbose
 }
+
+# Stop on any violation that the route left
+set stream [open $::env(REPORTS_DIR)/eco_final_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+if { $violations > 0 } {
+  error "eco_final: the route left $violations violations (reports/eco_final_route_drc.rpt)"
+}
 filler_placement $::env(FILL_CELLS)
 
 # Connect every supply pin, the spares' too, which global_connect skips while

@@ -124,8 +124,8 @@ and goals, the outline among them, on the placed top for both revisions. It runs
 database, each with its bad input. It takes about 19 minutes on 15 cores and ends
 with a line `ci: N passed, N failed`.
 
-`make signoff` is the full pass: both levels to GDS, the top's two post-route timing
-ECO rounds, a `signoff run` of each, the project's own checks on the final databases (with
+`make signoff` is the full pass: both levels to GDS, the top's post-route timing
+ECO, a `signoff run` of each, the project's own checks on the final databases (with
 flat timing and the IR check) and the hand-off views, then the same for the
 functional ECO revision's top, built from the base's final database. The targets are listed under Make targets below, and `make help` prints them.
 
@@ -185,10 +185,8 @@ To build somewhere other than build/, set `WORK_ROOT`, for example
 only build/.
 
 `make signoff` rebuilds what has changed of both levels to GDS, writes the slice's
-views from the routed slice, and runs the top's post-route timing ECO in two
-stamped stages: `make top-eco` (flow variant `eco`) on signoff's parasitics of the
-routed base, and `make top-eco-final` (variant `eco_final`) on signoff's parasitics
-of that result, which changes only the cells of the remaining misses. It then compares the bump feed
+views from the routed slice, and runs the top's post-route timing ECO (`make
+top-eco`, its own stamped stage, flow variant `eco`). It then compares the bump feed
 points with the top's floorplan (`make bumps-check`), runs `signoff run` on the slice
 and then on the top (whose levels check needs the slice's run), runs the project's
 own checks with `CHECKS_TOP=--require-top`, and collects the hand-off views. It then
@@ -208,7 +206,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 
 | File | Source |
 |---|---|
-| LEVEL.gds | ORFS 6_final.gds (the top's of variant `eco_final`) |
+| LEVEL.gds | ORFS 6_final.gds (the top's of variant `eco`) |
 | LEVEL.lef, LEVEL_CORNER.lib | views from 6_final (slow, fast, typ), one session per corner, from the functional SDC without its driving cells |
 | LEVEL.v, LEVEL_synth.v | ORFS 6_final.v and the synthesized 1_2_yosys.v |
 | LEVEL_CORNER.spef | build/signoff/LEVEL/parasitics/ |
@@ -226,8 +224,8 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make top-synth` ... `make top-finish` | the top up to that stage, reading the slice's views |
 | `make top-gp` | the top's global placement on a current floorplan |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/ |
-| `make top-eco` | the top's post-route timing ECO (variant `eco`, flow/baboon_adf/eco.tcl) on the parasitics that signoff extracts from the routed base |
-| `make top-eco-final` | its last round (variant `eco_final`, flow/baboon_adf/eco_final.tcl) on signoff's parasitics of the `eco` layout: late port registers, long wires over 300 ps, setup and hold; signoff, the checks, the hand-off and the ECO revision take its result |
+| `make top-eco` | the top's post-route timing ECO (variant `eco`, flow/baboon_adf/eco.tcl) on the parasitics that signoff extracts from the routed base; signoff, the checks and the hand-off judge its result |
+| `make top-eco-final` | a second round (variant `eco_final`, flow/baboon_adf/eco_final.tcl) on signoff's parasitics of the `eco` layout: late port registers, long wires over 300 ps, setup and hold; not part of `make signoff`, since its route on run r6 left violations |
 | `make bumps`, `make bumps-check` | write or compare signoff/baboon_adf.bumps.toml, the supply bump feed points, from the top's floorplan |
 | `make eco-source`, `make eco-bench` | the functional ECO revision: the patches of eco/ applied to a copy in build/eco, and its bench and goals |
 | `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, the cells it changed (at most 200), and its netlist against the patched RTL |
