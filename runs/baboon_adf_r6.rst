@@ -156,6 +156,62 @@ cells, and 0.17% to 0.33% at the slices on VDD. check-flat fails with the setup 
 SS in the functional mode); its hold (+1.3 ps at FF) and the shift mode meet, and
 its figures equal signoff's.
 
+Second timing ECO round (trial)
+-------------------------------
+
+``make top-eco-final`` (flow/baboon_adf/eco_final.tcl, commits ``2ed62ed`` to
+``f164429``) was run in the r6 clone on the timing ECO's layout, timed on signoff's
+parasitics of that layout (``signoff run --only parasitics -D variant=eco``). It
+changes only what those parasitics show as a miss, so that the route draws again
+only the nets whose pins changed:
+
+.. code-block:: text
+
+   eco_final: 400 core_clk port registers, mean clock arrival 523.7 ps at the slow corner
+   eco_final: u_maint.operand\[5\]$_SDFF_PN0_ 63.7 ps after the mean moved from net7889
+              to clknet_leaf_7_core_clk_regs (8.4 um away, 522.6 ps)
+   eco_final: wire7890 left without a load and removed
+   eco_final: net5880, 1 pins over 300 ps, buffered at (137.9, 281.7) halfway from its driver
+   eco_final: net7766, 1 pins over 300 ps, buffered at (129.6, 280.4) halfway from its driver
+   eco_final: 2 cells added, 0 resized, 1 removed, wires of 6 nets dropped
+
+u_maint.operand[5] is the first flop of scan chain 16, which hung on a clock
+repeater of its own 62 um from its leaf buffer; signoff counts it as a port register
+because it times scan_in[16] to its scan pin in every mode. Setup repair swapped the
+pins of one gate, and the round's own timing read -3.27 ps before and +12.37 ps of
+setup after, with +5.15 ps of hold. Two earlier runs of the stage stopped short: the
+first left the scan inputs out of the port registers and moved nothing, and the
+second stopped with EST-0104 at the first buffer, since the clock pin moves had left
+the resizer's estimates inconsistent (the parasitics are now read again after them).
+
+The route's first attempt stopped 9 minutes into the first pass with DRT-1231 on
+u_rob1.g_slot[18].stored_verdict[5]/SE, a cell that the round had not touched,
+although the pin access step had reported no pin without an access point. The second
+attempt, with that cell's nets dropped (its scan enable net of 55 pins and its clock
+leaf net of 10 among them), ended after 64 passes with 239 violations, the last 60
+passes without progress:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4
+   EOL                  0      0      7      0      0
+   Metal Spacing       36    132      9      0      0
+   Short                0      8     18      1      1
+   eolKeepOut           0      3     21      0      3
+
+167 of them are spacing markers at clock nets, which the router had redrawn (137 of
+the 177 nets named in the report changed length). The shorts lie on the two new
+halfway buffers' nets: net7766 shares an M3 track at x = 137.78 um with net5711 in
+the channel that leads to u_maint's operand registers. The stage now fails when its
+route leaves any violation, and ``make signoff`` goes on judging the ``eco`` layout.
+
+A signoff run of the ``eco_final`` layout (``-D variant=eco_final``, in a folder of
+its own) shows that the round removed the three timing misses: slack, electrical
+and clocks fail only on their pending rows, since nothing fails under them any more
+(setup, the slew pin and u_maint.operand[5]'s port skew), and LVS passes. That run
+was stopped before its drc check had finished, to give memory to the ECO
+revision's route, so the drawn layout of the round was not judged.
+
 What failed or is unchecked
 ---------------------------
 

@@ -361,3 +361,14 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2, cells 3,856 um2
      - 152 cells added, 167 changed or moved; 23,990 placed
      - baboon_adf_r6.rst
+   * - top r6, second timing ECO round (trial, ``f164429``)
+     - ``baboon_adf``
+     - 6_final of variant eco_final; signoff run stopped after slack, clocks, electrical and LVS
+     - +12.4 ps (own timing); signoff setup met
+     - 0
+     - +5.2 ps (own timing)
+     - 
+     - 239 (router, shorts among them); route failed
+     - 
+     - 2 cells added, 1 removed, 1 clock pin moved
+     - baboon_adf_r6.rst

@@ -92,8 +92,17 @@ Open, each with its row in signoff/pending:
   at every corner.
 - Slew: 1 pin over 320 ps at SS and TT, 327.3 ps at _33538_/B.
 - Port skew at the top: u_maint.operand[5] is 58.4 ps late at SS against 55.5 ps,
-  within the limit at TT and FF. The slices' own clock trunk removed the repeater
-  chain along the band that put a register 149.1 ps late on r4.
+  within the limit at TT and FF. It is scan chain 16's first flop and hangs on a
+  clock repeater of its own 62 um from its leaf buffer.
+- A second timing ECO round (`make top-eco-final`, on signoff's parasitics of the
+  first round's layout) moved that register to a leaf 8.4 um away, buffered the two
+  long channel nets over 300 ps halfway and swapped the pins of one gate. A signoff
+  run of its layout passed setup, slew and port skew, but its route stopped on a
+  pin without an access point (DRT-1231) at a cell that the round had not touched,
+  and the second attempt left 239 router violations, shorts between a new wire and
+  a neighbour in the channel among them. `make signoff` therefore still judges the
+  first round, and the stage now fails on any violation that its route leaves
+  (runs/baboon_adf_r6.rst).
 - IR drop at the top in signoff's analysis: 1.97% and 2.06% at the slices' single
   nodes, against 1.75%, also with signoff 1.6d on r6. The row is marked 'tool:': the
   analysis puts each slice's whole current on the middle of the slice's own M5 pin
