@@ -5,6 +5,7 @@ source $::env(TOP_FLOW_DIR)/slice_clocks.tcl
 source $::env(TOP_FLOW_DIR)/port_clocks.tcl
 source $::env(TOP_FLOW_DIR)/slice_trunk.tcl
 source $::env(REPO_DIR)/flow/scan/stitch_chains.tcl
+source $::env(TOP_FLOW_DIR)/chain_ends.tcl
 
 # Port budgets follow the built tree, so read the constraints again before
 # repair, without the slices' ideal latency
@@ -134,6 +135,9 @@ sta::worst_slack_cmd max
 set scan_chains::arrival_command flop_clock_arrival
 set core_chains [stitch_scan_chains core_clk {16 17 18}]
 set register_chains [stitch_scan_chains reg_clk {19}]
+# Chain ends are port registers: keep them near the mean clock arrival
+set core_chains [chain_ends::balance core_clk {16 17 18} $core_chains]
+set register_chains [chain_ends::balance reg_clk {19} $register_chains]
 check_scan_chains {16 17 18 19} [concat $core_chains $register_chains]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach chain [concat $core_chains $register_chains] {
