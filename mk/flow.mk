@@ -126,8 +126,10 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco
 TOP_ECO_SPEF = build/signoff/baboon_adf.pre_eco/parasitics
 # Run r4's ECO read +5.0 ps of hold at FF after repair and signoff -4.3 ps on
 # the rerouted nets, so hold repair keeps 15 ps; its four slew misses lay on
-# such nets too, so repair_design keeps the flow's slew margin.
-ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_HOLD_SETUP_MARGIN=25 ECO_SLEW_MARGIN=20 ECO_HALO=2 NUM_CORES=12
+# such nets too, so repair_design keeps the flow's slew margin. Run r6's ECO
+# read +10.9 ps of setup after repair and signoff -3.3 ps once the halo's nets
+# were routed again (14 ps lost), so setup repair keeps 25 ps.
+ECO_SETTINGS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_HOLD_SETUP_MARGIN=25 ECO_SLEW_MARGIN=20 ECO_HALO=2 NUM_CORES=12
 ECO_RESULTS = $(addprefix --result $(TOP_ECO_RESULTS)/,6_final.odb 6_final.gds)
 
 top-eco: top-finish
