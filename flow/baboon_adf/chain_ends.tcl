@@ -1,18 +1,11 @@
 # Scan chain ends near the registers' mean clock arrival
 
-# The chains are stitched along the tree with the latest clock arrivals first
-# (flow/scan/stitch_chains.tcl), so that no shift hop goes into a later bin.
-# A chain's first flop captures from scan_in and its last launches to
-# scan_out, so both are port registers, which must see the clock within 5% of
-# the period of the registers' mean arrival (the specification's clock
-# limits). The order put the latest register of the clock at the head of
-# chain 16: on run r6 that was u_maint.operand[5], on a clock repeater of its
-# own, 58.4 ps late at SS against 55.5 ps. Each chain end further than
-# chain_ends::act from the mean is therefore replaced by a flop of the same
-# chain near the mean; the shift hops into and out of the moved flop are
-# repaired for hold with the rest, since the flow leaves scan_en free.
-# Needs pin_clock_arrival (clock_report.tcl), mean_clock_arrival (the
-# constraints' sdc.tcl) and the scan_chains procedures (stitch_chains.tcl).
+# A chain's first and last flops are port registers, which must see the
+# clock within 5% of the period of the registers' mean arrival. The chains
+# are stitched latest arrival first, which put the latest register of
+# core_clk at the head of chain 16 on run r6 (58.4 ps late at SS), so an end
+# far from the mean is replaced by a flop of its chain near the mean. The
+# shift hops into and out of it are repaired for hold with the rest.
 
 namespace eval chain_ends {
   # ps from the mean beyond which a chain end is replaced
