@@ -683,6 +683,10 @@ The top's clock is built as follows (``flow/baboon_adf``):
   the net at their clock pin, the groups are ordered by clock arrival in bins of
   40 ps, latest first, and by location within a bin. A chain hop into a later bin
   never occurs, so scan hops between branches need no hold repair.
+- A chain's first and last flops are port registers (scan_in and scan_out), so
+  each chain end more than 25 ps from the registers' mean arrival at SS is
+  replaced by a flop of the same chain within 10 ps of it. The hops into and out
+  of the moved flop are repaired for hold.
 
 Derived sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
