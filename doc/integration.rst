@@ -446,7 +446,7 @@ Timing ECO stages
 copies the base results of the top to the flow variant ``eco`` and reads the SS and
 FF parasitics that signoff extracts from the routed base. It first buffers, at its
 driver, every net over the slew limit on those parasitics, then repairs slew with a
-20% margin, setup with 10 ps of margin, and hold with 15 ps of margin while keeping
+20% margin, setup with 25 ps of margin, and hold with 15 ps of margin while keeping
 25 ps of setup slack, using the flow's cells only. Nets that repair changes are
 timed on placement estimates. It legalizes with every unchanged cell held, drops
 the wires of every net on a changed cell or within 2 um of one (clock nets keep
