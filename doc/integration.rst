@@ -287,7 +287,10 @@ the functional constraints assume. Shift does not depend on the resets.
      - ``reg_clk``
      - the top's register port flops
 
-Each chain stays in one clock domain and ends on no synchronizer's first stage. The
+Each chain stays in one clock domain and ends on no synchronizer's first stage. At
+the top, each chain's first and last flops see the clock within 25 ps of the
+registers' mean arrival at SS in the tree step, since scan_in and scan_out make
+them port registers. The
 kit's scan flops have only an inverted output, so a chain can invert its data. The
 flow writes the order of each level's chains to ``scan_chains.txt`` beside the
 level's databases. That file is not among the hand-off views, and the netlist gives
