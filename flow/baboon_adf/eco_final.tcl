@@ -263,10 +263,42 @@ if { $moved > 0 } {
   }
 }
 
+# Swap each driver whose output is over ECO_SLEW_TARGET ps to the SLVT
+# flavor of its cell, which shares the layout, so that no wire changes. On
+# run r7 two inverters drove slice inputs at up to 339.6 ps after the first
+# round's route.
+set target $::env(ECO_SLEW_TARGET)
+set swapped 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $pin_name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set master [[$inst getMaster] getName]
+    if { $slew <= $target || ![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast] } {
+      continue
+    }
+    replace_cell [$inst getName] $fast
+    puts [format "eco_final: %s at %.1f ps, %s swapped to %s, now %.1f ps" $pin_name $slew $master $fast \
+            [get_property [sta::find_pin $pin_name] slew_max]]
+    incr swapped
+  }
+}
+puts "eco_final: $swapped drivers swapped to SLVT"
+
 # Buffer long wires over ECO_SLEW_TARGET ps halfway between the driver and
 # those pins. A buffer at the driver, as eco.tcl places it, does not help a
 # wire that a strong driver already drives.
-set target $::env(ECO_SLEW_TARGET)
 set slew_nets [dict create]
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0 } {
@@ -355,50 +387,56 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_final: $added cells added, $changed resized, $removed removed, wires of $dropped nets dropped"
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose
 
-# A pin that the router finds without an access point (DRT-1231) has its
-# cell's nets dropped as well, and the route runs again, at most four times
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_route_drc.rpt -verbose 1 } message] } {
-    break
-  }
-  flush stdout
-  set log_text ""
-  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  if { [file exists $log_file] } {
-    set stream [open $log_file]
-    set log_text [read $stream]
-    close $stream
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $log_text]
-  if { $attempt >= 4 || $message ne "DRT-1231" || [llength $pins] == 0 } {
-    error "eco_final: detailed route failed: $message"
-  }
-  # Take the names as the log gives them, escapes included, as odb keeps them
-  foreach {match inst_name} $pins {
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      error "eco_final: detailed route failed on $inst_name, which is not an instance: $message"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco_final: attempt $attempt stopped at $inst_name without an access point; its nets dropped"
-  }
+# Route only when wires were dropped; Vt swaps keep every wire
+if { $dropped > 0 } {
+  source $::env(FASTROUTE_TCL)
   global_route -allow_congestion -verbose
-}
 
-# Stop on any violation that the route left
-set stream [open $::env(REPORTS_DIR)/eco_final_route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $stream]]
-close $stream
-if { $violations > 0 } {
-  error "eco_final: the route left $violations violations (reports/eco_final_route_drc.rpt)"
+  # A pin that the router finds without an access point (DRT-1231) has its
+  # cell's nets dropped as well, and the route runs again, at most four times
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_route_drc.rpt -verbose 1 } message] } {
+      break
+    }
+    flush stdout
+    set log_text ""
+    set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    if { [file exists $log_file] } {
+      set stream [open $log_file]
+      set log_text [read $stream]
+      close $stream
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $log_text]
+    if { $attempt >= 4 || $message ne "DRT-1231" || [llength $pins] == 0 } {
+      error "eco_final: detailed route failed: $message"
+    }
+    # Take the names as the log gives them, escapes included, as odb keeps them
+    foreach {match inst_name} $pins {
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" } {
+        error "eco_final: detailed route failed on $inst_name, which is not an instance: $message"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco_final: attempt $attempt stopped at $inst_name without an access point; its nets dropped"
+    }
+    global_route -allow_congestion -verbose
+  }
+
+  # Stop on any violation that the route left
+  set stream [open $::env(REPORTS_DIR)/eco_final_route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  if { $violations > 0 } {
+    error "eco_final: the route left $violations violations (reports/eco_final_route_drc.rpt)"
+  }
+} else {
+  puts "eco_final: no wire dropped, so the layout is not routed again"
 }
 filler_placement $::env(FILL_CELLS)
 
