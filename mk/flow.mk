@@ -163,10 +163,11 @@ TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco_final
 TOP_FINAL_SPEF = build/signoff/baboon_adf.eco_round/parasitics
 # The port skew limit is 5% of the period (55.5 ps); signoff read 58.4 ps
 # where this session's late arrivals read 60.3, so 45 ps leaves margin. The
-# slew target is 20 ps under the 320 ps limit. Setup and hold are repaired
+# slew target is 5 ps under the 320 ps limit, since this round times the same
+# wires as signoff and redraws only the nets that it changes. Setup and hold are repaired
 # only where they miss, since on run r7 the first round's layout met both in
 # signoff and every new cell redraws wires.
-ECO_FINAL_SETTINGS = ECO_PORT_SKEW=45 ECO_CLOCK_REACH=25 ECO_SLEW_TARGET=300 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
+ECO_FINAL_SETTINGS = ECO_PORT_SKEW=45 ECO_CLOCK_REACH=25 ECO_SLEW_TARGET=315 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
   ECO_HOLD_SETUP_MARGIN=15 NUM_CORES=12
 ECO_FINAL_RESULTS = $(addprefix --result $(TOP_FINAL_RESULTS)/,6_final.odb 6_final.gds)
 

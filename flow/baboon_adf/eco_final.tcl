@@ -249,9 +249,9 @@ dict for {name arrival} $arrivals {
 }
 puts "eco_final: $moved port registers moved to another leaf, $removed clock repeaters removed"
 
-# Read the parasitics again after the moves, since edits outside the resizer
-# leave its estimates inconsistent (EST-0104 at the next insert_buffer). A
-# moved pin has no extracted wire until the route.
+# Read the parasitics again after the moves and swaps, since edits outside
+# the resizer leave its estimates inconsistent (EST-0104 at the next
+# insert_buffer). A moved pin has no extracted wire until the route.
 if { $moved > 0 } {
   estimate_parasitics -placement
   foreach {corner name} {slow SS fast FF} {
@@ -295,6 +295,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_final: $swapped drivers swapped to SLVT"
+if { $swapped > 0 } {
+  estimate_parasitics -placement
+  foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+  }
+}
 
 # Buffer long wires over ECO_SLEW_TARGET ps halfway between the driver and
 # those pins. A buffer at the driver, as eco.tcl places it, does not help a
@@ -338,8 +344,12 @@ dict for {net_name item} $slew_nets {
   }
   set mx [expr { ($dx + $sx / [llength $far]) / 2.0 / $units }]
   set my [expr { ($dy + $sy / [llength $far]) / 2.0 / $units }]
-  puts [format "eco_final: %s, %d pins over %.0f ps, buffered at (%.1f, %.1f) halfway from its driver" \
-          $net_name [llength $far] $target $mx $my]
+  set worst 0.0
+  foreach load $far {
+    set worst [expr { max($worst, [get_property [lindex $load 1] slew_max]) }]
+  }
+  puts [format "eco_final: %s, %d pins over %.0f ps (worst %.1f ps), buffered at (%.1f, %.1f) halfway from its driver" \
+          $net_name [llength $far] $target $worst $mx $my]
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $mx $my] \
     -buffer_name eco_final_slew_$slew_buffers -net_name eco_final_slew_net_$slew_buffers
   incr slew_buffers
