@@ -45,9 +45,9 @@ help:
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make handoff-eco-rev the same views of the ECO revision's top in build/handoff/baboon_adf_eco"
 	@echo "make handoff-all     the hand-off views of both revisions"
-	@echo "make top-eco         the top's post-route timing ECO (variant eco), which signoff judges"
-	@echo "make top-eco-final   a second round on signoff's parasitics of it (variant eco_final), not yet in make signoff"
-	@echo "make top-eco-rev     the ECO revision's top (variant eco_rev), patched from the timing ECO's"
+	@echo "make top-eco         the top's post-route timing ECO (variant eco)"
+	@echo "make top-eco-final   its last round on signoff's parasitics (variant eco_final), which signoff judges"
+	@echo "make top-eco-rev     the ECO revision's top (variant eco_rev), patched from the timing ECO's last round"
 	@echo "make eco-count       cells added, removed, resized or moved by the ECO revision (at most 200)"
 	@echo "make eco-rev-equiv   the ECO revision's netlist against its patched RTL"
 	@echo "make check-floorplan floorplan and scan targets on the placed databases"
@@ -173,8 +173,8 @@ handoff-slice:
 	@echo "handoff: $$(ls $(SLICE_HANDOFF) | wc -l) files in $(SLICE_HANDOFF)"
 
 handoff-top:
-	$(MAKE) --no-print-directory top-eco
-	$(call top_handoff,eco,$(TOP_ECO_RESULTS),$(TOP_HANDOFF),$(TOP_RESULTS)/1_2_yosys.v,build/signoff/baboon_adf)
+	$(MAKE) --no-print-directory top-eco-final
+	$(call top_handoff,eco_final,$(TOP_FINAL_RESULTS),$(TOP_HANDOFF),$(TOP_RESULTS)/1_2_yosys.v,build/signoff/baboon_adf)
 
 # The ECO revision's slice is the base's, whose views serve both revisions
 ECO_REV_HANDOFF = $(HANDOFF)/baboon_adf_eco
@@ -236,8 +236,8 @@ signoff:
 	$(MAKE) --no-print-directory slice-finish
 	@echo "signoff: slice views from the routed slice"
 	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=6_final
-	@echo "signoff: top flow to GDS and its post-route timing ECO"
-	$(MAKE) --no-print-directory top-eco
+	@echo "signoff: top flow to GDS and its post-route timing ECO rounds"
+	$(MAKE) --no-print-directory top-eco-final
 	@# Judge every level and check even after a failure, and fail at the end
 	@failed=""; \
 	$(MAKE) --no-print-directory bumps-check || failed="$$failed bumps-check"; \
@@ -287,7 +287,7 @@ release:
 pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_DB=$(SLICE_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/adf_slice_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_FINAL_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/baboon_adf_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
 	$(PYTHON) scripts/ir_map.py build/checks/ir/VDD.voltage.csv runs/baboon_adf_vdd_drop.png --supply 0.7 \
 	  --limit-pct 1.75 --die $$(tclsh flow/baboon_adf/outline.tcl die $(SLICE_VIEWS)/adf_slice.lef | cut -d' ' -f3-4)

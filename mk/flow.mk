@@ -120,8 +120,8 @@ top-finish: top-route
 
 # Post-route timing ECO of the top, in flow variant eco: eco.tcl repairs a copy
 # of the routed base on the parasitics that signoff extracts from it, routes
-# the changes, and the flow's final report and GDS follow. signoff, the
-# checks and the hand-off judge its result.
+# the changes, and the flow's final report and GDS follow. Its last round
+# (top-eco-final) follows.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco
 TOP_ECO_SPEF = build/signoff/baboon_adf.pre_eco/parasitics
 # Run r4's ECO read +5.0 ps of hold at FF after repair and signoff -4.3 ps on
@@ -152,13 +152,14 @@ top-eco: top-finish
 	  exit $$status; \
 	fi
 
-# Second timing ECO round of the top, in flow variant eco_final:
+# Final timing ECO round of the top, in flow variant eco_final:
 # eco_final.tcl changes a copy of the timing ECO's routed layout only where
 # signoff's parasitics of that layout show a miss (a late port register, a
 # long wire over the slew target, setup and hold), and routes only the nets
-# whose pins changed. It is not part of make signoff: on run r6 its route
-# stopped on a pin without an access point, and the second attempt, with the
-# scan enable net of that cell dropped, ended with 239 violations.
+# whose pins changed. On run r7 the first round's route left two drivers of
+# slice inputs over the slew limit, which this round swaps to SLVT without
+# drawing a wire. signoff, the checks, the hand-off and the ECO revision take
+# its result.
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco_final
 TOP_FINAL_SPEF = build/signoff/baboon_adf.eco_round/parasitics
 # The port skew limit is 5% of the period (55.5 ps); signoff read 58.4 ps

@@ -20,7 +20,7 @@ gds = "build/baboon_adf/results/asap7/baboon_adf/$variant/6_final.gds"
 # cell stay as they were. Spares change only their connections. A tie cell
 # whose spares are all used is deleted with its net.
 [frozen]
-start = "build/baboon_adf/results/asap7/baboon_adf/eco/6_final.odb"
+start = "build/baboon_adf/results/asap7/baboon_adf/eco_final/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 except = ["spare_tie_*"]
 reason = "the ECO frees the tie cell of a group of spares once all ten are used"
