@@ -381,7 +381,8 @@ must run in the default build folder, because the signoff configurations read
 
 1. the slice from RTL to a routed, filled GDS,
 2. the slice's views from the routed slice,
-3. the top from RTL to GDS, reading those views, and its timing ECO,
+3. the top from RTL to GDS, reading those views, and its two timing ECO rounds
+   (``top-eco``, then ``top-eco-final``, whose layout is judged),
 4. the comparison of the committed bump feed points with the floorplan's,
 5. a whole ``signoff run`` of the slice, then of the top, whose levels check reads
    the slice's run,
@@ -456,7 +457,7 @@ the wires of every net on a changed cell or within 2 um of one (clock nets keep
 theirs unless their own pins changed), routes again, and writes the variant's final
 report and GDS.
 
-``make top-eco-final`` is a second round, in the flow variant ``eco_final``, on the
+``make top-eco-final`` is the last round, in the flow variant ``eco_final``, on the
 parasitics that signoff extracts from the ``eco`` layout. It changes only what
 those parasitics show as a miss, so that the route draws again only the nets whose
 pins changed:
@@ -465,16 +466,18 @@ pins changed:
   mean at SS (the limit is 55.5 ps) is moved to the nearest leaf net of the same
   clock source within 25 um whose buffer arrives near the mean. A clock repeater
   left without a load is removed.
-- A net with a pin over 300 ps of slew at SS gets a buffer halfway between its
+- A driver whose output is over 315 ps of slew at SS is swapped to the SLVT flavor
+  of its cell, which has the same layout, so that no wire changes.
+- A net with an input pin still over 315 ps gets a buffer halfway between its
   driver and those pins.
-- Setup is repaired with 10 ps of margin and hold with 5 ps.
+- Setup and hold are repaired only where they miss.
 
-A pin that the router finds without an access point (DRT-1231) has its cell's
-nets dropped too, and the route runs again. The stage fails when the route leaves
-any violation. It is not yet part of ``make signoff``, whose signoff run, checks,
-hand-off and ECO revision take the ``eco`` layout: on run r6 the second attempt of
-its route left 239 violations (runs/baboon_adf_r6.rst). You judge its layout with
-``signoff run signoff/baboon_adf.toml -D variant=eco_final``.
+When no wire was dropped, the layout is not routed again. Otherwise a pin that the
+router finds without an access point (DRT-1231) has its cell's nets dropped too,
+and the route runs again, and the stage fails when the route leaves any violation.
+Its result is the top's final layout: signoff, the checks, the hand-off and the ECO
+revision take it. On run r7 the round swapped two drivers of u_slice4's inputs and
+drew no wire (runs/baboon_adf_r7.rst).
 
 Functional ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,7 +488,7 @@ copy, so the base revision rebuilds unchanged. Its make targets are ``eco-source
 ``eco-count``, ``eco-rev-equiv``, ``checks-eco-rev`` and ``handoff-eco-rev`` for the
 layout. ``top-eco-rev`` synthesizes the patched RTL into the flow variant
 ``eco_rev`` and runs ``flow/baboon_adf/eco_function.tcl`` on a copy of the timing
-ECO's final database, taking gates from the spare cells beside ``adf_issue`` (200)
+ECO's last round (``eco_final``), taking gates from the spare cells beside ``adf_issue`` (200)
 and ``adf_maint`` (80). Its sign-off configuration is
 ``signoff/baboon_adf_eco.toml``, whose ``[frozen]`` table compares the result with
 the base's final database.

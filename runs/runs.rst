@@ -372,3 +372,58 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - 
      - 2 cells added, 1 removed, 1 clock pin moved
      - baboon_adf_r6.rst
+   * - slice r7 (``make signoff``, ``7799b95``)
+     - ``adf_slice``
+     - 6_final, whole signoff run and release run
+     - +113.9 ps
+     - 0
+     - +18.8 ps FF
+     - 0
+     - 0 judged
+     - die 9,952 um2
+     - 4,993 synthesized
+     - baboon_adf_r7.rst (SIGNOFF PASS, also under --release)
+   * - top r7, routed base (``f6c41af``)
+     - ``baboon_adf``
+     - 6_final of variant base
+     - -69.3 ps (extracted)
+     - -1,187 ps
+     - +4.0 ps (extracted)
+     - 0
+     - 0 (router)
+     - die 178,320 um2
+     - 22,269 synthesized
+     - baboon_adf_r7.rst
+   * - top r7, timing ECO (``f6c41af``)
+     - ``baboon_adf``
+     - 6_final of variant eco; signoff run stopped after slack, clocks and electrical
+     - +9.4 ps
+     - 0
+     - +0.4 ps FF
+     - 0
+     - 0 (router)
+     - 
+     - 137 cells added, 182 changed or moved
+     - baboon_adf_r7.rst
+   * - top r7, last ECO round (``bd1a98b``)
+     - ``baboon_adf``
+     - 6_final of variant eco_final, release run
+     - +9.4 ps
+     - 0
+     - +0.4 ps FF, SS and TT met
+     - 0
+     - 0 (router); drc deck passes
+     - die 178,320 um2, cells 3,853 um2
+     - 2 drivers swapped to SLVT, no wire drawn
+     - baboon_adf_r7.rst
+   * - top r7, ECO revision (``bd1a98b``)
+     - ``baboon_adf``
+     - eco_rev route killed for lack of memory in its last pass
+     - +63.1 ps at the patched registers (own timing, global-route estimates)
+     - 
+     - +48.4 ps FF at the patched registers
+     - 
+     - 1 left when killed
+     - 
+     - 212 spares used, 142 added, 19 replaced, 26 repair cells
+     - baboon_adf_r7.rst

@@ -11,32 +11,36 @@ window, dispatch, two reorder buffers, maintenance and the register port.
 
 ![Routed top](runs/baboon_adf_routed.png)
 
-The routed top of run r6 after its post-route timing ECO (runs/baboon_adf_r6.rst),
+The routed top of run r7 after its last timing ECO round (runs/baboon_adf_r7.rst),
 drawn by flow/common/save_picture.tcl with the supply nets hidden: the eight slices
 in rose, the receive packet buffer's quarter in purple, the top's logic between the
 slices at the inner corner of the L, and the slices' clock trunk along the bottom
 band and up the channels. runs/adf_slice_routed.png shows the routed slice, and
-runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run r6),
+runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run r7),
 on a scale from 0 to the 1.75% limit.
 
-The design is not signed off. Run r6 is `make signoff` on a clean clone of commit
-`3b8958b`, moved to `24244b6` and started again before the top's tree stage, and
-moved to `69d0b2b` (the ECO revision's script, documents and `make release`) while
-its timing ECO routed. After the timing ECO, the rest of its recipe ran as two jobs
-side by side, the base's and the ECO revision's, with the same commands. The slice
-passes its whole sign-off run (SIGNOFF PASS). The top's run of its timing ECO's
-layout gives SIGNOFF FAIL: hold, the clock tree's slew and the project's clock check
-now pass, while setup misses by 3.3 ps at 4 endpoints, one pin is 7 ps over the slew
-limit, one port register is 2.9 ps outside the port skew limit, and the IR row stays
-'tool:'. The table gives what is measured and what is still open; every open item
-stands in signoff/pending with its cause.
+The design is not signed off. Run r7 is `make signoff` on a clean clone of commit
+`7799b95`, moved to `f6c41af` before the top's stages (chain ends near the mean
+clock arrival, 25 ps of setup margin in the timing ECO), and to `bd1a98b` after the
+timing ECO, whose last round (`make top-eco-final`) now swaps drivers over the slew
+limit to SLVT without drawing a wire. The slice passes its whole sign-off run and its
+release run (SIGNOFF PASS). The top's layout now meets setup (+9.4 ps at SS), hold,
+slew, port skew, the clock checks, DRC, LVS and flat timing; its release run
+fails only on static IR drop, whose row stays 'tool:' because signoff puts each
+slice's whole current on one node (1.97% and 2.06% there, against 1.75%), while the
+project's IR check, with each slice's current at its via landings, passes at
+0.67% and 0.70%. The ECO revision's layout was built on r7's final base, but its
+route was stopped by the machine running out of memory in its last pass, so the
+ECO revision is not judged here. The table gives what is measured and what is
+still open; every open item stands in signoff/pending with its cause.
 
 ## Targets against measured results
 
-Figures come from run r6 (runs/baboon_adf_r6.rst): the slice's signoff run and the
-top's signoff run of its timing ECO's layout, in the r6 clone at `69d0b2b`, with
-runs/signoff.csv as committed beside this table, unless a row names run r4
-(runs/baboon_adf_r4.rst). Figures that
+Figures come from run r7 (runs/baboon_adf_r7.rst): the slice's signoff run in the
+r7 clone and its release run, the top's release run of its last ECO round's layout
+(`signoff run --release` from the repository at `bd1a98b` with the pending rows of
+`651b754`), and the project's checks on that layout, unless a row names run r4
+(runs/baboon_adf_r4.rst) or r6. Figures that
 involve the SRAMs rest on the typical-only fakeram Liberty with a 10% derate and are
 estimates.
 
@@ -46,28 +50,28 @@ estimates.
 | Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r4 | met on RTL |
 | Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles, both revisions | bench run `grant_seq`, r4 | met on RTL |
 | Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r4 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff run, r6 | signed off (slice level) |
-| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | -3.3 ps at 4 endpoints (u_maint.command_op[2] to u_issue.hold[1]); the ECO's own timing read +10.9 ps before its route redrew 7,780 nets, and the routed base -15.9 ps; +18.2 ps at TT; r4 +16.3 ps | top signoff run, r6 ECO | open (pending) |
-| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +15.6 / +8.3 / +1.3 ps (ing0_hdr[49] to u_ingress0.port_job[9]); r4 -4.3 ps at FF | signoff runs, r6 ECO | met |
-| Slew at SS | at most 320 ps | 1 pin over at SS and TT, _33538_/B at 327.3 ps (r4: 4 pins, 365.7 ps) | top signoff run, r6 ECO | open (pending) |
-| Flat timing across both levels | slack at least 0 | setup -3.3 ps SS and hold +1.3 ps FF, as signoff | `make check-flat`, r6 ECO | open with the top's setup miss; flat and signoff agree |
-| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps (r4); top 39.1 ps | signoff clocks, r6 ECO | met |
-| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 56.7 ps, 0 pins over (r4: 7 pins over, worst 170.2 ps); the slices are fed from their own trunk | `make check-clocks`, r6 ECO | met |
-| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps (r4); top 58.4 ps late at SS at u_maint.operand[5], within at TT and FF (r4: 149.1 ps at u_dispatch.rsp_uncorrectable[2]) | signoff clocks, r6 ECO | open (pending) |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff and release runs, r7 | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +9.4 ps at SS, +164.7 ps at TT (r6: -3.3 ps); the timing ECO kept 25 ps of margin, and its halo's route took 16 ps | top release run, r7 | met |
+| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +7.6 / +5.0 / +0.4 ps (ing1_hdr[43]) | signoff runs, r7 | met |
+| Slew at SS | at most 320 ps | 0 pins over, worst 309.5 ps at _37154_/Y (r6: 1 pin, 327.3 ps) | top release run, r7 | met |
+| Flat timing across both levels | slack at least 0 | setup +9.4 ps SS and hold +0.4 ps FF, as signoff; shift mode met | `make check-flat`, r7 | met |
+| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 34.2 ps | signoff clocks, r7 | met |
+| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 59.7 ps at clkbuf_leaf_3_core_clk/A, 0 pins over | `make check-flat` and `make check-clocks`, r7 | met |
+| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps (r4); top 29.9 ps at SS (u_rob0.filled[15]), 0 of 399 over (r6: 58.4 ps at u_maint.operand[5], chain 16's first flop) | signoff clocks, r7 | met |
 | Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r4 | met |
-| SLVT share | at most 28% of cells | both levels pass | `make check-vt`, r6 ECO | met |
+| SLVT share | at most 28% of cells | slice 0.5%, top 10.6% | `make check-vt`, r7 | met |
 | Slice starting utilization | 53% | 52.9% | `make check-util`, r4 and r6 | met |
 | Channels between slices | at most 12 um | 10.8 um | `make check-util`, r4 | met |
 | Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r4 | met |
-| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6 with signoff 1.6d); check-ir, with each slice's current at its via landings, 0.68% VDD / 0.70% VSS (top cells; slices 0.17% to 0.33% on VDD), pass | signoff ir and `make check-ir`, r6 ECO | open (pending, 'tool:'); the top's cells met |
+| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (r6 the same); check-ir, with each slice's current at its via landings, 0.67% VDD / 0.70% VSS (top cells; slices at most 0.38%), pass | top release run and `make check-ir` on its power, r7 | open (pending, 'tool:'); the top's cells met |
 | Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 own cells | signoff size, r4 | met |
 | Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r4 and CI | met |
 | Mutants | 26 of 30 and 14 of 20 | both levels pass | signoff mutants, r4 | met |
-| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r4 ECO | met |
-| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r4 ECO; patched RTL at `0bb5cc1` | met |
-| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r6 ECO | met |
+| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r7 | met |
+| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r7; patched RTL at `0bb5cc1` | met |
+| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r7 | met |
 | Power at 1.111 ns, workload | reported | slice 22.2 mW (r4); top 185.3 mW with the slices (estimate) | signoff power, r6 ECO | reported |
-| ECO revision | signed off like the base | patches, bench and goals pass (14 of 14 runs). The reworked layout script, on r6's global route, changes 188 cells (limit 200) and is proved equal to the patched RTL, with the drained flags at -15.3 ps of setup there (an estimate). On r6's timing ECO layout its own timing after repair reads +63.5 ps (hold bits), +87.5 ps (point) and +63.4 ps (drained) at SS and at least +48.3 ps of hold at FF on placement estimates; its route, count, proof and signoff run were still running when this table was written | r6, ECO revision job; trials on r4's and r6's global route | open |
+| ECO revision | signed off like the base | patches, bench and goals pass (14 of 14 runs). On r7's final base the layout script used 212 spares, added 142 cells, took 19 base gates into a form with one more input and 26 repair cells; its own timing on global-route estimates read +63.1 ps of setup at SS and +48.4 ps of hold at FF at the patched registers. Its route was killed by the kernel for lack of memory in its last pass (1 violation left), so its count, proof, signoff run, checks and hand-off did not run | r7, ECO revision job | open |
 
 ## Status
 
@@ -76,43 +80,27 @@ model, the RTL of both levels, frozen at commit `f62a51d` with one change after
 freeze (`3407c44`, an assertion guard; the specification, section RTL freeze), the
 testbenches with coverage and mutants, the constraints of both modes, the floorplans,
 the power grid and bump pads, the clock trees (the top's with the slices' own
-trunk), scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS),
-the top's hold at every corner, the clock tree's slew at the top (the project's
-clock check passes), the IR check with
-the slices' current at their pins, and the project's own checks on the routed
-levels that the table lists as met. The functional ECO revision's RTL, model and
-testbench patches pass its bench.
+trunk), scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS,
+also under the release bars), and at the top setup, hold, slew, port skew, the
+clock checks, DRC, LVS, equivalence and flat timing (run r7). The project's own
+checks pass on both routed levels, the IR check among them. The functional ECO
+revision's RTL, model and testbench patches pass its bench.
 
-Open, each with its row in signoff/pending:
+Open, each with its row in signoff/pending where signoff judges it:
 
-- Setup at the top: -3.3 ps at SS at 4 endpoints (u_maint.command_op[2] to
-  u_issue.hold[1]). The timing ECO read +10.9 ps after its repair, but its route
-  redrew every net within 2 um of its 167 changed or moved cells (7,780 nets), and
-  nothing times them again. With 15 ps of hold margin in the ECO, hold now meets
-  at every corner.
-- Slew: 1 pin over 320 ps at SS and TT, 327.3 ps at _33538_/B.
-- Port skew at the top: u_maint.operand[5] is 58.4 ps late at SS against 55.5 ps,
-  within the limit at TT and FF. It is scan chain 16's first flop and hangs on a
-  clock repeater of its own 62 um from its leaf buffer.
-- A second timing ECO round (`make top-eco-final`, on signoff's parasitics of the
-  first round's layout) moved that register to a leaf 8.4 um away, buffered the two
-  long channel nets over 300 ps halfway and swapped the pins of one gate. A signoff
-  run of its layout passed setup, slew and port skew, but its route stopped on a
-  pin without an access point (DRT-1231) at a cell that the round had not touched,
-  and the second attempt left 239 router violations, shorts between a new wire and
-  a neighbour in the channel among them. `make signoff` therefore still judges the
-  first round, and the stage now fails on any violation that its route leaves
-  (runs/baboon_adf_r6.rst).
 - IR drop at the top in signoff's analysis: 1.97% and 2.06% at the slices' single
-  nodes, against 1.75%, also with signoff 1.6d on r6. The row is marked 'tool:': the
-  analysis puts each slice's whole current on the middle of the slice's own M5 pin
-  strips (runs/baboon_adf_r3.rst). The project's check-ir stands in.
-- Flat timing fails with the top's setup miss.
-- The functional ECO revision: its layout script was reworked (19 base gates take a
-  keep term in place and count as resized, the header compare sits near the
-  registers) and r6 built its layout from the timing ECO's, but its route, count,
-  proof and signoff run had not finished when this table was written, so it is not
-  judged here. No release run was made.
+  nodes, against 1.75%, on r6 and r7 with signoff 1.6d. The row is marked 'tool:':
+  the analysis puts each slice's whole current on the middle of the slice's own M5
+  pin strips (runs/baboon_adf_r3.rst). The project's check-ir stands in and passes.
+  Under `--release` the open row fails, so the top's release run gives SIGNOFF FAIL
+  on this row alone.
+- The functional ECO revision is not judged: on r7 its route was killed for lack of
+  memory in its last pass, while the base's release run and checks ran beside it,
+  so its count, proof, signoff run, checks, hand-off and release run are still to
+  be made from r7's final base (`make top-eco-rev` and the steps after it in
+  `make signoff`).
+- Hold at FF at the top meets by 0.4 ps (ing1_hdr[43] into the ingress port
+  registers), with no margin left for a later change of the input path.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
   teardown's decode (c+17) than the reference model and the specification's rule
   (c+18). The port traces have no register commands, so grant_seq does not see it.
@@ -194,8 +182,9 @@ To build somewhere other than build/, set `WORK_ROOT`, for example
 only build/.
 
 `make signoff` rebuilds what has changed of both levels to GDS, writes the slice's
-views from the routed slice, and runs the top's post-route timing ECO (`make
-top-eco`, its own stamped stage, flow variant `eco`). It then compares the bump feed
+views from the routed slice, and runs the top's post-route timing ECO in two stamped
+stages: `make top-eco` (flow variant `eco`) and its last round, `make top-eco-final`
+(variant `eco_final`), whose layout is judged. It then compares the bump feed
 points with the top's floorplan (`make bumps-check`), runs `signoff run` on the slice
 and then on the top (whose levels check needs the slice's run), runs the project's
 own checks with `CHECKS_TOP=--require-top`, and collects the hand-off views. It then
@@ -206,16 +195,18 @@ own checks on it (`make checks-eco-rev`) and its hand-off (`make handoff-eco-rev
 failing build step of the base stops it. The signoff runs, the checks and the hand-off
 run even after one of them fails, and make then fails at the end, naming them; a
 verdict of SIGNOFF OPEN exits 0. You read each level's verdict on the last line of
-its run. In run r6 the top took 1 h 50 min from its tree stage to GDS at 12 threads
-(detailed routing 77 minutes), the timing ECO stage 88 minutes, and the top's
-signoff run about 30 minutes at 8 jobs.
+its run. In run r7 the top took 1 h 35 min from synthesis to GDS at 12 threads
+(detailed routing 62 minutes), the timing ECO stage about 70 minutes, its last round
+6 minutes, and the top's signoff run about an hour at 4 jobs, most of it in drc.
+Run no other large job beside a route of the top, which peaks at about 25 GB: on r7
+the ECO revision's route was killed for lack of memory.
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
 
 | File | Source |
 |---|---|
-| LEVEL.gds | ORFS 6_final.gds (the top's of variant `eco`) |
+| LEVEL.gds | ORFS 6_final.gds (the top's of variant `eco_final`) |
 | LEVEL.lef, LEVEL_CORNER.lib | views from 6_final (slow, fast, typ), one session per corner, from the functional SDC without its driving cells |
 | LEVEL.v, LEVEL_synth.v | ORFS 6_final.v and the synthesized 1_2_yosys.v |
 | LEVEL_CORNER.spef | build/signoff/LEVEL/parasitics/ |
@@ -233,8 +224,8 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make top-synth` ... `make top-finish` | the top up to that stage, reading the slice's views |
 | `make top-gp` | the top's global placement on a current floorplan |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/ |
-| `make top-eco` | the top's post-route timing ECO (variant `eco`, flow/baboon_adf/eco.tcl) on the parasitics that signoff extracts from the routed base; signoff, the checks and the hand-off judge its result |
-| `make top-eco-final` | a second round (variant `eco_final`, flow/baboon_adf/eco_final.tcl) on signoff's parasitics of the `eco` layout: late port registers, long wires over 300 ps, setup and hold; not part of `make signoff`, since its route on run r6 left violations |
+| `make top-eco` | the top's post-route timing ECO (variant `eco`, flow/baboon_adf/eco.tcl) on the parasitics that signoff extracts from the routed base |
+| `make top-eco-final` | the last round (variant `eco_final`, flow/baboon_adf/eco_final.tcl) on signoff's parasitics of the `eco` layout: late port registers, drivers and long wires over 315 ps, setup and hold misses; signoff, the checks, the hand-off and the ECO revision take its result |
 | `make bumps`, `make bumps-check` | write or compare signoff/baboon_adf.bumps.toml, the supply bump feed points, from the top's floorplan |
 | `make eco-source`, `make eco-bench` | the functional ECO revision: the patches of eco/ applied to a copy in build/eco, and its bench and goals |
 | `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, the cells it changed (at most 200), and its netlist against the patched RTL |
