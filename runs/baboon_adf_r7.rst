@@ -148,7 +148,7 @@ Without that run the slices counted with no power, so the power figure (7.6 mW)
 and that run's IR drop (0.53% and 0.63%, at the top's own cells) leave the slices
 out and are not results. The slice's run was then made again (SIGNOFF PASS), the
 three pending rows and the flat timing row were removed, and the top was judged by
-``signoff run --release`` from the repository (see below).
+``signoff run --release`` from the repository.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +174,25 @@ three pending rows and the flat timing row were removed, and the top was judged 
    * - cell area
      - 3,853 um2
      - 3,856 um2
+
+Release runs
+------------
+
+Both release runs were made from the repository, so the lock was compared, on
+r7's databases. The slice has no pending row, and the top's run read those of
+``651b754`` (setup, slew, port skew and flat timing removed, the IR row kept):
+
+.. code-block:: text
+
+   SIGNOFF PASS adf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   FAIL  ir  fail drop/VDD: 1.9676 % (at most 1.75), 13.8 mV at u_slice4 (384.372, 120.42) [open: tool: ...]
+             fail drop/VSS: 2.0626 % (at most 1.75), 14.4 mV at u_slice5 (38.58, 301.855) [open: tool: ...]
+   SIGNOFF FAIL baboon_adf (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, rebuilt
+
+Under the release bars an open row fails, so the top's only failure is its IR
+row. Levels, record (runs/signoff.csv unchanged, within its scales), DRC (2,124 s
+at 8 jobs), LVS, gate simulation, mutants and faults pass. The power with the
+slices is 185.3 mW (an estimate, as the SRAMs' power is).
 
 Own checks
 ----------

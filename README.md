@@ -70,7 +70,7 @@ estimates.
 | Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r7 | met |
 | Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r7; patched RTL at `0bb5cc1` | met |
 | DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r7 | met |
-| Power at 1.111 ns, workload | reported | slice 22.2 mW (r4); top 185.3 mW with the slices (estimate) | signoff power, r6 ECO | reported |
+| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r7 release runs | reported |
 | ECO revision | signed off like the base | patches, bench and goals pass (14 of 14 runs). On r7's final base the layout script used 212 spares, added 142 cells, took 19 base gates into a form with one more input and 26 repair cells; its own timing on global-route estimates read +63.1 ps of setup at SS and +48.4 ps of hold at FF at the patched registers. Its route was killed by the kernel for lack of memory in its last pass (1 violation left), so its count, proof, signoff run, checks and hand-off did not run | r7, ECO revision job | open |
 
 ## Status
