@@ -30,9 +30,10 @@ fails only on static IR drop, whose row stays 'tool:' because signoff puts each
 slice's whole current on one node (1.97% and 2.06% there, against 1.75%), while the
 project's IR check, with each slice's current at its via landings, passes at
 0.67% and 0.70%. The ECO revision's layout was built on r7's final base, but its
-route was stopped by the machine running out of memory in its last pass, so the
-ECO revision is not judged here. The table gives what is measured and what is
-still open; every open item stands in signoff/pending with its cause.
+route was killed for lack of memory in its eighth pass, with one violation left,
+so the ECO revision is not judged here. The table gives what is measured and what
+is still open; every open item that signoff judges stands in signoff/pending with
+its cause.
 
 ## Targets against measured results
 
