@@ -17,13 +17,19 @@ gds = "build/baboon_adf/results/asap7/baboon_adf/$variant/6_final.gds"
 
 # The ECO is a script on the base's final routed top (the timing ECO's
 # variant): the clock tree, the ports and pins, the outline and every placed
-# cell stay as they were. Spares change only their connections. A tie cell
-# whose spares are all used is deleted with its net.
+# cell stay as they were, but for the 19 base gates before the window's hold
+# registers and the drained flags, which take the patch's term as one more
+# input (AOI21 to AOI211, NOR2 to NOR3 or OAI22, AND4 to AND5, OAI21 to
+# AOI221), grow and are legalized beside their place. Spares change only
+# their connections; a tie cell whose spares are all used keeps its place.
+# The names are those of the base's synthesis, which make rebuilds exactly at
+# its pinned thread count.
 [frozen]
 start = "build/baboon_adf/results/asap7/baboon_adf/eco_final/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["spare_tie_*"]
-reason = "the ECO frees the tie cell of a group of spares once all ten are used"
+except = ["_31906_", "_31974_", "_32053_", "_32183_", "_32247_", "_32311_", "_32375_", "_32439_", "_32503_", "_32567_",
+  "_32631_", "_32695_", "_32759_", "_32829_", "_32893_", "_32955_", "_36769_", "_37666_", "_37995_"]
+reason = "each of these base gates takes the patch's term as one more input, so it is replaced by the larger form with that input and legalized beside its place"
 
 # The limit of 200 cells added, resized or moved is counted by
 # scripts/checks/eco_count.py (make eco-count), since frozen's figures exist only

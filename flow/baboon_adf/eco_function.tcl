@@ -364,8 +364,9 @@ foreach inst $new_cells {
 puts "eco_function: new cells by master: $new_masters"
 
 # Buffer the register taps whose nets have little slack
-# A long stub from such a net to the patch slows the base path that the net
-# already times (the command registers feed the issue loop).
+# A new load on such a net slows the base path that the net already times
+# (the command registers feed the issue loop); a buffer at the net's driver
+# keeps the load and its stub off that path.
 set tap_slack_limit 150
 set tap_reach [expr { 10 * $units }]
 set patch_cells [dict create]
@@ -589,6 +590,106 @@ for { set attempt 1 } { 1 } { incr attempt } {
   global_route -allow_congestion -verbose
 }
 set detail_route_time [expr { [clock seconds] - $detail_start }]
+
+# Vt swaps on the routed layout
+# Time on extracted parasitics, as the final report does, and swap the
+# driver of each net with a cell pin over ECO_SLEW_TARGET ps to its SLVT
+# flavor, which shares the layout, so that no wire changes. The slices' pins
+# are left out: they read up to 513 ps in this session on run r8's layout,
+# where signoff, with one corner loaded, found none over the limit. On run r8
+# the patch's loads took the QN nets of four job registers to 333-367 ps,
+# which the placement estimates had put at 304-358 ps. Every swap counts as a
+# resized cell, so the swaps stop where the cells changed against the start
+# reach ECO_CELL_LIMIT. A search for the worst setup path crashed OpenROAD
+# in this session after extraction, so setup is not repaired here.
+proc eco_changed_count { masters locations } {
+  set block [ord::get_db_block]
+  set changed 0
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if { ![dict exists $masters $name] } {
+      incr changed
+    } elseif { [dict get $masters $name] ne [[$inst getMaster] getName]
+               || [dict get $locations $name] ne [$inst getLocation] } {
+      incr changed
+    }
+  }
+  foreach name [dict keys $masters] {
+    if { ![dict exists $present $name] } {
+      incr changed
+    }
+  }
+  return $changed
+}
+
+proc eco_swap_slvt { inst } {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] || ![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast]
+       || [[ord::get_db] findMaster $fast] eq "NULL" } {
+    return ""
+  }
+  replace_cell [$inst getName] $fast
+  return $fast
+}
+
+set slew_target [expr { [info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 315 }]
+set cell_limit [expr { [info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 200 }]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+# STA reads the written SPEF over fresh estimates, as in eco_final.tcl
+write_spef $patch_dir/routed.spef
+estimate_parasitics -placement
+read_spef $patch_dir/routed.spef
+report_worst_slack -max
+report_worst_slack -min
+puts "eco_function: [eco_changed_count $masters $locations] cells changed before the Vt swaps, at most $cell_limit"
+
+set swaps 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if { $pin eq "" || $pin eq "NULL" } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if { $driver eq "" || $worst <= $slew_target } {
+    continue
+  }
+  if { [eco_changed_count $masters $locations] >= $cell_limit } {
+    puts [format "eco_function: %s at %.1f ps left, since %d cells have changed" $worst_pin $worst $cell_limit]
+    continue
+  }
+  set before [[$driver getMaster] getName]
+  set fast [eco_swap_slvt $driver]
+  if { $fast eq "" } {
+    puts [format "eco_function: %s at %.1f ps, and its driver %s has no faster flavor" $worst_pin $worst [$driver getName]]
+    continue
+  }
+  incr swaps
+  puts [format "eco_function: %s at %.1f ps, driver %s swapped from %s to %s, now %.1f ps" $worst_pin $worst \
+          [$driver getName] $before $fast [get_property [sta::find_pin $worst_pin] slew_max]]
+}
+
+puts "eco_function: $swaps drivers swapped to SLVT on the routed layout, [eco_changed_count $masters $locations] cells changed in all"
 
 # Fill the rows and connect the supplies again
 filler_placement $::env(FILL_CELLS)

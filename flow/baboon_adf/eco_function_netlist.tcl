@@ -904,51 +904,36 @@ proc eco_build { gates aliases ports register_loads radii } {
 }
 
 # Give the patch's pins on an existing net their own buffer, placed at the
-# net's pin nearest to them, when they lie farther than the reach from every
-# pin of the net
+# net's driver, when any of them lies farther than the reach from it. The
+# driver's end has the least wire resistance ahead of it: on run r8 the start
+# tap sat 0.85 um from the net's far load, at the end of 3 kOhm of wire, and
+# its pin and 4.7 fF more of wire there cost the base path through that net
+# 30.6 ps of setup (+9.4 ps before, -21.2 ps after).
 proc eco_isolate { net patch_cells reach name } {
   set block [ord::get_db_block]
   set own {}
-  set others {}
+  set driver "NULL"
   foreach iterm [$net getITerms] {
     if { [dict exists $patch_cells [[$iterm getInst] getName]] } {
       lappend own $iterm
-    } else {
-      lappend others $iterm
+    } elseif { [$iterm isOutputSignal] } {
+      set driver $iterm
     }
   }
-  if { [llength $own] == 0 || [llength $others] == 0 } {
+  if { [llength $own] == 0 || $driver eq "NULL" } {
     return "NULL"
   }
+  lassign [eco_iterm_location $driver] dx dy
   set farthest 0
   foreach iterm $own {
     lassign [eco_iterm_location $iterm] x y
-    set nearest -1
-    foreach other $others {
-      lassign [eco_iterm_location $other] ox oy
-      set distance [expr { abs($x - $ox) + abs($y - $oy) }]
-      if { $nearest < 0 || $distance < $nearest } {
-        set nearest $distance
-      }
-    }
-    set farthest [expr { max($farthest, $nearest) }]
+    set farthest [expr { max($farthest, abs($x - $dx) + abs($y - $dy)) }]
   }
   if { $farthest <= $reach } {
     return "NULL"
   }
-  lassign [eco_mean_location [lmap iterm $own { eco_iterm_location $iterm }]] centre_x centre_y
-  set site {}
-  set nearest -1
-  foreach other $others {
-    lassign [eco_iterm_location $other] ox oy
-    set distance [expr { abs($centre_x - $ox) + abs($centre_y - $oy) }]
-    if { $nearest < 0 || $distance < $nearest } {
-      set nearest $distance
-      set site [list $ox $oy]
-    }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_function_tap_$name]
-  $buffer setLocation {*}$site
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] eco_function_tap_$name]
+  $buffer setLocation $dx $dy
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block eco_function_tap_net_$name]
   foreach iterm $own {
