@@ -90,7 +90,8 @@ ECO_REV_RTL = $(ECO_SOURCE)/rtl/adf_pkg.sv \
 top-eco-rev: top-eco-final eco-source
 	@status=0; \
 	$(STAMP) check eco_rev $(TOP_STAMP_ARGS) --after eco_final --input flow/baboon_adf/eco_function.tcl \
-	  --input flow/baboon_adf/eco_function_netlist.tcl --input flow/baboon_adf/eco_legalize.tcl $(addprefix --input ,$(ECO_PATCHES)) \
+	  --input flow/baboon_adf/eco_function_netlist.tcl --input flow/baboon_adf/eco_legalize.tcl --input flow/baboon_adf/eco_swaps.tcl \
+	  $(addprefix --input ,$(ECO_PATCHES)) \
 	  $(addprefix --value ,$(ECO_REV_SETTINGS)) $(ECO_REV_RESULTS) || status=$$?; \
 	if [ $$status -eq 1 ]; then \
 	  rm -f $(TOP_WORK)/stamps/eco_rev.json; \
@@ -102,6 +103,8 @@ top-eco-rev: top-eco-final eco-source
 	  $(TOP_FLOW) FLOW_VARIANT=eco_rev $(ECO_REV_SETTINGS) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function; \
 	  grep -q "^eco_function: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_function.log; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_rev run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco_swaps.tcl RUN_LOG_NAME_STEM=6_0_eco_swaps; \
+	  grep -q "^eco_swaps: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_swaps.log; \
 	  $(TOP_FLOW) FLOW_VARIANT=eco_rev do-6_report do-gds; \
 	  $(STAMP) write eco_rev $(TOP_STAMP_ARGS) $(ECO_REV_RESULTS); \
 	elif [ $$status -ne 0 ]; then exit $$status; fi

@@ -591,6 +591,13 @@ for { set attempt 1 } { 1 } { incr attempt } {
 }
 set detail_route_time [expr { [clock seconds] - $detail_start }]
 
+# Fill the rows and connect the supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 # Vt swaps on the routed layout
 # Time on extracted parasitics, as the final report does, and swap the
 # driver of each net with a cell pin over ECO_SLEW_TARGET ps to its SLVT
@@ -600,8 +607,11 @@ set detail_route_time [expr { [clock seconds] - $detail_start }]
 # the patch's loads took the QN nets of four job registers to 333-367 ps,
 # which the placement estimates had put at 304-358 ps. Every swap counts as a
 # resized cell, so the swaps stop where the cells changed against the start
-# reach ECO_CELL_LIMIT. A search for the worst setup path crashed OpenROAD
-# in this session after extraction, so setup is not repaired here.
+# reach ECO_CELL_LIMIT. The extraction drops the router's patches from the
+# wires, which cost run r8's second layout its routing check, so the layout
+# is written before it, the swaps are made here only to be timed and listed,
+# and eco_swaps.tcl applies the list to the written layout in a session of
+# its own.
 proc eco_changed_count { masters locations } {
   set block [ord::get_db_block]
   set changed 0
@@ -609,6 +619,11 @@ proc eco_changed_count { masters locations } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set present $name 1
+    # Filling follows the changed cells and is not counted, as in eco_count.py
+    set master [$inst getMaster]
+    if { [$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP|FILLCELL)} [string toupper [$master getName]]] } {
+      continue
+    }
     if { ![dict exists $masters $name] } {
       incr changed
     } elseif { [dict get $masters $name] ne [[$inst getMaster] getName]
@@ -647,6 +662,7 @@ report_worst_slack -min
 puts "eco_function: [eco_changed_count $masters $locations] cells changed before the Vt swaps, at most $cell_limit"
 
 set swaps 0
+set swap_list [open $::env(RESULTS_DIR)/eco_function_swaps.txt w]
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND CLOCK} } {
     continue
@@ -685,18 +701,13 @@ foreach net [$block getNets] {
     continue
   }
   incr swaps
+  puts $swap_list "[$driver getName] $fast"
   puts [format "eco_function: %s at %.1f ps, driver %s swapped from %s to %s, now %.1f ps" $worst_pin $worst \
           [$driver getName] $before $fast [get_property [sta::find_pin $worst_pin] slew_max]]
 }
 
-puts "eco_function: $swaps drivers swapped to SLVT on the routed layout, [eco_changed_count $masters $locations] cells changed in all"
+close $swap_list
+puts "eco_function: $swaps drivers to swap to SLVT on the routed layout, [eco_changed_count $masters $locations] cells changed in all"
 
-# Fill the rows and connect the supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "eco_function: global route $global_route_time s, detailed route $detail_route_time s, all [expr { [clock seconds] - $start_time }] s"
 puts "eco_function: done"
