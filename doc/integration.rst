@@ -493,6 +493,17 @@ and ``adf_maint`` (80). Its sign-off configuration is
 ``signoff/baboon_adf_eco.toml``, whose ``[frozen]`` table compares the result with
 the base's final database.
 
+The script folds the patch's term into the gate before each changed register
+where it can: 19 base gates take one more input (an AOI21 becomes an AOI211, for
+instance) and are legalized beside their place, and ``[frozen]`` lists them by
+name. A patch input whose net has under 150 ps of setup slack gets a buffer at
+that net's driver. After the route, the script writes the layout, times it on an
+extraction, and lists the drivers of nets with a cell pin over 315 ps, which
+``flow/baboon_adf/eco_swaps.tcl`` then swaps to their SLVT flavor without
+touching a wire, as long as the cells changed against the base stay within 200.
+On run r8 the revision changed 196 cells (173 added, 23 resized) and was proved
+equivalent to the patched RTL, but is not signed off (runs/baboon_adf_eco_r8.rst).
+
 Estimates
 ---------
 

@@ -427,3 +427,25 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - 
      - 212 spares used, 142 added, 19 replaced, 26 repair cells
      - baboon_adf_r7.rst
+   * - top r8, ECO revision, first layout (``bfa87b4``)
+     - ``baboon_adf``
+     - eco_rev 6_final, signoff run stopped in drc
+     - -21.2 ps (u_maint.operand[21])
+     - -57.7 ps, 7 endpoints
+     - met at every corner
+     - 0
+     - 0 (router); routing check passes
+     - die 178,320 um2
+     - 188 cells changed (169 added, 19 resized), proved equivalent; 12 slew pins; frozen placement fails on the 19 grown gates
+     - baboon_adf_eco_r8.rst
+   * - top r8, ECO revision, second layout (``910eb1c``)
+     - ``baboon_adf``
+     - eco_rev 6_final, signoff and release runs
+     - -8.2 ps (u_maint.operand[21])
+     - -8.2 ps, 1 endpoint
+     - +2.2 ps FF, SS and TT met
+     - 0
+     - 0 (router); routing and drc fail (wire patches dropped by the script's extraction)
+     - die 178,320 um2
+     - 196 cells changed (173 added, 23 resized), proved equivalent; 2 slew pins; SIGNOFF FAIL
+     - baboon_adf_eco_r8.rst

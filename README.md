@@ -29,9 +29,13 @@ slew, port skew, the clock checks, DRC, LVS and flat timing; its release run
 fails only on static IR drop, whose row stays 'tool:' because signoff puts each
 slice's whole current on one node (1.97% and 2.06% there, against 1.75%), while the
 project's IR check, with each slice's current at its via landings, passes at
-0.67% and 0.70%. The ECO revision's layout was built on r7's final base, but its
-route was killed for lack of memory in its eighth pass, with one violation left,
-so the ECO revision is not judged here. The table gives what is measured and what
+0.67% and 0.70%. Run r8 built and judged the functional ECO revision on r7's final
+base (runs/baboon_adf_eco_r8.rst): it changes 196 cells against the limit of 200
+and its netlist is proved against the patched RTL, but its second layout missed
+setup by 8.2 ps at one endpoint and slew at two pins, and failed routing and DRC
+because the ECO script's extraction had dropped the router's wire patches. `10a2aa6`
+changes the script for the last of these; a third layout built from it was not
+judged in r8. The table gives what is measured and what
 is still open; every open item that signoff judges stands in signoff/pending with
 its cause.
 
@@ -41,7 +45,8 @@ Figures come from run r7 (runs/baboon_adf_r7.rst): the slice's signoff run in th
 r7 clone and its release run, the top's release run of its last ECO round's layout
 (`signoff run --release` from the repository at `bd1a98b` with the pending rows of
 `651b754`), and the project's checks on that layout, unless a row names run r4
-(runs/baboon_adf_r4.rst) or r6. Figures that
+(runs/baboon_adf_r4.rst) or r6; the ECO revision's rows come from run r8
+(runs/baboon_adf_eco_r8.rst). Figures that
 involve the SRAMs rest on the typical-only fakeram Liberty with a 10% derate and are
 estimates.
 
@@ -72,7 +77,10 @@ estimates.
 | Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r7; patched RTL at `0bb5cc1` | met |
 | DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r7 | met |
 | Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r7 release runs | reported |
-| ECO revision | signed off like the base | patches, bench and goals pass (14 of 14 runs). On r7's final base the layout script used 212 spares, added 142 cells, took 19 base gates into a form with one more input and 26 repair cells; its own timing on global-route estimates read +63.1 ps of setup at SS and +48.4 ps of hold at FF at the patched registers. Its route was killed by the kernel for lack of memory in its last pass (1 violation left), so its count, proof, signoff run, checks and hand-off did not run | r7, ECO revision job | open |
+| ECO revision: cells added, removed, resized or moved | at most 200 | 196 (173 added, 23 resized) | `make eco-count`, r8 second layout | met |
+| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r8 | met |
+| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF FAIL, 24 passed: setup -8.2 ps at SS (u_maint.operand[21], 1 endpoint), 2 slew pins (330.5 ps), routing and DRC (wire patches dropped by the ECO script), 6 gds/wires shapes, no signoff record row; IR open on the 'tool:' row. Hold +2.2 ps at FF; frozen, equiv, bench, gatesim and the rest pass | signoff and release runs, r8 second layout (`910eb1c`) | open |
+| ECO revision: own checks | pass | xreset, scan, clocks, vt (10.8%), util and ir (0.668% / 0.704%) pass; flat setup -8.2 ps fails | `make checks-eco-rev`, r8 second layout | open |
 
 ## Status
 
@@ -85,7 +93,8 @@ trunk), scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS
 also under the release bars), and at the top setup, hold, slew, port skew, the
 clock checks, DRC, LVS, equivalence and flat timing (run r7). The project's own
 checks pass on both routed levels, the IR check among them. The functional ECO
-revision's RTL, model and testbench patches pass its bench.
+revision's RTL, model and testbench patches pass its bench, and its layout's cell
+count (196 of 200) and equivalence proof pass (run r8).
 
 Open, each with its row in signoff/pending where signoff judges it:
 
@@ -95,11 +104,15 @@ Open, each with its row in signoff/pending where signoff judges it:
   pin strips (runs/baboon_adf_r3.rst). The project's check-ir stands in and passes.
   Under `--release` the open row fails, so the top's release run gives SIGNOFF FAIL
   on this row alone.
-- The functional ECO revision is not judged: on r7 its route was killed for lack of
-  memory in its last pass, while the base's release run and checks ran beside it,
-  so its count, proof, signoff run, checks, hand-off and release run are still to
-  be made from r7's final base (`make top-eco-rev` and the steps after it in
-  `make signoff`).
+- The functional ECO revision is not signed off (run r8, runs/baboon_adf_eco_r8.rst).
+  Its second layout misses setup by 8.2 ps where the patch's start tap makes the
+  router draw net7321 of u_maint.command_start's buffer tree again (8.5 to 13.0 fF),
+  and slew at two pins on the QN nets of job bits 8 and 13, each of which now feeds a
+  compare gate near both ports' point registers. Its routing and DRC failed because
+  the ECO script timed its Vt swaps on an extraction that drops the router's patches
+  before it wrote the layout; `10a2aa6` writes the layout first, and no layout built
+  from it has been judged. Its count, proof, signoff run, checks, hand-off and release
+  run are still to be made.
 - Hold at FF at the top meets by 0.4 ps (ing1_hdr[43] into the ingress port
   registers), with no margin left for a later change of the input path.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
@@ -200,7 +213,9 @@ its run. In run r7 the top took 1 h 35 min from synthesis to GDS at 12 threads
 (detailed routing 62 minutes), the timing ECO stage about 70 minutes, its last round
 6 minutes, and the top's signoff run about an hour at 4 jobs, most of it in drc.
 Run no other large job beside a route of the top, which peaks at about 25 GB: on r7
-the ECO revision's route was killed for lack of memory.
+the ECO revision's route was killed for lack of memory. In run r8 the ECO
+revision's route, alone, took 73 to 77 minutes at 12 threads (25.3 GB peak), and its
+signoff run 45 minutes at 7 jobs, most of it in drc.
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
