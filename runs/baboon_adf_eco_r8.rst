@@ -184,8 +184,22 @@ Third layout
 The judging job's last step, ``make handoff-eco-rev``, begins with
 ``make top-eco-rev``, whose stamp found the script changed by ``10a2aa6`` and built
 the ECO revision again, which removed the second layout before its hand-off views
-and its ``--record`` run were written. The third layout was built from ``10a2aa6`` but not judged in this
-run; its route gave the same markers after its first passes as the second's.
+and its ``--record`` run were written. The third layout, from ``10a2aa6``, routed in 84 minutes beside a CI
+run (the same markers as the second's after each pass, 0 after the seventh), and
+its swap step listed and eco_swaps.tcl swapped the same four job registers.
+``make eco-count``: 173 added, 23 resized, 196 in all, PASS; ``make eco-rev-equiv``:
+PASS; ``make handoff-eco-rev`` wrote its 12 views. A signoff run of frozen, slack
+and electrical alone, with this run's pending rows:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed (placement: frozen.except allows 19 changes)
+   OPEN  electrical   slew/func/SS: 2 pins over; worst eco_function_cell_44/B 0.3305 ns, eco_function_cell_39/B 0.3234 ns
+   OPEN  slack        setup/func/SS: -0.008207 ns, u_maint.command_start$_SDFF_PN0_/QN to u_maint.operand[21]$_SDFF_PN0_/D
+   SIGNOFF PARTIAL baboon_adf_eco (not signed off)
+
+Its routing, drc, lvs and the rest were not run, so the routing and drc rows
+still stand on the second layout's figures.
 
 What failed or is unchecked
 ---------------------------
@@ -194,8 +208,10 @@ What failed or is unchecked
   endpoint), slew (2 pins), routing and drc (the dropped patches), gds/wires (6
   shapes, not traced) and the signoff record row; IR stays on its 'tool:' row.
 - ``10a2aa6`` was tried on a copy of the first layout (the swap list, the count
-  limit and a bad line), not in ``make top-eco-rev`` with a judged result.
-- No hand-off views and no ``--record`` figures of the ECO revision were written.
+  limit and a bad line) and built the third layout, whose routing, drc and lvs were
+  not judged.
+- The hand-off views of the ECO revision come from the third layout, which is not
+  signed off; no ``--record`` figures of the ECO revision were written.
 - Next steps: take the start tap from u_maint.command_start's own QN net, so that
   net7321 keeps its wire; buffer job bits 8 and 13 at their registers (4 cells are
   left under the count); then the whole signoff run, the checks, the hand-off, the

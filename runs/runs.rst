@@ -449,3 +449,14 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 196 cells changed (173 added, 23 resized), proved equivalent; 2 slew pins; SIGNOFF FAIL
      - baboon_adf_eco_r8.rst
+   * - top r8, ECO revision, third layout (``10a2aa6``)
+     - ``baboon_adf``
+     - eco_rev 6_final, signoff run of frozen, slack and electrical only
+     - -8.2 ps (u_maint.operand[21])
+     - -8.2 ps, 1 endpoint
+     - not run
+     - 0
+     - 0 (router); routing, drc and lvs not run
+     - die 178,320 um2
+     - 196 cells changed, proved equivalent; 2 slew pins; frozen passes
+     - baboon_adf_eco_r8.rst

@@ -34,8 +34,9 @@ base (runs/baboon_adf_eco_r8.rst): it changes 196 cells against the limit of 200
 and its netlist is proved against the patched RTL, but its second layout missed
 setup by 8.2 ps at one endpoint and slew at two pins, and failed routing and DRC
 because the ECO script's extraction had dropped the router's wire patches. `10a2aa6`
-changes the script for the last of these; a third layout built from it was not
-judged in r8. The table gives what is measured and what
+changes the script for the last of these; the third layout built from it gives the
+same setup and slew, passes frozen, count and proof, and its routing, DRC and LVS
+were not run in r8. The table gives what is measured and what
 is still open; every open item that signoff judges stands in signoff/pending with
 its cause.
 
@@ -110,9 +111,9 @@ Open, each with its row in signoff/pending where signoff judges it:
   and slew at two pins on the QN nets of job bits 8 and 13, each of which now feeds a
   compare gate near both ports' point registers. Its routing and DRC failed because
   the ECO script timed its Vt swaps on an extraction that drops the router's patches
-  before it wrote the layout; `10a2aa6` writes the layout first, and no layout built
-  from it has been judged. Its count, proof, signoff run, checks, hand-off and release
-  run are still to be made.
+  before it wrote the layout; `10a2aa6` writes the layout first. The third layout,
+  built from it, gives the same setup and slew; its routing, DRC, LVS, the rest of
+  its signoff run, its checks and its release run were not run in r8.
 - Hold at FF at the top meets by 0.4 ps (ing1_hdr[43] into the ingress port
   registers), with no margin left for a later change of the input path.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
