@@ -31,6 +31,7 @@ puts "eco_function: [dict size $::eco_registers] cells"
 # that point. No old gate becomes dead. Every register output is a QN pin,
 # so the patch reads the inverted state. Each signal is taken from the net
 # of its buffer tree nearest the point registers that it serves.
+set ::eco_tap_slack_limit 150
 set ::eco_ports [dict create]
 set ::eco_net_ports [dict create]
 set ::eco_net_anchors [dict create]
@@ -367,7 +368,7 @@ puts "eco_function: new cells by master: $new_masters"
 # A new load on such a net slows the base path that the net already times
 # (the command registers feed the issue loop); a buffer at the net's driver
 # keeps the load and its stub off that path.
-set tap_slack_limit 150
+set tap_slack_limit $::eco_tap_slack_limit
 set tap_reach [expr { 10 * $units }]
 set patch_cells [dict create]
 foreach inst [concat $used_spares $new_cells] {
@@ -407,6 +408,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_function: $freed_ties tie cells freed with their last spare"
+
+# Cells changed against the base: added, removed, resized or moved
+proc eco_changed_count { masters locations } {
+  set block [ord::get_db_block]
+  set changed 0
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    # Filling follows the changed cells and is not counted, as in eco_count.py
+    set master [$inst getMaster]
+    if { [$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP|FILLCELL)} [string toupper [$master getName]]] } {
+      continue
+    }
+    if { ![dict exists $masters $name] } {
+      incr changed
+    } elseif { [dict get $masters $name] ne [[$inst getMaster] getName]
+               || [dict get $locations $name] ne [$inst getLocation] } {
+      incr changed
+    }
+  }
+  foreach name [dict keys $masters] {
+    if { ![dict exists $present $name] } {
+      incr changed
+    }
+  }
+  return $changed
+}
 
 # Legalize with every unchanged cell held, so that only new cells move
 eco_legalize $masters
@@ -480,6 +509,57 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_function: repair added $repair_cells cells"
+
+# Buffer the register taps whose slew the patch's stubs raise
+# A job register (SDFHx1) drives its base loads beside it and the drain
+# compares of both ports; on run r8 four such nets routed to 333-374 ps, and
+# two stayed over the limit after an SLVT swap. A buffer at the register
+# takes the stubs. The nets are taken worst first while their estimated slew
+# is over ECO_TAP_SLEW ps, and only while the changed cells stay
+# ECO_TAP_RESERVE under ECO_CELL_LIMIT, which the Vt swaps use.
+estimate_parasitics -placement
+set tap_slew [expr { [info exists ::env(ECO_TAP_SLEW)] ? $::env(ECO_TAP_SLEW) : 250 }]
+set tap_reserve [expr { [info exists ::env(ECO_TAP_RESERVE)] ? $::env(ECO_TAP_RESERVE) : 2 }]
+set cell_limit [expr { [info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 200 }]
+set patch_cells [dict create]
+foreach inst [concat $used_spares $new_cells $replaced] {
+  dict set patch_cells [$inst getName] 1
+}
+set slew_taps {}
+dict for {port net} $::eco_ports {
+  set driver [eco_driver $net]
+  if { ![string match *qn* $port] || $driver eq "NULL" || [string match eco_function_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if { $pin ne "" && $pin ne "NULL" } {
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+  }
+  if { $worst > $tap_slew } {
+    lappend slew_taps [list $port $worst]
+  }
+}
+foreach tap [lsort -real -decreasing -index 1 $slew_taps] {
+  lassign $tap port worst
+  if { [eco_changed_count $masters $locations] + 1 > $cell_limit - $tap_reserve } {
+    puts [format "eco_function: tap %s at %.1f ps left unbuffered, since %d cells have changed" $port $worst \
+            [eco_changed_count $masters $locations]]
+    continue
+  }
+  set net [dict get $::eco_ports $port]
+  set buffer [eco_isolate $net $patch_cells $tap_reach ${port}_slew]
+  if { $buffer ne "NULL" } {
+    lappend new_cells $buffer
+    dict set changed_nets [$net getName] $net
+    puts [format "eco_function: tap %s at %.1f ps (placement estimate) buffered" $port $worst]
+  }
+}
 eco_legalize $masters
 
 # Time the changed registers on placement parasitics
@@ -612,32 +692,6 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 # is written before it, the swaps are made here only to be timed and listed,
 # and eco_swaps.tcl applies the list to the written layout in a session of
 # its own.
-proc eco_changed_count { masters locations } {
-  set block [ord::get_db_block]
-  set changed 0
-  set present [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set present $name 1
-    # Filling follows the changed cells and is not counted, as in eco_count.py
-    set master [$inst getMaster]
-    if { [$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP|FILLCELL)} [string toupper [$master getName]]] } {
-      continue
-    }
-    if { ![dict exists $masters $name] } {
-      incr changed
-    } elseif { [dict get $masters $name] ne [[$inst getMaster] getName]
-               || [dict get $locations $name] ne [$inst getLocation] } {
-      incr changed
-    }
-  }
-  foreach name [dict keys $masters] {
-    if { ![dict exists $present $name] } {
-      incr changed
-    }
-  }
-  return $changed
-}
 
 proc eco_swap_slvt { inst } {
   set master [[$inst getMaster] getName]
@@ -650,7 +704,6 @@ proc eco_swap_slvt { inst } {
 }
 
 set slew_target [expr { [info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 315 }]
-set cell_limit [expr { [info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 200 }]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 # STA reads the written SPEF over fresh estimates, as in eco_final.tcl

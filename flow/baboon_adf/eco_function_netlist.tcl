@@ -54,9 +54,29 @@ proc eco_near_net { net target } {
   }
   set nearest [lindex [lsort -real -index 1 $candidates] 0 1]
   set reach [expr { $nearest + 10 * [[ord::get_db_block] getDbUnitsPerMicron] }]
-  set best [lindex [lsort -integer -index 2 [lsort -real -index 1 [lmap candidate $candidates {
+  set near [lsort -integer -index 2 [lsort -real -index 1 [lmap candidate $candidates {
     if { [lindex $candidate 1] > $reach } { continue }
-    set candidate }]]] 0]
+    set candidate }]]]
+  # Of the nets within reach, take the one nearest the tree's root whose
+  # driver has at least ::eco_tap_slack_limit of setup slack, so that the
+  # patch's stub stays off a critical net; where none has, take the one with
+  # the most slack. On run r8 the walk start's tap took net7321, the root's
+  # 80 um branch on a +9.4 ps path, whose redraw cost 17.6 ps, while the
+  # branch after it, with 166 ps, reached the same gates.
+  set best ""
+  set best_slack ""
+  foreach candidate $near {
+    set driver [eco_driver [lindex $candidate 0]]
+    set slack [expr { $driver eq "NULL" ? 1e9 : [get_property [sta::find_pin [$driver getName]] slack_max] }]
+    if { $slack >= $::eco_tap_slack_limit } {
+      set best $candidate
+      break
+    }
+    if { $best eq "" || $slack > $best_slack } {
+      set best $candidate
+      set best_slack $slack
+    }
+  }
   dict set ::eco_net_anchors [[lindex $best 0] getName] [lindex $best 3]
   return [lindex $best 0]
 }
