@@ -367,8 +367,9 @@ puts "eco_function: new cells by master: $new_masters"
 # Buffer the register taps whose nets have little slack
 # A new load on such a net slows the base path that the net already times
 # (the command registers feed the issue loop); a buffer at the net's driver
-# keeps the load and its stub off that path.
-set tap_slack_limit $::eco_tap_slack_limit
+# keeps the load and its stub off that path. A net with 100 ps or more
+# takes the load and its stub directly, since a buffer is a changed cell.
+set tap_slack_limit 100
 set tap_reach [expr { 10 * $units }]
 set patch_cells [dict create]
 foreach inst [concat $used_spares $new_cells] {
@@ -510,15 +511,115 @@ foreach inst [$block getInsts] {
 }
 puts "eco_function: repair added $repair_cells cells"
 
+eco_legalize $masters
+
+# Time the changed registers on placement parasitics
+estimate_parasitics -placement
+set endpoints [concat [get_pins {u_issue.hold*/D}] [get_pins {u_maint.point*/D}] [get_pins {u_maint.drained*/D}]]
+report_checks -path_delay max -to $endpoints -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -to $endpoints -group_path_count 3
+eco_report_slacks
+report_checks -path_delay min
+report_worst_slack -max
+report_worst_slack -min
+
+# Drop the wires of every net on a changed cell, and of the cells within
+# ECO_HALO um of one, because the router stopped on untouched pins beside
+# changed cells that their old wires left without an access point (DRT-1231).
+# A net of a cell in the halo keeps its wire when its driver has less than
+# ECO_KEEP_SLACK ps of setup slack and no changed cell is on it: on run r8
+# the redraw of such a net (net7321, +9.4 ps, on the walk command's path)
+# cost 17.6 ps. A pin that then has no access point is handled by the
+# route's retry below.
+set halo [expr { round([expr { [info exists ::env(ECO_HALO)] ? $::env(ECO_HALO) : 2 }] * $units) }]
+set keep_slack [expr { [info exists ::env(ECO_KEEP_SLACK)] ? $::env(ECO_KEEP_SLACK) : 50 }]
+proc eco_drop_wires { changed_cells changed_nets halo keep_slack } {
+  set block [ord::get_db_block]
+  set changed_boxes {}
+  dict for {name flag} $changed_cells {
+    set box [[$block findInst $name] getBBox]
+    lappend changed_boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+                                [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+  }
+  set kept [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { ![eco_overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $changed_boxes] } {
+      continue
+    }
+    set own [dict exists $changed_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} || (!$own && [$net getSigType] eq "CLOCK") } {
+        continue
+      }
+      if { !$own } {
+        set on_changed 0
+        foreach other [$net getITerms] {
+          if { [dict exists $changed_cells [[$other getInst] getName]] } {
+            set on_changed 1
+          }
+        }
+        set driver [eco_driver $net]
+        if { !$on_changed && $driver ne "NULL"
+             && [get_property [sta::find_pin [$driver getName]] slack_max] < $keep_slack } {
+          dict set kept [$net getName] 1
+          continue
+        }
+      }
+      dict set changed_nets [$net getName] $net
+    }
+  }
+  set dropped 0
+  dict for {name net} $changed_nets {
+    if { [$net getSigType] eq "CLOCK" } {
+      utl::error FLW 54 "eco_function: clock net $name is on a changed cell"
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  puts "eco_function: [dict size $changed_cells] cells changed, wires of $dropped nets dropped,\
+    [dict size $kept] low-slack nets beside them kept: [lsort [dict keys $kept]]"
+}
+set changed_cells [dict create]
+foreach inst [concat $used_spares $new_cells $replaced] {
+  dict set changed_cells [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $locations $name] ne [$inst getLocation] } {
+    dict set changed_cells $name 1
+  }
+}
+eco_drop_wires $changed_cells $changed_nets $halo $keep_slack
+
+# Route the changed nets
+set route_start [clock seconds]
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_checks -path_delay max -to $endpoints -group_path_count 5
+eco_report_slacks
+report_worst_slack -max
+report_worst_slack -min
+
 # Buffer the register taps whose slew the patch's stubs raise
 # A job register (SDFHx1) drives its base loads beside it and the drain
-# compares of both ports; on run r8 four such nets routed to 333-374 ps, and
-# two stayed over the limit after an SLVT swap. A buffer at the register
-# takes the stubs. The nets are taken worst first while their estimated slew
-# is over ECO_TAP_SLEW ps, and only while the changed cells stay
-# ECO_TAP_RESERVE under ECO_CELL_LIMIT, which the Vt swaps use.
-estimate_parasitics -placement
-set tap_slew [expr { [info exists ::env(ECO_TAP_SLEW)] ? $::env(ECO_TAP_SLEW) : 250 }]
+# compares of both ports. On run r8 four such nets routed to 333-374 ps, two
+# stayed over the limit after an SLVT swap, and the placement estimates
+# ranked them wrongly (up to 404 ps on nets that routed to 246-286 ps), so
+# the nets are judged on the global route's parasitics. Each net over
+# ECO_TAP_SLEW ps gets a buffer at its register, which takes the patch's
+# stubs, worst first and only while the changed cells stay ECO_TAP_RESERVE
+# under ECO_CELL_LIMIT, which the Vt swaps may use. The new cells' nets are
+# dropped with their halo and the global route runs again.
+set tap_slew [expr { [info exists ::env(ECO_TAP_SLEW)] ? $::env(ECO_TAP_SLEW) : 280 }]
 set tap_reserve [expr { [info exists ::env(ECO_TAP_RESERVE)] ? $::env(ECO_TAP_RESERVE) : 2 }]
 set cell_limit [expr { [info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 200 }]
 set patch_cells [dict create]
@@ -541,96 +642,54 @@ dict for {port net} $::eco_ports {
       set worst [expr { max($worst, [get_property $pin slew_max]) }]
     }
   }
+  puts [format "eco_function: tap %s slew %.1f ps on the global route" $port $worst]
   if { $worst > $tap_slew } {
     lappend slew_taps [list $port $worst]
   }
 }
+set slew_buffers {}
 foreach tap [lsort -real -decreasing -index 1 $slew_taps] {
   lassign $tap port worst
-  if { [eco_changed_count $masters $locations] + 1 > $cell_limit - $tap_reserve } {
-    puts [format "eco_function: tap %s at %.1f ps left unbuffered, since %d cells have changed" $port $worst \
-            [eco_changed_count $masters $locations]]
+  set count [eco_changed_count $masters $locations]
+  if { $count + 1 > $cell_limit - $tap_reserve } {
+    puts [format "eco_function: tap %s at %.1f ps left unbuffered, since %d cells have changed" $port $worst $count]
     continue
   }
   set net [dict get $::eco_ports $port]
   set buffer [eco_isolate $net $patch_cells $tap_reach ${port}_slew]
   if { $buffer ne "NULL" } {
     lappend new_cells $buffer
-    dict set changed_nets [$net getName] $net
-    puts [format "eco_function: tap %s at %.1f ps (placement estimate) buffered" $port $worst]
+    lappend slew_buffers $buffer
+    puts [format "eco_function: tap %s at %.1f ps buffered" $port $worst]
   }
 }
-eco_legalize $masters
-
-# Time the changed registers on placement parasitics
-estimate_parasitics -placement
-set endpoints [concat [get_pins {u_issue.hold*/D}] [get_pins {u_maint.point*/D}] [get_pins {u_maint.drained*/D}]]
-report_checks -path_delay max -to $endpoints -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
-report_checks -path_delay min -to $endpoints -group_path_count 3
-eco_report_slacks
-report_checks -path_delay min
-report_worst_slack -max
-report_worst_slack -min
-
-# Drop the wires of every net on a changed cell, and of the cells within
-# ECO_HALO um of one, because the router stopped on untouched pins beside
-# changed cells that their old wires left without an access point (DRT-1231)
-set halo [expr { round([expr { [info exists ::env(ECO_HALO)] ? $::env(ECO_HALO) : 2 }] * $units) }]
-set changed_boxes {}
-set changed_cells [dict create]
-foreach inst [concat $used_spares $new_cells $replaced] {
-  dict set changed_cells [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $locations $name] ne [$inst getLocation] } {
-    dict set changed_cells $name 1
-  }
-}
-dict for {name flag} $changed_cells {
-  set box [[$block findInst $name] getBBox]
-  lappend changed_boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
-                              [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
-}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  if { ![eco_overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $changed_boxes] } {
-    continue
-  }
-  set own [dict exists $changed_cells [$inst getName]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND}
-         && ($own || [$net getSigType] ne "CLOCK") } {
-      dict set changed_nets [$net getName] $net
+if { [llength $slew_buffers] > 0 } {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $masters [$inst getName]] } {
+      dict set before [$inst getName] [$inst getLocation]
     }
   }
-}
-set dropped 0
-dict for {name net} $changed_nets {
-  if { [$net getSigType] eq "CLOCK" } {
-    utl::error FLW 54 "eco_function: clock net $name is on a changed cell"
+  eco_legalize $masters
+  set changed_cells [dict create]
+  set changed_nets [dict create]
+  foreach buffer $slew_buffers {
+    dict set changed_cells [$buffer getName] 1
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr dropped
+  dict for {name location} $before {
+    if { [[$block findInst $name] getLocation] ne $location } {
+      dict set changed_cells $name 1
+    }
   }
+  estimate_parasitics -placement
+  eco_drop_wires $changed_cells $changed_nets $halo $keep_slack
+  global_route -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  report_checks -path_delay max -to $endpoints -group_path_count 5
+  eco_report_slacks
+  report_worst_slack -max
+  report_worst_slack -min
 }
-puts "eco_function: [dict size $changed_cells] cells changed, wires of $dropped nets dropped"
-
-# Route the changed nets
-set route_start [clock seconds]
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose
-estimate_parasitics -global_routing
-report_checks -path_delay max -to $endpoints -group_path_count 5
-eco_report_slacks
-report_worst_slack -max
-report_worst_slack -min
 set global_route_time [expr { [clock seconds] - $route_start }]
 
 # A pin that the router finds without an access point (DRT-1231) has its
