@@ -83,7 +83,7 @@ eco-issue-check: eco-source
 # spare cells first
 TOP_ECO_REV_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco_rev
 ECO_REV_SETTINGS = ECO_SPARE_RADIUS=60 ECO_LATE_RADIUS=10 ECO_HALO=2 ECO_SLEW_TARGET=315 ECO_CELL_LIMIT=200 \
-  ECO_TAP_SLEW=280 ECO_TAP_RESERVE=2 ECO_KEEP_SLACK=50 NUM_CORES=12
+  ECO_TAP_SLEW=280 ECO_TAP_RESERVE=4 ECO_KEEP_SLACK=50 NUM_CORES=12
 ECO_REV_RESULTS = $(addprefix --result $(TOP_ECO_REV_RESULTS)/,1_2_yosys.v 6_final.odb 6_final.gds)
 ECO_REV_RTL = $(ECO_SOURCE)/rtl/adf_pkg.sv \
   $(filter-out %/adf_pkg.sv %/adf_slice.sv $(wildcard $(ECO_SOURCE)/rtl/adf_sram_*.sv),$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))

@@ -614,13 +614,17 @@ report_worst_slack -min
 # compares of both ports. On run r8 four such nets routed to 333-374 ps, two
 # stayed over the limit after an SLVT swap, and the placement estimates
 # ranked them wrongly (up to 404 ps on nets that routed to 246-286 ps), so
-# the nets are judged on the global route's parasitics. Each net over
-# ECO_TAP_SLEW ps gets a buffer at its register, which takes the patch's
-# stubs, worst first and only while the changed cells stay ECO_TAP_RESERVE
-# under ECO_CELL_LIMIT, which the Vt swaps may use. The new cells' nets are
-# dropped with their halo and the global route runs again.
+# the nets are judged on the global route's parasitics. These overstate
+# too (vrd_valid_qn_0's net read 358 ps there, and 246 ps routed on run r8),
+# but put the two worst routed nets of run r8 in their first three. Each net
+# over ECO_TAP_SLEW ps gets a buffer at its register, which takes the
+# patch's stubs, worst first and only while the changed cells stay
+# ECO_TAP_RESERVE under ECO_CELL_LIMIT: an SLVT swap after the route brings
+# a net of up to about 355 ps under the limit, and each costs one cell. The
+# new cells' nets are dropped with their halo and the global route runs
+# again.
 set tap_slew [expr { [info exists ::env(ECO_TAP_SLEW)] ? $::env(ECO_TAP_SLEW) : 280 }]
-set tap_reserve [expr { [info exists ::env(ECO_TAP_RESERVE)] ? $::env(ECO_TAP_RESERVE) : 2 }]
+set tap_reserve [expr { [info exists ::env(ECO_TAP_RESERVE)] ? $::env(ECO_TAP_RESERVE) : 4 }]
 set cell_limit [expr { [info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 200 }]
 set patch_cells [dict create]
 foreach inst [concat $used_spares $new_cells $replaced] {
