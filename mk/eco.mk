@@ -6,7 +6,7 @@
 ECO_SOURCE = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check top-eco-rev eco-rev-equiv eco-count \
+.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check top-eco-rev top-eco-rev-timing eco-rev-equiv eco-count \
 	eco-rev-layout checks-eco-rev
 
 # copy the sources and apply the patches
@@ -106,8 +106,43 @@ top-eco-rev: top-eco-final eco-source
 	  grep -q "^eco_function: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_function.log; \
 	  $(TOP_FLOW) FLOW_VARIANT=eco_rev run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco_swaps.tcl RUN_LOG_NAME_STEM=6_0_eco_swaps; \
 	  grep -q "^eco_swaps: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_swaps.log; \
+	  cp $(TOP_ECO_REV_RESULTS)/6_1_fill.odb $(TOP_ECO_REV_RESULTS)/6_1_function.odb; \
+	  cp $(TOP_ECO_REV_RESULTS)/6_1_fill.sdc $(TOP_ECO_REV_RESULTS)/6_1_function.sdc; \
 	  $(TOP_FLOW) FLOW_VARIANT=eco_rev do-6_report do-gds; \
 	  $(STAMP) write eco_rev $(TOP_STAMP_ARGS) $(ECO_REV_RESULTS); \
+	elif [ $$status -ne 0 ]; then exit $$status; fi
+	$(MAKE) --no-print-directory top-eco-rev-timing
+
+# Setup repair of the ECO revision by Vt swaps on its routed layout
+# (flow/baboon_adf/eco_timing.tcl), a stage of its own after the ECO script.
+# It starts from the ECO script's layout, kept as 6_1_function.odb (a layout
+# built before this stage existed has it made from its 6_1_fill.odb, which
+# nothing else has changed), is given the count of changed cells so far, and
+# times on the last final report's extraction, whose wires a Vt swap leaves
+# as they are.
+ECO_TIMING_SETTINGS = ECO_SETUP_MARGIN=3 ECO_CELL_LIMIT=200 NUM_CORES=4
+
+top-eco-rev-timing:
+	@status=0; \
+	$(STAMP) check eco_rev_timing $(TOP_STAMP_ARGS) --after eco_rev --input flow/baboon_adf/eco_timing.tcl \
+	  $(addprefix --value ,$(ECO_TIMING_SETTINGS)) $(ECO_REV_RESULTS) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  set -e; \
+	  rm -f $(TOP_WORK)/stamps/eco_rev_timing.json; \
+	  test -f $(TOP_ECO_REV_RESULTS)/6_1_function.odb || cp $(TOP_ECO_REV_RESULTS)/6_1_fill.odb $(TOP_ECO_REV_RESULTS)/6_1_function.odb; \
+	  test -f $(TOP_ECO_REV_RESULTS)/6_1_function.sdc || cp $(TOP_ECO_REV_RESULTS)/6_1_fill.sdc $(TOP_ECO_REV_RESULTS)/6_1_function.sdc; \
+	  cp $(TOP_ECO_REV_RESULTS)/6_1_function.odb $(TOP_ECO_REV_RESULTS)/6_1_fill.odb; \
+	  cp $(TOP_ECO_REV_RESULTS)/6_1_function.sdc $(TOP_ECO_REV_RESULTS)/6_1_fill.sdc; \
+	  $(PYTHON) scripts/checks/eco_count.py $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_ECO_REV_RESULTS)/6_1_function.odb \
+	    > $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_timing_count.log; \
+	  changed=$$(sed -n 's/^eco-count: \([0-9]*\) cells changed in all.*/\1/p' \
+	    $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_timing_count.log); \
+	  test -n "$$changed" || { echo "top-eco-rev-timing: eco_count.py gave no count"; exit 1; }; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_rev $(ECO_TIMING_SETTINGS) ECO_CELLS_CHANGED=$$changed \
+	    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing; \
+	  grep -q "^eco_timing: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_timing.log; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_rev do-6_report do-gds; \
+	  $(STAMP) write eco_rev_timing $(TOP_STAMP_ARGS) $(ECO_REV_RESULTS); \
 	elif [ $$status -ne 0 ]; then exit $$status; fi
 
 # the ECO's netlist against the synthesized patched RTL, registers and slices
