@@ -283,12 +283,15 @@ release:
 	done; \
 	if [ -n "$$failed" ]; then echo "release: not released:$$failed"; exit 1; fi
 
-# routed layout pictures for runs/, and the top's VDD drop map from make check-ir
+# routed layout pictures for runs/ (the slice, the top and its ECO revision), and
+# the top's VDD drop map from make check-ir
 pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_DB=$(SLICE_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/adf_slice_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_FINAL_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/baboon_adf_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_ECO_REV_RESULTS)/6_final.odb \
+	  PICTURE_PNG=runs/baboon_adf_eco_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
 	$(PYTHON) scripts/ir_map.py build/checks/ir/VDD.voltage.csv runs/baboon_adf_vdd_drop.png --supply 0.7 \
 	  --limit-pct 1.75 --die $$(tclsh flow/baboon_adf/outline.tcl die $(SLICE_VIEWS)/adf_slice.lef | cut -d' ' -f3-4)
 

@@ -496,13 +496,22 @@ the base's final database.
 The script folds the patch's term into the gate before each changed register
 where it can: 19 base gates take one more input (an AOI21 becomes an AOI211, for
 instance) and are legalized beside their place, and ``[frozen]`` lists them by
-name. A patch input whose net has under 150 ps of setup slack gets a buffer at
-that net's driver. After the route, the script writes the layout, times it on an
-extraction, and lists the drivers of nets with a cell pin over 315 ps, which
+name. Each patch input is taken from the net of its register's buffer tree that
+lies within reach of the patch, nearest the root, with 150 ps of setup slack or
+more where one has; a tapped net with under 100 ps gets a buffer at its driver.
+Around every changed cell the script drops the wires within 2 um for the router,
+but a net with under 50 ps of setup slack that no changed cell touches keeps its
+wire. After the global route, a register tap whose slew reads over 280 ps gets a
+buffer at its register, worst first, while four cells of the limit are left. After
+the detailed route, the script writes the layout, times it on an extraction, and
+lists the drivers of nets with a cell pin over 315 ps, which
 ``flow/baboon_adf/eco_swaps.tcl`` then swaps to their SLVT flavor without
-touching a wire, as long as the cells changed against the base stay within 200.
-On run r8 the revision changed 196 cells (173 added, 23 resized) and was proved
-equivalent to the patched RTL, but is not signed off (runs/baboon_adf_eco_r8.rst).
+touching a wire. A last stage, ``flow/baboon_adf/eco_timing.tcl``
+(``make top-eco-rev-timing``, which ``make top-eco-rev`` runs), swaps cells of
+the worst setup paths to SLVT until the worst setup slack reaches 3 ps, keeping
+the worst hold slack, as long as the cells changed against the base stay within
+200. On run r9 the revision changed 199 cells (177 added, 22 resized) and was
+proved equivalent to the patched RTL (runs/baboon_adf_eco_r9.rst).
 
 Estimates
 ---------

@@ -460,3 +460,25 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 196 cells changed, proved equivalent; 2 slew pins; frozen passes
      - baboon_adf_eco_r8.rst
+   * - top r9, ECO revision, third layout in full (``10a2aa6``)
+     - ``baboon_adf``
+     - eco_rev 6_final (copied to eco_rev_l3), whole signoff run
+     - -8.2 ps (u_maint.operand[21])
+     - -8.2 ps, 1 endpoint
+     - +2.2 ps FF
+     - 0
+     - routing, drc and lvs pass
+     - die 178,320 um2
+     - 196 cells changed; 2 slew pins; SIGNOFF FAIL only on the pending rows that nothing failed under, and open on slack, electrical, ir and record
+     - baboon_adf_eco_r9.rst
+   * - top r9, ECO revision, fourth layout (``d7a6e52``)
+     - ``baboon_adf``
+     - eco_rev 6_final, signoff run with ``--record`` and release run
+     - +7.0 ps (u_maint.command_op[2] to u_issue.hold[13]; -5.9 ps before the setup stage's one swap)
+     - 0
+     - +9.8 SS, +2.8 FF
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 178,320 um2
+     - 199 cells changed (177 added, 22 resized), proved equivalent; SIGNOFF OPEN (29 passed, ir open on its 'tool:' row); release run SIGNOFF FAIL on ir alone
+     - baboon_adf_eco_r9.rst

@@ -26,3 +26,18 @@ baboon_adf,setup_slack_ns,0.016265
 baboon_adf,synth_cells,22269
 baboon_adf,timed_endpoints,17988
 baboon_adf,wire_length_um,349181
+baboon_adf_eco,bench_latency_cycles,10
+baboon_adf_eco,bench_verdict_rate,1.6355
+baboon_adf_eco,cell_area_um2,3879.01
+baboon_adf_eco,core_area_um2,176501
+baboon_adf_eco,die_area_um2,178320
+baboon_adf_eco,excepted_endpoints,1188
+baboon_adf_eco,exceptions,14
+baboon_adf_eco,hold_slack_ns,0.002827
+baboon_adf_eco,max_delays_ns,1.111
+baboon_adf_eco,period_ns,1.111
+baboon_adf_eco,power_mw,185.393
+baboon_adf_eco,setup_slack_ns,0.00703
+baboon_adf_eco,synth_cells,21982
+baboon_adf_eco,timed_endpoints,17988
+baboon_adf_eco,wire_length_um,356933

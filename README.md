@@ -15,7 +15,8 @@ The routed top of run r7 after its last timing ECO round (runs/baboon_adf_r7.rst
 drawn by flow/common/save_picture.tcl with the supply nets hidden: the eight slices
 in rose, the receive packet buffer's quarter in purple, the top's logic between the
 slices at the inner corner of the L, and the slices' clock trunk along the bottom
-band and up the channels. runs/adf_slice_routed.png shows the routed slice, and
+band and up the channels. runs/adf_slice_routed.png shows the routed slice,
+runs/baboon_adf_eco_routed.png the ECO revision's fourth layout (run r9), and
 runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run r7),
 on a scale from 0 to the 1.75% limit.
 
@@ -29,14 +30,13 @@ slew, port skew, the clock checks, DRC, LVS and flat timing; its release run
 fails only on static IR drop, whose row stays 'tool:' because signoff puts each
 slice's whole current on one node (1.97% and 2.06% there, against 1.75%), while the
 project's IR check, with each slice's current at its via landings, passes at
-0.67% and 0.70%. Run r8 built and judged the functional ECO revision on r7's final
-base (runs/baboon_adf_eco_r8.rst): it changes 196 cells against the limit of 200
-and its netlist is proved against the patched RTL, but its second layout missed
-setup by 8.2 ps at one endpoint and slew at two pins, and failed routing and DRC
-because the ECO script's extraction had dropped the router's wire patches. `10a2aa6`
-changes the script for the last of these; the third layout built from it gives the
-same setup and slew, passes frozen, count and proof, and its routing, DRC and LVS
-were not run in r8. The table gives what is measured and what
+0.67% and 0.70%. Run r9 built the functional ECO revision's fourth layout on
+r7's final base with the ECO scripts of `d7a6e52` (runs/baboon_adf_eco_r9.rst): it
+changes 199 cells against the limit of 200, its netlist is proved against the
+patched RTL, and its signoff run gives SIGNOFF OPEN with 29 checks passed and only
+IR open, on the same 'tool:' row as the base; its release run fails on that row
+alone. Runs r8 and r9 (runs/baboon_adf_eco_r8.rst) record the three layouts
+before it and their causes. The table gives what is measured and what
 is still open; every open item that signoff judges stands in signoff/pending with
 its cause.
 
@@ -46,8 +46,8 @@ Figures come from run r7 (runs/baboon_adf_r7.rst): the slice's signoff run in th
 r7 clone and its release run, the top's release run of its last ECO round's layout
 (`signoff run --release` from the repository at `bd1a98b` with the pending rows of
 `651b754`), and the project's checks on that layout, unless a row names run r4
-(runs/baboon_adf_r4.rst) or r6; the ECO revision's rows come from run r8
-(runs/baboon_adf_eco_r8.rst). Figures that
+(runs/baboon_adf_r4.rst) or r6; the ECO revision's rows come from run r9
+(runs/baboon_adf_eco_r9.rst), its fourth layout. Figures that
 involve the SRAMs rest on the typical-only fakeram Liberty with a 10% derate and are
 estimates.
 
@@ -78,10 +78,11 @@ estimates.
 | Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r7; patched RTL at `0bb5cc1` | met |
 | DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r7 | met |
 | Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r7 release runs | reported |
-| ECO revision: cells added, removed, resized or moved | at most 200 | 196 (173 added, 23 resized) | `make eco-count`, r8 second layout | met |
-| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r8 | met |
-| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF FAIL, 24 passed: setup -8.2 ps at SS (u_maint.operand[21], 1 endpoint), 2 slew pins (330.5 ps), routing and DRC (wire patches dropped by the ECO script), 6 gds/wires shapes, no signoff record row; IR open on the 'tool:' row. Hold +2.2 ps at FF; frozen, equiv, bench, gatesim and the rest pass | signoff and release runs, r8 second layout (`910eb1c`) | open |
-| ECO revision: own checks | pass | xreset, scan, clocks, vt (10.8%), util and ir (0.668% / 0.704%) pass; flat setup -8.2 ps fails | `make checks-eco-rev`, r8 second layout | open |
+| ECO revision: cells added, removed, resized or moved | at most 200 | 199 (177 added, 22 resized) | `make eco-count`, r9 fourth layout | met |
+| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes (69 outputs, 4,049 registers) | `make eco-rev-equiv` and signoff equiv, r9 | met |
+| ECO revision: setup, hold and slew | as the base | setup +7.0 ps at SS (u_maint.command_op[2] to u_issue.hold[13]), +159.1 ps at TT; hold +9.8 / +8.8 / +2.8 ps; slew 0 pins over, worst 310.8 ps | signoff and release runs, r9 fourth layout (`d7a6e52`) | met |
+| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF OPEN, 29 checks passed, ir open on its 'tool:' row (1.97% / 2.06% at the slices' single nodes, as the base); release run SIGNOFF FAIL on ir alone, 30 passed, record compared | signoff run with `--record` and release run, r9 fourth layout (`d7a6e52`) | open (pending, 'tool:'), all else met |
+| ECO revision: own checks | pass | xreset, scan (20 chains), flat (setup +7.0 ps SS, hold +2.8 ps FF), clocks (59.8 ps at TT), vt (SLVT 10.9%), util and ir (0.668% / 0.704%) pass | `make checks-eco-rev`, r9 fourth layout | met |
 
 ## Status
 
@@ -94,26 +95,25 @@ trunk), scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS
 also under the release bars), and at the top setup, hold, slew, port skew, the
 clock checks, DRC, LVS, equivalence and flat timing (run r7). The project's own
 checks pass on both routed levels, the IR check among them. The functional ECO
-revision's RTL, model and testbench patches pass its bench, and its layout's cell
-count (196 of 200) and equivalence proof pass (run r8).
+revision's RTL, model and testbench patches pass its bench, and its fourth layout
+(run r9) changes 199 cells of the 200 allowed, is proved against the patched RTL,
+passes every signoff check but IR, under the release bars too, and passes every
+own check; its hand-off views are written from that layout.
 
 Open, each with its row in signoff/pending where signoff judges it:
 
-- IR drop at the top in signoff's analysis: 1.97% and 2.06% at the slices' single
-  nodes, against 1.75%, on r6 and r7 with signoff 1.6d. The row is marked 'tool:':
-  the analysis puts each slice's whole current on the middle of the slice's own M5
-  pin strips (runs/baboon_adf_r3.rst). The project's check-ir stands in and passes.
-  Under `--release` the open row fails, so the top's release run gives SIGNOFF FAIL
-  on this row alone.
-- The functional ECO revision is not signed off (run r8, runs/baboon_adf_eco_r8.rst).
-  Its second layout misses setup by 8.2 ps where the patch's start tap makes the
-  router draw net7321 of u_maint.command_start's buffer tree again (8.5 to 13.0 fF),
-  and slew at two pins on the QN nets of job bits 8 and 13, each of which now feeds a
-  compare gate near both ports' point registers. Its routing and DRC failed because
-  the ECO script timed its Vt swaps on an extraction that drops the router's patches
-  before it wrote the layout; `10a2aa6` writes the layout first. The third layout,
-  built from it, gives the same setup and slew; its routing, DRC, LVS, the rest of
-  its signoff run, its checks and its release run were not run in r8.
+- IR drop at the top in signoff's analysis, in both revisions: 1.97% and 2.06% at
+  the slices' single nodes, against 1.75%, on r6, r7 and r9 with signoff 1.6d. The
+  rows are marked 'tool:': the analysis puts each slice's whole current on the
+  middle of the slice's own M5 pin strips (runs/baboon_adf_r3.rst). The project's
+  check-ir stands in and passes (0.67% / 0.70% on both revisions). Under `--release`
+  the open row fails, so each revision's top release run gives SIGNOFF FAIL on this
+  row alone, and neither revision is signed off.
+- Release 1.0 is not called: the figures come from run r7 (a clean clone whose
+  checkout moved during the run) and run r9 (the ECO revision built in r7's build
+  folder), not from one `make signoff` on a clean clone, which by the stage times
+  of those runs takes about eight hours; and the top gives SIGNOFF PASS in neither
+  revision while the IR row stands.
 - Hold at FF at the top meets by 0.4 ps (ing1_hdr[43] into the ingress port
   registers), with no margin left for a later change of the input path.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
@@ -203,7 +203,8 @@ stages: `make top-eco` (flow variant `eco`) and its last round, `make top-eco-fi
 points with the top's floorplan (`make bumps-check`), runs `signoff run` on the slice
 and then on the top (whose levels check needs the slice's run), runs the project's
 own checks with `CHECKS_TOP=--require-top`, and collects the hand-off views. It then
-builds the ECO revision's top (`make top-eco-rev`, variant `eco_rev`), counts the
+builds the ECO revision's top (`make top-eco-rev`, variant `eco_rev`, whose last
+stage, `make top-eco-rev-timing`, repairs setup by Vt swaps), counts the
 cells that it changed (`make eco-count`, at most 200), proves it against the patched
 RTL (`make eco-rev-equiv`), runs `signoff run` on signoff/baboon_adf_eco.toml, the
 own checks on it (`make checks-eco-rev`) and its hand-off (`make handoff-eco-rev`). A
@@ -216,7 +217,10 @@ its run. In run r7 the top took 1 h 35 min from synthesis to GDS at 12 threads
 Run no other large job beside a route of the top, which peaks at about 25 GB: on r7
 the ECO revision's route was killed for lack of memory. In run r8 the ECO
 revision's route, alone, took 73 to 77 minutes at 12 threads (25.3 GB peak), and its
-signoff run 45 minutes at 7 jobs, most of it in drc.
+signoff run 45 minutes at 7 jobs, most of it in drc. In run r9 its route took 79
+minutes at 12 threads beside a signoff run at 6 jobs (25.2 GB peak), its setup
+stage 9 minutes, and its signoff run about 55 minutes at 7 jobs beside its release
+run.
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
@@ -245,7 +249,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make top-eco-final` | the last round (variant `eco_final`, flow/baboon_adf/eco_final.tcl) on signoff's parasitics of the `eco` layout: late port registers, drivers and long wires over 315 ps, setup and hold misses; signoff, the checks, the hand-off and the ECO revision take its result |
 | `make bumps`, `make bumps-check` | write or compare signoff/baboon_adf.bumps.toml, the supply bump feed points, from the top's floorplan |
 | `make eco-source`, `make eco-bench` | the functional ECO revision: the patches of eco/ applied to a copy in build/eco, and its bench and goals |
-| `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, the cells it changed (at most 200), and its netlist against the patched RTL |
+| `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, with its setup repair stage (`make top-eco-rev-timing`), the cells it changed (at most 200), and its netlist against the patched RTL |
 | `make checks-eco-rev`, `make handoff-eco-rev`, `make handoff-all` | the own checks on the ECO revision (build/checks/eco_rev), its hand-off views (build/handoff/baboon_adf_eco), both revisions' hand-off |
 | `make release` | `signoff run --release` of the slice, the top and the ECO revision, after `make signoff`, each in build/signoff/release/ |
 | `make issue-check`, `make eco-issue-check` | the issue window's bound assertions (tb/adf_issue_check.sv) on the RTL of each revision |
