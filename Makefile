@@ -226,48 +226,15 @@ endef
 
 # Full rebuild and sign-off
 # Only the default build folders are judged, because the signoff
-# configurations name them. The slice's run must pass before the top's,
-# whose levels check reads it. The ECO revision is built and judged after the
-# base. When its layout fails, none of its later steps run, since the copy
-# that its build starts from would be judged in its place.
+# configurations name them. scripts/make_signoff.sh runs the steps side by
+# side where none reads what another writes: the slice's signoff run beside
+# the top's flow, and the base top's judging beside the ECO revision's build
+# and judging. The top's run waits for the slice's, whose result its levels
+# check reads. When the ECO revision's layout fails, none of its later steps
+# run, since the copy that its build starts from would be judged in its place.
 signoff:
 	@[ "$(WORK_ROOT)" = build ] || { echo "signoff: WORK_ROOT must be build, not $(WORK_ROOT)"; exit 1; }
-	@echo "signoff: slice flow to GDS"
-	$(MAKE) --no-print-directory slice-finish
-	@echo "signoff: slice views from the routed slice"
-	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=6_final
-	@echo "signoff: top flow to GDS and its post-route timing ECO rounds"
-	$(MAKE) --no-print-directory top-eco-final
-	@# Judge every level and check even after a failure, and fail at the end
-	@failed=""; \
-	$(MAKE) --no-print-directory bumps-check || failed="$$failed bumps-check"; \
-	echo "signoff: signoff run of the slice"; \
-	signoff run signoff/adf_slice.toml -j $(JOBS) || failed="$$failed slice-signoff"; \
-	echo "signoff: signoff run of the top"; \
-	signoff run signoff/baboon_adf.toml -j $(JOBS) || failed="$$failed top-signoff"; \
-	echo "signoff: the project's own checks"; \
-	$(MAKE) --no-print-directory -k checks CHECKS_TOP=--require-top || failed="$$failed checks"; \
-	echo "signoff: hand-off views"; \
-	$(MAKE) --no-print-directory handoff SLICE_VIEW_SOURCE=6_final || failed="$$failed handoff"; \
-	echo "signoff: ECO revision's top from the timing ECO's"; \
-	if $(MAKE) --no-print-directory top-eco-rev; then \
-	  echo "signoff: cells changed by the ECO"; \
-	  $(MAKE) --no-print-directory eco-count || failed="$$failed eco-count"; \
-	  echo "signoff: ECO revision's netlist against its patched RTL"; \
-	  $(MAKE) --no-print-directory eco-rev-equiv || failed="$$failed eco-rev-equiv"; \
-	  echo "signoff: signoff run of the ECO revision"; \
-	  signoff run signoff/baboon_adf_eco.toml -j $(JOBS) --out build/signoff/baboon_adf_eco \
-	    || failed="$$failed eco-rev-signoff"; \
-	  echo "signoff: the project's own checks on the ECO revision"; \
-	  $(MAKE) --no-print-directory checks-eco-rev || failed="$$failed checks-eco-rev"; \
-	  echo "signoff: hand-off views of the ECO revision"; \
-	  $(MAKE) --no-print-directory handoff-eco-rev || failed="$$failed handoff-eco-rev"; \
-	else \
-	  echo "signoff: the ECO revision's layout failed, so it was not judged"; \
-	  failed="$$failed top-eco-rev"; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: done; each verdict is the last line of its signoff run above"
+	MAKE="$(MAKE)" bash scripts/make_signoff.sh
 
 # Release bars on every configuration, after make signoff. Each run keeps its
 # own folder and log, and every verdict is printed; any but PASS fails.

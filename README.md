@@ -196,22 +196,26 @@ To build somewhere other than build/, set `WORK_ROOT`, for example
 `make slice-place WORK_ROOT=build/trial NUM_CORES=4`. The signoff configurations read
 only build/.
 
-`make signoff` rebuilds what has changed of both levels to GDS, writes the slice's
-views from the routed slice, and runs the top's post-route timing ECO in two stamped
-stages: `make top-eco` (flow variant `eco`) and its last round, `make top-eco-final`
-(variant `eco_final`), whose layout is judged. It then compares the bump feed
-points with the top's floorplan (`make bumps-check`), runs `signoff run` on the slice
-and then on the top (whose levels check needs the slice's run), runs the project's
-own checks with `CHECKS_TOP=--require-top`, and collects the hand-off views. It then
-builds the ECO revision's top (`make top-eco-rev`, variant `eco_rev`, whose last
-stage, `make top-eco-rev-timing`, repairs setup by Vt swaps), counts the
+`make signoff` (scripts/make_signoff.sh) rebuilds what has changed of both levels
+to GDS, writes the slice's views from the routed slice, and runs the top's
+post-route timing ECO in two stamped stages: `make top-eco` (flow variant `eco`) and
+its last round, `make top-eco-final` (variant `eco_final`), whose layout is judged.
+The slice's `signoff run` goes on beside the top's flow, at `SLICE_JOBS` (3) jobs.
+Once the top's last round is done, two branches run side by side. The base branch
+compares the bump feed points with the top's floorplan (`make bumps-check`), runs
+`signoff run` on the top at `TOP_JOBS` (4), whose levels check reads the slice's run,
+the project's own checks with `CHECKS_TOP=--require-top`, and the hand-off views.
+The ECO branch builds the ECO revision's top (`make top-eco-rev`, variant `eco_rev`,
+whose last stage, `make top-eco-rev-timing`, repairs setup by Vt swaps), counts the
 cells that it changed (`make eco-count`, at most 200), proves it against the patched
-RTL (`make eco-rev-equiv`), runs `signoff run` on signoff/baboon_adf_eco.toml, the
-own checks on it (`make checks-eco-rev`) and its hand-off (`make handoff-eco-rev`). A
-failing build step of the base stops it. The signoff runs, the checks and the hand-off
-run even after one of them fails, and make then fails at the end, naming them; a
-verdict of SIGNOFF OPEN exits 0. You read each level's verdict on the last line of
-its run. In run r7 the top took 1 h 35 min from synthesis to GDS at 12 threads
+RTL (`make eco-rev-equiv`), runs `signoff run` on signoff/baboon_adf_eco.toml at
+`ECO_JOBS` (8), the own checks on it (`make checks-eco-rev`) and its hand-off
+(`make handoff-eco-rev`). The two branches share no folder. Each step's output goes
+to a log in build/signoff/logs/, and the console shows when each step started and
+ended. A failing build step stops its branch. The signoff runs, the checks and the
+hand-off run even after one of them fails, and make then fails at the end, naming
+them; a verdict of SIGNOFF OPEN exits 0. Each level's verdict is the last line of
+its log, and the script prints them at the end. In run r7 the top took 1 h 35 min from synthesis to GDS at 12 threads
 (detailed routing 62 minutes), the timing ECO stage about 70 minutes, its last round
 6 minutes, and the top's signoff run about an hour at 4 jobs, most of it in drc.
 Run no other large job beside a route of the top, which peaks at about 25 GB: on r7
