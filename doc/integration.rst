@@ -375,32 +375,37 @@ Revisions and rebuilds
 Base revision
 ~~~~~~~~~~~~~
 
-``make signoff`` rebuilds and judges the base revision from a clean checkout. It
+``make signoff`` rebuilds and judges both revisions from a clean checkout. It
 must run in the default build folder, because the signoff configurations read
-``build/``. It runs these steps:
+``build/``. It runs these steps, side by side where one reads nothing that
+another writes (scripts/make_signoff.sh):
 
 1. the slice from RTL to a routed, filled GDS,
 2. the slice's views from the routed slice,
 3. the top from RTL to GDS, reading those views, and its two timing ECO rounds
-   (``top-eco``, then ``top-eco-final``, whose layout is judged),
-4. the comparison of the committed bump feed points with the floorplan's,
-5. a whole ``signoff run`` of the slice, then of the top, whose levels check reads
-   the slice's run,
-6. the project's own checks with the top required: reset X-state, Vt share,
-   utilization, scan shift, clock slew and flat timing,
-7. the hand-off views,
-8. the ECO revision's top (``make top-eco-rev``), then its cell count against the
-   base (``make eco-count``), its equivalence with the patched RTL
+   (``top-eco``, then ``top-eco-final``, whose layout is judged); beside it, a
+   whole ``signoff run`` of the slice,
+4. two branches side by side. The base branch compares the committed bump feed
+   points with the floorplan's, runs a whole ``signoff run`` of the top, whose
+   levels check reads the slice's run, the project's own checks with the top
+   required (reset X-state, Vt share, utilization, scan shift, clock slew, flat
+   timing and IR), once the ECO revision's route has ended, since that route
+   peaks at about 25 GB, and the hand-off views. The ECO branch builds the ECO
+   revision's top (``make top-eco-rev``), then its cell count against the base
+   (``make eco-count``), its equivalence with the patched RTL
    (``make eco-rev-equiv``), a whole ``signoff run`` of
    ``signoff/baboon_adf_eco.toml``, the own checks on it (``make checks-eco-rev``)
    and its hand-off views (``make handoff-eco-rev``).
 
-A failing build step of the base stops it. Steps 4 to 8 run even after one of them
-fails, and make then fails at the end and names them. When the ECO revision's
-layout fails, none of its later steps run. A verdict of SIGNOFF OPEN exits 0, so
-you read each level's verdict on the last line of its run. In run r2 the base's
-pass took about 2 h 40 min on a machine of 15 cores, with 8 threads for the flows
-and for signoff. The top's flow and its timing ECO now run at 12 threads.
+Each step writes its output to a log in ``build/signoff/logs/``. A failing build
+step stops its branch. The judging steps run even after one of them fails, and
+make then fails at the end and names them. When the ECO revision's layout fails,
+none of its later steps run. A verdict of SIGNOFF OPEN exits 0, so you read each
+level's verdict on the last line of its log, which the script also prints at the
+end. In run r2 the base's pass took about 2 h 40 min on a machine of 15 cores, with
+8 threads for the flows and for signoff. The top's flow and its timing ECO now run
+at 12 threads, the slice's signoff run beside them at 3 jobs, the top's at 4 and
+the ECO revision's at 8.
 
 Hand-off views
 ~~~~~~~~~~~~~~
