@@ -37,6 +37,26 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set locations [$inst getName] [$inst getLocation]
 }
+# Each signal net's pins, so that a net whose pins change while its cells
+# keep their masters and places (repair_timing swaps equivalent inputs, and a
+# removed buffer joins two nets) is found too. On run r10, a swap of B and C
+# of an OA211 left the old wire on the net, which then missed its new pin.
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set net_pins [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    dict set net_pins [$net getName] [eco_net_pins $net]
+  }
+}
 # Buffer each net over the slew limit on its extracted wires right at its
 # driver. repair_design judges its own fix on placement estimates, and in run
 # r3 it left four drivers of slice inputs at up to 348 ps after routing.
@@ -102,8 +122,9 @@ report_worst_slack -min
 source $::env(TOP_FLOW_DIR)/eco_legalize.tcl
 eco_legalize $masters
 
-# Drop the old wires of every net on a new, resized or moved cell, whose pins
-# no longer match them, so that the router draws them again. The router also
+# Drop the old wires of every net on a new, resized or moved cell, and of
+# every net whose pins changed, since they no longer match them, so that the
+# router draws them again. The router also
 # stopped on an untouched pin beside such cells, which its old wires left
 # without an access point (DRT-1231), so the nets of every cell within
 # ECO_HALO um of a changed one are dropped too. Incremental global routing
@@ -156,6 +177,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set pin_changes 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net getSigType] in {POWER GROUND} || [dict exists $changed_nets $name] } {
+    continue
+  }
+  if { ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net] } {
+    dict set changed_nets $name $net
+    incr pin_changes
+  }
+}
+puts "eco: $pin_changes more nets whose pins changed on unchanged cells"
 set dropped 0
 dict for {name net} $changed_nets {
   set wire [$net getWire]
