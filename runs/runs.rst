@@ -482,3 +482,36 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 199 cells changed (177 added, 22 resized), proved equivalent; SIGNOFF OPEN (29 passed, ir open on its 'tool:' row); release run SIGNOFF FAIL on ir alone
      - baboon_adf_eco_r9.rst
+   * - slice r10 (``make signoff``, clean clone of ``9ba9b03``)
+     - ``adf_slice``
+     - 6_final, whole signoff run and release run
+     - +113.9 ps
+     - 0
+     - +18.8 ps FF
+     - 0
+     - 0 judged
+     - die 9,952 um2
+     - 4,993 synthesized; routed netlist the same as r7's
+     - baboon_adf_r10.rst (SIGNOFF PASS, also under --release)
+   * - top r10, routed base (``9ba9b03``)
+     - ``baboon_adf``
+     - 6_final of variant base
+     - -66.7 ps (flow's extraction)
+     - -899 ps
+     - +3.9 ps (signoff's extraction)
+     - 0
+     - 0 (router)
+     - die 178,320 um2
+     - 22,269 synthesized
+     - baboon_adf_r10.rst
+   * - top r10, timing ECO, first attempt (``9ba9b03``)
+     - ``baboon_adf``
+     - 6_final of variant eco; the last round's extraction failed on net7857, open after a pin swap
+     - +25.5 ps (own timing after repair)
+     - 0
+     - +15.0 ps (own timing)
+     - 0
+     - 0 (router), 1 open net
+     - 
+     - 153 cells added, 183 changed or moved
+     - baboon_adf_r10.rst

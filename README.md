@@ -35,7 +35,10 @@ r7's final base with the ECO scripts of `d7a6e52` (runs/baboon_adf_eco_r9.rst): 
 changes 199 cells against the limit of 200, its netlist is proved against the
 patched RTL, and its signoff run gives SIGNOFF OPEN with 29 checks passed and only
 IR open, on the same 'tool:' row as the base; its release run fails on that row
-alone. Runs r8 and r9 (runs/baboon_adf_eco_r8.rst) record the three layouts
+alone. Run r10 (runs/baboon_adf_r10.rst), `make signoff` on a clean clone with its
+steps side by side, rebuilt the slice to SIGNOFF PASS, also under the release bars,
+and found an open net left by the timing ECO after a pin swap, now mended; its top
+was not judged when this was written. Runs r8 and r9 (runs/baboon_adf_eco_r8.rst) record the three layouts
 before it and their causes. The table gives what is measured and what
 is still open; every open item that signoff judges stands in signoff/pending with
 its cause.
@@ -111,9 +114,17 @@ Open, each with its row in signoff/pending where signoff judges it:
   row alone, and neither revision is signed off.
 - Release 1.0 is not called: the figures come from run r7 (a clean clone whose
   checkout moved during the run) and run r9 (the ECO revision built in r7's build
-  folder), not from one `make signoff` on a clean clone, which by the stage times
-  of those runs takes about eight hours; and the top gives SIGNOFF PASS in neither
-  revision while the IR row stands.
+  folder), not from one `make signoff` on a clean clone; and the top gives SIGNOFF
+  PASS in neither revision while the IR row stands. Run r10
+  (runs/baboon_adf_r10.rst) is `make signoff` on a clean clone, with its steps now
+  side by side: the slice passed its signoff and release runs, but the timing ECO
+  left net7857 open after repair_timing swapped two inputs of a cell that it did not
+  otherwise change, so the last round stopped before the top was judged. eco.tcl
+  now drops the wires of every net whose pins changed (`4538477`), and the second
+  attempt's layout extracted whole; its last round, the top's signoff run and the
+  ECO revision's branch had not ended when this was written. On r10 the timing ECO's
+  layout missed setup by 9.7 ps in signoff's extraction, and the last round's repair
+  leaves +0.7 ps on its own timing.
 - Hold at FF at the top meets by 0.4 ps (ing1_hdr[43] into the ingress port
   registers), with no margin left for a later change of the input path.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
@@ -224,7 +235,11 @@ revision's route, alone, took 73 to 77 minutes at 12 threads (25.3 GB peak), and
 signoff run 45 minutes at 7 jobs, most of it in drc. In run r9 its route took 79
 minutes at 12 threads beside a signoff run at 6 jobs (25.2 GB peak), its setup
 stage 9 minutes, and its signoff run about 55 minutes at 7 jobs beside its release
-run.
+run. In run r10, on a clean clone, the slice took 20 minutes and its signoff run 10
+beside the top; the top took 2 h 16 min from synthesis to GDS (detailed routing 97
+minutes, 23.0 GB peak, partly beside a niced CI run) and the timing ECO stage 80
+minutes (its route 66). By these times a whole `make signoff` from a clean clone
+takes about six and a half hours.
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
