@@ -125,7 +125,7 @@ Its own setup slack of +0.74 ps after repair is timed on the extracted wires, wi
 estimates for the four rerouted nets, so it leaves no margin for their route. That
 round compares every net's pins, so its pin swap had its nets dropped.
 
-When this record was written (16:50), the last round's route was running; the
+When this record was written (16:45), the last round's route was running; the
 top's signoff run, the own checks, the hand-off and the ECO revision's branch of
 this run had not started, so this run gives no verdict of the top yet.
 
