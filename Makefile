@@ -24,7 +24,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/baboon_adf/config.mk \
 .PHONY: help ci model traces traces-check bench bench-slice bench-top mutants \
 	coverage coverage-slice coverage-top slice-gp top-gp check-floorplan check-floorplan-faults \
 	early early-slice early-top placed-slice lock clean-slice clean-top \
-	handoff handoff-slice handoff-top handoff-eco-rev handoff-all signoff release pictures top-eco top-eco-final bumps bumps-check
+	handoff handoff-slice handoff-top handoff-eco-rev handoff-all signoff release pictures top-eco top-eco-final top-eco-vt bumps bumps-check
 
 help:
 	@echo "make ci              the landing checks (what .ci/run calls)"
@@ -46,7 +46,8 @@ help:
 	@echo "make handoff-eco-rev the same views of the ECO revision's top in build/handoff/baboon_adf_eco"
 	@echo "make handoff-all     the hand-off views of both revisions"
 	@echo "make top-eco         the top's post-route timing ECO (variant eco)"
-	@echo "make top-eco-final   its last round on signoff's parasitics (variant eco_final), which signoff judges"
+	@echo "make top-eco-final   its last round on signoff's parasitics (variant eco_final)"
+	@echo "make top-eco-vt      SLVT swaps on that round's extracted layout, no wire changed (variant eco_vt), which signoff judges"
 	@echo "make top-eco-rev     the ECO revision's top (variant eco_rev), patched from the timing ECO's last round"
 	@echo "make eco-count       cells added, removed, resized or moved by the ECO revision (at most 200)"
 	@echo "make eco-rev-equiv   the ECO revision's netlist against its patched RTL"
@@ -173,8 +174,8 @@ handoff-slice:
 	@echo "handoff: $$(ls $(SLICE_HANDOFF) | wc -l) files in $(SLICE_HANDOFF)"
 
 handoff-top:
-	$(MAKE) --no-print-directory top-eco-final
-	$(call top_handoff,eco_final,$(TOP_FINAL_RESULTS),$(TOP_HANDOFF),$(TOP_RESULTS)/1_2_yosys.v,build/signoff/baboon_adf)
+	$(MAKE) --no-print-directory top-eco-vt
+	$(call top_handoff,eco_vt,$(TOP_VT_RESULTS),$(TOP_HANDOFF),$(TOP_RESULTS)/1_2_yosys.v,build/signoff/baboon_adf)
 
 # The ECO revision's slice is the base's, whose views serve both revisions
 ECO_REV_HANDOFF = $(HANDOFF)/baboon_adf_eco
@@ -255,7 +256,7 @@ release:
 pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=400 PICTURE_DB=$(SLICE_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/adf_slice_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_FINAL_RESULTS)/6_final.odb \
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_VT_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/baboon_adf_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DB=$(TOP_ECO_REV_RESULTS)/6_final.odb \
 	  PICTURE_PNG=runs/baboon_adf_eco_routed.png openroad -no_init -no_splash -exit flow/common/save_picture.tcl

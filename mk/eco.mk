@@ -88,9 +88,9 @@ ECO_REV_RESULTS = $(addprefix --result $(TOP_ECO_REV_RESULTS)/,1_2_yosys.v 6_fin
 ECO_REV_RTL = $(ECO_SOURCE)/rtl/adf_pkg.sv \
   $(filter-out %/adf_pkg.sv %/adf_slice.sv $(wildcard $(ECO_SOURCE)/rtl/adf_sram_*.sv),$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 
-top-eco-rev: top-eco-final eco-source
+top-eco-rev: top-eco-vt eco-source
 	@status=0; \
-	$(STAMP) check eco_rev $(TOP_STAMP_ARGS) --after eco_final --input flow/baboon_adf/eco_function.tcl \
+	$(STAMP) check eco_rev $(TOP_STAMP_ARGS) --after eco_vt --input flow/baboon_adf/eco_function.tcl \
 	  --input flow/baboon_adf/eco_function_netlist.tcl --input flow/baboon_adf/eco_legalize.tcl --input flow/baboon_adf/eco_swaps.tcl \
 	  $(addprefix --input ,$(ECO_PATCHES)) \
 	  $(addprefix --value ,$(ECO_REV_SETTINGS)) $(ECO_REV_RESULTS) || status=$$?; \
@@ -98,7 +98,7 @@ top-eco-rev: top-eco-final eco-source
 	  rm -f $(TOP_WORK)/stamps/eco_rev.json; \
 	  rm -rf $(TOP_ECO_REV_RESULTS) $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev \
 	    $(TOP_WORK)/reports/asap7/baboon_adf/eco_rev $(TOP_WORK)/objects/asap7/baboon_adf/eco_rev; \
-	  cp -a $(TOP_FINAL_RESULTS) $(TOP_ECO_REV_RESULTS); \
+	  cp -a $(TOP_VT_RESULTS) $(TOP_ECO_REV_RESULTS); \
 	  rm -f $(TOP_ECO_REV_RESULTS)/1_*; \
 	  $(TOP_FLOW) FLOW_VARIANT=eco_rev VERILOG_FILES="$(abspath $(ECO_REV_RTL))" synth; \
 	  $(TOP_FLOW) FLOW_VARIANT=eco_rev $(ECO_REV_SETTINGS) \
@@ -133,7 +133,7 @@ top-eco-rev-timing:
 	  test -f $(TOP_ECO_REV_RESULTS)/6_1_function.sdc || cp $(TOP_ECO_REV_RESULTS)/6_1_fill.sdc $(TOP_ECO_REV_RESULTS)/6_1_function.sdc; \
 	  cp $(TOP_ECO_REV_RESULTS)/6_1_function.odb $(TOP_ECO_REV_RESULTS)/6_1_fill.odb; \
 	  cp $(TOP_ECO_REV_RESULTS)/6_1_function.sdc $(TOP_ECO_REV_RESULTS)/6_1_fill.sdc; \
-	  $(PYTHON) scripts/checks/eco_count.py $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_ECO_REV_RESULTS)/6_1_function.odb \
+	  $(PYTHON) scripts/checks/eco_count.py $(TOP_VT_RESULTS)/6_final.odb $(TOP_ECO_REV_RESULTS)/6_1_function.odb \
 	    > $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_timing_count.log; \
 	  changed=$$(sed -n 's/^eco-count: \([0-9]*\) cells changed in all.*/\1/p' \
 	    $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_timing_count.log); \
@@ -159,7 +159,7 @@ eco-rev-equiv: top-eco-rev
 # cells that the ECO revision adds, removes, resizes or moves against the
 # timing ECO's top that it starts from, at most 200
 eco-count: top-eco-rev
-	$(PYTHON) scripts/checks/eco_count.py $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_ECO_REV_RESULTS)/6_final.odb
+	$(PYTHON) scripts/checks/eco_count.py $(TOP_VT_RESULTS)/6_final.odb $(TOP_ECO_REV_RESULTS)/6_final.odb
 
 # Project checks on the ECO revision
 # top-eco-rev copies the timing ECO's results, 6_final.odb included, before it

@@ -191,3 +191,39 @@ top-eco-final: top-eco
 	elif [ $$status -ne 0 ]; then \
 	  exit $$status; \
 	fi
+
+# Threshold-voltage round of the top, in flow variant eco_vt: eco_vt.tcl times
+# the last round's routed layout on signoff's parasitics of that layout and
+# swaps cells on paths under ECO_VT_MARGIN ps of setup slack to their SLVT
+# flavor, which keeps every wire, so the layout is not routed again and
+# signoff extracts the same wires. On run r10 the last round's route of four
+# nets took 1.7 ps, and signoff read -1.0 ps at u_maint.operand[16]; one swap
+# gave +5.1 ps on that extraction. Each swap is timed before the next, with
+# the new cell's pin loads; the timing here read r10's layout as signoff did
+# (-1.00 ps), and the margin of 5 ps is kept for a difference between the two.
+# A swap that lowers the hold slack through the cell to under 5 ps is undone.
+# signoff, the checks, the hand-off and the ECO revision take its result.
+TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco_vt
+TOP_VT_SPEF = build/signoff/baboon_adf.vt_round/parasitics
+ECO_VT_SETTINGS = ECO_VT_MARGIN=5 ECO_VT_HOLD_FLOOR=5 ECO_VT_LIMIT=100 NUM_CORES=4
+ECO_VT_RESULTS = $(addprefix --result $(TOP_VT_RESULTS)/,6_final.odb 6_final.gds)
+
+top-eco-vt: top-eco-final
+	@status=0; \
+	$(STAMP) check eco_vt $(TOP_STAMP_ARGS) --after eco_final --input flow/baboon_adf/eco_vt.tcl \
+	  $(addprefix --value ,$(ECO_VT_SETTINGS)) $(ECO_VT_RESULTS) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  rm -f $(TOP_WORK)/stamps/eco_vt.json; \
+	  rm -rf $(TOP_VT_RESULTS) $(TOP_WORK)/logs/asap7/baboon_adf/eco_vt $(TOP_WORK)/reports/asap7/baboon_adf/eco_vt; \
+	  signoff run signoff/baboon_adf.toml --only parasitics -D variant=eco_final -j $(JOBS) \
+	    --out build/signoff/baboon_adf.vt_round; \
+	  test -f $(TOP_VT_SPEF)/SS.spef -a -f $(TOP_VT_SPEF)/FF.spef; \
+	  cp -a $(TOP_FINAL_RESULTS) $(TOP_VT_RESULTS); \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_vt ECO_SPEF_DIR=$(abspath $(TOP_VT_SPEF)) $(ECO_VT_SETTINGS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt; \
+	  grep -q "^eco_vt: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco_vt/6_0_eco_vt.log; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_vt do-6_report do-gds; \
+	  $(STAMP) write eco_vt $(TOP_STAMP_ARGS) $(ECO_VT_RESULTS); \
+	elif [ $$status -ne 0 ]; then \
+	  exit $$status; \
+	fi

@@ -57,7 +57,7 @@ step "slice views from the routed slice" $LOGS/slice_flow.log $SUBMAKE slice-vie
 # 2. the top's flow beside the slice's signoff run
 step "signoff run of the slice" $LOGS/adf_slice.log signoff run signoff/adf_slice.toml -j "$SLICE_JOBS" &
 slice_run=$!
-step "top flow to GDS and its timing ECO rounds" $LOGS/top_flow.log $SUBMAKE top-eco-final
+step "top flow to GDS and its timing ECO rounds" $LOGS/top_flow.log $SUBMAKE top-eco-vt
 top_flow=$?
 wait $slice_run
 slice_status=$?

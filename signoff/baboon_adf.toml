@@ -3,11 +3,11 @@ include = ["signoff/baboon_adf.limits.toml", "signoff/baboon_adf.bumps.toml"]
 design = "designs/baboon_adf.json"
 patience = 4
 
-# The layout judged is the post-route timing ECO's last round (variant
-# eco_final). CI judges
+# The layout judged is the post-route timing ECO's threshold-voltage round
+# (variant eco_vt), after its last round (eco_final). CI judges
 # the placed base with -D variant=base -D stage=3_place.
 [vars]
-variant = "eco_final"
+variant = "eco_vt"
 stage = "6_final"
 
 [files]

@@ -25,7 +25,7 @@ gds = "build/baboon_adf/results/asap7/baboon_adf/$variant/6_final.gds"
 # The names are those of the base's synthesis, which make rebuilds exactly at
 # its pinned thread count.
 [frozen]
-start = "build/baboon_adf/results/asap7/baboon_adf/eco_final/6_final.odb"
+start = "build/baboon_adf/results/asap7/baboon_adf/eco_vt/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 except = ["_31906_", "_31974_", "_32053_", "_32183_", "_32247_", "_32311_", "_32375_", "_32439_", "_32503_", "_32567_",
   "_32631_", "_32695_", "_32759_", "_32829_", "_32893_", "_32955_", "_36769_", "_37666_", "_37995_"]

@@ -22,11 +22,11 @@ def say(check, text):
     print(f"{check}: {text}", flush=True)
 
 
-# The top's post-route timing ECO rounds (flow variants eco, then eco_final)
+# The top's post-route timing ECO rounds (flow variants eco, eco_final, then eco_vt)
 # follow its base flow.
 # CHECKS_TOP_VARIANTS replaces the top's list (eco_rev for the ECO revision),
 # and an empty list finds no top database at all.
-VARIANTS = {"adf_slice": ["base"], "baboon_adf": ["eco_final", "eco", "base"]}
+VARIANTS = {"adf_slice": ["base"], "baboon_adf": ["eco_vt", "eco_final", "eco", "base"]}
 if "CHECKS_TOP_VARIANTS" in os.environ:
     VARIANTS["baboon_adf"] = os.environ["CHECKS_TOP_VARIANTS"].split()
 
