@@ -382,9 +382,10 @@ another writes (scripts/make_signoff.sh):
 
 1. the slice from RTL to a routed, filled GDS,
 2. the slice's views from the routed slice,
-3. the top from RTL to GDS, reading those views, and its two timing ECO rounds
-   (``top-eco``, then ``top-eco-final``, whose layout is judged); beside it, a
-   whole ``signoff run`` of the slice,
+3. the top from RTL to GDS, reading those views, its two timing ECO rounds
+   (``top-eco``, then ``top-eco-final``) and its threshold-voltage round
+   (``top-eco-vt``, whose layout is judged); beside it, a whole ``signoff run``
+   of the slice,
 4. two branches side by side. The base branch compares the committed bump feed
    points with the floorplan's, runs a whole ``signoff run`` of the top, whose
    levels check reads the slice's run, the project's own checks with the top
@@ -480,9 +481,23 @@ pins changed:
 When no wire was dropped, the layout is not routed again. Otherwise a pin that the
 router finds without an access point (DRT-1231) has its cell's nets dropped too,
 and the route runs again, and the stage fails when the route leaves any violation.
-Its result is the top's final layout: signoff, the checks, the hand-off and the ECO
-revision take it. On run r7 the round swapped two drivers of u_slice4's inputs and
-drew no wire (runs/baboon_adf_r7.rst).
+On run r7 the round swapped two drivers of u_slice4's inputs and drew no wire
+(runs/baboon_adf_r7.rst).
+
+``make top-eco-vt`` is the threshold-voltage round, in the flow variant
+``eco_vt``, on the parasitics that signoff extracts from the ``eco_final``
+layout. It takes the path with the least setup slack under 5 ps, swaps the logic
+cell with the largest delay on it to its SLVT flavor, times again, and goes on
+until no path is under 5 ps, or no cell is left to swap on the worst one, or 100
+swaps are made. Clock-tree cells, registers, the slices and the spares are not
+swapped. A swap that does not raise its path's slack, or that lowers the hold
+slack through the cell to under 5 ps, is undone. The flavors of a cell have the
+same layout, so no wire changes, nothing is routed again, and signoff extracts
+the same wires that the round timed. Its result is the top's final layout:
+signoff, the checks, the hand-off and the ECO revision take it. On run r10 the
+last round's route left -1.0 ps at ``u_maint.operand[16]``; this round swapped
+one buffer (``wire7772``) and read +5.07 ps on the same extraction
+(runs/baboon_adf_r10.rst).
 
 Functional ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,7 +508,7 @@ copy, so the base revision rebuilds unchanged. Its make targets are ``eco-source
 ``eco-count``, ``eco-rev-equiv``, ``checks-eco-rev`` and ``handoff-eco-rev`` for the
 layout. ``top-eco-rev`` synthesizes the patched RTL into the flow variant
 ``eco_rev`` and runs ``flow/baboon_adf/eco_function.tcl`` on a copy of the timing
-ECO's last round (``eco_final``), taking gates from the spare cells beside ``adf_issue`` (200)
+ECO's threshold-voltage round (``eco_vt``), taking gates from the spare cells beside ``adf_issue`` (200)
 and ``adf_maint`` (80). Its sign-off configuration is
 ``signoff/baboon_adf_eco.toml``, whose ``[frozen]`` table compares the result with
 the base's final database.

@@ -118,39 +118,48 @@ top-route: top-cts
 top-finish: top-route
 	@$(call flow_stage,TOP,finish,route)
 
+# eco_round: a stamped post-route round of the top on signoff's parasitics of
+# the layout before it. $(1) stage and flow variant, $(2) the stage before it,
+# $(3) its inputs besides its script, $(4) its settings, $(5) the variant that
+# signoff extracts, $(6) the folder of that extraction under build/signoff,
+# $(7) the results copied as the round's start. The round's script is
+# flow/baboon_adf/$(1).tcl, which ends its log with "$(1): done"; the flow's
+# final report and GDS follow it.
+define eco_round
+status=0; \
+$(STAMP) check $(1) $(TOP_STAMP_ARGS) --after $(2) $(addprefix --input ,flow/baboon_adf/$(1).tcl $(3)) \
+  $(addprefix --value ,$(4)) $(addprefix --result $(TOP_WORK)/results/asap7/baboon_adf/$(1)/,6_final.odb 6_final.gds) \
+  || status=$$?; \
+if [ $$status -eq 1 ]; then \
+  rm -f $(TOP_WORK)/stamps/$(1).json; \
+  rm -rf $(TOP_WORK)/results/asap7/baboon_adf/$(1) $(TOP_WORK)/logs/asap7/baboon_adf/$(1) $(TOP_WORK)/reports/asap7/baboon_adf/$(1); \
+  signoff run signoff/baboon_adf.toml --only parasitics -D variant=$(5) -j $(JOBS) --out build/signoff/$(6); \
+  test -f build/signoff/$(6)/parasitics/SS.spef -a -f build/signoff/$(6)/parasitics/FF.spef; \
+  cp -a $(7) $(TOP_WORK)/results/asap7/baboon_adf/$(1); \
+  $(TOP_FLOW) FLOW_VARIANT=$(1) ECO_SPEF_DIR=$(abspath build/signoff/$(6)/parasitics) $(4) \
+    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/$(1).tcl RUN_LOG_NAME_STEM=6_0_$(1); \
+  grep -q "^$(1): done" $(TOP_WORK)/logs/asap7/baboon_adf/$(1)/6_0_$(1).log; \
+  $(TOP_FLOW) FLOW_VARIANT=$(1) do-6_report do-gds; \
+  $(STAMP) write $(1) $(TOP_STAMP_ARGS) $(addprefix --result $(TOP_WORK)/results/asap7/baboon_adf/$(1)/,6_final.odb 6_final.gds); \
+elif [ $$status -ne 0 ]; then \
+  exit $$status; \
+fi
+endef
+
 # Post-route timing ECO of the top, in flow variant eco: eco.tcl repairs a copy
 # of the routed base on the parasitics that signoff extracts from it, routes
 # the changes, and the flow's final report and GDS follow. Its last round
 # (top-eco-final) follows.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco
-TOP_ECO_SPEF = build/signoff/baboon_adf.pre_eco/parasitics
 # Run r4's ECO read +5.0 ps of hold at FF after repair and signoff -4.3 ps on
 # the rerouted nets, so hold repair keeps 15 ps; its four slew misses lay on
 # such nets too, so repair_design keeps the flow's slew margin. Run r6's ECO
 # read +10.9 ps of setup after repair and signoff -3.3 ps once the halo's nets
 # were routed again (14 ps lost), so setup repair keeps 25 ps.
 ECO_SETTINGS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_HOLD_SETUP_MARGIN=25 ECO_SLEW_MARGIN=20 ECO_HALO=2 NUM_CORES=12
-ECO_RESULTS = $(addprefix --result $(TOP_ECO_RESULTS)/,6_final.odb 6_final.gds)
 
 top-eco: top-finish
-	@status=0; \
-	$(STAMP) check eco $(TOP_STAMP_ARGS) --after finish --input flow/baboon_adf/eco.tcl --input flow/baboon_adf/eco_legalize.tcl \
-	  $(addprefix --value ,$(ECO_SETTINGS)) $(ECO_RESULTS) || status=$$?; \
-	if [ $$status -eq 1 ]; then \
-	  rm -f $(TOP_WORK)/stamps/eco.json; \
-	  rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/baboon_adf/eco $(TOP_WORK)/reports/asap7/baboon_adf/eco; \
-	  signoff run signoff/baboon_adf.toml --only parasitics -D variant=base -j $(JOBS) \
-	    --out build/signoff/baboon_adf.pre_eco; \
-	  test -f $(TOP_ECO_SPEF)/SS.spef -a -f $(TOP_ECO_SPEF)/FF.spef; \
-	  cp -a $(TOP_RESULTS_PATH) $(TOP_ECO_RESULTS); \
-	  $(TOP_FLOW) FLOW_VARIANT=eco ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) $(ECO_SETTINGS) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
-	  grep -q "^eco: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco/6_0_eco.log; \
-	  $(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds; \
-	  $(STAMP) write eco $(TOP_STAMP_ARGS) $(ECO_RESULTS); \
-	elif [ $$status -ne 0 ]; then \
-	  exit $$status; \
-	fi
+	@$(call eco_round,eco,finish,flow/baboon_adf/eco_legalize.tcl,$(ECO_SETTINGS),base,baboon_adf.pre_eco,$(TOP_RESULTS_PATH))
 
 # Final timing ECO round of the top, in flow variant eco_final:
 # eco_final.tcl changes a copy of the timing ECO's routed layout only where
@@ -158,10 +167,8 @@ top-eco: top-finish
 # long wire over the slew target, setup and hold), and routes only the nets
 # whose pins changed. On run r7 the first round's route left two drivers of
 # slice inputs over the slew limit, which this round swaps to SLVT without
-# drawing a wire. signoff, the checks, the hand-off and the ECO revision take
-# its result.
+# drawing a wire. The threshold-voltage round (top-eco-vt) takes its result.
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco_final
-TOP_FINAL_SPEF = build/signoff/baboon_adf.eco_round/parasitics
 # The port skew limit is 5% of the period (55.5 ps); signoff read 58.4 ps
 # where this session's late arrivals read 60.3, so 45 ps leaves margin. The
 # slew target is 5 ps under the 320 ps limit, since this round times the same
@@ -170,27 +177,9 @@ TOP_FINAL_SPEF = build/signoff/baboon_adf.eco_round/parasitics
 # signoff and every new cell redraws wires.
 ECO_FINAL_SETTINGS = ECO_PORT_SKEW=45 ECO_CLOCK_REACH=25 ECO_SLEW_TARGET=315 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
   ECO_HOLD_SETUP_MARGIN=15 NUM_CORES=12
-ECO_FINAL_RESULTS = $(addprefix --result $(TOP_FINAL_RESULTS)/,6_final.odb 6_final.gds)
 
 top-eco-final: top-eco
-	@status=0; \
-	$(STAMP) check eco_final $(TOP_STAMP_ARGS) --after eco --input flow/baboon_adf/eco_final.tcl --input flow/baboon_adf/eco_legalize.tcl \
-	  --input flow/baboon_adf/grid_vias.tcl $(addprefix --value ,$(ECO_FINAL_SETTINGS)) $(ECO_FINAL_RESULTS) || status=$$?; \
-	if [ $$status -eq 1 ]; then \
-	  rm -f $(TOP_WORK)/stamps/eco_final.json; \
-	  rm -rf $(TOP_FINAL_RESULTS) $(TOP_WORK)/logs/asap7/baboon_adf/eco_final $(TOP_WORK)/reports/asap7/baboon_adf/eco_final; \
-	  signoff run signoff/baboon_adf.toml --only parasitics -D variant=eco -j $(JOBS) \
-	    --out build/signoff/baboon_adf.eco_round; \
-	  test -f $(TOP_FINAL_SPEF)/SS.spef -a -f $(TOP_FINAL_SPEF)/FF.spef; \
-	  cp -a $(TOP_ECO_RESULTS) $(TOP_FINAL_RESULTS); \
-	  $(TOP_FLOW) FLOW_VARIANT=eco_final ECO_SPEF_DIR=$(abspath $(TOP_FINAL_SPEF)) $(ECO_FINAL_SETTINGS) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final; \
-	  grep -q "^eco_final: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco_final/6_0_eco_final.log; \
-	  $(TOP_FLOW) FLOW_VARIANT=eco_final do-6_report do-gds; \
-	  $(STAMP) write eco_final $(TOP_STAMP_ARGS) $(ECO_FINAL_RESULTS); \
-	elif [ $$status -ne 0 ]; then \
-	  exit $$status; \
-	fi
+	@$(call eco_round,eco_final,eco,flow/baboon_adf/eco_legalize.tcl flow/baboon_adf/grid_vias.tcl,$(ECO_FINAL_SETTINGS),eco,baboon_adf.eco_round,$(TOP_ECO_RESULTS))
 
 # Threshold-voltage round of the top, in flow variant eco_vt: eco_vt.tcl times
 # the last round's routed layout on signoff's parasitics of that layout and
@@ -204,26 +193,7 @@ top-eco-final: top-eco
 # A swap that lowers the hold slack through the cell to under 5 ps is undone.
 # signoff, the checks, the hand-off and the ECO revision take its result.
 TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco_vt
-TOP_VT_SPEF = build/signoff/baboon_adf.vt_round/parasitics
 ECO_VT_SETTINGS = ECO_VT_MARGIN=5 ECO_VT_HOLD_FLOOR=5 ECO_VT_LIMIT=100 NUM_CORES=4
-ECO_VT_RESULTS = $(addprefix --result $(TOP_VT_RESULTS)/,6_final.odb 6_final.gds)
 
 top-eco-vt: top-eco-final
-	@status=0; \
-	$(STAMP) check eco_vt $(TOP_STAMP_ARGS) --after eco_final --input flow/baboon_adf/eco_vt.tcl \
-	  $(addprefix --value ,$(ECO_VT_SETTINGS)) $(ECO_VT_RESULTS) || status=$$?; \
-	if [ $$status -eq 1 ]; then \
-	  rm -f $(TOP_WORK)/stamps/eco_vt.json; \
-	  rm -rf $(TOP_VT_RESULTS) $(TOP_WORK)/logs/asap7/baboon_adf/eco_vt $(TOP_WORK)/reports/asap7/baboon_adf/eco_vt; \
-	  signoff run signoff/baboon_adf.toml --only parasitics -D variant=eco_final -j $(JOBS) \
-	    --out build/signoff/baboon_adf.vt_round; \
-	  test -f $(TOP_VT_SPEF)/SS.spef -a -f $(TOP_VT_SPEF)/FF.spef; \
-	  cp -a $(TOP_FINAL_RESULTS) $(TOP_VT_RESULTS); \
-	  $(TOP_FLOW) FLOW_VARIANT=eco_vt ECO_SPEF_DIR=$(abspath $(TOP_VT_SPEF)) $(ECO_VT_SETTINGS) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt; \
-	  grep -q "^eco_vt: done" $(TOP_WORK)/logs/asap7/baboon_adf/eco_vt/6_0_eco_vt.log; \
-	  $(TOP_FLOW) FLOW_VARIANT=eco_vt do-6_report do-gds; \
-	  $(STAMP) write eco_vt $(TOP_STAMP_ARGS) $(ECO_VT_RESULTS); \
-	elif [ $$status -ne 0 ]; then \
-	  exit $$status; \
-	fi
+	@$(call eco_round,eco_vt,eco_final,,$(ECO_VT_SETTINGS),eco_final,baboon_adf.vt_round,$(TOP_FINAL_RESULTS))

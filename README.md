@@ -210,7 +210,8 @@ only build/.
 `make signoff` (scripts/make_signoff.sh) rebuilds what has changed of both levels
 to GDS, writes the slice's views from the routed slice, and runs the top's
 post-route timing ECO in two stamped stages: `make top-eco` (flow variant `eco`) and
-its last round, `make top-eco-final` (variant `eco_final`), whose layout is judged.
+its last round, `make top-eco-final` (variant `eco_final`), and then a
+threshold-voltage round, `make top-eco-vt` (variant `eco_vt`), whose layout is judged.
 The slice's `signoff run` goes on beside the top's flow, at `SLICE_JOBS` (3) jobs.
 Once the top's last round is done, two branches run side by side. The base branch
 compares the bump feed points with the top's floorplan (`make bumps-check`), runs
@@ -246,7 +247,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 
 | File | Source |
 |---|---|
-| LEVEL.gds | ORFS 6_final.gds (the top's of variant `eco_final`) |
+| LEVEL.gds | ORFS 6_final.gds (the top's of variant `eco_vt`) |
 | LEVEL.lef, LEVEL_CORNER.lib | views from 6_final (slow, fast, typ), one session per corner, from the functional SDC without its driving cells |
 | LEVEL.v, LEVEL_synth.v | ORFS 6_final.v and the synthesized 1_2_yosys.v |
 | LEVEL_CORNER.spef | build/signoff/LEVEL/parasitics/ |
@@ -265,7 +266,8 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make top-gp` | the top's global placement on a current floorplan |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/ |
 | `make top-eco` | the top's post-route timing ECO (variant `eco`, flow/baboon_adf/eco.tcl) on the parasitics that signoff extracts from the routed base |
-| `make top-eco-final` | the last round (variant `eco_final`, flow/baboon_adf/eco_final.tcl) on signoff's parasitics of the `eco` layout: late port registers, drivers and long wires over 315 ps, setup and hold misses; signoff, the checks, the hand-off and the ECO revision take its result |
+| `make top-eco-final` | the last round (variant `eco_final`, flow/baboon_adf/eco_final.tcl) on signoff's parasitics of the `eco` layout: late port registers, drivers and long wires over 315 ps, setup and hold misses |
+| `make top-eco-vt` | the threshold-voltage round (variant `eco_vt`, flow/baboon_adf/eco_vt.tcl) on signoff's parasitics of the `eco_final` layout: cells on paths under 5 ps of setup slack swapped to SLVT, no wire changed; signoff, the checks, the hand-off and the ECO revision take its result |
 | `make bumps`, `make bumps-check` | write or compare signoff/baboon_adf.bumps.toml, the supply bump feed points, from the top's floorplan |
 | `make eco-source`, `make eco-bench` | the functional ECO revision: the patches of eco/ applied to a copy in build/eco, and its bench and goals |
 | `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, with its setup repair stage (`make top-eco-rev-timing`), the cells it changed (at most 200), and its netlist against the patched RTL |
