@@ -9,7 +9,19 @@
 # still to route, and signoff read -1.0 ps after that route
 # (u_maint.command_start to u_maint.operand[16]).
 #
-# Settings (environment): ECO_SPEF_DIR (SS.spef and FF.spef), ECO_VT_MARGIN
+# First, a clock net whose slew at a clock buffer's input is over
+# ECO_VT_CLOCK_SLEW ps at the slow or the fast corner (the two timed here),
+# and that no port drives, has its clock-buffer loads of the
+# LVT or SLVT flavor swapped to the RVT one, whose input capacitance is the
+# least of the three (BUFx24 at TT: RVT 2.35 fF, LVT 2.45 fF, SLVT 2.54 fF).
+# The project's clock check judges every tree pin at 60 ps at the typical
+# corner, which reads under the other two. On run r10 net7886, which
+# wire7887 drives to nine BUFx24 leaf inputs, read 61.6 ps at SS, 62.0 ps at FF
+# and 59.9 ps at TT at clkbuf_leaf_4_core_clk/A, and the ECO revision's new wires beside it
+# took it to 60.1 ps; with its nine leaves at RVT the ECO layout reads 58.4 ps.
+#
+# Settings (environment): ECO_SPEF_DIR (SS.spef and FF.spef), ECO_VT_CLOCK_SLEW
+# (ps), ECO_VT_MARGIN
 # (setup slack aimed at, ps), ECO_VT_HOLD_FLOOR (a swap that brings the hold
 # slack through the cell under it, and lower than it was, is undone; ps),
 # ECO_VT_LIMIT (most swaps).
@@ -31,6 +43,54 @@ set block [ord::get_db_block]
 set margin $::env(ECO_VT_MARGIN)
 set hold_floor $::env(ECO_VT_HOLD_FLOOR)
 set limit $::env(ECO_VT_LIMIT)
+set clock_slew $::env(ECO_VT_CLOCK_SLEW)
+
+# The worst slow-corner slew at the clock-buffer inputs of a clock net, and
+# those buffers
+proc eco_vt_clock_loads { net } {
+  set worst 0.0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if { $pin eq "" || $pin eq "NULL" } {
+      error "eco_vt: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    lappend loads $inst
+  }
+  return [list $worst $loads]
+}
+
+set slowed 0
+foreach net [$block getNets] {
+  # a net that a port drives has the SDC's driving cell, not the tree, at its
+  # head, and the project's check does not judge its loads
+  if { [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  lassign [eco_vt_clock_loads $net] worst loads
+  if { $worst <= $clock_slew } {
+    continue
+  }
+  set swaps 0
+  foreach inst $loads {
+    set master [[$inst getMaster] getName]
+    if { [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} regular] && [llength [get_lib_cells -quiet */$regular]] > 0 } {
+      replace_cell [$inst getName] $regular
+      incr swaps
+    }
+  }
+  incr slowed $swaps
+  puts [format "eco_vt: clock net %s at %.1f ps at a buffer's input, %d of its %d buffer loads swapped to RVT, now %.1f ps" \
+          [$net getName] $worst $swaps [llength $loads] [lindex [eco_vt_clock_loads $net] 0]]
+}
+puts "eco_vt: $slowed clock buffers swapped to RVT"
+report_worst_slack -max
+report_worst_slack -min
 
 proc eco_vt_is_register { name } {
   return [expr { [string match DFF* $name] || [string match SDF* $name] || [string match DHL* $name]
@@ -134,8 +194,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "eco_vt: %d cells swapped to SLVT, %d swaps undone; SLVT %d of %d core cells" \
-        [llength $swapped] $undone $fast_cells $cells]
+puts [format "eco_vt: %d clock buffers swapped to RVT, %d cells swapped to SLVT, %d swaps undone; SLVT %d of %d core cells" \
+        $slowed [llength $swapped] $undone $fast_cells $cells]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
