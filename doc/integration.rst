@@ -486,7 +486,13 @@ On run r7 the round swapped two drivers of u_slice4's inputs and drew no wire
 
 ``make top-eco-vt`` is the threshold-voltage round, in the flow variant
 ``eco_vt``, on the parasitics that signoff extracts from the ``eco_final``
-layout. It takes the path with the least setup slack under 5 ps, swaps the logic
+layout. First, a clock net that no port drives and whose slew at a clock
+buffer's input is over 61 ps at the slow or the fast corner has its LVT and SLVT
+clock-buffer loads swapped to RVT, whose input capacitance is the least (BUFx24
+at TT: RVT 2.35 fF, LVT 2.45 fF, SLVT 2.54 fF); the project's clock check judges
+every tree pin at 60 ps at the typical corner, which reads under the other two,
+and the ECO revision, which keeps the tree, adds wires beside it. Then it takes
+the path with the least setup slack under 5 ps, swaps the logic
 cell with the largest delay on it to its SLVT flavor, times again, and goes on
 until no path is under 5 ps, or no cell is left to swap on the worst one, or 100
 swaps are made. Clock-tree cells, registers, the slices and the spares are not
@@ -496,8 +502,10 @@ same layout, so no wire changes, nothing is routed again, and signoff extracts
 the same wires that the round timed. Its result is the top's final layout:
 signoff, the checks, the hand-off and the ECO revision take it. On run r10 the
 last round's route left -1.0 ps at ``u_maint.operand[16]``; this round swapped
-one buffer (``wire7772``) and read +5.07 ps on the same extraction
-(runs/baboon_adf_r10.rst).
+one buffer (``wire7772``) and read +5.07 ps on the same extraction, and the ECO
+revision's layout read 60.1 ps at TT on net7886, which feeds nine leaf buffers,
+against 59.9 ps at the base (runs/baboon_adf_r10.rst), which the clock-load swap
+addresses.
 
 Functional ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~

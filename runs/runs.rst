@@ -515,3 +515,25 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - 
      - 153 cells added, 183 changed or moved
      - baboon_adf_r10.rst
+   * - top r10, timing ECO and last round, second and third attempts (``4538477``, ``b36456c``)
+     - ``baboon_adf``
+     - 6_final of variant eco_final, signoff run stopped after slack
+     - -1.0 ps (u_maint.command_start to u_maint.operand[16], 1 endpoint); the ECO's layout -9.7 ps before the last round
+     - -1.0 ps
+     - +11.5 ps (the last round's timing)
+     - 0
+     - 0 (router); parasitics pass
+     - die 178,320 um2
+     - last round: 2 cells added, 3 resized, 4 nets routed again
+     - baboon_adf_r10.rst
+   * - top r10, threshold-voltage round (``69e1f8c``)
+     - ``baboon_adf``
+     - 6_final of variant eco_vt, whole signoff run
+     - +5.1 ps SS (to u_maint.operand[18]), +182.8 ps TT
+     - 0
+     - +17.8 SS, +6.9 FF (ing0_hdr[60])
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 178,320 um2
+     - 1 cell swapped to SLVT (wire7772); SIGNOFF OPEN (30 passed, ir open on its 'tool:' row)
+     - baboon_adf_r10.rst

@@ -11,81 +11,77 @@ window, dispatch, two reorder buffers, maintenance and the register port.
 
 ![Routed top](runs/baboon_adf_routed.png)
 
-The routed top of run r7 after its last timing ECO round (runs/baboon_adf_r7.rst),
+The routed top of run r10 after its threshold-voltage round (runs/baboon_adf_r10.rst),
 drawn by flow/common/save_picture.tcl with the supply nets hidden: the eight slices
 in rose, the receive packet buffer's quarter in purple, the top's logic between the
 slices at the inner corner of the L, and the slices' clock trunk along the bottom
 band and up the channels. runs/adf_slice_routed.png shows the routed slice,
-runs/baboon_adf_eco_routed.png the ECO revision's fourth layout (run r9), and
-runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run r7),
-on a scale from 0 to the 1.75% limit.
+runs/baboon_adf_eco_routed.png the ECO revision's layout of the same run, and
+runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run
+r10), on a scale from 0 to the 1.75% limit.
 
-The design is not signed off. Run r7 is `make signoff` on a clean clone of commit
-`7799b95`, moved to `f6c41af` before the top's stages (chain ends near the mean
-clock arrival, 25 ps of setup margin in the timing ECO), and to `bd1a98b` after the
-timing ECO, whose last round (`make top-eco-final`) now swaps drivers over the slew
-limit to SLVT without drawing a wire. The slice passes its whole sign-off run and its
-release run (SIGNOFF PASS). The top's layout now meets setup (+9.4 ps at SS), hold,
-slew, port skew, the clock checks, DRC, LVS and flat timing; its release run
-fails only on static IR drop, whose row stays 'tool:' because signoff puts each
-slice's whole current on one node (1.97% and 2.06% there, against 1.75%), while the
-project's IR check, with each slice's current at its via landings, passes at
-0.67% and 0.70%. Run r9 built the functional ECO revision's fourth layout on
-r7's final base with the ECO scripts of `d7a6e52` (runs/baboon_adf_eco_r9.rst): it
-changes 199 cells against the limit of 200, its netlist is proved against the
-patched RTL, and its signoff run gives SIGNOFF OPEN with 29 checks passed and only
-IR open, on the same 'tool:' row as the base; its release run fails on that row
-alone. Run r10 (runs/baboon_adf_r10.rst), `make signoff` on a clean clone with its
-steps side by side, rebuilt the slice to SIGNOFF PASS, also under the release bars,
-and found an open net left by the timing ECO after a pin swap, now mended; its top
-was not judged when this was written. Runs r8 and r9 (runs/baboon_adf_eco_r8.rst) record the three layouts
-before it and their causes. The table gives what is measured and what
-is still open; every open item that signoff judges stands in signoff/pending with
-its cause.
+The design is not signed off, and release 1.0 is not called. Run r10 is `make
+signoff` on a clean clone of `9ba9b03` with an empty build folder and the
+specification's lock compared, moved during the run to `4538477` (an open net
+that the timing ECO left after a pin swap) and to `69e1f8c` (a threshold-voltage
+round after the last ECO round), with the stamps keeping every stage whose inputs
+had not changed. `6fc30a5` has since added a clock-load swap to that round (see
+Open), not judged when this was written. On that
+run the slice gives SIGNOFF PASS, under the release bars too. The base top and the
+functional ECO revision pass every signoff check but one, static IR drop, whose row
+stays 'tool:': signoff 1.6d puts each slice's whole current on one node (1.97% VDD
+and 2.06% VSS there, against 1.75%), while the project's IR check, with each slice's
+current at its via landings, passes (0.67% and 0.71%). Each top therefore gives
+SIGNOFF OPEN, and SIGNOFF FAIL under the release bars, on that row alone. Every own
+check passes on the base. On the ECO revision the clock-tree slew at TT reads
+60.1 ps and 60.0 ps at two leaf buffers' inputs on net7886, against the 60 ps limit
+(the base reads 59.9 ps there), so its clock and flat checks fail. A whole `make
+signoff` from a clean clone of this commit was not run; by r10's stage times it
+takes about six and a half hours. The table gives what is measured and what is
+still open; every open item that signoff judges stands in signoff/pending with its
+cause.
 
 ## Targets against measured results
 
-Figures come from run r7 (runs/baboon_adf_r7.rst): the slice's signoff run in the
-r7 clone and its release run, the top's release run of its last ECO round's layout
-(`signoff run --release` from the repository at `bd1a98b` with the pending rows of
-`651b754`), and the project's checks on that layout, unless a row names run r4
-(runs/baboon_adf_r4.rst) or r6; the ECO revision's rows come from run r9
-(runs/baboon_adf_eco_r9.rst), its fourth layout. Figures that
-involve the SRAMs rest on the typical-only fakeram Liberty with a 10% derate and are
-estimates.
+Figures come from run r10 (runs/baboon_adf_r10.rst): each level's signoff run in
+make signoff, its release run (`signoff run --release`, each in its own folder),
+and the project's checks in make signoff, on the base top's layout of variant
+`eco_vt` and the ECO revision's of variant `eco_rev`, unless a row names run r4
+(runs/baboon_adf_r4.rst) or CI. Figures that involve the SRAMs rest on the typical-only
+fakeram Liberty with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r4; ECO bench, CI of `ef4d864` | met on RTL |
-| Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r4 | met on RTL |
-| Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles, both revisions | bench run `grant_seq`, r4 | met on RTL |
-| Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r4 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff and release runs, r7 | signed off (slice level) |
-| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +9.4 ps at SS, +164.7 ps at TT (r6: -3.3 ps); the timing ECO kept 25 ps of margin, and its halo's route took 16 ps | top release run, r7 | met |
-| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +7.6 / +5.0 / +0.4 ps (ing1_hdr[43]) | signoff runs, r7 | met |
-| Slew at SS | at most 320 ps | 0 pins over, worst 309.5 ps at _37154_/Y (r6: 1 pin, 327.3 ps) | top release run, r7 | met |
-| Flat timing across both levels | slack at least 0 | setup +9.4 ps SS and hold +0.4 ps FF, as signoff; shift mode met | `make check-flat`, r7 | met |
-| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 34.2 ps | signoff clocks, r7 | met |
-| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 59.7 ps at clkbuf_leaf_3_core_clk/A, 0 pins over | `make check-flat` and `make check-clocks`, r7 | met |
-| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps (r4); top 29.9 ps at SS (u_rob0.filled[15]), 0 of 399 over (r6: 58.4 ps at u_maint.operand[5], chain 16's first flop) | signoff clocks, r7 | met |
-| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r4 | met |
-| SLVT share | at most 28% of cells | slice 0.5%, top 10.6% | `make check-vt`, r7 | met |
-| Slice starting utilization | 53% | 52.9% | `make check-util`, r4 and r6 | met |
-| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r4 | met |
-| Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r4 | met |
-| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (r6 the same); check-ir, with each slice's current at its via landings, 0.67% VDD / 0.70% VSS (top cells; slices at most 0.38%), pass | top release run and `make check-ir` on its power, r7 | open (pending, 'tool:'); the top's cells met |
-| Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 own cells | signoff size, r4 | met |
-| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r4 and CI | met |
-| Mutants | 26 of 30 and 14 of 20 | both levels pass | signoff mutants, r4 | met |
-| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r7 | met |
-| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r7; patched RTL at `0bb5cc1` | met |
-| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r7 | met |
-| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r7 release runs | reported |
-| ECO revision: cells added, removed, resized or moved | at most 200 | 199 (177 added, 22 resized) | `make eco-count`, r9 fourth layout | met |
-| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes (69 outputs, 4,049 registers) | `make eco-rev-equiv` and signoff equiv, r9 | met |
-| ECO revision: setup, hold and slew | as the base | setup +7.0 ps at SS (u_maint.command_op[2] to u_issue.hold[13]), +159.1 ps at TT; hold +9.8 / +8.8 / +2.8 ps; slew 0 pins over, worst 310.8 ps | signoff and release runs, r9 fourth layout (`d7a6e52`) | met |
-| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF OPEN, 29 checks passed, ir open on its 'tool:' row (1.97% / 2.06% at the slices' single nodes, as the base); release run SIGNOFF FAIL on ir alone, 30 passed, record compared | signoff run with `--record` and release run, r9 fourth layout (`d7a6e52`) | open (pending, 'tool:'), all else met |
-| ECO revision: own checks | pass | xreset, scan (20 chains), flat (setup +7.0 ps SS, hold +2.8 ps FF), clocks (59.8 ps at TT), vt (SLVT 10.9%), util and ir (0.668% / 0.704%) pass | `make checks-eco-rev`, r9 fourth layout | met |
+| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r10; the model and the ECO bench in CI | met on RTL |
+| Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r10 | met on RTL |
+| Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles, both revisions | bench run `grant_seq`, r4 and CI | met on RTL |
+| Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r10 and CI | met |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff and release runs, r10 (`9ba9b03`, `69e1f8c`) | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +5.1 ps at SS (u_maint.command_start to u_maint.operand[18]), +182.8 ps at TT; the last ECO round left -1.0 ps, which the threshold-voltage round's one SLVT swap closed | top signoff run, r10 (`69e1f8c`) | met |
+| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +17.8 / +16.4 / +6.9 ps (ing0_hdr[60] into u_ingress0.port_job[20]) | signoff runs, r10 | met |
+| Slew at SS | at most 320 ps | 0 pins over, worst 307.6 ps at _37196_/Y | top signoff run, r10 | met |
+| Flat timing across both levels | slack at least 0 | setup +5.1 ps SS and hold +6.9 ps FF, as signoff; shift mode met | `make check-flat`, r10 | met |
+| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 35.9 ps | signoff clocks, r10 | met |
+| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 59.9 ps at clkbuf_leaf_4_core_clk/A, 0 pins over (61.6 ps at SS and 62.0 ps at FF, reported) | `make check-clocks`, r10 | met |
+| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps; top 30.9 ps at SS (u_rob1.alloc_slot[1]), 0 of 399 over | signoff clocks, r10 | met |
+| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r10 | met |
+| SLVT share | at most 28% of cells | slice 0.5%, top 10.5% | `make check-vt`, r10 | met |
+| Slice starting utilization | 53% | 52.9% | `make check-util`, r10 | met |
+| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r10 | met |
+| Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r10 | met |
+| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6, r7 and r9); check-ir, with each slice's current at its via landings, 0.67% VDD / 0.71% VSS (top cells; slices at most 0.38%), pass | top signoff run and `make check-ir`, r10 | open (pending, 'tool:'); the top's cells met |
+| Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 synthesized (18,855 logic cells) | signoff size, r10 | met |
+| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r10 | met |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass (top 90% and 90% of control) | signoff mutants, r10 | met |
+| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r10 | met |
+| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r10 | met |
+| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r10 | met |
+| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r10 | reported |
+| ECO revision: cells added, removed, resized or moved | at most 200 | 199 (177 added, 22 resized) | `make eco-count`, r10 | met |
+| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0, 4,232 compared points); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r10 | met |
+| ECO revision: setup, hold and slew | as the base | setup +3.2 ps at SS (u_maint.command_start to u_maint.operand[18]), +180.6 ps at TT; hold +13.2 / +8.1 / +1.7 ps (ing1_hdr[63] into u_ingress1.port_job[23]); slew 0 pins over, worst 308.2 ps | ECO signoff run, r10 | met |
+| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF OPEN, 30 passed, ir open on its 'tool:' row (1.97% / 2.06% at the slices' single nodes, as the base); release run SIGNOFF FAIL on ir alone, 30 passed | ECO signoff and release runs, r10 | open (pending, 'tool:'), all else met |
+| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 10.8%), util and ir (0.670% / 0.711%) pass; flat timing passes (setup +3.2 ps SS, hold +1.0 ps FF) but its clock-tree slew part fails, as does check-clocks: 60.1 ps at TT at clkbuf_leaf_4_core_clk/A, 2 pins over 60 ps | `make checks-eco-rev`, r10 | missed by 0.1 ps (clock-tree slew); all else met |
 
 ## Status
 
@@ -96,37 +92,41 @@ testbenches with coverage and mutants, the constraints of both modes, the floorp
 the power grid and bump pads, the clock trees (the top's with the slices' own
 trunk), scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS,
 also under the release bars), and at the top setup, hold, slew, port skew, the
-clock checks, DRC, LVS, equivalence and flat timing (run r7). The project's own
-checks pass on both routed levels, the IR check among them. The functional ECO
-revision's RTL, model and testbench patches pass its bench, and its fourth layout
-(run r9) changes 199 cells of the 200 allowed, is proved against the patched RTL,
-passes every signoff check but IR, under the release bars too, and passes every
-own check; its hand-off views are written from that layout.
+clock checks, DRC, LVS, equivalence and flat timing (run r10). The project's own
+checks pass on both routed levels of the base, the IR check among them. The
+functional ECO revision's layout on run r10 changes 199 cells of the 200 allowed, is
+proved against the patched RTL, passes every signoff check but IR, and every own
+check but the clock-tree slew at TT (by 0.1 ps). The hand-off
+views of both revisions are written from run r10's layouts.
 
 Open, each with its row in signoff/pending where signoff judges it:
 
 - IR drop at the top in signoff's analysis, in both revisions: 1.97% and 2.06% at
-  the slices' single nodes, against 1.75%, on r6, r7 and r9 with signoff 1.6d. The
-  rows are marked 'tool:': the analysis puts each slice's whole current on the
-  middle of the slice's own M5 pin strips (runs/baboon_adf_r3.rst). The project's
-  check-ir stands in and passes (0.67% / 0.70% on both revisions). Under `--release`
-  the open row fails, so each revision's top release run gives SIGNOFF FAIL on this
-  row alone, and neither revision is signed off.
-- Release 1.0 is not called: the figures come from run r7 (a clean clone whose
-  checkout moved during the run) and run r9 (the ECO revision built in r7's build
-  folder), not from one `make signoff` on a clean clone; and the top gives SIGNOFF
-  PASS in neither revision while the IR row stands. Run r10
-  (runs/baboon_adf_r10.rst) is `make signoff` on a clean clone, with its steps now
-  side by side: the slice passed its signoff and release runs, but the timing ECO
-  left net7857 open after repair_timing swapped two inputs of a cell that it did not
-  otherwise change, so the last round stopped before the top was judged. eco.tcl
-  now drops the wires of every net whose pins changed (`4538477`), and the second
-  attempt's layout extracted whole; its last round, the top's signoff run and the
-  ECO revision's branch had not ended when this was written. On r10 the timing ECO's
-  layout missed setup by 9.7 ps in signoff's extraction, and the last round's repair
-  leaves +0.7 ps on its own timing.
-- Hold at FF at the top meets by 0.4 ps (ing1_hdr[43] into the ingress port
-  registers), with no margin left for a later change of the input path.
+  the slices' single nodes, against 1.75%, on r6, r7, r9 and r10 with signoff
+  1.6d. The rows are marked 'tool:': the analysis puts each slice's whole current
+  on the middle of the slice's own M5 pin strips (runs/baboon_adf_r3.rst). The
+  project's check-ir stands in and passes (0.67% / 0.71% on both revisions). Under
+  `--release` the open row fails, so each revision's top release run gives SIGNOFF
+  FAIL on this row alone, and neither revision is signed off.
+- The ECO revision's clock-tree slew at TT: 60.1 ps at clkbuf_leaf_4_core_clk/A and
+  60.0 ps at clkbuf_leaf_3_core_clk/A, over the 60 ps limit (make checks-eco-rev,
+  r10); signoff's clock check, which judges register clock pins, passes (35.9 ps).
+  Both pins hang on net7886, which wire7887 (BUFx16f, SLVT) drives to nine BUFx24
+  leaf inputs. The base reads 59.9 ps there; the ECO's new wires beside that net
+  raise its extracted capacitance from 9.75 to 9.84 fF, and the ECO keeps the
+  clock tree frozen, so the margin has to come from the base's tree. Run r9's ECO
+  layout read 59.8 ps. `6fc30a5` makes the threshold-voltage round swap the loads
+  of such a net to RVT, whose input capacitance is the least: on copies of r10's
+  databases with the nine leaves at RVT, check-clocks read 58.2 ps on the base and
+  58.4 ps on the ECO layout. No signoff run had judged it when this was written.
+- Release 1.0 is not called: it needs every own check passing on both revisions,
+  and the top gives SIGNOFF PASS in neither while the IR row stands. Run r10's
+  clone moved twice during the run (see above); no whole `make signoff` of this
+  commit's clean clone was run, since it takes longer than a working session.
+- Hold at FF meets by 6.9 ps at the base top and by 1.7 ps at the ECO revision's
+  top (ing1_hdr[63] into u_ingress1.port_job[23]); setup at SS by 5.1 ps and
+  3.2 ps. The threshold-voltage round keeps 5 ps of setup; the ECO revision's own
+  Vt stage keeps 3 ps and may swap at most one cell under the 200-cell limit.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
   teardown's decode (c+17) than the reference model and the specification's rule
   (c+18). The port traces have no register commands, so grant_seq does not see it.
@@ -238,9 +238,12 @@ minutes at 12 threads beside a signoff run at 6 jobs (25.2 GB peak), its setup
 stage 9 minutes, and its signoff run about 55 minutes at 7 jobs beside its release
 run. In run r10, on a clean clone, the slice took 20 minutes and its signoff run 10
 beside the top; the top took 2 h 16 min from synthesis to GDS (detailed routing 97
-minutes, 23.0 GB peak, partly beside a niced CI run) and the timing ECO stage 80
-minutes (its route 66). By these times a whole `make signoff` from a clean clone
-takes about six and a half hours.
+minutes, 23.0 GB peak, partly beside a niced CI run), the timing ECO stage 80
+minutes (its route 66), its last round 42 minutes and the threshold-voltage round
+6; then the top's signoff run took 57 minutes at 4 jobs, beside the ECO revision's
+build (71 minutes, its route 56 at 24.4 GB peak), whose signoff run took 28 minutes
+at 8 jobs. By these times a whole `make signoff` from a clean clone takes about six
+and a half hours.
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
@@ -267,7 +270,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/ |
 | `make top-eco` | the top's post-route timing ECO (variant `eco`, flow/baboon_adf/eco.tcl) on the parasitics that signoff extracts from the routed base |
 | `make top-eco-final` | the last round (variant `eco_final`, flow/baboon_adf/eco_final.tcl) on signoff's parasitics of the `eco` layout: late port registers, drivers and long wires over 315 ps, setup and hold misses |
-| `make top-eco-vt` | the threshold-voltage round (variant `eco_vt`, flow/baboon_adf/eco_vt.tcl) on signoff's parasitics of the `eco_final` layout: cells on paths under 5 ps of setup slack swapped to SLVT, no wire changed; signoff, the checks, the hand-off and the ECO revision take its result |
+| `make top-eco-vt` | the threshold-voltage round (variant `eco_vt`, flow/baboon_adf/eco_vt.tcl) on signoff's parasitics of the `eco_final` layout: the clock-buffer loads of a clock net over 61 ps swapped to RVT, then cells on paths under 5 ps of setup slack swapped to SLVT, no wire changed; signoff, the checks, the hand-off and the ECO revision take its result |
 | `make bumps`, `make bumps-check` | write or compare signoff/baboon_adf.bumps.toml, the supply bump feed points, from the top's floorplan |
 | `make eco-source`, `make eco-bench` | the functional ECO revision: the patches of eco/ applied to a copy in build/eco, and its bench and goals |
 | `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, with its setup repair stage (`make top-eco-rev-timing`), the cells it changed (at most 200), and its netlist against the patched RTL |
