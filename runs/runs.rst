@@ -537,3 +537,14 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 1 cell swapped to SLVT (wire7772); SIGNOFF OPEN (30 passed, ir open on its 'tool:' row)
      - baboon_adf_r10.rst
+   * - top r10, ECO revision (``69e1f8c``)
+     - ``baboon_adf``
+     - eco_rev 6_final, signoff run and release run
+     - +3.2 ps SS (to u_maint.operand[18]), +180.6 ps TT
+     - 0
+     - +13.2 SS, +1.7 FF (ing1_hdr[63])
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 178,320 um2
+     - 199 cells changed (177 added, 22 resized), proved equivalent; SIGNOFF OPEN (30 passed, ir open on its 'tool:' row); release runs of both tops SIGNOFF FAIL on ir alone; checks-eco-rev fails on clock-tree slew at TT (60.1 ps, net7886)
+     - baboon_adf_r10.rst
