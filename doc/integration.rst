@@ -504,8 +504,9 @@ signoff, the checks, the hand-off and the ECO revision take it. On run r10 the
 last round's route left -1.0 ps at ``u_maint.operand[16]``; this round swapped
 one buffer (``wire7772``) and read +5.07 ps on the same extraction, and the ECO
 revision's layout read 60.1 ps at TT on net7886, which feeds nine leaf buffers,
-against 59.9 ps at the base (runs/baboon_adf_r10.rst), which the clock-load swap
-addresses.
+against 59.9 ps at the base (runs/baboon_adf_r10.rst). On run r11 the clock-load
+swap set those nine leaves to RVT, and the base read 58.2 ps and the ECO revision
+58.4 ps there (runs/baboon_adf_r11.rst).
 
 Functional ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~

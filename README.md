@@ -11,77 +11,81 @@ window, dispatch, two reorder buffers, maintenance and the register port.
 
 ![Routed top](runs/baboon_adf_routed.png)
 
-The routed top of run r10 after its threshold-voltage round (runs/baboon_adf_r10.rst),
+The routed top of run r11 after its threshold-voltage round (runs/baboon_adf_r11.rst),
 drawn by flow/common/save_picture.tcl with the supply nets hidden: the eight slices
 in rose, the receive packet buffer's quarter in purple, the top's logic between the
 slices at the inner corner of the L, and the slices' clock trunk along the bottom
 band and up the channels. runs/adf_slice_routed.png shows the routed slice,
-runs/baboon_adf_eco_routed.png the ECO revision's layout of the same run, and
+runs/baboon_adf_eco_routed.png the ECO revision's layout of run r11, and
 runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run
-r10), on a scale from 0 to the 1.75% limit.
+r11), on a scale from 0 to the 1.75% limit.
 
-The design is not signed off, and release 1.0 is not called. Run r10 is `make
-signoff` on a clean clone of `9ba9b03` with an empty build folder and the
-specification's lock compared, moved during the run to `4538477` (an open net
-that the timing ECO left after a pin swap) and to `69e1f8c` (a threshold-voltage
-round after the last ECO round), with the stamps keeping every stage whose inputs
-had not changed. `6fc30a5` has since added a clock-load swap to that round (see
-Open), not judged when this was written. On that
-run the slice gives SIGNOFF PASS, under the release bars too. The base top and the
-functional ECO revision pass every signoff check but one, static IR drop, whose row
-stays 'tool:': signoff 1.6d puts each slice's whole current on one node (1.97% VDD
-and 2.06% VSS there, against 1.75%), while the project's IR check, with each slice's
-current at its via landings, passes (0.67% and 0.71%). Each top therefore gives
-SIGNOFF OPEN, and SIGNOFF FAIL under the release bars, on that row alone. Every own
-check passes on the base. On the ECO revision the clock-tree slew at TT reads
-60.1 ps and 60.0 ps at two leaf buffers' inputs on net7886, against the 60 ps limit
-(the base reads 59.9 ps there), so its clock and flat checks fail. A whole `make
-signoff` from a clean clone of this commit was not run; by r10's stage times it
-takes about six and a half hours. The table gives what is measured and what is
-still open; every open item that signoff judges stands in signoff/pending with its
-cause.
+The design is not signed off, and release 1.0 is not called. The figures come
+from two runs. Run r10 (runs/baboon_adf_r10.rst) is `make signoff` on a clean clone
+of `9ba9b03` with an empty build folder and the specification's lock compared,
+moved during the run to `4538477` (an open net that the timing ECO left after a pin
+swap) and to `69e1f8c` (a threshold-voltage round after the last ECO round), with
+the stamps keeping every stage whose inputs had not changed; each configuration's
+release run followed it. Run r11 (runs/baboon_adf_r11.rst) is `make signoff` on a
+clone of `6fc30a5`, whose threshold-voltage round also swaps the loads of a clock
+net near the clock-slew limit to RVT, begun from a copy of r10's build folder, so
+that only that round and the judging ran again; the stage inputs of this commit
+are those of `6fc30a5`. The slice gives SIGNOFF PASS on both runs, and under the
+release bars on r10. The base top and the functional ECO revision pass every signoff
+check but one, static IR drop, whose row stays 'tool:': signoff 1.6d puts each
+slice's whole current on one node (1.97% VDD and 2.06% VSS there, against 1.75%),
+while the project's IR check, with each slice's current at its via landings,
+passes (0.67% and 0.71%). Each top therefore gives SIGNOFF OPEN, and SIGNOFF FAIL
+under the release bars (r10), on that row alone. Every own check passes on both
+revisions (r11); on r10 the ECO revision's clock-tree slew at TT had read 60.1 ps,
+against 60 ps. A whole `make signoff` from a clean clone of this commit was not
+run; by r10's stage times it takes about six and a half hours. The table gives
+what is measured and what is still open; every open item that signoff judges
+stands in signoff/pending with its cause.
 
 ## Targets against measured results
 
-Figures come from run r10 (runs/baboon_adf_r10.rst): each level's signoff run in
-make signoff, its release run (`signoff run --release`, each in its own folder),
-and the project's checks in make signoff, on the base top's layout of variant
-`eco_vt` and the ECO revision's of variant `eco_rev`, unless a row names run r4
+Figures come from run r11 (runs/baboon_adf_r11.rst): each level's signoff run in
+make signoff and the project's checks, on the base top's layout of variant
+`eco_vt` and the ECO revision's of variant `eco_rev`, and the release runs
+(`signoff run --release`, each in its own folder) of run r10
+(runs/baboon_adf_r10.rst), whose layouts differ from r11's in the Vt of nine
+clock buffers, unless a row names run r4
 (runs/baboon_adf_r4.rst) or CI. Figures that involve the SRAMs rest on the typical-only
 fakeram Liberty with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r10; the model and the ECO bench in CI | met on RTL |
-| Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r10 | met on RTL |
+| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r11; the model and the ECO bench in CI | met on RTL |
+| Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r11 | met on RTL |
 | Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles, both revisions | bench run `grant_seq`, r4 and CI | met on RTL |
-| Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r10 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff and release runs, r10 (`9ba9b03`, `69e1f8c`) | signed off (slice level) |
-| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +5.1 ps at SS (u_maint.command_start to u_maint.operand[18]), +182.8 ps at TT; the last ECO round left -1.0 ps, which the threshold-voltage round's one SLVT swap closed | top signoff run, r10 (`69e1f8c`) | met |
-| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +17.8 / +16.4 / +6.9 ps (ing0_hdr[60] into u_ingress0.port_job[20]) | signoff runs, r10 | met |
-| Slew at SS | at most 320 ps | 0 pins over, worst 307.6 ps at _37196_/Y | top signoff run, r10 | met |
-| Flat timing across both levels | slack at least 0 | setup +5.1 ps SS and hold +6.9 ps FF, as signoff; shift mode met | `make check-flat`, r10 | met |
-| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 35.9 ps | signoff clocks, r10 | met |
-| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 59.9 ps at clkbuf_leaf_4_core_clk/A, 0 pins over (61.6 ps at SS and 62.0 ps at FF, reported) | `make check-clocks`, r10 | met |
-| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps; top 30.9 ps at SS (u_rob1.alloc_slot[1]), 0 of 399 over | signoff clocks, r10 | met |
-| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r10 | met |
-| SLVT share | at most 28% of cells | slice 0.5%, top 10.5% | `make check-vt`, r10 | met |
-| Slice starting utilization | 53% | 52.9% | `make check-util`, r10 | met |
-| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r10 | met |
-| Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r10 | met |
-| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6, r7 and r9); check-ir, with each slice's current at its via landings, 0.67% VDD / 0.71% VSS (top cells; slices at most 0.38%), pass | top signoff run and `make check-ir`, r10 | open (pending, 'tool:'); the top's cells met |
-| Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 synthesized (18,855 logic cells) | signoff size, r10 | met |
-| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r10 | met |
-| Mutants | 26 of 30 and 14 of 20 | both levels pass (top 90% and 90% of control) | signoff mutants, r10 | met |
-| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r10 | met |
-| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r10 | met |
-| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r10 | met |
-| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r10 | reported |
-| ECO revision: cells added, removed, resized or moved | at most 200 | 199 (177 added, 22 resized) | `make eco-count`, r10 | met |
-| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0, 4,232 compared points); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r10 | met |
-| ECO revision: setup, hold and slew | as the base | setup +3.2 ps at SS (u_maint.command_start to u_maint.operand[18]), +180.6 ps at TT; hold +13.2 / +8.1 / +1.7 ps (ing1_hdr[63] into u_ingress1.port_job[23]); slew 0 pins over, worst 308.2 ps | ECO signoff run, r10 | met |
-| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF OPEN, 30 passed, ir open on its 'tool:' row (1.97% / 2.06% at the slices' single nodes, as the base); release run SIGNOFF FAIL on ir alone, 30 passed | ECO signoff and release runs, r10 | open (pending, 'tool:'), all else met |
-| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 10.8%), util and ir (0.670% / 0.711%) pass; flat timing passes (setup +3.2 ps SS, hold +1.0 ps FF) but its clock-tree slew part fails, as does check-clocks: 60.1 ps at TT at clkbuf_leaf_4_core_clk/A, 2 pins over 60 ps | `make checks-eco-rev`, r10 | missed by 0.1 ps (clock-tree slew); all else met |
+| Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r11 and CI | met |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff runs, r10 and r11; release run, r10 | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +5.1 ps at SS (u_maint.command_start to u_maint.operand[18]), +183.1 ps at TT; the last ECO round left -1.0 ps, which the threshold-voltage round's one SLVT swap closed (r10) | top signoff run, r11 (`6fc30a5`) | met |
+| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +17.5 / +18.9 / +7.8 ps (ing0_hdr[60] into u_ingress0.port_job[20]) | signoff runs, r11 | met |
+| Slew at SS | at most 320 ps | 0 pins over, worst 307.6 ps at _37196_/Y | top signoff run, r11 | met |
+| Flat timing across both levels | slack at least 0 | setup +5.1 ps SS and hold +7.8 ps FF, as signoff; shift mode met | `make check-flat`, r11 | met |
+| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 35.9 ps | signoff clocks, r11 | met |
+| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 58.2 ps at clkbuf_leaf_4_core_clk/A, 0 pins over (r10: 59.9 ps, before its nine leaves were set to RVT) | `make check-clocks`, r11 | met |
+| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps; top 31.0 ps at SS (u_rob0.filled[15]), 0 of 399 over | signoff clocks, r11 | met |
+| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r11 | met |
+| SLVT share | at most 28% of cells | slice 0.5%, top 10.5% | `make check-vt`, r11 | met |
+| Slice starting utilization | 53% | 52.9% | `make check-util`, r11 | met |
+| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r11 | met |
+| Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r11 | met |
+| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6, r7, r9 and r10); check-ir, with each slice's current at its via landings, 0.67% VDD / 0.71% VSS (top cells; slices at most 0.38%), pass | top signoff runs and `make check-ir`, r10 and r11 | open (pending, 'tool:'); the top's cells met |
+| Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 synthesized (18,855 logic cells) | signoff size, r11 | met |
+| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r11 | met |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass (top 90% and 90% of control) | signoff mutants, r11 | met |
+| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r11 | met |
+| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r11 | met |
+| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r11 | met |
+| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r11 | reported |
+| ECO revision: cells added, removed, resized or moved | at most 200 | 199 (177 added, 22 resized), as on r10 | `make eco-count`, r11 | met |
+| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r11 | met |
+| ECO revision: setup, hold and slew | as the base | setup +3.2 ps at SS (u_maint.command_start to u_maint.operand[18]), +177.7 ps at TT; hold +12.9 / +7.6 / +2.2 ps (ing1_hdr[63] into u_ingress1.port_job[23]); slew 0 pins over, worst 308.2 ps | ECO signoff run, r11 | met |
+| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF OPEN, 30 passed, ir open on its 'tool:' row (1.97% / 2.06% at the slices' single nodes, as the base); release run (r10) SIGNOFF FAIL on ir alone, 30 passed | ECO signoff run, r11; release run, r10 | open (pending, 'tool:'), all else met |
+| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 10.8%), util, ir (0.670% / 0.711%), clocks (58.4 ps at TT at clkbuf_leaf_4_core_clk/A) and flat (setup +3.2 ps SS, hold +1.0 ps FF) pass | `make checks-eco-rev`, r11 (r10: 60.1 ps clock-tree slew at TT, over 60 ps) | met |
 
 ## Status
 
@@ -92,38 +96,36 @@ testbenches with coverage and mutants, the constraints of both modes, the floorp
 the power grid and bump pads, the clock trees (the top's with the slices' own
 trunk), scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS,
 also under the release bars), and at the top setup, hold, slew, port skew, the
-clock checks, DRC, LVS, equivalence and flat timing (run r10). The project's own
-checks pass on both routed levels of the base, the IR check among them. The
-functional ECO revision's layout on run r10 changes 199 cells of the 200 allowed, is
-proved against the patched RTL, passes every signoff check but IR, and every own
-check but the clock-tree slew at TT (by 0.1 ps). The hand-off
-views of both revisions are written from run r10's layouts.
+clock checks, DRC, LVS, equivalence and flat timing (runs r10 and r11). The project's own
+checks pass on both routed levels of the base, the IR check among them (run r11).
+The functional ECO revision's layout on run r11 changes 199 cells of the 200
+allowed, is proved against the patched RTL, passes every signoff check but IR, and
+every own check. The hand-off views of the base are written from run r11's
+layout, and the ECO revision's from its r11 layout.
 
 Open, each with its row in signoff/pending where signoff judges it:
 
 - IR drop at the top in signoff's analysis, in both revisions: 1.97% and 2.06% at
-  the slices' single nodes, against 1.75%, on r6, r7, r9 and r10 with signoff
-  1.6d. The rows are marked 'tool:': the analysis puts each slice's whole current
+  the slices' single nodes, against 1.75%, on r6, r7, r9, r10 and r11 with
+  signoff 1.6d. The rows are marked 'tool:': the analysis puts each slice's whole current
   on the middle of the slice's own M5 pin strips (runs/baboon_adf_r3.rst). The
   project's check-ir stands in and passes (0.67% / 0.71% on both revisions). Under
   `--release` the open row fails, so each revision's top release run gives SIGNOFF
   FAIL on this row alone, and neither revision is signed off.
-- The ECO revision's clock-tree slew at TT: 60.1 ps at clkbuf_leaf_4_core_clk/A and
-  60.0 ps at clkbuf_leaf_3_core_clk/A, over the 60 ps limit (make checks-eco-rev,
-  r10); signoff's clock check, which judges register clock pins, passes (35.9 ps).
-  Both pins hang on net7886, which wire7887 (BUFx16f, SLVT) drives to nine BUFx24
-  leaf inputs. The base reads 59.9 ps there; the ECO's new wires beside that net
-  raise its extracted capacitance from 9.75 to 9.84 fF, and the ECO keeps the
-  clock tree frozen, so the margin has to come from the base's tree. Run r9's ECO
-  layout read 59.8 ps. `6fc30a5` makes the threshold-voltage round swap the loads
-  of such a net to RVT, whose input capacitance is the least: on copies of r10's
-  databases with the nine leaves at RVT, check-clocks read 58.2 ps on the base and
-  58.4 ps on the ECO layout. No signoff run had judged it when this was written.
-- Release 1.0 is not called: it needs every own check passing on both revisions,
-  and the top gives SIGNOFF PASS in neither while the IR row stands. Run r10's
-  clone moved twice during the run (see above); no whole `make signoff` of this
-  commit's clean clone was run, since it takes longer than a working session.
-- Hold at FF meets by 6.9 ps at the base top and by 1.7 ps at the ECO revision's
+- The clock-tree slew at TT has 1.6 ps of margin on the ECO revision (58.4 ps at
+  clkbuf_leaf_4_core_clk/A, r11) and 1.8 ps at the base (58.2 ps). On r10 the ECO
+  revision read 60.1 ps there, over the 60 ps limit: net7886 drives nine BUFx24
+  leaf inputs, the ECO's new wires beside it add 0.09 fF, and the ECO keeps the
+  tree frozen. Since `6fc30a5` the threshold-voltage round sets such loads to RVT,
+  whose input capacitance is the least; a larger margin needs a second driver on
+  that net, which means routing the base's tree again.
+- Release 1.0 is not called: the top gives SIGNOFF PASS in neither revision while
+  the IR row stands, and no single `make signoff` of one commit on a clean clone
+  has judged both revisions: r10's clone moved twice during the run, and r11 began
+  from a copy of r10's build folder. Such a run takes about six and a half hours.
+  The release runs were made on r10's layouts; r11's were not, since the one
+  started beside the ECO revision's route took the machine out of memory.
+- Hold at FF meets by 7.8 ps at the base top (r11) and by 1.7 ps at the ECO revision's
   top (ing1_hdr[63] into u_ingress1.port_job[23]); setup at SS by 5.1 ps and
   3.2 ps. The threshold-voltage round keeps 5 ps of setup; the ECO revision's own
   Vt stage keeps 3 ps and may swap at most one cell under the 200-cell limit.
@@ -231,7 +233,8 @@ its log, and the script prints them at the end. In run r7 the top took 1 h 35 mi
 (detailed routing 62 minutes), the timing ECO stage about 70 minutes, its last round
 6 minutes, and the top's signoff run about an hour at 4 jobs, most of it in drc.
 Run no other large job beside a route of the top, which peaks at about 25 GB: on r7
-the ECO revision's route was killed for lack of memory. In run r8 the ECO
+the ECO revision's route was killed for lack of memory, and on r11 again, when a
+release run started beside it and the top's signoff run. In run r8 the ECO
 revision's route, alone, took 73 to 77 minutes at 12 threads (25.3 GB peak), and its
 signoff run 45 minutes at 7 jobs, most of it in drc. In run r9 its route took 79
 minutes at 12 threads beside a signoff run at 6 jobs (25.2 GB peak), its setup
