@@ -125,9 +125,9 @@ Open, each with its row in signoff/pending where signoff judges it:
   from a copy of r10's build folder. Such a run takes about six and a half hours.
   The release runs were made on r10's layouts; r11's were not, since the one
   started beside the ECO revision's route took the machine out of memory.
-- Hold at FF meets by 7.8 ps at the base top (r11) and by 1.7 ps at the ECO revision's
-  top (ing1_hdr[63] into u_ingress1.port_job[23]); setup at SS by 5.1 ps and
-  3.2 ps. The threshold-voltage round keeps 5 ps of setup; the ECO revision's own
+- Hold at FF meets by 7.8 ps at the base top and by 2.2 ps at the ECO revision's
+  top (r11; ing1_hdr[63] into u_ingress1.port_job[23], where flat timing reads
+  1.0 ps); setup at SS by 5.1 ps and 3.2 ps. The threshold-voltage round keeps 5 ps of setup; the ECO revision's own
   Vt stage keeps 3 ps and may swap at most one cell under the 200-cell limit.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
   teardown's decode (c+17) than the reference model and the specification's rule
