@@ -100,16 +100,44 @@ Its own checks (``make checks-eco-rev``) all passed: xreset, scan (20 chains),
 flat (setup +3.2 ps SS, hold +1.0 ps FF), clocks (58.4 ps at TT), vt (SLVT 10.8%),
 util and ir (0.670% VDD, 0.711% VSS), and its hand-off views were written.
 
+Release runs
+------------
+
+Each configuration's release run (``signoff run --release``) was run by hand on
+r11's layouts, in the r11 clone moved to ``9d5b969`` (which changes only the
+README, doc/ and runs/ after ``6fc30a5``), with its own output folder under
+build/signoff/release/, all three side by side from 23:31 (niced, beside the
+slice's flow and the top's synthesis and placement of another clone's run): the
+slice's at 3 jobs (7 minutes, 2.9 GB peak), the top's at 4 jobs (53 minutes,
+11.3 GB peak) and the ECO revision's at 4 jobs (50 minutes, 11.4 GB peak):
+
+.. code-block:: text
+
+   SIGNOFF PASS adf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   FAIL  ir           0 of 2 items passed, 844 s
+           fail drop/VDD: 1.9676 % (at most 1.75), 13.8 mV at u_slice4 (384.372, 120.42) [open: tool: ...]
+           fail drop/VSS: 2.0626 % (at most 1.75), 14.4 mV at u_slice5 (38.58, 301.855) [open: tool: ...]
+   figures: ... setup_slack_ns=0.00507 hold_slack_ns=0.007761 ...
+   SIGNOFF FAIL baboon_adf (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, rebuilt
+   FAIL  ir           0 of 2 items passed, 889 s
+   figures: ... setup_slack_ns=0.003163 hold_slack_ns=0.00216 ...
+   SIGNOFF FAIL baboon_adf_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+signoff was still 1.6d, and its IR analysis read the same figures at the same
+slice nodes as on every run since r6. Under the release bars an open pending row
+fails, so each top fails on the IR 'tool:' row alone; every other check passed,
+with the figures of the signoff runs above.
+
 What failed or is unchecked
 ---------------------------
 
 - Each top gives SIGNOFF OPEN on the IR row alone, the 'tool:' row of
   signoff/pending.
-- No release run judged r11's layouts: the top's, started at 21:00 beside the ECO
-  revision's route and the top's signoff run, took the machine out of memory and
-  was stopped. The release runs of r10's layouts, which differ in the Vt of the
-  nine leaf buffers, gave SIGNOFF FAIL on ir alone at both tops and SIGNOFF PASS at
-  the slice (runs/baboon_adf_r10.rst).
+- Both tops give SIGNOFF FAIL under the release bars, on the IR row alone (see
+  Release runs). The first release run of the top, started at 21:00 beside the
+  ECO revision's route and the top's signoff run, took the machine out of memory
+  and was stopped; the release runs above were made later, with no route beside
+  them.
 - The ECO branch's steps after the killed route ran by hand, not from make signoff.
 - r11 began from a copy of r10's build folder, so its stages before the
   threshold-voltage round are r10's, whose clone moved twice; it is not one make

@@ -550,23 +550,23 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - baboon_adf_r10.rst
    * - top r11, threshold-voltage round with the clock-load swap (``6fc30a5``, r10's build copied)
      - ``baboon_adf``
-     - 6_final of variant eco_vt, whole signoff run and own checks
+     - 6_final of variant eco_vt, whole signoff run, own checks and release run
      - +5.1 ps SS (to u_maint.operand[18]), +183.1 ps TT
      - 0
      - +17.5 SS, +7.8 FF (ing0_hdr[60])
      - 0
      - 0 (router); routing, drc and lvs pass
      - die 178,320 um2
-     - 9 leaf buffers on net7886 to RVT, 1 cell to SLVT; clock-tree slew at TT 58.2 ps; SIGNOFF OPEN (30 passed, ir open on its 'tool:' row); own checks pass
+     - 9 leaf buffers on net7886 to RVT, 1 cell to SLVT; clock-tree slew at TT 58.2 ps; SIGNOFF OPEN (30 passed, ir open on its 'tool:' row); release run SIGNOFF FAIL on ir alone (30 passed); slice release run SIGNOFF PASS; own checks pass
      - baboon_adf_r11.rst
    * - top r11, ECO revision (``6fc30a5``)
      - ``baboon_adf``
-     - eco_rev 6_final, signoff run and own checks
+     - eco_rev 6_final, signoff run, own checks and release run
      - +3.2 ps SS (to u_maint.operand[18]), +177.7 ps TT
      - 0
      - +12.9 SS, +2.2 FF (ing1_hdr[63])
      - 0
      - 0 (router); routing, drc and lvs pass
      - die 178,320 um2
-     - 199 cells changed (177 added, 22 resized), proved equivalent; clock-tree slew at TT 58.4 ps; SIGNOFF OPEN (30 passed, ir open on its 'tool:' row); own checks pass
+     - 199 cells changed (177 added, 22 resized), proved equivalent; clock-tree slew at TT 58.4 ps; SIGNOFF OPEN (30 passed, ir open on its 'tool:' row); release run SIGNOFF FAIL on ir alone (30 passed); own checks pass
      - baboon_adf_r11.rst

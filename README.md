@@ -25,18 +25,18 @@ from two runs. Run r10 (runs/baboon_adf_r10.rst) is `make signoff` on a clean cl
 of `9ba9b03` with an empty build folder and the specification's lock compared,
 moved during the run to `4538477` (an open net that the timing ECO left after a pin
 swap) and to `69e1f8c` (a threshold-voltage round after the last ECO round), with
-the stamps keeping every stage whose inputs had not changed; each configuration's
-release run followed it. Run r11 (runs/baboon_adf_r11.rst) is `make signoff` on a
+the stamps keeping every stage whose inputs had not changed. Run r11 (runs/baboon_adf_r11.rst) is `make signoff` on a
 clone of `6fc30a5`, whose threshold-voltage round also swaps the loads of a clock
 net near the clock-slew limit to RVT, begun from a copy of r10's build folder, so
 that only that round and the judging ran again; the stage inputs of this commit
-are those of `6fc30a5`. The slice gives SIGNOFF PASS on both runs, and under the
-release bars on r10. The base top and the functional ECO revision pass every signoff
+are those of `6fc30a5`. Each configuration's release run (`signoff run --release`)
+was made on r11's layouts. The slice gives SIGNOFF PASS on both runs, and under the
+release bars on both. The base top and the functional ECO revision pass every signoff
 check but one, static IR drop, whose row stays 'tool:': signoff 1.6d puts each
 slice's whole current on one node (1.97% VDD and 2.06% VSS there, against 1.75%),
 while the project's IR check, with each slice's current at its via landings,
 passes (0.67% and 0.71%). Each top therefore gives SIGNOFF OPEN, and SIGNOFF FAIL
-under the release bars (r10), on that row alone. Every own check passes on both
+under the release bars (r10 and r11), on that row alone. Every own check passes on both
 revisions (r11); on r10 the ECO revision's clock-tree slew at TT had read 60.1 ps,
 against 60 ps. A whole `make signoff` from a clean clone of this commit was not
 run; by r10's stage times it takes about six and a half hours. The table gives
@@ -48,9 +48,8 @@ stands in signoff/pending with its cause.
 Figures come from run r11 (runs/baboon_adf_r11.rst): each level's signoff run in
 make signoff and the project's checks, on the base top's layout of variant
 `eco_vt` and the ECO revision's of variant `eco_rev`, and the release runs
-(`signoff run --release`, each in its own folder) of run r10
-(runs/baboon_adf_r10.rst), whose layouts differ from r11's in the Vt of nine
-clock buffers, unless a row names run r4
+(`signoff run --release`, each in its own folder) on r11's layouts, unless a row
+names run r4
 (runs/baboon_adf_r4.rst) or CI. Figures that involve the SRAMs rest on the typical-only
 fakeram Liberty with a 10% derate and are estimates.
 
@@ -60,7 +59,7 @@ fakeram Liberty with a 10% derate and are estimates.
 | Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r11 | met on RTL |
 | Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles, both revisions | bench run `grant_seq`, r4 and CI | met on RTL |
 | Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r11 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff runs, r10 and r11; release run, r10 | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff and release runs, r10 and r11 | signed off (slice level) |
 | Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +5.1 ps at SS (u_maint.command_start to u_maint.operand[18]), +183.1 ps at TT; the last ECO round left -1.0 ps, which the threshold-voltage round's one SLVT swap closed (r10) | top signoff run, r11 (`6fc30a5`) | met |
 | Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +17.5 / +18.9 / +7.8 ps (ing0_hdr[60] into u_ingress0.port_job[20]) | signoff runs, r11 | met |
 | Slew at SS | at most 320 ps | 0 pins over, worst 307.6 ps at _37196_/Y | top signoff run, r11 | met |
@@ -73,7 +72,7 @@ fakeram Liberty with a 10% derate and are estimates.
 | Slice starting utilization | 53% | 52.9% | `make check-util`, r11 | met |
 | Channels between slices | at most 12 um | 10.8 um | `make check-util`, r11 | met |
 | Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r11 | met |
-| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6, r7, r9 and r10); check-ir, with each slice's current at its via landings, 0.67% VDD / 0.71% VSS (top cells; slices at most 0.38%), pass | top signoff runs and `make check-ir`, r10 and r11 | open (pending, 'tool:'); the top's cells met |
+| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6, r7, r9, r10 and r11, and in the release runs of r10 and r11); check-ir, with each slice's current at its via landings, 0.67% VDD / 0.71% VSS (top cells; slices at most 0.38%), pass | top signoff and release runs and `make check-ir`, r10 and r11 | open (pending, 'tool:'); the top's cells met |
 | Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 synthesized (18,855 logic cells) | signoff size, r11 | met |
 | Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r11 | met |
 | Mutants | 26 of 30 and 14 of 20 | both levels pass (top 90% and 90% of control) | signoff mutants, r11 | met |
@@ -84,7 +83,7 @@ fakeram Liberty with a 10% derate and are estimates.
 | ECO revision: cells added, removed, resized or moved | at most 200 | 199 (177 added, 22 resized), as on r10 | `make eco-count`, r11 | met |
 | ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r11 | met |
 | ECO revision: setup, hold and slew | as the base | setup +3.2 ps at SS (u_maint.command_start to u_maint.operand[18]), +177.7 ps at TT; hold +12.9 / +7.6 / +2.2 ps (ing1_hdr[63] into u_ingress1.port_job[23]); slew 0 pins over, worst 308.2 ps | ECO signoff run, r11 | met |
-| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF OPEN, 30 passed, ir open on its 'tool:' row (1.97% / 2.06% at the slices' single nodes, as the base); release run (r10) SIGNOFF FAIL on ir alone, 30 passed | ECO signoff run, r11; release run, r10 | open (pending, 'tool:'), all else met |
+| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF OPEN, 30 passed, ir open on its 'tool:' row (1.97% / 2.06% at the slices' single nodes, as the base); release run SIGNOFF FAIL on ir alone, 30 passed | ECO signoff and release runs, r11 | open (pending, 'tool:'), all else met |
 | ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 10.8%), util, ir (0.670% / 0.711%), clocks (58.4 ps at TT at clkbuf_leaf_4_core_clk/A) and flat (setup +3.2 ps SS, hold +1.0 ps FF) pass | `make checks-eco-rev`, r11 (r10: 60.1 ps clock-tree slew at TT, over 60 ps) | met |
 
 ## Status
@@ -123,8 +122,8 @@ Open, each with its row in signoff/pending where signoff judges it:
   the IR row stands, and no single `make signoff` of one commit on a clean clone
   has judged both revisions: r10's clone moved twice during the run, and r11 began
   from a copy of r10's build folder. Such a run takes about six and a half hours.
-  The release runs were made on r10's layouts; r11's were not, since the one
-  started beside the ECO revision's route took the machine out of memory.
+  The release runs on r11's layouts give SIGNOFF PASS at the slice and SIGNOFF
+  FAIL at both tops, on the IR row alone (runs/baboon_adf_r11.rst).
 - Hold at FF meets by 7.8 ps at the base top and by 2.2 ps at the ECO revision's
   top (r11; ing1_hdr[63] into u_ingress1.port_job[23], where flat timing reads
   1.0 ps); setup at SS by 5.1 ps and 3.2 ps. The threshold-voltage round keeps 5 ps of setup; the ECO revision's own
