@@ -100,6 +100,16 @@ Its own checks (``make checks-eco-rev``) all passed: xreset, scan (20 chains),
 flat (setup +3.2 ps SS, hold +1.0 ps FF), clocks (58.4 ps at TT), vt (SLVT 10.8%),
 util and ir (0.670% VDD, 0.711% VSS), and its hand-off views were written.
 
+Flat hold at FF (build/flat/eco_rev/baboon_adf.func.fast.rpt) is worst on a path
+that signoff does not report as its worst: u_slice0's rsp_maint into
+u_dispatch.rsp_maint[0], 1.0 ps flat against 4.4 ps in signoff's FF hold report.
+The capture clock is the same in both (351.7 ps at the flop) and the top's wires
+from the slice's pin to the flop differ by 0.5 ps; the difference is the slice's
+clock-to-output. Signoff, with the slice's FF view, has the slice output at
+313.3 ps; flat timing, through the slice's own tree, flop, inverter and output
+buffer, at 309.5 ps. The port path of signoff's worst hold (ing1_hdr[63]) reads
+2.2 ps in both.
+
 Release runs
 ------------
 

@@ -125,9 +125,13 @@ Open, each with its row in signoff/pending where signoff judges it:
   The release runs on r11's layouts give SIGNOFF PASS at the slice and SIGNOFF
   FAIL at both tops, on the IR row alone (runs/baboon_adf_r11.rst).
 - Hold at FF meets by 7.8 ps at the base top and by 2.2 ps at the ECO revision's
-  top (r11; ing1_hdr[63] into u_ingress1.port_job[23], where flat timing reads
-  1.0 ps); setup at SS by 5.1 ps and 3.2 ps. The threshold-voltage round keeps 5 ps of setup; the ECO revision's own
-  Vt stage keeps 3 ps and may swap at most one cell under the 200-cell limit.
+  top (r11; ing1_hdr[63] into u_ingress1.port_job[23], 2.2 ps in flat timing too);
+  setup at SS by 5.1 ps and 3.2 ps. Flat hold at FF on the ECO revision is worst,
+  1.0 ps, on another path, u_slice0's rsp_maint into u_dispatch.rsp_maint[0],
+  where signoff reads 4.4 ps: through the slice's own tree and flop, flat timing
+  reaches that slice output 3.8 ps sooner than the slice's FF view gives. The
+  threshold-voltage round keeps 5 ps of setup; the ECO revision's own Vt stage
+  keeps 3 ps and may swap at most one cell under the 200-cell limit.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
   teardown's decode (c+17) than the reference model and the specification's rule
   (c+18). The port traces have no register commands, so grant_seq does not see it.
