@@ -132,6 +132,16 @@ Open, each with its row in signoff/pending where signoff judges it:
   reaches that slice output 3.8 ps sooner than the slice's FF view gives. The
   threshold-voltage round keeps 5 ps of setup; the ECO revision's own Vt stage
   keeps 3 ps and may swap at most one cell under the 200-cell limit.
+- A rebuild does not repeat the top's layout exactly. The post-tree repair clones
+  two gates, and on runs r7, r10 and r12 (clean clones, 12 threads) their nets and
+  instances took their names and database order differently (net7958 and net7959
+  swapped between r10 and r12), though the tree step's DEF is the same. From the
+  same route guide, detailed routing then parts (13,148, 13,344 and 13,256
+  violations after its first pass). Two tree steps at 2 threads from one placed
+  database gave byte-identical databases, and so did two with address
+  randomization off, but the two pairs differ, so the order follows memory layout.
+  Each rebuild's layout must be judged again; the slice's figures repeated
+  exactly on r12.
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
   teardown's decode (c+17) than the reference model and the specification's rule
   (c+18). The port traces have no register commands, so grant_seq does not see it.
