@@ -570,3 +570,36 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 199 cells changed (177 added, 22 resized), proved equivalent; clock-tree slew at TT 58.4 ps; SIGNOFF OPEN (30 passed, ir open on its 'tool:' row); release run SIGNOFF FAIL on ir alone (30 passed); own checks pass
      - baboon_adf_r11.rst
+   * - slice r12 (``make signoff``, clean clone of ``9d5b969``)
+     - ``adf_slice``
+     - 6_final, whole signoff run and release run
+     - +113.9 ps SS
+     - 0
+     - +38.8 SS, +18.8 FF
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 9,951.7 um2
+     - 4,993 synthesized; every report figure as r11's; SIGNOFF PASS (28 passed), also under --release
+     - baboon_adf_r12.rst
+   * - top r12, base (``make signoff``, clean clone of ``9d5b969``)
+     - ``baboon_adf``
+     - 6_final of variant eco_vt, whole signoff run, own checks and release run
+     - +17.3 ps SS (to u_issue.grant_b[30]), +173.2 ps TT
+     - 0
+     - +9.7 SS, +1.7 FF (ing1_hdr[43])
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 178,320 um2
+     - a new layout from the tree step on (two cloned gates' database order); timing ECO from -44.3 ps; 9 leaf buffers on net7886 to RVT, none to SLVT; clock-tree slew at TT 57.8 ps; SIGNOFF OPEN (30 passed, ir open on its 'tool:' row); release run SIGNOFF FAIL on ir alone (30 passed); own checks pass
+     - baboon_adf_r12.rst
+   * - top r12, ECO revision (``9d5b969``)
+     - ``baboon_adf``
+     - eco_rev 6_final, signoff run and own checks
+     - +10.3 ps SS (to u_issue.grant_b[30]), +167.1 ps TT
+     - 0
+     - +11.7 SS, +0.8 FF (ing1_hdr[63])
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 178,320 um2
+     - 199 cells changed (177 added, 22 resized), proved equivalent; SIGNOFF FAIL (29 passed): slew 328.2 ps at eco_function_cell_44/B over 320 ps, ir open on its 'tool:' row; own checks pass
+     - baboon_adf_r12.rst

@@ -11,80 +11,81 @@ window, dispatch, two reorder buffers, maintenance and the register port.
 
 ![Routed top](runs/baboon_adf_routed.png)
 
-The routed top of run r11 after its threshold-voltage round (runs/baboon_adf_r11.rst),
+The routed top of run r12 after its threshold-voltage round (runs/baboon_adf_r12.rst),
 drawn by flow/common/save_picture.tcl with the supply nets hidden: the eight slices
 in rose, the receive packet buffer's quarter in purple, the top's logic between the
 slices at the inner corner of the L, and the slices' clock trunk along the bottom
 band and up the channels. runs/adf_slice_routed.png shows the routed slice,
-runs/baboon_adf_eco_routed.png the ECO revision's layout of run r11, and
+runs/baboon_adf_eco_routed.png the ECO revision's layout of run r12, and
 runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run
-r11), on a scale from 0 to the 1.75% limit.
+r12), on a scale from 0 to the 1.75% limit.
 
 The design is not signed off, and release 1.0 is not called. The figures come
-from two runs. Run r10 (runs/baboon_adf_r10.rst) is `make signoff` on a clean clone
-of `9ba9b03` with an empty build folder and the specification's lock compared,
-moved during the run to `4538477` (an open net that the timing ECO left after a pin
-swap) and to `69e1f8c` (a threshold-voltage round after the last ECO round), with
-the stamps keeping every stage whose inputs had not changed. Run r11 (runs/baboon_adf_r11.rst) is `make signoff` on a
-clone of `6fc30a5`, whose threshold-voltage round also swaps the loads of a clock
-net near the clock-slew limit to RVT, begun from a copy of r10's build folder, so
-that only that round and the judging ran again; the stage inputs of this commit
-are those of `6fc30a5`. Each configuration's release run (`signoff run --release`)
-was made on r11's layouts. The slice gives SIGNOFF PASS on both runs, and under the
-release bars on both. The base top and the functional ECO revision pass every signoff
-check but one, static IR drop, whose row stays 'tool:': signoff 1.6d puts each
-slice's whole current on one node (1.97% VDD and 2.06% VSS there, against 1.75%),
-while the project's IR check, with each slice's current at its via landings,
-passes (0.67% and 0.71%). Each top therefore gives SIGNOFF OPEN, and SIGNOFF FAIL
-under the release bars (r10 and r11), on that row alone. Every own check passes on both
-revisions (r11); on r10 the ECO revision's clock-tree slew at TT had read 60.1 ps,
-against 60 ps. A whole `make signoff` from a clean clone of this commit was not
-run; by r10's stage times it takes about six and a half hours. The table gives
-what is measured and what is still open; every open item that signoff judges
-stands in signoff/pending with its cause.
+from run r12 (runs/baboon_adf_r12.rst): `make signoff` on a clean clone of
+`9d5b969` with an empty build folder and the specification's lock compared, whose
+stage inputs are those of this commit. It rebuilt both levels to GDS, ran the
+top's timing ECO rounds and the threshold-voltage round, and judged the base and
+the functional ECO revision. The slice gives SIGNOFF PASS, also under the release
+bars. Both tops pass every signoff check but one, static IR drop, whose row stays
+'tool:': signoff 1.6d puts each slice's whole current on one node (1.97% VDD and
+2.06% VSS there, against 1.75%), while the project's IR check, with each slice's
+current at its via landings, passes (0.67% and 0.70% at the base). Each top therefore gives
+SIGNOFF OPEN, and the base top's release run SIGNOFF FAIL, on that row alone.
+The functional ECO revision, built from the base's final layout (199 cells
+changed, proved against the patched RTL), gives SIGNOFF FAIL: besides the IR row,
+one pin's slew at SS reads 328.2 ps at eco_function_cell_44/B against 320 ps. The
+ECO had spent its 200-cell budget before it reached the tap of u_maint.job[13],
+which drives that pin, and the SLVT swap of that flop after routing brought the
+slew from 371.6 ps only to 328.2 ps.
+Every own check passes on the ECO revision too. Runs r10 and r11
+(runs/baboon_adf_r10.rst, runs/baboon_adf_r11.rst) judged the layouts before
+this one; a rebuild of the top gives a new layout (see Status), so their
+figures differ from r12's. The table gives what is measured and what is still
+open; every open item that signoff judges stands in signoff/pending with its
+cause.
 
 ## Targets against measured results
 
-Figures come from run r11 (runs/baboon_adf_r11.rst): each level's signoff run in
-make signoff and the project's checks, on the base top's layout of variant
-`eco_vt` and the ECO revision's of variant `eco_rev`, and the release runs
-(`signoff run --release`, each in its own folder) on r11's layouts, unless a row
-names run r4
-(runs/baboon_adf_r4.rst) or CI. Figures that involve the SRAMs rest on the typical-only
+Figures come from run r12 (runs/baboon_adf_r12.rst, commit `9d5b969`): each
+level's signoff run in make signoff and the project's checks, on the base top's
+layout of variant `eco_vt` and the ECO revision's of variant `eco_rev`, and the
+release runs (`signoff run --release`, each in its own folder) of the slice and
+the base top on r12's layouts, unless a row names run r4 (runs/baboon_adf_r4.rst),
+r11 or CI. Figures that involve the SRAMs rest on the typical-only
 fakeram Liberty with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r11; the model and the ECO bench in CI | met on RTL |
-| Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r11 | met on RTL |
+| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r12; the model and the ECO bench in CI | met on RTL |
+| Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r12 | met on RTL |
 | Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles, both revisions | bench run `grant_seq`, r4 and CI | met on RTL |
-| Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r11 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff and release runs, r10 and r11 | signed off (slice level) |
-| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +5.1 ps at SS (u_maint.command_start to u_maint.operand[18]), +183.1 ps at TT; the last ECO round left -1.0 ps, which the threshold-voltage round's one SLVT swap closed (r10) | top signoff run, r11 (`6fc30a5`) | met |
-| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +17.5 / +18.9 / +7.8 ps (ing0_hdr[60] into u_ingress0.port_job[20]) | signoff runs, r11 | met |
-| Slew at SS | at most 320 ps | 0 pins over, worst 307.6 ps at _37196_/Y | top signoff run, r11 | met |
-| Flat timing across both levels | slack at least 0 | setup +5.1 ps SS and hold +7.8 ps FF, as signoff; shift mode met | `make check-flat`, r11 | met |
-| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 35.9 ps | signoff clocks, r11 | met |
-| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 58.2 ps at clkbuf_leaf_4_core_clk/A, 0 pins over (r10: 59.9 ps, before its nine leaves were set to RVT) | `make check-clocks`, r11 | met |
-| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps; top 31.0 ps at SS (u_rob0.filled[15]), 0 of 399 over | signoff clocks, r11 | met |
-| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r11 | met |
-| SLVT share | at most 28% of cells | slice 0.5%, top 10.5% | `make check-vt`, r11 | met |
-| Slice starting utilization | 53% | 52.9% | `make check-util`, r11 | met |
-| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r11 | met |
-| Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r11 | met |
-| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6, r7, r9, r10 and r11, and in the release runs of r10 and r11); check-ir, with each slice's current at its via landings, 0.67% VDD / 0.71% VSS (top cells; slices at most 0.38%), pass | top signoff and release runs and `make check-ir`, r10 and r11 | open (pending, 'tool:'); the top's cells met |
-| Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 synthesized (18,855 logic cells) | signoff size, r11 | met |
-| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r11 | met |
-| Mutants | 26 of 30 and 14 of 20 | both levels pass (top 90% and 90% of control) | signoff mutants, r11 | met |
-| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r11 | met |
-| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r11 | met |
-| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r11 | met |
-| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r11 | reported |
-| ECO revision: cells added, removed, resized or moved | at most 200 | 199 (177 added, 22 resized), as on r10 | `make eco-count`, r11 | met |
-| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r11 | met |
-| ECO revision: setup, hold and slew | as the base | setup +3.2 ps at SS (u_maint.command_start to u_maint.operand[18]), +177.7 ps at TT; hold +12.9 / +7.6 / +2.2 ps (ing1_hdr[63] into u_ingress1.port_job[23]); slew 0 pins over, worst 308.2 ps | ECO signoff run, r11 | met |
-| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF OPEN, 30 passed, ir open on its 'tool:' row (1.97% / 2.06% at the slices' single nodes, as the base); release run SIGNOFF FAIL on ir alone, 30 passed | ECO signoff and release runs, r11 | open (pending, 'tool:'), all else met |
-| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 10.8%), util, ir (0.670% / 0.711%), clocks (58.4 ps at TT at clkbuf_leaf_4_core_clk/A) and flat (setup +3.2 ps SS, hold +1.0 ps FF) pass | `make checks-eco-rev`, r11 (r10: 60.1 ps clock-tree slew at TT, over 60 ps) | met |
+| Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r12 and CI | met |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff and release runs, r12 | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +17.3 ps at SS (u_issue.g_entry[2].stored_slice[3] to u_issue.grant_b[30]), +173.2 ps at TT | top signoff run, r12 | met |
+| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +9.7 / +9.1 / +1.7 ps (ing1_hdr[43] into u_ingress1.port_job[3]) | signoff runs, r12 | met |
+| Slew at SS | at most 320 ps | 0 pins over, worst 314.4 ps at _37218_/Y | top signoff run, r12 | met |
+| Flat timing across both levels | slack at least 0 | setup +17.3 ps SS and hold +1.7 ps FF, as signoff; shift mode met | `make check-flat`, r12 | met |
+| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 38.2 ps | signoff clocks, r12 | met |
+| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 57.8 ps at slice_trunk_reg_316_pins/A, 0 pins over | `make check-clocks`, r12 | met |
+| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps; top 31.8 ps at SS (u_rob0.filled[15]), 0 of 399 over | signoff clocks, r12 | met |
+| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r12 | met |
+| SLVT share | at most 28% of cells | slice 0.5%, top 10.6% | `make check-vt`, r12 | met |
+| Slice starting utilization | 53% | 52.9% | `make check-util`, r12 | met |
+| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r12 | met |
+| Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r12 | met |
+| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6, r7, r9, r10, r11 and r12, and in the release runs of r10, r11 and r12); check-ir, with each slice's current at its via landings, 0.674% VDD / 0.697% VSS (top cells; slices at most 0.38%), pass | top signoff and release runs and `make check-ir`, r12 | open (pending, 'tool:'); the top's cells met |
+| Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 synthesized (18,855 logic cells) | signoff size, r12 | met |
+| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r12 | met |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass (top 90% and 90% of control) | signoff mutants, r12 | met |
+| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r12 | met |
+| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r12 | met |
+| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r12 | met |
+| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r12 | reported |
+| ECO revision: cells added, removed, resized or moved | at most 200 | 199 (177 added, 22 resized), as on r10 and r11 | `make eco-count`, r12 | met |
+| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r12 | met |
+| ECO revision: setup, hold and slew | as the base | setup +10.3 ps at SS (u_issue.g_entry[2].stored_slice[3] to u_issue.grant_b[30]), +167.1 ps at TT; hold +11.7 / +6.1 / +0.8 ps (ing1_hdr[63] into u_ingress1.port_job[23]); slew 1 pin over, 328.2 ps at eco_function_cell_44/B | ECO signoff run, r12 | setup and hold met; slew missed |
+| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF FAIL, 29 passed: electrical (the slew above) failed, ir open on its 'tool:' row; r11's layout: SIGNOFF OPEN, 30 passed, and its release run SIGNOFF FAIL on ir alone | ECO signoff run, r12; release run, r11 | open: slew (to be fixed in the ECO stage) and 'tool:' |
+| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 10.8%), util, ir (0.674% / 0.697%), clocks (57.8 ps at TT at slice_trunk_reg_316_pins/A) and flat (setup +10.3 ps SS, hold +0.8 ps FF) pass | `make checks-eco-rev`, r12 | met |
 
 ## Status
 
@@ -95,43 +96,48 @@ testbenches with coverage and mutants, the constraints of both modes, the floorp
 the power grid and bump pads, the clock trees (the top's with the slices' own
 trunk), scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS,
 also under the release bars), and at the top setup, hold, slew, port skew, the
-clock checks, DRC, LVS, equivalence and flat timing (runs r10 and r11). The project's own
-checks pass on both routed levels of the base, the IR check among them (run r11).
-The functional ECO revision's layout on run r11 changes 199 cells of the 200
-allowed, is proved against the patched RTL, passes every signoff check but IR, and
-every own check. The hand-off views of the base are written from run r11's
-layout, and the ECO revision's from its r11 layout.
+clock checks, DRC, LVS, equivalence and flat timing (run r12, one `make signoff`
+on a clean clone). The project's own checks pass on both routed levels of the
+base, the IR check among them. The functional ECO revision's layout on r12
+changes 199 cells of the 200 allowed and is proved against the patched RTL, and
+passes every signoff check but IR and one pin's slew (see Open). The hand-off
+views of both revisions are written from r12's layouts.
 
 Open, each with its row in signoff/pending where signoff judges it:
 
 - IR drop at the top in signoff's analysis, in both revisions: 1.97% and 2.06% at
-  the slices' single nodes, against 1.75%, on r6, r7, r9, r10 and r11 with
+  the slices' single nodes, against 1.75%, on r6, r7, r9, r10, r11 and r12 with
   signoff 1.6d. The rows are marked 'tool:': the analysis puts each slice's whole current
   on the middle of the slice's own M5 pin strips (runs/baboon_adf_r3.rst). The
-  project's check-ir stands in and passes (0.67% / 0.71% on both revisions). Under
+  project's check-ir stands in and passes (0.67% / 0.70% at the base on r12). Under
   `--release` the open row fails, so each revision's top release run gives SIGNOFF
   FAIL on this row alone, and neither revision is signed off.
-- The clock-tree slew at TT has 1.6 ps of margin on the ECO revision (58.4 ps at
-  clkbuf_leaf_4_core_clk/A, r11) and 1.8 ps at the base (58.2 ps). On r10 the ECO
-  revision read 60.1 ps there, over the 60 ps limit: net7886 drives nine BUFx24
-  leaf inputs, the ECO's new wires beside it add 0.09 fF, and the ECO keeps the
-  tree frozen. Since `6fc30a5` the threshold-voltage round sets such loads to RVT,
-  whose input capacitance is the least; a larger margin needs a second driver on
-  that net, which means routing the base's tree again.
-- Release 1.0 is not called: the top gives SIGNOFF PASS in neither revision while
-  the IR row stands, and no single `make signoff` of one commit on a clean clone
-  has judged both revisions: r10's clone moved twice during the run, and r11 began
-  from a copy of r10's build folder. Such a run takes about six and a half hours.
-  The release runs on r11's layouts give SIGNOFF PASS at the slice and SIGNOFF
-  FAIL at both tops, on the IR row alone (runs/baboon_adf_r11.rst).
-- Hold at FF meets by 7.8 ps at the base top and by 2.2 ps at the ECO revision's
-  top (r11; ing1_hdr[63] into u_ingress1.port_job[23], 2.2 ps in flat timing too);
-  setup at SS by 5.1 ps and 3.2 ps. Flat hold at FF on the ECO revision is worst,
-  1.0 ps, on another path, u_slice0's rsp_maint into u_dispatch.rsp_maint[0],
-  where signoff reads 4.4 ps: through the slice's own tree and flop, flat timing
-  reaches that slice output 3.8 ps sooner than the slice's FF view gives. The
-  threshold-voltage round keeps 5 ps of setup; the ECO revision's own Vt stage
-  keeps 3 ps and may swap at most one cell under the 200-cell limit.
+- The ECO revision's slew at SS on r12: 328.2 ps at eco_function_cell_44/B,
+  against 320 ps, so its signoff run gives SIGNOFF FAIL (electrical and the IR
+  row). The ECO script (flow/baboon_adf/eco_function.tcl) buffers the slowest
+  taps of the held job bits by their global-route slew until 196 cells have
+  changed, and leaves the rest (job_qn_13 at 345.9 ps there); after routing it
+  swaps the drivers of pins over the limit to SLVT, which left this pin over and
+  was not checked against the limit. On r11's base layout the same script's worst
+  pin read 308.2 ps. Its fix belongs to the ECO stage alone; the base and its
+  stamps stay.
+- Release 1.0 is not called. The release runs on r12's layouts were made for the
+  slice (SIGNOFF PASS) and the base top (SIGNOFF FAIL on the IR row alone); the
+  ECO revision's release run on its r12 layout was not made, since it reads the
+  patched RTL that the revision's own checks rewrite, and those ran until the end
+  of the run. On r11's layouts all three were made (PASS, FAIL on IR alone, FAIL
+  on IR alone).
+- The margins are thin: hold at FF meets by 1.7 ps at the base top (ing1_hdr[43]
+  into u_ingress1.port_job[3], the same in flat timing) and by 0.8 ps at the ECO
+  revision's (ing1_hdr[63] into u_ingress1.port_job[23]); the clock-tree slew at
+  TT by 2.2 ps at the base (57.8 ps at slice_trunk_reg_316_pins/A); slew at SS by
+  5.6 ps at the base (314.4 ps). The timing ECO rounds time hold on signoff's parasitics
+  with the slow and the fast corner in one session and read 10.3 ps after the
+  last round on r12, where signoff's FF corner reads 1.7 ps (r11: 11.6 against
+  7.8 ps); the cause was not traced. On r11 the ECO revision's flat hold at FF
+  was worst, 1.0 ps, on u_slice0's rsp_maint into u_dispatch.rsp_maint[0], where
+  signoff read 4.4 ps: through the slice's own tree and flop, flat timing reaches
+  that slice output 3.8 ps sooner than the slice's FF view gives.
 - A rebuild does not repeat the top's layout exactly. The post-tree repair clones
   two gates, and on runs r7, r10 and r12 (clean clones, 12 threads) their nets and
   instances took their names and database order differently (net7958 and net7959
@@ -258,8 +264,13 @@ minutes, 23.0 GB peak, partly beside a niced CI run), the timing ECO stage 80
 minutes (its route 66), its last round 42 minutes and the threshold-voltage round
 6; then the top's signoff run took 57 minutes at 4 jobs, beside the ECO revision's
 build (71 minutes, its route 56 at 24.4 GB peak), whose signoff run took 28 minutes
-at 8 jobs. By these times a whole `make signoff` from a clean clone takes about six
-and a half hours.
+at 8 jobs. In run r12, a clean clone with nothing large beside it, the slice took
+13 minutes, the top 1 h 37 min from synthesis to GDS (detailed routing 68 minutes
+at 24.6 GB), the timing ECO stage 64 minutes, its last round 41 and the
+threshold-voltage round 6; the top's signoff run 56 minutes at 4 jobs beside the
+ECO revision's build (73 minutes, its route 58), whose signoff run took 26 minutes
+at 8 jobs. The whole `make signoff` took 5 h 34 min (23:30 to 05:04; the slice's synthesis
+was kept by its stamp from a start at 23:12 that ended within a minute).
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
