@@ -6,7 +6,7 @@
 ECO_SOURCE = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check top-eco-rev top-eco-rev-timing eco-rev-equiv eco-count \
+.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check top-eco-rev top-eco-rev-slew top-eco-rev-timing eco-rev-equiv eco-count \
 	eco-rev-layout checks-eco-rev
 
 # copy the sources and apply the patches
@@ -111,29 +111,63 @@ top-eco-rev: top-eco-vt eco-source
 	  $(TOP_FLOW) FLOW_VARIANT=eco_rev do-6_report do-gds; \
 	  $(STAMP) write eco_rev $(TOP_STAMP_ARGS) $(ECO_REV_RESULTS); \
 	elif [ $$status -ne 0 ]; then exit $$status; fi
+	$(MAKE) --no-print-directory top-eco-rev-slew
+
+# Slew repair of the ECO revision on its routed layout
+# (flow/baboon_adf/eco_slew.tcl), a stage of its own after the ECO script: a
+# net that the ECO script's taps and Vt swaps leave with a cell pin over
+# ECO_SLEW_TARGET ps gets a buffer that takes the patch's loads, and is
+# routed again. It starts from the ECO script's layout (6_1_function.odb),
+# is given the count of changed cells so far with its list of resized cells,
+# times on the final report's extraction of that layout, and keeps its own
+# layout as 6_1_slew.odb.
+# ECO_SLEW_LIMIT is the specification's slew limit at SS.
+ECO_SLEW_SETTINGS = ECO_SLEW_TARGET=315 ECO_SLEW_LIMIT=320 ECO_CELL_LIMIT=200 ECO_HALO=2 ECO_KEEP_SLACK=50 NUM_CORES=12
+ECO_LOGS = $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev
+
+top-eco-rev-slew:
+	@status=0; \
+	$(STAMP) check eco_rev_slew $(TOP_STAMP_ARGS) --after eco_rev --input flow/baboon_adf/eco_slew.tcl \
+	  --input flow/baboon_adf/eco_legalize.tcl $(addprefix --value ,$(ECO_SLEW_SETTINGS)) $(ECO_REV_RESULTS) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  set -e; \
+	  rm -f $(TOP_WORK)/stamps/eco_rev_slew.json $(TOP_ECO_REV_RESULTS)/6_1_slew.odb $(TOP_ECO_REV_RESULTS)/6_1_slew.sdc; \
+	  cp $(TOP_ECO_REV_RESULTS)/6_1_function.odb $(TOP_ECO_REV_RESULTS)/6_1_fill.odb; \
+	  cp $(TOP_ECO_REV_RESULTS)/6_1_function.sdc $(TOP_ECO_REV_RESULTS)/6_1_fill.sdc; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_rev do-6_report; \
+	  $(PYTHON) scripts/checks/eco_count.py --list 100000 $(TOP_VT_RESULTS)/6_final.odb $(TOP_ECO_REV_RESULTS)/6_1_function.odb \
+	    > $(ECO_LOGS)/6_0_eco_slew_count.log; \
+	  changed=$$(sed -n 's/^eco-count: \([0-9]*\) cells changed in all.*/\1/p' $(ECO_LOGS)/6_0_eco_slew_count.log); \
+	  test -n "$$changed" || { echo "top-eco-rev-slew: eco_count.py gave no count"; exit 1; }; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_rev $(ECO_SLEW_SETTINGS) ECO_CELLS_CHANGED=$$changed \
+	    ECO_COUNT_LOG=$(abspath $(ECO_LOGS))/6_0_eco_slew_count.log \
+	    run RUN_SCRIPT=$(CURDIR)/flow/baboon_adf/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew; \
+	  grep -q "^eco_slew: done" $(ECO_LOGS)/6_0_eco_slew.log; \
+	  cp $(TOP_ECO_REV_RESULTS)/6_1_fill.odb $(TOP_ECO_REV_RESULTS)/6_1_slew.odb; \
+	  cp $(TOP_ECO_REV_RESULTS)/6_1_fill.sdc $(TOP_ECO_REV_RESULTS)/6_1_slew.sdc; \
+	  $(TOP_FLOW) FLOW_VARIANT=eco_rev do-6_report; \
+	  $(STAMP) write eco_rev_slew $(TOP_STAMP_ARGS) $(ECO_REV_RESULTS); \
+	elif [ $$status -ne 0 ]; then exit $$status; fi
 	$(MAKE) --no-print-directory top-eco-rev-timing
 
 # Setup repair of the ECO revision by Vt swaps on its routed layout
-# (flow/baboon_adf/eco_timing.tcl), a stage of its own after the ECO script.
-# It starts from the ECO script's layout, kept as 6_1_function.odb (a layout
-# built before this stage existed has it made from its 6_1_fill.odb, which
-# nothing else has changed), is given the count of changed cells so far, and
-# times on the last final report's extraction, whose wires a Vt swap leaves
-# as they are.
-ECO_TIMING_SETTINGS = ECO_SETUP_MARGIN=3 ECO_CELL_LIMIT=200 NUM_CORES=4
+# (flow/baboon_adf/eco_timing.tcl), a stage of its own after the slew
+# repair, whose layout (6_1_slew.odb) it starts from. It is given the count
+# of changed cells so far, times on the last final report's extraction,
+# whose wires a Vt swap leaves as they are, and fails where a cell pin's slew
+# is then over ECO_SLEW_LIMIT ps.
+ECO_TIMING_SETTINGS = ECO_SETUP_MARGIN=3 ECO_CELL_LIMIT=200 ECO_SLEW_LIMIT=320 NUM_CORES=4
 
 top-eco-rev-timing:
 	@status=0; \
-	$(STAMP) check eco_rev_timing $(TOP_STAMP_ARGS) --after eco_rev --input flow/baboon_adf/eco_timing.tcl \
+	$(STAMP) check eco_rev_timing $(TOP_STAMP_ARGS) --after eco_rev_slew --input flow/baboon_adf/eco_timing.tcl \
 	  $(addprefix --value ,$(ECO_TIMING_SETTINGS)) $(ECO_REV_RESULTS) || status=$$?; \
 	if [ $$status -eq 1 ]; then \
 	  set -e; \
 	  rm -f $(TOP_WORK)/stamps/eco_rev_timing.json; \
-	  test -f $(TOP_ECO_REV_RESULTS)/6_1_function.odb || cp $(TOP_ECO_REV_RESULTS)/6_1_fill.odb $(TOP_ECO_REV_RESULTS)/6_1_function.odb; \
-	  test -f $(TOP_ECO_REV_RESULTS)/6_1_function.sdc || cp $(TOP_ECO_REV_RESULTS)/6_1_fill.sdc $(TOP_ECO_REV_RESULTS)/6_1_function.sdc; \
-	  cp $(TOP_ECO_REV_RESULTS)/6_1_function.odb $(TOP_ECO_REV_RESULTS)/6_1_fill.odb; \
-	  cp $(TOP_ECO_REV_RESULTS)/6_1_function.sdc $(TOP_ECO_REV_RESULTS)/6_1_fill.sdc; \
-	  $(PYTHON) scripts/checks/eco_count.py $(TOP_VT_RESULTS)/6_final.odb $(TOP_ECO_REV_RESULTS)/6_1_function.odb \
+	  cp $(TOP_ECO_REV_RESULTS)/6_1_slew.odb $(TOP_ECO_REV_RESULTS)/6_1_fill.odb; \
+	  cp $(TOP_ECO_REV_RESULTS)/6_1_slew.sdc $(TOP_ECO_REV_RESULTS)/6_1_fill.sdc; \
+	  $(PYTHON) scripts/checks/eco_count.py $(TOP_VT_RESULTS)/6_final.odb $(TOP_ECO_REV_RESULTS)/6_1_slew.odb \
 	    > $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_timing_count.log; \
 	  changed=$$(sed -n 's/^eco-count: \([0-9]*\) cells changed in all.*/\1/p' \
 	    $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_timing_count.log); \
@@ -168,7 +202,7 @@ eco-count: top-eco-rev
 ECO_REV_CHECKS = check-xreset check-scan check-flat check-clocks check-vt check-util check-ir
 
 eco-rev-layout:
-	@test -f $(TOP_WORK)/stamps/eco_rev.json -a -f $(TOP_ECO_REV_RESULTS)/6_final.odb \
+	@test -f $(TOP_WORK)/stamps/eco_rev_timing.json -a -f $(TOP_ECO_REV_RESULTS)/6_final.odb \
 	  || { echo "eco-rev-layout: no finished ECO revision in $(TOP_ECO_REV_RESULTS); run make top-eco-rev"; exit 1; }
 
 checks-eco-rev:

@@ -18,7 +18,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
-foreach name {ECO_SETUP_MARGIN ECO_CELL_LIMIT ECO_CELLS_CHANGED} {
+foreach name {ECO_SETUP_MARGIN ECO_CELL_LIMIT ECO_CELLS_CHANGED ECO_SLEW_LIMIT} {
   if { ![info exists ::env($name)] || ![string is double -strict $::env($name)] } {
     error "eco_timing: $name is not set to a number"
   }
@@ -108,6 +108,37 @@ close $list
 
 report_worst_slack -max
 report_worst_slack -min
+
+# Slew of every cell pin against ECO_SLEW_LIMIT, the slices' pins left out
+# (signoff judges those with one corner loaded); a pin over it fails the stage
+set over 0
+set worst_slew 0.0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $name]
+    if { $pin eq "" || $pin eq "NULL" } {
+      error "eco_timing: STA has no pin $name"
+    }
+    set slew [get_property $pin slew_max]
+    set worst_slew [expr { max($worst_slew, $slew) }]
+    if { $slew > $::env(ECO_SLEW_LIMIT) } {
+      puts [format "eco_timing: %s slew %.1f ps, over %s ps" $name $slew $::env(ECO_SLEW_LIMIT)]
+      incr over
+    }
+  }
+}
+puts [format "eco_timing: worst cell pin slew %.1f ps, %d pins over %s ps" $worst_slew $over $::env(ECO_SLEW_LIMIT)]
+if { $over > 0 } {
+  error "eco_timing: $over cell pins over the slew limit"
+}
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts [format "eco_timing: %d cells swapped, worst setup slack %.1f ps, worst hold slack %.1f ps" $swaps \
