@@ -535,12 +535,19 @@ buffer at its register, worst first, while four cells of the limit are left. Aft
 the detailed route, the script writes the layout, times it on an extraction, and
 lists the drivers of nets with a cell pin over 315 ps, which
 ``flow/baboon_adf/eco_swaps.tcl`` then swaps to their SLVT flavor without
-touching a wire. A last stage, ``flow/baboon_adf/eco_timing.tcl``
-(``make top-eco-rev-timing``, which ``make top-eco-rev`` runs), swaps cells of
+touching a wire. A stage of its own, ``flow/baboon_adf/eco_slew.tcl``
+(``make top-eco-rev-slew``, which ``make top-eco-rev`` runs), times that layout
+on the final report's extraction and gives each net still with a cell pin over
+315 ps a buffer at its driver that takes the patch's loads; a driver swapped to
+SLVT goes back to its base master, and the buffered nets, with those of the
+cells within 2 um of a buffer, are routed again. A net that it can't buffer so
+fails the stage if it is over the specification's 320 ps. A last stage,
+``flow/baboon_adf/eco_timing.tcl`` (``make top-eco-rev-timing``), swaps cells of
 the worst setup paths to SLVT until the worst setup slack reaches 3 ps, keeping
 the worst hold slack, as long as the cells changed against the base stay within
-200. On run r9 the revision changed 199 cells (177 added, 22 resized) and was
-proved equivalent to the patched RTL (runs/baboon_adf_eco_r9.rst).
+200, and fails if any cell pin's slew is then over 320 ps. On run r13 (run r12's
+base) the revision changed 199 cells (178 added, 21 resized) and was proved
+equivalent to the patched RTL (runs/baboon_adf_r13.rst).
 
 Estimates
 ---------

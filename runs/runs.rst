@@ -603,3 +603,14 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 199 cells changed (177 added, 22 resized), proved equivalent; SIGNOFF FAIL (29 passed): slew 328.2 ps at eco_function_cell_44/B over 320 ps, ir open on its 'tool:' row; own checks pass
      - baboon_adf_r12.rst
+   * - top r13, ECO revision (``0c130d3``, on r12's base and ECO script layout)
+     - ``baboon_adf``
+     - eco_rev 6_final after the slew stage, signoff run, release run and own checks
+     - +10.2 ps SS (to u_issue.grant_b[30]), +165.5 ps TT
+     - 0
+     - +13.2 SS, +0.9 FF (ing1_hdr[63])
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 178,320 um2
+     - job_qn_13's patch loads buffered and rerouted (u_maint.job[13] back to LVT), 199 cells changed (178 added, 21 resized), proved equivalent; worst slew 314.4 ps (base pin); SIGNOFF OPEN (30 passed, ir open on its 'tool:' row); release run SIGNOFF FAIL on ir alone; own checks pass
+     - baboon_adf_r13.rst

@@ -16,42 +16,44 @@ drawn by flow/common/save_picture.tcl with the supply nets hidden: the eight sli
 in rose, the receive packet buffer's quarter in purple, the top's logic between the
 slices at the inner corner of the L, and the slices' clock trunk along the bottom
 band and up the channels. runs/adf_slice_routed.png shows the routed slice,
-runs/baboon_adf_eco_routed.png the ECO revision's layout of run r12, and
+runs/baboon_adf_eco_routed.png the ECO revision's layout of run r13, and
 runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run
 r12), on a scale from 0 to the 1.75% limit.
 
-The design is not signed off, and release 1.0 is not called. The figures come
-from run r12 (runs/baboon_adf_r12.rst): `make signoff` on a clean clone of
-`9d5b969` with an empty build folder and the specification's lock compared, whose
-stage inputs are those of this commit. It rebuilt both levels to GDS, ran the
-top's timing ECO rounds and the threshold-voltage round, and judged the base and
-the functional ECO revision. The slice gives SIGNOFF PASS, also under the release
-bars. Both tops pass every signoff check but one, static IR drop, whose row stays
-'tool:': signoff 1.6d puts each slice's whole current on one node (1.97% VDD and
-2.06% VSS there, against 1.75%), while the project's IR check, with each slice's
-current at its via landings, passes (0.67% and 0.70% at the base). Each top therefore gives
-SIGNOFF OPEN, and the base top's release run SIGNOFF FAIL, on that row alone.
-The functional ECO revision, built from the base's final layout (199 cells
-changed, proved against the patched RTL), gives SIGNOFF FAIL: besides the IR row,
-one pin's slew at SS reads 328.2 ps at eco_function_cell_44/B against 320 ps. The
-ECO had spent its 200-cell budget before it reached the tap of u_maint.job[13],
-which drives that pin, and the SLVT swap of that flop after routing brought the
-slew from 371.6 ps only to 328.2 ps.
-Every own check passes on the ECO revision too. Runs r10 and r11
-(runs/baboon_adf_r10.rst, runs/baboon_adf_r11.rst) judged the layouts before
-this one; a rebuild of the top gives a new layout (see Status), so their
-figures differ from r12's. The table gives what is measured and what is still
-open; every open item that signoff judges stands in signoff/pending with its
-cause.
+This commit is release 1.0, and it is not signed off: static IR drop at the top
+stays open on its 'tool:' row in both revisions, every other signoff check passes
+at every level of both revisions, and every own check passes. The base's figures
+come from run r12 (runs/baboon_adf_r12.rst): `make signoff` on a clean clone of
+`9d5b969` with an empty build folder and the specification's lock compared. It
+rebuilt both levels to GDS, ran the top's timing ECO rounds and the
+threshold-voltage round, and judged the base and the functional ECO revision. The
+ECO revision's figures come from run r13 (runs/baboon_adf_r13.rst): on r12's
+build folder, at commit `0c130d3`, whose new stage buffers the patch's loads of a
+net that still reads over 315 ps of slew after routing (r12 had left one pin at
+328.2 ps, over the 320 ps limit); the stamps kept r12's base and ECO script
+layout, and the revision was judged again in make signoff's order. The stage
+inputs of both runs are those of this commit.
+
+The slice gives SIGNOFF PASS, also under the release bars. Both tops pass every
+signoff check but one, static IR drop: signoff 1.6d puts each slice's whole
+current on one node (1.97% VDD and 2.06% VSS there, against 1.75%), while the
+project's IR check, with each slice's current at its via landings, passes (0.67%
+and 0.70%). Each top therefore gives SIGNOFF OPEN, 30 passed, and its release run
+SIGNOFF FAIL, on that row alone. The ECO revision changes 199 of the 200 cells
+allowed and is proved against the patched RTL. A rebuild of the top gives a new
+layout (see Status), so a later `make signoff` is judged again. The table gives
+what is measured and what is still open; every open item that signoff judges
+stands in signoff/pending with its cause.
 
 ## Targets against measured results
 
 Figures come from run r12 (runs/baboon_adf_r12.rst, commit `9d5b969`): each
-level's signoff run in make signoff and the project's checks, on the base top's
-layout of variant `eco_vt` and the ECO revision's of variant `eco_rev`, and the
-release runs (`signoff run --release`, each in its own folder) of the slice and
-the base top on r12's layouts, unless a row names run r4 (runs/baboon_adf_r4.rst),
-r11 or CI. Figures that involve the SRAMs rest on the typical-only
+level's signoff run in make signoff and the project's checks on the base top's
+layout of variant `eco_vt`, and the release runs (`signoff run --release`, each in
+its own folder) of the slice and the base top on r12's layouts. The ECO
+revision's rows come from run r13 (runs/baboon_adf_r13.rst, commit `0c130d3`):
+its signoff and release runs and own checks on variant `eco_rev`. A row that
+names run r4 (runs/baboon_adf_r4.rst) or CI says so. Figures that involve the SRAMs rest on the typical-only
 fakeram Liberty with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
@@ -73,7 +75,7 @@ fakeram Liberty with a 10% derate and are estimates.
 | Slice starting utilization | 53% | 52.9% | `make check-util`, r12 | met |
 | Channels between slices | at most 12 um | 10.8 um | `make check-util`, r12 | met |
 | Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r12 | met |
-| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6, r7, r9, r10, r11 and r12, and in the release runs of r10, r11 and r12); check-ir, with each slice's current at its via landings, 0.674% VDD / 0.697% VSS (top cells; slices at most 0.38%), pass | top signoff and release runs and `make check-ir`, r12 | open (pending, 'tool:'); the top's cells met |
+| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6, r7, r9, r10, r11, r12 and r13, and in the release runs of r10, r11, r12 and r13); check-ir, with each slice's current at its via landings, 0.674% VDD / 0.697% VSS (top cells; slices at most 0.38%), pass | top signoff and release runs and `make check-ir`, r12 (ECO revision r13, the same) | open (pending, 'tool:'); the top's cells met |
 | Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 synthesized (18,855 logic cells) | signoff size, r12 | met |
 | Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r12 | met |
 | Mutants | 26 of 30 and 14 of 20 | both levels pass (top 90% and 90% of control) | signoff mutants, r12 | met |
@@ -81,13 +83,15 @@ fakeram Liberty with a 10% derate and are estimates.
 | Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r12 | met |
 | DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r12 | met |
 | Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r12 | reported |
-| ECO revision: cells added, removed, resized or moved | at most 200 | 199 (177 added, 22 resized), as on r10 and r11 | `make eco-count`, r12 | met |
-| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r12 | met |
-| ECO revision: setup, hold and slew | as the base | setup +10.3 ps at SS (u_issue.g_entry[2].stored_slice[3] to u_issue.grant_b[30]), +167.1 ps at TT; hold +11.7 / +6.1 / +0.8 ps (ing1_hdr[63] into u_ingress1.port_job[23]); slew 1 pin over, 328.2 ps at eco_function_cell_44/B | ECO signoff run, r12 | setup and hold met; slew missed |
-| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF FAIL, 29 passed: electrical (the slew above) failed, ir open on its 'tool:' row; r11's layout: SIGNOFF OPEN, 30 passed, and its release run SIGNOFF FAIL on ir alone | ECO signoff run, r12; release run, r11 | open: slew (to be fixed in the ECO stage) and 'tool:' |
-| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 10.8%), util, ir (0.674% / 0.697%), clocks (57.8 ps at TT at slice_trunk_reg_316_pins/A) and flat (setup +10.3 ps SS, hold +0.8 ps FF) pass | `make checks-eco-rev`, r12 | met |
+| ECO revision: cells added, removed, resized or moved | at most 200 | 199 (178 added, 21 resized) | `make eco-count`, r13 | met |
+| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r13 | met |
+| ECO revision: setup, hold and slew | as the base | setup +10.2 ps at SS (u_issue.g_entry[2].stored_slice[3] to u_issue.grant_b[30]), +165.5 ps at TT; hold +13.2 / +4.6 / +0.9 ps (ing1_hdr[63] into u_ingress1.port_job[23]); slew 0 pins over, worst 314.4 ps at the base's _37218_/Y | ECO signoff run, r13 | met |
+| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF OPEN, 30 passed, ir open on its 'tool:' row; release run SIGNOFF FAIL on ir alone (30 passed) | ECO signoff and release runs, r13 | open (pending, 'tool:') |
+| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 10.8%), util, ir (0.674% / 0.697%), clocks (57.8 ps at TT at slice_trunk_reg_316_pins/A) and flat (setup +10.2 ps SS, hold +0.9 ps FF) pass | `make checks-eco-rev`, r13 | met |
 
 ## Status
+
+Release 1.0, not signed off (the IR row below).
 
 Closed: the specification, interface and integration notes (doc/), the reference
 model, the RTL of both levels, frozen at commit `f62a51d` with one change after
@@ -98,46 +102,42 @@ trunk), scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS
 also under the release bars), and at the top setup, hold, slew, port skew, the
 clock checks, DRC, LVS, equivalence and flat timing (run r12, one `make signoff`
 on a clean clone). The project's own checks pass on both routed levels of the
-base, the IR check among them. The functional ECO revision's layout on r12
-changes 199 cells of the 200 allowed and is proved against the patched RTL, and
-passes every signoff check but IR and one pin's slew (see Open). The hand-off
-views of both revisions are written from r12's layouts.
+base, the IR check among them. The functional ECO revision (run r13, on r12's
+base) changes 199 cells of the 200 allowed, is proved against the patched RTL,
+passes every signoff check but IR, also under the release bars, and passes every
+own check. The hand-off views of the base are written from r12's layouts and
+those of the ECO revision from r13's.
 
 Open, each with its row in signoff/pending where signoff judges it:
 
 - IR drop at the top in signoff's analysis, in both revisions: 1.97% and 2.06% at
-  the slices' single nodes, against 1.75%, on r6, r7, r9, r10, r11 and r12 with
-  signoff 1.6d. The rows are marked 'tool:': the analysis puts each slice's whole current
-  on the middle of the slice's own M5 pin strips (runs/baboon_adf_r3.rst). The
-  project's check-ir stands in and passes (0.67% / 0.70% at the base on r12). Under
-  `--release` the open row fails, so each revision's top release run gives SIGNOFF
-  FAIL on this row alone, and neither revision is signed off.
-- The ECO revision's slew at SS on r12: 328.2 ps at eco_function_cell_44/B,
-  against 320 ps, so its signoff run gives SIGNOFF FAIL (electrical and the IR
-  row). The ECO script (flow/baboon_adf/eco_function.tcl) buffers the slowest
-  taps of the held job bits by their global-route slew until 196 cells have
-  changed, and leaves the rest (job_qn_13 at 345.9 ps there); after routing it
-  swaps the drivers of pins over the limit to SLVT, which left this pin over and
-  was not checked against the limit. On r11's base layout the same script's worst
-  pin read 308.2 ps. Its fix belongs to the ECO stage alone; the base and its
-  stamps stay.
-- Release 1.0 is not called. The release runs on r12's layouts were made for the
-  slice (SIGNOFF PASS) and the base top (SIGNOFF FAIL on the IR row alone); the
-  ECO revision's release run on its r12 layout was not made, since it reads the
-  patched RTL that the revision's own checks rewrite, and those ran until the end
-  of the run. On r11's layouts all three were made (PASS, FAIL on IR alone, FAIL
-  on IR alone).
+  the slices' single nodes, against 1.75%, on r6, r7, r9, r10, r11, r12 and r13
+  with signoff 1.6d. The rows are marked 'tool:': the analysis puts each slice's
+  whole current on the middle of the slice's own M5 pin strips
+  (runs/baboon_adf_r3.rst). The project's check-ir stands in and passes (0.67% /
+  0.70% on r12 and r13). Under `--release` the open row fails, so each revision's
+  top release run gives SIGNOFF FAIL on this row alone (base r12, ECO revision
+  r13; the slice's release run passes), and neither revision is signed off.
+- The ECO revision's figures are not from one `make signoff` on a clean clone:
+  run r13 kept r12's base and ECO script layout by their stamps and ran only the
+  new slew stage and the Vt-swap stage, then the judging steps by hand in make
+  signoff's order. A clean rebuild gives a new top layout (below), which no run
+  of this commit has judged.
 - The margins are thin: hold at FF meets by 1.7 ps at the base top (ing1_hdr[43]
-  into u_ingress1.port_job[3], the same in flat timing) and by 0.8 ps at the ECO
+  into u_ingress1.port_job[3], the same in flat timing) and by 0.9 ps at the ECO
   revision's (ing1_hdr[63] into u_ingress1.port_job[23]); the clock-tree slew at
-  TT by 2.2 ps at the base (57.8 ps at slice_trunk_reg_316_pins/A); slew at SS by
-  5.6 ps at the base (314.4 ps). The timing ECO rounds time hold on signoff's parasitics
-  with the slow and the fast corner in one session and read 10.3 ps after the
-  last round on r12, where signoff's FF corner reads 1.7 ps (r11: 11.6 against
-  7.8 ps); the cause was not traced. On r11 the ECO revision's flat hold at FF
-  was worst, 1.0 ps, on u_slice0's rsp_maint into u_dispatch.rsp_maint[0], where
-  signoff read 4.4 ps: through the slice's own tree and flop, flat timing reaches
-  that slice output 3.8 ps sooner than the slice's FF view gives.
+  TT by 2.2 ps (57.8 ps at slice_trunk_reg_316_pins/A); slew at SS by 5.6 ps
+  (314.4 ps at _37218_/Y). The timing ECO rounds read more hold on the port paths
+  than signoff's FF corner (r12: 10.3 ps against 1.7 ps): the port budgets count
+  from the register nearest the mean clock arrival over every corner loaded, and
+  with the slow and the fast corner in one session that is u_maint.armed, which
+  the fast corner clocks about 20 ps later than the register that signoff's FF
+  run takes (runs/baboon_adf_r13.rst). The rounds' hold repair therefore leaves
+  the port paths' margin to chance; judging them with the fast corner alone
+  changes the base's stages and was not done. On r11 the ECO revision's flat hold
+  at FF was worst, 1.0 ps, on u_slice0's rsp_maint into u_dispatch.rsp_maint[0],
+  where signoff read 4.4 ps: through the slice's own tree and flop, flat timing
+  reaches that slice output 3.8 ps sooner than the slice's FF view gives.
 - A rebuild does not repeat the top's layout exactly. The post-tree repair clones
   two gates, and on runs r7, r10 and r12 (clean clones, 12 threads) their nets and
   instances took their names and database order differently (net7958 and net7959
@@ -148,6 +148,11 @@ Open, each with its row in signoff/pending where signoff judges it:
   randomization off, but the two pairs differ, so the order follows memory layout.
   Each rebuild's layout must be judged again; the slice's figures repeated
   exactly on r12.
+- The ECO revision's slew stage (flow/baboon_adf/eco_slew.tcl) repeats the ECO
+  script's route retry for a pin without an access point; the retry did not run
+  on r13. The ECO script still spends its tap buffers by global-route slew, which
+  misranks nets; the slew stage repairs what that leaves over 315 ps after the
+  route, at one routing pass (33 minutes on r13).
 - The base RTL reserves a waiting maintenance slice one cycle earlier after a
   teardown's decode (c+17) than the reference model and the specification's rule
   (c+18). The port traces have no register commands, so grant_seq does not see it.
@@ -239,7 +244,9 @@ compares the bump feed points with the top's floorplan (`make bumps-check`), run
 `signoff run` on the top at `TOP_JOBS` (4), whose levels check reads the slice's run,
 the project's own checks with `CHECKS_TOP=--require-top`, and the hand-off views.
 The ECO branch builds the ECO revision's top (`make top-eco-rev`, variant `eco_rev`,
-whose last stage, `make top-eco-rev-timing`, repairs setup by Vt swaps), counts the
+whose two last stages, `make top-eco-rev-slew` and `make top-eco-rev-timing`, buffer
+the patch's loads of a net still over 315 ps of slew after routing and repair setup
+by Vt swaps, each failing on a pin over the 320 ps limit), counts the
 cells that it changed (`make eco-count`, at most 200), proves it against the patched
 RTL (`make eco-rev-equiv`), runs `signoff run` on signoff/baboon_adf_eco.toml at
 `ECO_JOBS` (8), the own checks on it (`make checks-eco-rev`) and its hand-off
@@ -270,7 +277,10 @@ at 24.6 GB), the timing ECO stage 64 minutes, its last round 41 and the
 threshold-voltage round 6; the top's signoff run 56 minutes at 4 jobs beside the
 ECO revision's build (73 minutes, its route 58), whose signoff run took 26 minutes
 at 8 jobs. The whole `make signoff` took 5 h 34 min (23:30 to 05:04; the slice's synthesis
-was kept by its stamp from a start at 23:12 that ended within a minute).
+was kept by its stamp from a start at 23:12 that ended within a minute). In run
+r13 the ECO revision's slew stage took 34 minutes at 12 threads (its detailed
+routing 33, 25.8 GB peak), with a final report of 4 minutes before and after it,
+and its signoff run and release run 29 minutes each at 7 jobs side by side.
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
@@ -300,7 +310,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make top-eco-vt` | the threshold-voltage round (variant `eco_vt`, flow/baboon_adf/eco_vt.tcl) on signoff's parasitics of the `eco_final` layout: the clock-buffer loads of a clock net over 61 ps swapped to RVT, then cells on paths under 5 ps of setup slack swapped to SLVT, no wire changed; signoff, the checks, the hand-off and the ECO revision take its result |
 | `make bumps`, `make bumps-check` | write or compare signoff/baboon_adf.bumps.toml, the supply bump feed points, from the top's floorplan |
 | `make eco-source`, `make eco-bench` | the functional ECO revision: the patches of eco/ applied to a copy in build/eco, and its bench and goals |
-| `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, with its setup repair stage (`make top-eco-rev-timing`), the cells it changed (at most 200), and its netlist against the patched RTL |
+| `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, with its slew repair stage (`make top-eco-rev-slew`, flow/baboon_adf/eco_slew.tcl) and setup repair stage (`make top-eco-rev-timing`), the cells it changed (at most 200), and its netlist against the patched RTL |
 | `make checks-eco-rev`, `make handoff-eco-rev`, `make handoff-all` | the own checks on the ECO revision (build/checks/eco_rev), its hand-off views (build/handoff/baboon_adf_eco), both revisions' hand-off |
 | `make release` | `signoff run --release` of the slice, the top and the ECO revision, after `make signoff`, each in build/signoff/release/ |
 | `make issue-check`, `make eco-issue-check` | the issue window's bound assertions (tb/adf_issue_check.sv) on the RTL of each revision |
