@@ -329,7 +329,9 @@ module adf_maint
   end
 
   // Reserve a slice for an op that has waited 16 cycles
-  logic [SLICES-1:0][3:0] wait_count;
+  // The count is 0 in the op's first pending cycle and saturates at 16; a
+  // cycle not taken with the count at 16 reserves the slice from the next.
+  logic [SLICES-1:0][4:0] wait_count;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -338,12 +340,12 @@ module adf_maint
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
         if (mnt_valid[slice] & !mnt_take[slice]) begin
-          if (wait_count[slice] != 4'd15) begin
-            wait_count[slice] <= wait_count[slice] + 4'd1;
+          if (!wait_count[slice][4]) begin
+            wait_count[slice] <= wait_count[slice] + 5'd1;
           end
-          mnt_reserved[slice] <= mnt_reserved[slice] | wait_count[slice] == 4'd15;
+          mnt_reserved[slice] <= mnt_reserved[slice] | wait_count[slice][4];
         end else begin
-          wait_count[slice] <= 4'd0;
+          wait_count[slice] <= 5'd0;
           mnt_reserved[slice] <= 1'b0;
         end
       end

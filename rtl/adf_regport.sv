@@ -53,6 +53,24 @@ module adf_regport
 
   assign reset_n = reg_rst_n;
 
+  // Clear the operands after the reset
+  // xreq, the state and reg_ack clear at every edge of the reset. The operands,
+  // xread, xread_select and xsequence hold through it and clear at the first
+  // edge after it, which also takes no access. The core may take a request up
+  // to three core cycles after xreq falls, and the reset's minimum length puts
+  // that take before the clear, so no operand changes while the core can still
+  // see xreq high.
+  logic reset_seen;
+  logic port_reset;
+  logic operand_clear;
+
+  always_ff @(posedge reg_clk) begin
+    reset_seen <= !reset_n;
+  end
+
+  assign port_reset = !reset_n | reset_seen;
+  assign operand_clear = reset_n & reset_seen;
+
   adf_sync u_done_sync (
     .clk      (reg_clk),
     .data_in  (xdone),
@@ -123,18 +141,18 @@ module adf_regport
     logic [31:0] value;
 
     assign staging_hit[index] = word == staging_word(index);
-    assign load = state == STATE_IDLE & reg_req & reg_write & staging_hit[index];
+    assign load = !port_reset & state == STATE_IDLE & reg_req & reg_write & staging_hit[index];
 
-    // Open the gate during reset so that the register clears
+    // Open the gate at the clear after the reset
     adf_clock_gate u_gate (
       .clk         (reg_clk),
-      .enable      (load | !reset_n),
+      .enable      (load | operand_clear),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      if (!reset_n) begin
+      if (operand_clear) begin
         value <= 32'd0;
       end else begin
         value <= staging_value;
@@ -175,14 +193,16 @@ module adf_regport
   // A new xreq waits for the done of the previous one to fall, and a done
   // counts only when it returns this request's sequence bit.
   always_ff @(posedge reg_clk) begin
-    if (!reset_n) begin
+    if (port_reset) begin
       state <= STATE_IDLE;
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
       xreq <= 1'b0;
-      xsequence <= 1'b0;
-      xread <= 1'b0;
-      xread_select <= 2'd0;
+      if (operand_clear) begin
+        xsequence <= 1'b0;
+        xread <= 1'b0;
+        xread_select <= 2'd0;
+      end
     end else begin
       case (state)
         STATE_IDLE: begin

@@ -631,10 +631,9 @@
   // cycle around the decode, and the one written in the decode cycle itself
   // must be held from its first cycle there
   // Port 0 keeps the even slices busy with lookups in every free cycle, so
-  // their first walk steps wait until the slices are reserved. The RTL reserves
-  // them 17 cycles after the decode, one cycle before the reference model does,
-  // so the first lookup that a reservation delays was accepted 15 cycles after
-  // the decode. Port 1 sends the job's headers to the odd slices, which are
+  // their first walk steps wait until the slices are reserved, 18 cycles after
+  // the decode, so the first lookup that a reservation delays was accepted 16
+  // cycles after the decode. Port 1 sends the job's headers to the odd slices, which are
   // free in the cycle after each one's window write.
   task automatic teardown_decode_cycle();
     logic [23:0] job;
@@ -700,7 +699,7 @@
       if (!accept_cycle_of.exists(probe_ids[index]) || accept_cycle_of[probe_ids[index]] < request_cycle)
         continue;
       if (result_cycle[probe_ids[index]] - accept_cycle_of[probe_ids[index]] != CONFLICT_FREE_LATENCY) begin
-        decode_cycle = accept_cycle_of[probe_ids[index]] - 15;
+        decode_cycle = accept_cycle_of[probe_ids[index]] - 16;
         break;
       end
     end
