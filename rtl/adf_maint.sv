@@ -340,10 +340,10 @@ module adf_maint
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
         if (mnt_valid[slice] & !mnt_take[slice]) begin
-          if (!wait_count[slice][4]) begin
+          if (wait_count[slice] != 5'd16) begin
             wait_count[slice] <= wait_count[slice] + 5'd1;
           end
-          mnt_reserved[slice] <= mnt_reserved[slice] | wait_count[slice][4];
+          mnt_reserved[slice] <= mnt_reserved[slice] | wait_count[slice] == 5'd16;
         end else begin
           wait_count[slice] <= 5'd0;
           mnt_reserved[slice] <= 1'b0;
