@@ -39,34 +39,36 @@ ECO revision: reference model
          return self.phase
  
 -    def update(self, cycle, takes, responses, sequences, transfers_next):
-+    def update(self, cycle, takes, responses, sequences, transfers_next, accepts):
++    def update(self, cycle, takes, responses, sequences, transfers_next, written):
          """Registers of cycle+1 from the takes and the dispatch responses seen in this cycle."""
          finished = False
 +        self.lagged = {}
          for response in responses:
              if response.corrected:
                  self.corrected_count = min(0xFFFF, self.corrected_count + 1)
-@@ -302,6 +308,14 @@
+@@ -302,6 +308,16 @@
              self.complete(cycle)
          elif self.command and finished and self.command[0] != COMMAND_TEARDOWN:
              self.complete(cycle)
 +
-+        # move a port's point past a management header of the job
++        # move a port's point past a management header of the job at its window write
 +        if self.phase == PHASE_DRAIN and phase == PHASE_DRAIN:
-+            for n, header in enumerate(accepts):
-+                if header and header.job == self.job and header.vnet == MANAGEMENT_VNET:
-+                    self.lagged[n] = (self.point[n], self.drained[n])
-+                    self.point[n] = sequences[n]
++            for header in written:
++                n = header.port
++                after = self.drained[n] or header.sequence >= self.point[n]
++                if header.job == self.job and header.vnet == MANAGEMENT_VNET and after:
++                    self.lagged.setdefault(n, (self.point[n], self.drained[n]))
++                    self.point[n] = header.sequence + 1
 +                    self.drained[n] = False
          if phase == PHASE_DRAIN:
              self.drained = [self.drained[n] or transfers_next[n] >= self.point[n] for n in range(2)]
  
-@@ -551,7 +565,7 @@
+@@ -551,7 +567,7 @@
          # maintenance and teardown state
          self.maint.update(cycle, takes, responses,
                            [p.next_sequence for p in self.ingress],
 -                          [r.transferred for r in self.robs])
-+                          [r.transferred for r in self.robs], accepts)
++                          [r.transferred for r in self.robs], written)
  
          # window and busy counts
          self.issue.update(grants, takes, written)
