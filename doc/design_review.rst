@@ -45,8 +45,8 @@ of ``tb/baboon_adf_tb.sv``.
      - In the ECO revision a vnet-7 header of J granted after slice 0's last walk
        step but before slice 7's is still in its slice at completion.
      - high
-     - The drain of R3 waits for it too. The ECO changes only the hold bits'
-       input.
+     - The drain of R3 waits for it too. The ECO changes the hold bits' input and
+       moves a port's drain point at the header's window write.
      - ``+test=teardown`` on the ECO revision (``make eco-bench``), case 8
    * - R5
      - The serial second grant takes about 28 logic levels at 24 entries (about

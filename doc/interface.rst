@@ -344,7 +344,8 @@ write, and is acknowledged like any other access. Bits not listed read 0.
      - core
      - [2:0] op (1 entry write, 2 raw entry write, 3 bitmap row write,
        4 teardown), [6:4] slice, [9:8] way, [23:16] set (entry writes) or
-       endpoint (row write). A read returns the last value written.
+       endpoint (row write). A read returns all 32 bits of the last write,
+       whatever its op.
 
 The staging registers (ENTRY_LO, ENTRY_HI, JOB, ROW0 to ROW3 and the read-back of
 COMMAND) reset to 0 on a register reset only. A write of COMMAND with another op
@@ -403,7 +404,10 @@ Teardown against headers in flight
 
 No admit of the torn-down job J leaves either verdict port after the teardown's
 ``reg_ack`` has risen. Headers of other jobs are never held, but the walk takes 256
-slots in every slice, so the lookup rate is lower during the walk.
+slots in every slice, so the lookup rate is lower during the walk. Held headers of J
+stay in the window. When they fill it, every later header waits in the landing
+queues and both ports stop accepting until the walk ends or, in the drain, until
+completion.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +429,9 @@ A way of J with an uncorrectable error is not invalidated by the walk, and looku
 its set return UNCORRECTABLE, so it never admits. Only one command runs at a time, so
 no entry of J can be written during the teardown. Completion needs DMA to take every
 verdict before the recorded points. A port whose DMA stalls delays the acknowledge
-but never deadlocks it.
+but never deadlocks it. In the ECO revision the drain also waits for the verdict of
+every vnet-7 header of J that arrives during it, so such headers arriving on a port
+less than a latency apart delay the acknowledge for as long as they keep coming.
 
 Two ports' headers to one slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,8 +447,8 @@ Command during the clear after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A COMMAND write that arrives while the clear runs waits until the clear has
-finished, then runs, and is acknowledged when done. The clear takes about 1,030
-core cycles. A status read during the clear is answered at once, with STATUS [0] =
+finished, then runs, and is acknowledged when done. The clear's length is given in
+the specification, Clear after reset. A status read during the clear is answered at once, with STATUS [0] =
 1.
 
 Status read during a command
@@ -495,8 +501,9 @@ Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
 ``reg_ack`` and ``reg_rdata`` are 0, requests are ignored, and the staging
-registers clear. A command that the core is running is finished without an
-acknowledge. Its effect still happens, because the core completes it. The master
+registers clear at the first ``reg_clk`` edge after the reset. A command that the
+core is running, or takes in the first core cycles of the reset, is finished
+without an acknowledge. Its effect still happens, because the core completes it. The master
 must start a new access after the reset. If ``reg_req`` is still 1 when the reset
 ends, it is taken as a new access with the operands present then. A teardown
 acknowledged after a register reset is always the teardown of the access that asked
@@ -506,7 +513,9 @@ Reset lengths
 ~~~~~~~~~~~~~
 
 Hold ``core_rst_n`` low for at least 8 ``core_clk`` cycles and ``reg_rst_n`` low for
-at least 4 ``reg_clk`` cycles, with both clocks running. Either reset can be given
+at least 4 ``reg_clk`` cycles, with both clocks running. With a ``core_clk`` slower
+than specified, hold ``reg_rst_n`` low also for at least 2 ``reg_clk`` cycles plus 4
+``core_clk`` cycles. Either reset can be given
 alone, together with the other, or in any cycle of a register access.
 
 Integration notes

@@ -429,7 +429,10 @@ The rules exist for these cases.
   port still drains, and release headers of the job that must be held.
 
 Completion needs DMA to take the verdicts before the points. Nothing before a point
-is held during the drain, so the drain always ends.
+is held during the drain, so the drain always ends. In the ECO revision the drain
+also waits for the verdict of every vnet-7 header of J that arrives during it, so
+such headers arriving on a port less than a latency apart delay the acknowledge for
+as long as they keep coming.
 
 Clear after reset and table commands
 ------------------------------------
@@ -437,7 +440,9 @@ Clear after reset and table commands
 After a core reset ``adf_maint`` issues a CLEAR for every set of every slice (256
 per slice). ``clear_done`` rises when all 2,048 CLEAR responses have returned. Until
 then both ingress ports are not ready and register commands wait, while status reads
-are answered. The clear takes about 1,030 cycles.
+are answered. Both ports become ready 1,032 ``core_clk`` cycles after the cycle in
+which ``core_rst_n`` rises, or one cycle later when the reset synchronizer loses a
+sample to metastability.
 
 Register commands run one at a time. An entry write (or raw entry write) is one
 WRITE_ENTRY (or WRITE_RAW) to the addressed slice and is done when its response
@@ -494,6 +499,18 @@ The register side synchronizes xdone with a two-flop ``adf_sync``. When it sees
 xdone high while xreq is high, it captures xrdata into ``reg_rdata``, raises
 ``reg_ack`` and drops xreq. It raises a new xreq only when it sees xdone low.
 
+xreq rises at the ``reg_clk`` edge after the one that takes ``reg_req``. The core
+takes the access in the second or third ``core_clk`` cycle after xreq rises and
+decodes a command in the next cycle, unless the clear or a running command delays
+it. xdone rises at the end of the cycle in which the command completes, and
+``reg_ack`` rises at the third or fourth ``reg_clk`` edge after xdone rises.
+
+A register reset drops xreq at its first edge, but the operands, xread, xread_select
+and xsequence hold through the reset and clear at the first ``reg_clk`` edge after it,
+which takes no access. The core can still take a request up to three ``core_clk``
+cycles after xreq falls, and the reset's minimum length (Resets) puts that take
+before the clear. A command taken there is performed as written, without a done.
+
 A sequence bit travels with the operands and toggles with every new request, and the
 core returns the bit of the request it completed together with xdone. The register
 side acknowledges only a done that carries its own request's bit. A status read that
@@ -526,10 +543,12 @@ Both resets are active low and are synchronized in their own domain by
        performed again after the clear.
      - 8 ``core_clk`` cycles
    * - ``reg_rst_n``
-     - The staging registers clear, ``reg_ack`` and xreq are 0, and requests are
-       ignored. The core finishes a running command without a done and takes no
-       new one until it has seen xreq low.
-     - 4 ``reg_clk`` cycles
+     - ``reg_ack`` and xreq are 0, and requests are ignored. The staging registers
+       clear at the first ``reg_clk`` edge after the reset. The core finishes a
+       running command without a done and takes no new one until it has seen xreq
+       low.
+     - 4 ``reg_clk`` cycles, and at least 2 ``reg_clk`` cycles plus 4 ``core_clk``
+       cycles
 
 The core reset reaches every core flop, in the top and in the slices, through the
 two synchronizer flops and one more register, so it acts three edges after
@@ -540,12 +559,16 @@ last, the core's synchronizer of the register request, which has no reset, holds
 the present request level, so the core leaves reset with a true view of the
 register port.
 
-The register reset reaches the ``reg_clk`` flops after its two synchronizer flops.
-Four cycles then hold xreq low for at least two ``reg_clk`` cycles (10 ns). In that
-time the core's two-flop synchronizer of xreq (about 3 core cycles) sees the
-request fall, so a running command ends without a done, and the register side's
-own xdone synchronizer, which has no reset, is refilled with the core's present
-value.
+The register reset reaches the ``reg_clk`` flops after its two synchronizer flops,
+which can lose one sample of its start, so the time from xreq falling to the
+operands clearing is at least the reset's length less two ``reg_clk`` cycles. The core's
+two-flop synchronizer of xreq sees the request fall within three ``core_clk``
+cycles, and one more covers the bound of the operand paths, so the reset must also
+last 2 ``reg_clk`` cycles plus 4 ``core_clk`` cycles. At the specified clocks that
+is 14.4 ns, and the 4 ``reg_clk`` cycles (20 ns) govern. A running command then ends
+without a done, the core is armed again before the next request, and the register
+side's own xdone synchronizer, which has no reset, is refilled with the core's
+present value.
 
 After a core reset the receive parsers and DMA must drop every packet whose header
 was accepted and whose verdict was not transferred before the reset, before they
@@ -566,7 +589,9 @@ Clocks, modes and scan
    * - func
      - 1.111 ns (900 MHz)
      - 5 ns (200 MHz)
-     - the clocks are asynchronous to each other
+     - the clocks are asynchronous to each other. A slower ``core_clk``, such as
+       during bring-up, is supported, with the register reset's minimum in
+       ``core_clk`` cycles (Resets)
    * - shift
      - 10 ns
      - 10 ns
@@ -829,16 +854,32 @@ Changes after freeze:
   the slice's logic changed with it (4,993 cells after synthesis against 4,935), so
   the slice is rebuilt and judged again. The same commit makes the top bench judge
   verdict transfers only once a core reset has acted.
+- ``28eeb8e`` and ``0097e95`` change two top units. ``adf_maint``'s wait counter has
+  five bits and reserves a slice at a count of 16, where it reserved at 15, one
+  cycle before the rule of Maintenance operations and the reference model, for the
+  first op of every command. ``adf_regport`` holds its operands through a register
+  reset and clears them at the first edge after it, where they cleared with xreq
+  while the core could still take them (Register port crossing). Reason: failing
+  tests at the top's ports, the grant-sequence run with register commands and a
+  register reset given as the core takes a command. The slice is unchanged, and
+  the top is laid out again.
 
 ECO revision
 ------------
 
-The ECO revision changes only the input of the hold bits. A header of the teardown
-job on virtual network 7 (fabric management) is never held, in the walk and in the
-drain. A vnet-7 header of the job accepted on port N at or after port N's recorded
-point moves that point to just after itself, so the drain also waits for its
-verdict. The completion rule and the rest of the design are unchanged, and the base
-revision does not contain the change.
+The ECO revision changes the input of the hold bits and the drain points. A header
+of the teardown job on virtual network 7 (fabric management) is never held, in the
+walk and in the drain. In a drain cycle that is not the completion cycle, a vnet-7
+header of the job that is written into the window and lies at or after its port's
+recorded point (or whose port has drained) moves that point to just after itself,
+and the move clears the port's drained flag in the same cycle. The drain therefore
+also waits for its verdict, and the headers of the job on that port before the new
+point are released one cycle later. In the cycle in which both drained flags are
+set the teardown completes and no point moves, so such a header is looked up after
+completion. The move is made at the window write because every older header of
+both ports is then in the window or past it, so the drain never waits for a header
+that held headers keep in a landing queue. The completion rule and the rest of the
+design are unchanged, and the base revision does not contain the change.
 
 The change adds no flop. It is made as a script on the routed top database with at
 most 200 cells added, resized or moved, with spare cells placed beside

@@ -44,7 +44,7 @@ reason = "the command request and its done toggle, each through a two-flop adf_s
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.g_staging[*].value", "u_regport.xread", "u_regport.xread_select", "u_regport.xsequence"]
-reason = "command operands, read select and sequence bit are held in reg_clk while the request is seen, and the core takes them only after its synchronizer of xreq"
+reason = "command operands, read select and sequence bit are held in reg_clk while the request is seen, and the core takes them only after its synchronizer of xreq; a register reset drops xreq at once but clears them only at the first edge after the reset, whose minimum length puts that edge after the last cycle in which the core can still see xreq high"
 
 [[crossing]]
 scheme = "qualified"
