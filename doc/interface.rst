@@ -263,7 +263,8 @@ The port uses a four-phase handshake on ``reg_clk``.
 ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls. One access runs at a
 time. A write of COMMAND is acknowledged when the command is done. A read of STATUS,
 CORRECTED or UNCORRECTABLE crosses to the core and back and takes a few ``reg_clk``
-cycles. Every other access is answered in the ``reg_clk`` domain alone. While
+cycles at the specified clocks, and a few ``core_clk`` cycles more with a slowed
+``core_clk`` (specification, Register port crossing). Every other access is answered in the ``reg_clk`` domain alone. While
 ``reg_rst_n`` holds the register domain in reset, ``reg_ack`` is 0 and requests are
 ignored.
 

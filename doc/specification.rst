@@ -499,7 +499,9 @@ The register side synchronizes xdone with a two-flop ``adf_sync``. When it sees
 xdone high while xreq is high, it captures xrdata into ``reg_rdata``, raises
 ``reg_ack`` and drops xreq. It raises a new xreq only when it sees xdone low.
 
-xreq rises at the ``reg_clk`` edge after the one that takes ``reg_req``. The core
+xreq rises at the ``reg_clk`` edge after the one that takes ``reg_req``, or, while the
+register side still sees the previous access's xdone high (possible with a slowed
+``core_clk``), at the edge after the one at which it sees xdone low. The core
 takes the access in the second or third ``core_clk`` cycle after xreq rises and
 decodes a command in the next cycle, unless the clear or a running command delays
 it. xdone rises at the end of the cycle in which the command completes, and
