@@ -55,7 +55,7 @@ ECO revision: testbench runs and checks
      assert property (@(posedge core_clk) disable iff (!rst_n)
 --- a/tb/baboon_adf_tb_tests.svh
 +++ b/tb/baboon_adf_tb_tests.svh
-@@ -751,7 +751,8 @@
+@@ -790,7 +790,8 @@
  
      other = 1 - port;
      management_job(job);
@@ -65,7 +65,7 @@ ECO revision: testbench runs and checks
      exclude_job_enable = 1'b1;
      exclude_job = job;
      dma_ready_percent[other] = 0;
-@@ -784,16 +785,234 @@
+@@ -823,16 +824,234 @@
                     result_cycle[walk_ids[1]] - accept_cycle_of[walk_ids[1]],
                     result_cycle[drain_id] - accept_cycle_of[drain_id], ack_rise_cycle - result_cycle[drain_id]));
  
@@ -306,7 +306,7 @@ ECO revision: testbench runs and checks
      exclude_job_enable = 1'b0;
    endtask
  
-@@ -818,7 +1037,9 @@
+@@ -857,7 +1076,9 @@
          job = 24'(random64());
        while (tb_set_of(job, 4'd0) < 200);
        jobs[index] = job;
@@ -317,7 +317,7 @@ ECO revision: testbench runs and checks
  
        // write only the entries that each case looks up
        for (int vnet = 0; vnet < 8; vnet++) begin
-@@ -891,7 +1112,7 @@
+@@ -930,7 +1151,7 @@
          request_cycle = cycle;
          core_wait(60);
          for (int index = 0; index < 40; index++) begin
@@ -326,7 +326,7 @@ ECO revision: testbench runs and checks
            if (index % 4 == 3) begin
              key = key_of_slice(random_below(8));
              void'(offer_header(index % 2, {key, 8'd1, 28'(random64())}, 1'b1, 0));
-@@ -900,9 +1121,9 @@
+@@ -939,9 +1160,9 @@
          while (!done) begin
            core_wait(20);
            if (offers[0].size() < 4 && !done)
@@ -338,7 +338,7 @@ ECO revision: testbench runs and checks
          end
        end
      join
-@@ -923,7 +1144,7 @@
+@@ -962,7 +1183,7 @@
      start = cycle + 40;
      for (int index = 0; index < 200; index++) begin
        for (int port = 0; port < 2; port++) begin
@@ -347,7 +347,7 @@ ECO revision: testbench runs and checks
            if (tb_slice_of(jobs[6], 4'(vnet)) == 2 * (index % 4) + port) begin
              ids.push_back(offer_header(port, {jobs[6], 4'(vnet), 8'd0, 28'(random64())}, 1'b1,
                                         start + longint'(index)));
-@@ -986,7 +1207,7 @@
+@@ -1025,7 +1246,7 @@
          core_wait(1300);
          source_valid_percent[0] = 100;
          core_wait(600);
@@ -356,7 +356,7 @@ ECO revision: testbench runs and checks
            held_ids.push_back(offer_header(0, {jobs[7], 4'(index), 8'd0, 28'(random64())}, 1'b1, 0));
          core_wait(400);
          if (done)
-@@ -1009,6 +1230,9 @@
+@@ -1048,6 +1269,9 @@
  
      teardown_management(0);
      teardown_management(1);

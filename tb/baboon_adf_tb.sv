@@ -11,6 +11,9 @@ module baboon_adf_tb;
   localparam int CLEAR_MIN_CYCLES = 1024;
   localparam int CONFLICT_FREE_LATENCY = 10;
   localparam int LATENCY_BOUND = 12;
+  localparam int TRACE_LINES = 2048;
+  localparam int TRACE_COMMANDS = 16;
+  localparam int LAUNCH_LEAD = 12;
 
   // clocks
   real core_period_ns;
@@ -30,13 +33,20 @@ module baboon_adf_tb;
     end
   end
 
+  // A trace's command write holds reg_clk low to place the edge that raises
+  // xreq (register master).
+  logic reg_launch_hold;
+
   initial begin
     reg_clk = 1'b0;
+    reg_launch_hold = 1'b0;
     reg_phase_ns = 0.37;
     void'($value$plusargs("reg_phase_ns=%f", reg_phase_ns));
     #(reg_phase_ns);
     forever begin
       #(reg_period_ns / 2.0);
+      if (!reg_clk)
+        wait (!reg_launch_hold);
       reg_clk = ~reg_clk;
     end
   end
@@ -345,11 +355,13 @@ module baboon_adf_tb;
   logic command_abandoned;
 
   // trace replay
-  logic [167:0] trace_lines [0:2047];
+  // Port lines come first, then up to TRACE_COMMANDS command records.
+  logic [167:0] trace_lines [0:TRACE_LINES+TRACE_COMMANDS-1];
   logic trace_armed;
   logic trace_running;
   int trace_line;
   int trace_mismatches;
+  longint trace_start_cycle;
 
   // random key hashing to one slice
   function automatic logic [27:0] key_of_slice(int slice);
@@ -537,6 +549,7 @@ module baboon_adf_tb;
     if (trace_armed && !trace_running && ready_now[0]) begin
       trace_running = 1'b1;
       trace_line = 0;
+      trace_start_cycle = cycle;
     end
     if (trace_running) begin
       line = trace_lines[trace_line];
@@ -617,7 +630,7 @@ module baboon_adf_tb;
 
     if (trace_running) begin
       trace_line++;
-      if (trace_line == 2048) begin
+      if (trace_line == TRACE_LINES) begin
         trace_running = 1'b0;
         trace_armed = 1'b0;
         source_holding[0] = 1'b0;
@@ -676,6 +689,8 @@ module baboon_adf_tb;
   logic server_ok;
   logic server_is_command;
   command_t server_command;
+  longint server_launch_cycle;
+  longint command_launch_cycle;
   int server_requests;
   int server_finished;
   logic reg_quick;
@@ -696,6 +711,9 @@ module baboon_adf_tb;
         @(negedge reg_clk);
       while (!reg_rst_n || reg_ack)
         @(negedge reg_clk);
+      if (server_is_command && server_launch_cycle >= 0)
+        while (cycle < server_launch_cycle - LAUNCH_LEAD)
+          @(negedge reg_clk);
       if (server_is_command) begin
         model_begin(server_command);
         command_abandoned = 1'b0;
@@ -707,6 +725,23 @@ module baboon_adf_tb;
       request_rise_cycle = cycle;
       request_rise_reg_cycle = reg_cycle;
       waited = 0;
+
+      // place xreq's rise three quarters into the launch cycle
+      // The edge after the one that takes reg_req raises xreq. Rising away from
+      // a core edge, xreq is seen by the core two cycles later without a
+      // sampling race, so the command is decoded in launch cycle + 3.
+      if (server_is_command && server_launch_cycle >= 0) begin
+        @(posedge reg_clk);
+        if (cycle > server_launch_cycle - LAUNCH_LEAD / 2) begin
+          fail($sformatf("command write for launch cycle %0d taken by reg_clk only in cycle %0d", server_launch_cycle,
+                         cycle));
+        end else begin
+          reg_launch_hold = 1'b1;
+          wait (cycle == server_launch_cycle);
+          #(0.75 * core_period_ns);
+          reg_launch_hold = 1'b0;
+        end
+      end
       forever begin
         @(negedge reg_clk);
         if (!reg_rst_n || reg_ack)
@@ -838,6 +873,7 @@ module baboon_adf_tb;
     server_write = 1'b1;
     server_address = TB_REG_COMMAND;
     server_wdata = {8'd0, 8'(command.set), 6'd0, 2'(command.way), 1'b0, 3'(command.slice), 1'b0, command.op};
+    server_launch_cycle = command_launch_cycle;
     server_requests++;
     wait (server_requests == server_finished);
     ok = server_ok;
@@ -1114,6 +1150,9 @@ module baboon_adf_tb;
     trace_running = 1'b0;
     trace_line = 0;
     trace_mismatches = 0;
+    trace_start_cycle = 0;
+    server_launch_cycle = -1;
+    command_launch_cycle = -1;
     for (int port = 0; port < 2; port++) begin
       source_holding[port] = 1'b0;
       source_generate[port] = 1'b0;

@@ -72,6 +72,42 @@
     finish_run();
   endtask
 
+  // write a trace's register commands, each decoded in its line
+  // A record holds the decode line, the command's op, slice, set or endpoint,
+  // way and operand (entry word, row or job).
+  task automatic trace_commands(string name);
+    logic [167:0] record;
+    int slice;
+    int set;
+    int way;
+    logic ok;
+    wait (trace_running || !trace_armed);
+    if (!trace_running)
+      return;
+    for (int index = TRACE_LINES; index < TRACE_LINES + TRACE_COMMANDS; index++) begin
+      record = trace_lines[index];
+      if (record === '1)
+        break;
+      slice = int'(record[146:144]);
+      set = int'(record[143:136]);
+      way = int'(record[129:128]);
+      command_launch_cycle = trace_start_cycle + longint'(record[167:152]) - 3;
+      note($sformatf("trace %s: command op %0d for line %0d", name, record[150:148], record[167:152]));
+      case (record[150:148])
+        TB_CMD_ENTRY: write_entry(slice, set, way, record[63:0], 1'b0);
+        TB_CMD_RAW: write_entry(slice, set, way, record[63:0], 1'b1);
+        TB_CMD_ROW: write_row(slice, set, record[127:0]);
+        TB_CMD_TEARDOWN: begin
+          teardown(record[23:0], ok);
+          if (!ok)
+            fail($sformatf("trace %s: teardown not acknowledged", name));
+        end
+        default: fail($sformatf("trace %s: record %0d has no command", name, index - TRACE_LINES));
+      endcase
+      command_launch_cycle = -1;
+    end
+  endtask
+
   // replay the model's port traces
   task automatic test_grant_seq();
     string list;
@@ -82,7 +118,7 @@
     int handle;
     longint start;
     if (!$value$plusargs("traces=%s", list))
-      list = "uniform,bursts,hot_slice,backpressure,window_full,rob_full";
+      list = "uniform,bursts,hot_slice,backpressure,window_full,rob_full,teardown,table_writes";
     if (!$value$plusargs("trace_dir=%s", folder))
       folder = "tests/cases";
     name = "";
@@ -103,10 +139,10 @@
         continue;
       end
       $fclose(handle);
-      for (int line = 0; line < 2048; line++)
+      for (int line = 0; line < TRACE_LINES + TRACE_COMMANDS; line++)
         trace_lines[line] = '1;
       $readmemh(path, trace_lines);
-      if (trace_lines[2047] == '1) begin
+      if (trace_lines[TRACE_LINES-1] == '1) begin
         fail($sformatf("trace file %s has fewer than 2048 lines", path));
         continue;
       end
@@ -121,13 +157,16 @@
       trace_mismatches = 0;
       trace_armed = 1'b1;
       start = cycle;
-      while (trace_armed) begin
-        core_wait(1);
-        if (cycle - start > 6000) begin
-          fail($sformatf("trace %s did not start", names[index]));
-          trace_armed = 1'b0;
+      fork
+        trace_commands(names[index]);
+        while (trace_armed) begin
+          core_wait(1);
+          if (cycle - start > 6000) begin
+            fail($sformatf("trace %s did not start", names[index]));
+            trace_armed = 1'b0;
+          end
         end
-      end
+      join
       drain(2000);
       note($sformatf("trace %s: 2048 cycles, %0d mismatching cycles", names[index], trace_mismatches));
     end
