@@ -60,7 +60,7 @@ fakeram Liberty with a 10% derate and are estimates.
 |---|---|---|---|---|
 | Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r12; the model and the ECO bench in CI | met on RTL |
 | Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r12 | met on RTL |
-| Grant sequence against the reference model | cycle for cycle | 6 traces, 0 mismatching cycles, both revisions | bench run `grant_seq`, r4 and CI | met on RTL |
+| Grant sequence against the reference model | cycle for cycle | 8 traces (2 with register commands), 0 mismatching cycles, both revisions | bench run `grant_seq` (`signoff run --only lock,design,bench` at `5164281`) and CI | met on RTL |
 | Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r12 and CI | met |
 | Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff and release runs, r12 | signed off (slice level) |
 | Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +17.3 ps at SS (u_issue.g_entry[2].stored_slice[3] to u_issue.grant_b[30]), +173.2 ps at TT | top signoff run, r12 | met |
@@ -153,9 +153,6 @@ Open, each with its row in signoff/pending where signoff judges it:
   on r13. The ECO script still spends its tap buffers by global-route slew, which
   misranks nets; the slew stage repairs what that leaves over 315 ps after the
   route, at one routing pass (33 minutes on r13).
-- The base RTL reserves a waiting maintenance slice one cycle earlier after a
-  teardown's decode (c+17) than the reference model and the specification's rule
-  (c+18). The port traces have no register commands, so grant_seq does not see it.
 
 ## Using the repository
 
