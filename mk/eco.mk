@@ -37,12 +37,14 @@ eco-bench: eco-traces top-place
 	signoff run signoff/baboon_adf_eco.toml --only lock,design,bench,placement,goals -D variant=base -D stage=3_place \
 	  -j 4 --out build/signoff/baboon_adf_eco.bench
 
-# Issue-window assertions
+# Issue-window and crossing assertions
 # The bench that signoff runs may not reach inside the design, so the
-# assertions of tb/adf_issue_check.sv, bound into adf_issue, run in a build of
-# the same bench outside signoff, on each revision's RTL. A netlist has no
-# adf_issue, so they cover the RTL only.
-ISSUE_CHECK_RUNS ?= teardown regport reset_cycles
+# assertions of tb/adf_issue_check.sv, bound into adf_issue, and of
+# tb/adf_crossing_check.sv, bound into adf_maint, run in a build of the same
+# bench outside signoff, on each revision's RTL. A netlist has neither unit, so
+# they cover the RTL only. A run name carries its plusargs after commas
+# (reset_take,period_ns=20 runs +test=reset_take +period_ns=20).
+ISSUE_CHECK_RUNS ?= teardown regport reset_cycles reset_take reset_take,period_ns=20
 ISSUE_CHECK_RTL = adf_pkg adf_clock_gate adf_sync adf_sram_256x64 adf_sram_256x128 adf_secded_enc adf_secded_dec \
 	adf_slice adf_ingress adf_issue adf_dispatch adf_rob adf_maint adf_regport baboon_adf
 
@@ -50,21 +52,23 @@ ISSUE_CHECK_RTL = adf_pkg adf_clock_gate adf_sync adf_sram_256x64 adf_sram_256x1
 define issue_check
 rm -rf $(2)
 mkdir -p $(2)
-@echo "$(3): building the bench with the issue-window assertions"
+@echo "$(3): building the bench with the issue-window and crossing assertions"
 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 --top-module baboon_adf_tb \
   --Mdir $(2)/obj -o bench -I$(1)/tb -I$(1)/rtl sim/fakeram_256x64.v sim/fakeram_256x128.v \
   scripts/checks/xreset/icg_model.v $(foreach module,$(ISSUE_CHECK_RTL),$(1)/rtl/$(module).sv) \
-  $(1)/tb/adf_tb_pkg.sv $(1)/tb/adf_issue_check.sv $(1)/tb/baboon_adf_tb.sv > $(2)/build.log 2>&1 \
+  $(1)/tb/adf_tb_pkg.sv $(1)/tb/adf_issue_check.sv $(1)/tb/adf_crossing_check.sv $(1)/tb/baboon_adf_tb.sv \
+  > $(2)/build.log 2>&1 \
   || { tail -n 20 $(2)/build.log; echo "$(3): build failed"; exit 1; }
 failed=0; \
 for run in $(ISSUE_CHECK_RUNS); do \
-  $(2)/obj/bench +test=$$run > $(2)/$$run.log 2>&1 || true; \
+  plusargs="+test=$$(echo $$run | sed 's/,/ +/g')"; \
+  $(2)/obj/bench $$plusargs > $(2)/$$run.log 2>&1 || true; \
   if grep -q "^BENCH PASS" $(2)/$$run.log && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" $(2)/$$run.log; then \
-    echo "$(3): +test=$$run passed"; \
+    echo "$(3): $$plusargs passed"; \
   else \
     grep -m 5 "ERROR\|Assertion failed\|%Error" $(2)/$$run.log || tail -n 5 $(2)/$$run.log; \
-    echo "$(3): +test=$$run FAILED, log in $(2)/$$run.log"; \
+    echo "$(3): $$plusargs FAILED, log in $(2)/$$run.log"; \
     failed=1; \
   fi; \
 done; \

@@ -1197,6 +1197,7 @@ module baboon_adf_tb;
       "grant_seq": test_grant_seq();
       "resets": test_resets();
       "reset_cycles": test_reset_cycles();
+      "reset_take": test_reset_take();
       "teardown": test_teardown();
       "regport": test_regport();
       "ecc": test_ecc();

@@ -1654,3 +1654,160 @@
     core_wait(1000);
     finish_run();
   endtask
+
+  // register reset alone as the core takes a command
+  // The reset's first edge in adf_regport, at which xreq falls, is the third
+  // reg_clk edge after reg_rst_n falls (two synchronizer flops). The core's
+  // two-flop synchronizer still shows the request high at the first core_clk
+  // edge after that, so a command taken there was sent as written, and its
+  // entry must appear. A take further from the reset may or may not happen.
+  int take_trials;
+  int take_close;
+  int take_written;
+  realtime core_edge_time;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  function automatic logic [27:0] key_of_set(int slice, int set);
+    logic [23:0] job;
+    job = 24'h0ABC00;
+    forever begin
+      for (int vnet = 0; vnet < 16; vnet++)
+        if (tb_slice_of(job, 4'(vnet)) == slice && tb_set_of(job, 4'(vnet)) == set)
+          return {job, 4'(vnet)};
+      job++;
+    end
+  endfunction
+
+  task automatic reset_take_result(logic [27:0] key, logic [63:0] entry, logic ok, realtime take_time,
+                                   realtime acting_time, string what);
+    logic [15:0] verdict;
+    logic [15:0] written_verdict;
+    realtime distance;
+    written_verdict = {1'b0, TB_NOT_PERMITTED, entry[27:21], entry[20:15]};
+    distance = take_time - acting_time;
+    @(posedge reg_rst_n);
+    wait_clear_done();
+    lookup(take_trials % 2, key[27:4], key[3:0], 8'd0, 1'b0, verdict);
+    take_trials++;
+    note($sformatf("%s: take edge %0.3f ns after the reset's first edge, %s", what, distance,
+                   verdict == written_verdict ? "entry written" : "no entry"));
+    if (verdict != written_verdict && verdict != TB_VERDICT_NO_ENTRY)
+      fail($sformatf("%s: verdict %h (%s), neither the entry written nor none", what, verdict,
+                     tb_reason_name(verdict)));
+    if (distance > 0.0 && distance < core_period_ns)
+      take_close++;
+    if (distance < core_period_ns && verdict != written_verdict)
+      fail($sformatf("%s: the core took the command at an edge %0.3f ns after xreq fell, but the entry is not written (%h)",
+                     what, distance, verdict));
+    if (ok && verdict != written_verdict)
+      fail($sformatf("%s: command acknowledged, but the entry is not written", what));
+    if (verdict == written_verdict)
+      take_written++;
+    table_ways[3][8'h55][2] = verdict == written_verdict ? entry : '0;
+    command_pending = 1'b0;
+  endtask
+
+  task automatic test_reset_take();
+    logic [27:0] key;
+    logic [63:0] entry;
+    command_t command;
+    logic ok;
+    int reset_length;
+    realtime core_edge_ns;
+    realtime take_time;
+    realtime acting_time;
+
+    // the register reset's minimum at this core_clk period
+    reset_length = REG_RESET_MIN;
+    while (real'(reset_length) * reg_period_ns < 2.0 * reg_period_ns + 4.0 * core_period_ns)
+      reset_length++;
+    note($sformatf("register reset of %0d reg_clk cycles", reset_length));
+    key = key_of_set(3, 8'h55);
+    entry = tb_entry(key[27:4], key[3:0], 7'd21, 6'd5);
+    command.op = TB_CMD_ENTRY;
+    command.slice = 3;
+    command.set = 8'h55;
+    command.way = 2;
+    command.word = entry;
+    command.row = '0;
+    command.job = '0;
+    take_trials = 0;
+    take_close = 0;
+    take_written = 0;
+
+    // core_clk period as simulated, after rounding to the time precision
+    @(posedge core_clk);
+    take_time = $realtime;
+    @(posedge core_clk);
+    core_edge_ns = $realtime - take_time;
+
+    // command waiting for the clear
+    // The core takes it at the core_clk edge at which the ports become ready,
+    // 1,032 edges after the edge before core_rst_n rises. Each trial releases the
+    // core one core_clk cycle later against reg_clk, which moves that edge
+    // against the reset's first edge by a ninth of a reg_clk cycle at 900 MHz.
+    for (int trial = 0; trial < 9; trial++) begin
+      @(posedge reg_clk);
+      repeat (trial) @(posedge core_clk);
+      core_reset_request = CORE_RESET_MIN;
+      reg_reset_request = reset_length;
+      @(posedge core_rst_n);
+      take_time = core_edge_time + 1032.0 * core_edge_ns;
+      wait (reg_rst_n === 1'b1);
+      reg_write_word(TB_REG_ENTRY_LO, entry[31:0]);
+      reg_write_word(TB_REG_ENTRY_HI, entry[63:32]);
+      fork
+        run_command(command, ok);
+        begin
+          do
+            @(posedge reg_clk);
+          while ($realtime + 4.0 * reg_period_ns < take_time);
+          reg_reset_request = reset_length;
+          @(negedge reg_rst_n);
+          acting_time = $realtime - reg_period_ns / 4.0 + 3.0 * reg_period_ns;
+        end
+      join
+      reset_take_result(key, entry, ok, take_time, acting_time, $sformatf("after the clear, trial %0d", trial));
+    end
+
+    // command with no clear in the way, reset 45 ns after its request
+    // xreq rises at the second reg_clk edge after reg_req, and the core takes
+    // the command at the third core_clk edge after that. Each trial starts the
+    // request one reg_clk cycle later against core_clk.
+    for (int trial = 0; trial < 4; trial++) begin
+      write_entry(3, 8'h55, 2, '0, 1'b0);
+      reg_write_word(TB_REG_ENTRY_LO, entry[31:0]);
+      reg_write_word(TB_REG_ENTRY_HI, entry[63:32]);
+      @(posedge core_clk);
+      repeat (trial) @(posedge reg_clk);
+      fork
+        run_command(command, ok);
+        begin
+          @(posedge reg_req);
+          repeat (2) @(posedge reg_clk);
+          repeat (3) @(posedge core_clk);
+          take_time = $realtime;
+        end
+        begin
+          @(posedge reg_req);
+          #45.0;
+          reg_reset_request = reset_length;
+          @(negedge reg_rst_n);
+          acting_time = $realtime - reg_period_ns / 4.0 + 3.0 * reg_period_ns;
+        end
+      join
+      reset_take_result(key, entry, ok, take_time, acting_time, $sformatf("45 ns after the request, trial %0d", trial));
+    end
+
+    // a new command after the last reset
+    write_entry(3, 8'h55, 1, entry, 1'b0);
+    expect_lookup(0, key[27:4], key[3:0], 8'd0, {1'b0, TB_NOT_PERMITTED, 7'd21, 6'd5},
+                  "entry written after the register resets");
+    note($sformatf("%0d trials, %0d with the take edge within one core_clk cycle after the reset's first edge, %0d written",
+                   take_trials, take_close, take_written));
+    if (take_close == 0)
+      fail("no trial put the take edge within one core_clk cycle after the reset's first edge");
+    finish_run();
+  endtask
