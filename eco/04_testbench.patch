@@ -65,7 +65,7 @@ ECO revision: testbench runs and checks
      exclude_job_enable = 1'b1;
      exclude_job = job;
      dma_ready_percent[other] = 0;
-@@ -823,16 +824,234 @@
+@@ -823,16 +824,338 @@
                     result_cycle[walk_ids[1]] - accept_cycle_of[walk_ids[1]],
                     result_cycle[drain_id] - accept_cycle_of[drain_id], ack_rise_cycle - result_cycle[drain_id]));
  
@@ -303,10 +303,114 @@ ECO revision: testbench runs and checks
 +                     result_verdict[after_id], result_cycle[after_id], ack_rise_cycle));
 +    dma_ready_percent[port] = 100;
 +    dma_ready_percent[other] = 100;
++    exclude_job_enable = 1'b0;
++  endtask
++
++  // case 11 (S5): a header of the job on virtual network 7 waits in the
++  // landing queue of a port whose DMA stalls, behind a window full of held
++  // headers
++  // The stalled port's point lies just after one verdict waiting for DMA, and
++  // the other port drains at once. Its held headers of the job fill the window,
++  // so the vnet-7 header cannot enter it until completion, and the teardown
++  // must complete as soon as DMA takes that verdict. The drain starts about
++  // 1,038 cycles after the COMMAND request rises at the port.
++  task automatic teardown_landing_queue(int port);
++    logic [23:0] job;
++    int other;
++    int slice;
++    int set;
++    int way;
++    int stalled_id;
++    int management_id;
++    int held_ids [$];
++    longint request_cycle;
++    longint resume_cycle;
++    logic ok;
++    logic done;
++    logic [27:0] key;
++
++    other = 1 - port;
++    management_job(job);
++    slice = tb_slice_of(job, 4'd3);
++    set = tb_set_of(job, 4'd3);
++    way = 0;
++    while (way_used[slice][set][way])
++      way = (way + 1) % 4;
++    write_entry(slice, set, way, tb_entry(job, 4'd3, 7'(random64()), 6'(random64())), 1'b0);
++    way_used[slice][set][way] = 1'b1;
++    note($sformatf("case 11: job %h on virtual network 7 in the landing queue of port %0d, whose DMA stalls", job,
++                   port));
++    exclude_job_enable = 1'b1;
++    exclude_job = job;
++
++    // one verdict of another job waits for DMA
++    dma_ready_percent[port] = 0;
++    key = key_of_slice(random_below(8));
++    stalled_id = offer_header(port, {key, 8'd1, 28'(random64())}, 1'b1, 0);
++    wait_accept(stalled_id, "case 11");
++    core_wait(30);
++    reg_write_word(TB_REG_JOB, {8'd0, job});
++    done = 1'b0;
++    fork
++      begin
++        teardown(job, ok);
++        done = 1'b1;
++      end
++      begin
++        @(posedge reg_req);
++        request_cycle = cycle;
++
++        // held headers of the job on the drained port, 120 cycles into the drain
++        while (cycle < request_cycle + 1038 + 120)
++          core_wait(1);
++        for (int index = 0; index < 20; index++)
++          held_ids.push_back(offer_header(other, {job, 4'd3, 8'd0, 28'(random64())}, 1'b1, 0));
++        core_wait(40);
++        management_id = offer_header(port, {job, 4'd7, 8'd0, 28'(random64())}, 1'b1, 0);
++        wait_accept(management_id, "case 11");
++        core_wait(40);
++
++        // DMA resumes, and other jobs' headers are offered on both ports
++        if (done)
++          fail("case 11: teardown acknowledged while the verdict before the point waited for DMA");
++        if ((other == 0 ? ing0_ready : ing1_ready) || !accept_cycle_of.exists(held_ids[19]))
++          fail($sformatf("case 11: port %0d ready or its last held header not accepted, so the window is not full",
++                         other));
++        resume_cycle = cycle;
++        dma_ready_percent[port] = 100;
++        traffic_on(100, 100);
++        while (!done && cycle - resume_cycle < 3000)
++          core_wait(1);
++        if (!done) begin
++          fail($sformatf("case 11: teardown not acknowledged 3,000 cycles after DMA resumed in cycle %0d", resume_cycle));
++          $display("BENCH FAIL");
++          $finish;
++        end
++      end
++    join
++    if (!ok)
++      fail("case 11: teardown not acknowledged");
++    traffic_off();
++    drain(3000);
++    note($sformatf("case 11: request in cycle %0d, DMA resumed in cycle %0d, stalled verdict left in cycle %0d, acknowledge in cycle %0d, vnet-7 header left in cycle %0d",
++                   request_cycle, resume_cycle, result_cycle[stalled_id], ack_rise_cycle, result_cycle[management_id]));
++
++    // check the order: stalled verdict, completion, then the held headers
++    if (result_cycle[stalled_id] < resume_cycle || result_cycle[stalled_id] > ack_rise_cycle)
++      fail($sformatf("case 11: stalled verdict left in cycle %0d, DMA resumed in cycle %0d, acknowledge in cycle %0d",
++                     result_cycle[stalled_id], resume_cycle, ack_rise_cycle));
++    foreach (held_ids[index])
++      if (result_verdict[held_ids[index]] != TB_VERDICT_NO_ENTRY || result_cycle[held_ids[index]] < resume_cycle
++          || result_cycle[held_ids[index]] + 30 < ack_rise_cycle)
++        fail($sformatf("case 11: held header on port %0d gave %h in cycle %0d, acknowledge in cycle %0d, not held until completion",
++                       other, result_verdict[held_ids[index]], result_cycle[held_ids[index]], ack_rise_cycle));
++    if (result_verdict[management_id] != TB_VERDICT_NO_ENTRY || result_cycle[management_id] + 30 < ack_rise_cycle)
++      fail($sformatf("case 11: header on virtual network 7 gave %h in cycle %0d, acknowledge in cycle %0d, not looked up after completion",
++                     result_verdict[management_id], result_cycle[management_id], ack_rise_cycle));
      exclude_job_enable = 1'b0;
    endtask
  
-@@ -857,7 +1076,9 @@
+@@ -857,7 +1180,9 @@
          job = 24'(random64());
        while (tb_set_of(job, 4'd0) < 200);
        jobs[index] = job;
@@ -317,7 +421,7 @@ ECO revision: testbench runs and checks
  
        // write only the entries that each case looks up
        for (int vnet = 0; vnet < 8; vnet++) begin
-@@ -930,7 +1151,7 @@
+@@ -930,7 +1255,7 @@
          request_cycle = cycle;
          core_wait(60);
          for (int index = 0; index < 40; index++) begin
@@ -326,7 +430,7 @@ ECO revision: testbench runs and checks
            if (index % 4 == 3) begin
              key = key_of_slice(random_below(8));
              void'(offer_header(index % 2, {key, 8'd1, 28'(random64())}, 1'b1, 0));
-@@ -939,9 +1160,9 @@
+@@ -939,9 +1264,9 @@
          while (!done) begin
            core_wait(20);
            if (offers[0].size() < 4 && !done)
@@ -338,7 +442,7 @@ ECO revision: testbench runs and checks
          end
        end
      join
-@@ -962,7 +1183,7 @@
+@@ -962,7 +1287,7 @@
      start = cycle + 40;
      for (int index = 0; index < 200; index++) begin
        for (int port = 0; port < 2; port++) begin
@@ -347,7 +451,7 @@ ECO revision: testbench runs and checks
            if (tb_slice_of(jobs[6], 4'(vnet)) == 2 * (index % 4) + port) begin
              ids.push_back(offer_header(port, {jobs[6], 4'(vnet), 8'd0, 28'(random64())}, 1'b1,
                                         start + longint'(index)));
-@@ -1025,7 +1246,7 @@
+@@ -1025,7 +1350,7 @@
          core_wait(1300);
          source_valid_percent[0] = 100;
          core_wait(600);
@@ -356,13 +460,15 @@ ECO revision: testbench runs and checks
            held_ids.push_back(offer_header(0, {jobs[7], 4'(index), 8'd0, 28'(random64())}, 1'b1, 0));
          core_wait(400);
          if (done)
-@@ -1048,6 +1269,9 @@
+@@ -1048,6 +1373,11 @@
  
      teardown_management(0);
      teardown_management(1);
 +    teardown_walk_end(0);
 +    teardown_point_move(0);
 +    teardown_drained_move(1);
++    teardown_landing_queue(1);
++    teardown_landing_queue(0);
      finish_run();
    endtask
  
