@@ -64,8 +64,12 @@ of ``tb/baboon_adf_tb.sv``.
        taken as L's acknowledge, and L is never torn down.
      - high
      - The core suppresses a done whose request fell, takes a new request only
-       after seeing the request low, and returns the request's sequence bit.
-     - ``+test=reset_cycles``
+       after seeing the request low, and returns the request's sequence bit. The
+       operands hold through the register reset and clear at the first edge after
+       it, so a command that the core takes as the reset begins is the one written.
+     - ``+test=reset_cycles``, ``+test=reset_take`` at 1.111 ns and 20 ns with the
+       assertion of ``tb/adf_crossing_check.sv`` (``make issue-check`` and
+       ``make eco-issue-check``, RTL only)
    * - R7
      - A core reset just after the done clears the acknowledge and read data before
        the master reads them, and clears the staged row, so the retried command
@@ -118,9 +122,11 @@ of ``tb/baboon_adf_tb.sv``.
        during the drain.
      - medium
      - ECO revision only: exempt in the drain too, and a vnet-7 header of J after a
-       port's recorded point advances the point past itself. Not built in the base
-       revision.
-     - ``+test=teardown`` on the ECO revision (``make eco-bench``), cases 9 and 10
+       port's recorded point advances the point past itself when it is written into
+       the window. Not built in the base revision.
+     - ``+test=teardown`` on the ECO revision (``make eco-bench``), cases 9 and 10,
+       and case 11, a vnet-7 header of J in a stalled port's landing queue behind a
+       window of held headers, which deadlocked a move made at acceptance
    * - S6
      - One port drains first and wraps its reorder buffer positions while the other
        port still drains. New headers of J then compare as before the point and are

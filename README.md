@@ -81,6 +81,8 @@ fakeram Liberty with a 10% derate and are estimates.
 | Mutants | 26 of 30 and 14 of 20 | both levels pass (top 90% and 90% of control) | signoff mutants, r12 | met |
 | Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r12 | met |
 | Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r12 | met |
+| Register operands while the core can still take the request | no change | no change in any issue-check run, both revisions; `reset_take` wrote the entry in every trial whose take edge followed the register reset's first edge by less than a core cycle (2 of 13 trials at 1.111 ns, 10 of 13 at 20 ns) | `make issue-check`, `make eco-issue-check` (RTL), CI | met on RTL |
+| ECO revision: teardown with a vnet-7 header of the job in a stalled port's landing queue behind held headers | completes, no deadlock | acknowledged 16 and 15 cycles after DMA resumes (case 11, on each port) | `make eco-issue-check` (RTL), CI | met on RTL |
 | DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r12 | met |
 | Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r12 | reported |
 | ECO revision: cells added, removed, resized or moved | at most 200 | 199 (178 added, 21 resized) | `make eco-count`, r13 | met |
@@ -153,6 +155,18 @@ Open, each with its row in signoff/pending where signoff judges it:
   on r13. The ECO script still spends its tap buffers by global-route slew, which
   misranks nets; the slew stage repairs what that leaves over 315 ps after the
   route, at one routing pass (33 minutes on r13).
+- The register crossing's assertion and `reset_take` run only in the issue-check
+  build, on RTL. Signoff's bench does not run `reset_take`, and no netlist is
+  checked for the crossing. `reset_take` requires the entry only where the take
+  edge follows the reset's first edge by less than one core cycle, from take edges
+  that it predicts without metastability; a take up to two cycles after it may
+  write or not. A cleared operand bundle is op 0, which writes nothing, so further
+  from the reset the old fault looked like no take at all and only the assertion
+  sees it.
+- Case 11 places the held headers about 120 cycles into the drain by a count from
+  the COMMAND request, since the drain's start is not seen at the ports. It checks
+  that the other port is not ready before DMA resumes, but not that the vnet-7
+  header is still outside the window.
 
 ## Using the repository
 
@@ -162,10 +176,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks the locked limits, the design description, the testbenches and coverage
 of both levels with `signoff` (with mutants), the reference model and its traces,
-and the issue window's assertions on both revisions. It takes the slice through
-placement with the floorplan check and signoff's placement, macro and supply checks,
-writes the slice's views, synthesizes and places the top, and judges the top's bench
-and goals, the outline among them, on the placed top for both revisions. It runs
+and the issue window's and the register crossing's assertions on both revisions. It
+takes the slice through placement with the floorplan check and signoff's placement,
+macro and supply checks, writes the slice's views, synthesizes and places the top,
+and judges the top's bench and goals, the outline among them, on the placed top for both revisions. It runs
 `signoff --early` on both levels and the project's own checks that need no routed
 database, each with its bad input. It takes about 19 minutes on 15 cores and ends
 with a line `ci: N passed, N failed`.
@@ -310,7 +324,7 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, with its slew repair stage (`make top-eco-rev-slew`, flow/baboon_adf/eco_slew.tcl) and setup repair stage (`make top-eco-rev-timing`), the cells it changed (at most 200), and its netlist against the patched RTL |
 | `make checks-eco-rev`, `make handoff-eco-rev`, `make handoff-all` | the own checks on the ECO revision (build/checks/eco_rev), its hand-off views (build/handoff/baboon_adf_eco), both revisions' hand-off |
 | `make release` | `signoff run --release` of the slice, the top and the ECO revision, after `make signoff`, each in build/signoff/release/ |
-| `make issue-check`, `make eco-issue-check` | the issue window's bound assertions (tb/adf_issue_check.sv) on the RTL of each revision |
+| `make issue-check`, `make eco-issue-check` | the bound assertions of the issue window (tb/adf_issue_check.sv) and the register crossing (tb/adf_crossing_check.sv) on the RTL of each revision, in the bench runs of `ISSUE_CHECK_RUNS` |
 | `make bench`, `make coverage`, `make mutants` | signoff's function checks at both levels |
 | `make early` | `signoff run --early` on both levels |
 | `make checks`, `make check-floorplan` | the project's own checks (reset, Vt share, utilization, scan shift, clock tree, flat timing, IR with the slices' current at their pins) |
