@@ -99,7 +99,7 @@ ECO revision: a header on virtual network 7 moves its port's drain point past it
      assign point_after[port] = transferred[port] == td_point_next[port];
      assign point_reached[port] = (xfer[port] & point_after[port]) | (!xfer[port] & point_now[port]);
 -    assign td_drained_next[port] = td_phase_next == PHASE_DRAIN & (drained[port] | point_reached[port]);
-+    assign td_drained_next[port] = td_phase_next == PHASE_DRAIN & ((drained[port] & !td_move[port]) | point_reached[port]);
++    assign td_drained_next[port] = td_phase_next == PHASE_DRAIN & !td_move[port] & (drained[port] | point_reached[port]);
    end
  
    always_ff @(posedge core_clk) begin

@@ -26,11 +26,12 @@ puts "eco_function: [dict size $::eco_registers] cells"
 
 # Collect the inputs of the patch
 # The patch keeps each changed register's old next state and corrects it:
-# hold bits are cleared for vnet-7 headers, and a moved point loads the
-# port's next sequence number, with its drained flag from the compares at
-# that point. No old gate becomes dead. Every register output is a QN pin,
-# so the patch reads the inverted state. Each signal is taken from the net
-# of its buffer tree nearest the point registers that it serves.
+# hold bits are cleared for vnet-7 headers, and a point that a vnet-7 header
+# moves at its window write loads the header's sequence number plus one and
+# clears its port's drained flag. No old gate becomes dead. Every register
+# output is a QN pin, so the patch reads the inverted state. Each signal is
+# taken from the net of its buffer tree nearest the point registers that it
+# serves.
 set ::eco_tap_slack_limit 150
 set ::eco_ports [dict create]
 set ::eco_net_ports [dict create]
@@ -48,7 +49,6 @@ for { set bit 0 } { $bit < 16 } { incr bit } {
   lappend point_names "u_maint.point\[$bit\]"
 }
 set maint_target [eco_centre $point_names]
-set port_targets [list [eco_centre [lrange $point_names 0 7]] [eco_centre [lrange $point_names 8 15]]]
 
 add_input core_reset_qn [eco_near_net [eco_pin_net core_reset_n QN] $maint_target]
 for { set bit 0 } { $bit < 3 } { incr bit } {
@@ -58,25 +58,64 @@ set walk_target [eco_mean_location [lmap bit {0 1 2} { eco_signal_location op_qn
 add_input start_qn [eco_near_net [eco_pin_net u_maint.command_start QN] $walk_target]
 for { set bit 0 } { $bit < 2 } { incr bit } {
   add_input phase_qn_$bit [eco_near_net [eco_pin_net "u_maint.phase\[$bit\]" QN] $maint_target]
-}
-for { set bit 0 } { $bit < 24 } { incr bit } {
-  add_input job_qn_$bit [eco_near_net [eco_pin_net "u_maint.job\[$bit\]" QN] $maint_target]
+  add_input drained_qn_$bit [eco_near_net [eco_pin_net "u_maint.drained\[$bit\]" QN] $maint_target]
 }
 
-for { set port 0 } { $port < 2 } { incr port } {
-  set target [lindex $port_targets $port]
-  add_input drained_qn_$port [eco_near_net [eco_pin_net "u_maint.drained\[$port\]" QN] $target]
-  add_input valid_$port [eco_port_net ing${port}_valid $target]
-  add_input ready_qn_$port [eco_near_net [eco_pin_net u_ingress${port}.ing_ready QN] $target]
-  add_input vrd_valid_qn_$port [eco_near_net [eco_pin_net u_rob${port}.vrd_valid QN] $target]
-  add_input vrd_ready_$port [eco_port_net vrd${port}_ready $target]
-  for { set bit 36 } { $bit < 64 } { incr bit } {
-    add_input header_${port}_$bit [eco_port_net "ing${port}_hdr\[$bit\]" $target]
+# Find the base's terms of the window write by proof
+# The base computes, for the older and the younger header of each window
+# write, whether it is written, its port and sequence number, and its hold
+# term (the job compare, with its port's drained flag or after-point
+# compare), which is the move's condition for a vnet-7 header while the
+# drain runs. Each is taken from a net that yosys proves equal to the
+# ECO revision's RTL expression over the registers wherever the move can
+# use it. Candidates are the nets that most of the window entries' enables,
+# hold bits or stored fields read.
+set window_depth 18
+proc entry_nets { pattern pin } {
+  set nets {}
+  for { set entry 0 } { $entry < $::window_depth } { incr entry } {
+    lappend nets [[[eco_register [string map [list ENTRY $entry] $pattern]] findITerm $pin] getNet]
   }
+  return $nets
+}
+set reference [eco_move_reference]
+set write_nets [eco_shared_nets [entry_nets "u_issue.g_entry\[ENTRY\].u_gate.u_icg" ENA] 8 0.5]
+set hold_nets [eco_shared_nets [entry_nets "u_issue.hold\[ENTRY\]" D] 3 0.3]
+set port_nets [eco_shared_nets [entry_nets "u_issue.g_hold\[ENTRY\].stored_port" D] 3 0.3]
+set terms [dict create]
+dict set terms write_older [list ref_write_older ref_drain $write_nets]
+dict set terms write_younger [list ref_write_younger ref_drain $write_nets]
+foreach header {older younger} {
+  set condition "ref_drain & ref_write_$header"
+  dict set terms ${header}_match [list ref_${header}_match $condition $hold_nets]
+  dict set terms ${header}_port [list ref_${header}_port $condition $port_nets]
   for { set bit 0 } { $bit < 8 } { incr bit } {
-    add_input following_qn_${port}_$bit [eco_near_net [eco_pin_net "u_ingress${port}.sequence_following\[$bit\]" QN] $target]
-    add_input transfer_qn_${port}_$bit [eco_near_net [eco_pin_net "u_rob${port}.transfer_count\[$bit\]" QN] $target]
+    set nets [eco_shared_nets [entry_nets "u_issue.g_entry\[ENTRY\].stored_sequence\[$bit\]" D] 3 0.3]
+    dict set terms ${header}_sequence_$bit [list "ref_${header}_sequence\[$bit\]" $condition $nets]
   }
+}
+set proved [eco_prove_terms $reference $terms $patch_dir]
+
+# Take each term from the proved net that drives the others, at its tap
+# nearest the point registers
+set polarities [dict create]
+dict for {term list} $proved {
+  if { [llength $list] == 0 } {
+    utl::error FLW 55 "eco_function: no net is proved to give $term"
+  }
+  set nets [lmap item $list { lindex $item 0 }]
+  set chosen [lindex $list 0]
+  foreach item $list {
+    set driver [eco_driver [lindex $item 0]]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      set chosen $item
+      break
+    }
+  }
+  lassign $chosen net polarity
+  puts "eco_function: $term proved on [join [lmap item $list { string cat [[lindex $item 0] getName] ([lindex $item 1]) }] {, }], taken from [$net getName]"
+  add_input $term [eco_near_net $net $maint_target]
+  dict set polarities $term $polarity
 }
 
 # Record the setup slack of each register tap before the patch loads it
@@ -92,7 +131,6 @@ dict for {port net} $::eco_ports {
 # Entry i's lookup fields are bits 43*(17-i) to 43*(17-i)+42 of entry_lookup,
 # and its vnet is bits 15 to 18 of them, but the clock is checked instead
 # of trusting the flattening order.
-set window_depth 18
 set lookup_width 43
 set vnet_offset 15
 set vnet_flops [dict create]
@@ -217,30 +255,32 @@ for { set entry 0 } { $entry < $window_depth } { incr entry } {
   }
   dict set hold_plans $entry $plan
 }
-set drained_folds [dict create]
+set drained_plans [dict create]
 for { set port 0 } { $port < 2 } { incr port } {
   set flop [dict get $::eco_registers "u_maint.drained\[$port\]"]
   set old [[$flop findITerm D] getNet]
   set driver [eco_driver $old]
   set slack [get_property [sta::find_pin [[$flop findITerm D] getName]] slack_max]
-  set fold [expr { $driver ne "NULL" && [llength [$old getITerms]] == 2
-                   && [regexp {^NOR2x[0-9]+_ASAP7_75t_\w+$} [[[$driver getInst] getMaster] getName]] }]
-  if { $fold } {
+  set plan {}
+  if { $driver ne "NULL" && [llength [$old getITerms]] == 2 } {
+    set plan [eco_fold_plan [$driver getInst]]
+  }
+  if { $plan ne {} } {
     puts [format "eco_function: drained flag %d (%.1f ps) folded into %s" $port $slack [[$driver getInst] getName]]
   }
-  dict set drained_folds $port $fold
+  dict set drained_plans $port $plan
 }
 
 # Write and map the patch core
-# The core gives the terms that come from registers alone, mapped to the
-# spares' functions. The header's compare, the vnet tests of the incoming
-# headers and the last gates before each register are built by this script,
-# so that the late signals pass few gates.
+# The core gives the older-header selects and the moved points, mapped to
+# the spares' functions. The vnet tests of the incoming headers and the
+# last gates before each register are built by this script, so that the
+# late signals pass few gates.
 set core_file $patch_dir/core.v
 set core_outputs [concat [eco_seq older_select_ $window_depth] \
-  {accept_open_0 accept_open_1 drained_now_0 drained_now_1 drained_next_0 drained_next_1}]
+  {older_early_n_0 older_early_n_1 younger_early_n_0 younger_early_n_1}]
 eco_write_core $core_file eco_function_core {steady} $core_outputs \
-  [join [concat [list [eco_select_logic $window_depth] [eco_port_logic]] $copies] "\n"]
+  [join [concat [list [eco_select_logic $window_depth] [eco_move_logic $polarities]] $copies] "\n"]
 eco_map_core $core_file eco_function_core $patch_dir/core.blif $patch_dir/yosys.log {}
 lassign [eco_read_blif $patch_dir/core.blif core_] gates aliases
 puts "eco_function: core mapped to [llength $gates] cells"
@@ -259,7 +299,7 @@ puts "eco_function: stored vnet tests mapped to [llength $stored_gates] cells"
 
 # Add the walk start test where the command registers' trees meet
 # The command registers start the hold bits' critical base path, so their
-# nets get short stubs, and one net takes the test to the drain compares.
+# nets get short stubs, and one net takes the test to the moved points.
 set place [eco_mean_location [list [eco_signal_location op_qn_0] [eco_signal_location op_qn_1]]]
 lappend gates [list NAND2x1_ASAP7_75t_L [dict create A op_qn_1 B op_qn_0 Y op_low_bits] late $place]
 set place [eco_mean_location [list $place [eco_signal_location op_qn_2] [eco_signal_location start_qn]]]
@@ -277,7 +317,7 @@ foreach header {older younger} {
   set gates [concat $gates [eco_vnet_gates $header $hold_centre]]
 }
 
-# Add the header compare and the last gate before each changed register
+# Add the last gate before each changed register
 set register_loads [dict create]
 set folds {}
 set ::eco_complements 0
@@ -300,26 +340,27 @@ for { set entry 0 } { $entry < $window_depth } { incr entry } {
 for { set port 0 } { $port < 2 } { incr port } {
   set flop [dict get $::eco_registers "u_maint.drained\[$port\]"]
   set old [[$flop findITerm D] getNet]
-  set fold [dict get $drained_folds $port]
-  if { $fold } {
-    set inst [[eco_driver $old] getInst]
-    regexp {^NOR2x[0-9]+_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> flavor
-    set slacks [lmap pin {A B} { get_property [sta::find_pin "[$inst getName]/$pin"] slack_max }]
-    lassign [expr { [lindex $slacks 0] <= [lindex $slacks 1] ? {A B} : {B A} }] critical side
-    dict set ::eco_ports drained_side_$port [[$inst findITerm $side] getNet]
-    lappend folds [list $inst OAI22x1_$flavor [dict create A1 $critical Y Y] \
-      [list drained_either_$port A2 keep_$port B1 drained_value_n_$port B2]]
-  } else {
+  set plan [dict get $drained_plans $port]
+  set polarity none
+  if { $plan eq {} } {
     dict set ::eco_ports old_drained_$port $old
     dict set register_loads new_drained_$port [$flop findITerm D]
+  } else {
+    lassign $plan master pins pin polarity
+    set inst [[eco_driver $old] getInst]
+    lappend folds [list $inst $master $pins [list [expr { $polarity eq "low" ? "move_$port" : "keep_$port" }] $pin]]
   }
-  set gates [concat $gates [eco_port_gates $port [lindex $port_targets $port] $fold]]
   for { set bit 0 } { $bit < 8 } { incr bit } {
     set flop [dict get $::eco_registers "u_maint.point\[[expr { 8 * $port + $bit }]\]"]
     dict set ::eco_ports old_point_${port}_$bit [[$flop findITerm D] getNet]
     dict set register_loads new_point_${port}_$bit [$flop findITerm D]
   }
+  set gates [concat $gates [eco_move_gates $port $polarities $polarity]]
 }
+foreach header {older younger} {
+  set gates [concat $gates [eco_next_gates $header $polarities]]
+}
+set gates [concat $gates [eco_next_delays older 1] [eco_next_delays younger 2]]
 
 puts "eco_function: $::eco_complements late complements found in the base"
 
@@ -610,8 +651,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Buffer the register taps whose slew the patch's stubs raise
-# A job register (SDFHx1) drives its base loads beside it and the drain
-# compares of both ports. On run r8 four such nets routed to 333-374 ps, two
+# A register (SDFHx1) that drives its base loads beside it and a far patch
+# gate can go over the limit. On run r8 four such nets routed to 333-374 ps, two
 # stayed over the limit after an SLVT swap, and the placement estimates
 # ranked them wrongly (up to 404 ps on nets that routed to 246-286 ps), so
 # the nets are judged on the global route's parasitics. These overstate

@@ -81,14 +81,6 @@ proc eco_near_net { net target } {
   return [lindex $best 0]
 }
 
-proc eco_port_net { port target } {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  if { $bterm eq "NULL" } {
-    utl::error FLW 62 "eco_function: no port $port"
-  }
-  return [eco_near_net [$bterm getNet] $target]
-}
-
 proc eco_centre { names } {
   set sum_x 0
   set sum_y 0
@@ -216,23 +208,111 @@ proc eco_bus { prefix low high } {
   return "{[join $names {, }]}"
 }
 
-# The drain terms of both ports, from the ECO revision's RTL
-proc eco_port_logic { } {
+# The early terms of the moved points, from the ECO revision's RTL, over
+# the proved terms of the window write in their polarities: for each header
+# and port, whether the drain runs, the header is written and it comes from
+# that port, as its complement. The header's vnet and hold term come last
+# in the cycle, so the script adds them in the gates before the registers.
+proc eco_move_logic { polarities } {
+  set value [dict create]
+  dict for {term polarity} $polarities {
+    dict set value $term [expr { $polarity ? "~$term" : $term }]
+  }
   set text "  wire \[1:0\] phase = ~[eco_bus phase_qn_ 0 1];
   wire \[1:0\] drained = ~[eco_bus drained_qn_ 0 1];
-  wire drain_open = (phase == 2'd2) & ~(&drained);
+  wire drain_steady = steady & (phase == 2'd2) & ~(&drained);
 "
-  for { set port 0 } { $port < 2 } { incr port } {
-    append text "
-  wire \[7:0\] following_$port = ~[eco_bus following_qn_${port}_ 0 7];
-  wire \[7:0\] transferred_$port = ~[eco_bus transfer_qn_${port}_ 0 7];
-  wire \[7:0\] transferred_next_$port = transferred_$port + 8'd1;
-  assign accept_open_$port = drain_open & ~ready_qn_$port;
-  assign drained_now_$port = steady & (transferred_$port == following_$port);
-  assign drained_next_$port = steady & (~vrd_valid_qn_$port ? transferred_next_$port == following_$port : transferred_$port == following_$port);
-"
+  foreach header {older younger} {
+    for { set port 0 } { $port < 2 } { incr port } {
+      append text "  assign ${header}_early_n_$port = ~(drain_steady & [dict get $value write_$header]\
+ & ([dict get $value ${header}_port] == 1'b$port));\n"
+    }
   }
   return $text
+}
+
+# Sequence number plus one of each header, as a carry tree of AND gates
+# two levels deep and an XOR per bit, because the sequence numbers arrive
+# late from the landing queues
+proc eco_next_gates { header polarities } {
+  for { set bit 0 } { $bit < 8 } { incr bit } {
+    if { [dict get $polarities ${header}_sequence_$bit] } {
+      utl::error FLW 75 "eco_function: ${header}_sequence_$bit is proved only in its complement"
+    }
+  }
+  set s ${header}_sequence_
+  set gates [list [list INVx1_ASAP7_75t_L [dict create A ${s}0 Y ${header}_next_0] late]]
+  lappend gates [list AND2x2_ASAP7_75t_L [dict create A ${s}0 B ${s}1 Y ${header}_carry_2] late]
+  lappend gates [list AND3x1_ASAP7_75t_L [dict create A ${s}0 B ${s}1 C ${s}2 Y ${header}_carry_3] late]
+  lappend gates [list AND4x1_ASAP7_75t_L [dict create A ${s}0 B ${s}1 C ${s}2 D ${s}3 Y ${header}_carry_4] late]
+  lappend gates [list AND2x2_ASAP7_75t_L [dict create A ${header}_carry_4 B ${s}4 Y ${header}_carry_5] late]
+  lappend gates [list AND3x1_ASAP7_75t_L [dict create A ${header}_carry_4 B ${s}4 C ${s}5 Y ${header}_carry_6] late]
+  lappend gates [list AND4x1_ASAP7_75t_L [dict create A ${header}_carry_4 B ${s}4 C ${s}5 D ${s}6 Y ${header}_carry_7] late]
+  lappend gates [list XOR2x1_ASAP7_75t_L [dict create A ${s}1 B ${s}0 Y ${header}_next_1] late]
+  for { set bit 2 } { $bit < 8 } { incr bit } {
+    lappend gates [list XOR2x1_ASAP7_75t_L [dict create A ${s}$bit B ${header}_carry_$bit Y ${header}_next_$bit] late]
+  }
+  return $gates
+}
+
+# Delay the headers' sequence numbers by buffers, because they reach the
+# points through one or two multiplexers and the fast corner clocks the
+# point registers late. Placement estimates on r14's layout gave -5.4 ps of
+# hold at u_maint.point[14] on the younger header's path without a buffer,
+# -3.1 ps with one, and +1.5 ps at u_maint.point[2] on the older header's
+# path without one, and the flow's hold repair keeps away from the point
+# registers, whose setup slack is under its margin.
+proc eco_next_delays { header count } {
+  set gates {}
+  for { set bit 0 } { $bit < 8 } { incr bit } {
+    set net ${header}_next_$bit
+    for { set stage 1 } { $stage <= $count } { incr stage } {
+      set output [expr { $stage == $count ? "${header}_next_delayed_$bit" : "${header}_next_${stage}_$bit" }]
+      lappend gates [list BUFx2_ASAP7_75t_L [dict create A $net Y $output] new]
+      set net $output
+    }
+  }
+  return $gates
+}
+
+# The late gates of one port's moved point
+# A header moves the point when its early term, its vnet test and its hold
+# term all hold, which a NOR3 and an AND2 (or the complement's NAND2) give,
+# the last two as new x2 cells, since each drives nine gates.
+# Two multiplexers per bit then take the younger header's point over the
+# older one's over the old point. The move clears the drained flag through
+# the base gate before it, which takes the move as one more input, or an
+# AND3.
+proc eco_move_gates { port polarities drained_fold } {
+  set gates {}
+  foreach header {older younger} {
+    lappend gates [list NOR3x1_ASAP7_75t_L [dict create A ${header}_vnet_nand B ${header}_vnet_3 C ${header}_early_n_$port \
+      Y ${header}_vnet_early_$port] late]
+    set match ${header}_match
+    if { [dict get $polarities $match] } {
+      lappend gates [list INVx1_ASAP7_75t_L [dict create A ${header}_vnet_early_$port Y ${header}_vnet_early_n_$port] late]
+      lappend gates [list NOR2x2_ASAP7_75t_L [dict create A ${header}_vnet_early_n_$port B $match Y ${header}_here_$port] new]
+      lappend gates [list OR2x2_ASAP7_75t_L [dict create A ${header}_vnet_early_n_$port B $match Y ${header}_here_n_$port] new]
+    } else {
+      lappend gates [list AND2x2_ASAP7_75t_L [dict create A ${header}_vnet_early_$port B $match Y ${header}_here_$port] new]
+      lappend gates [list NAND2x2_ASAP7_75t_L [dict create A ${header}_vnet_early_$port B $match Y ${header}_here_n_$port] new]
+    }
+  }
+  for { set bit 0 } { $bit < 8 } { incr bit } {
+    lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 older_here_$port A2 older_next_delayed_$bit \
+      B1 older_here_n_$port B2 old_point_${port}_$bit Y older_point_${port}_$bit] late]
+    lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 younger_here_$port A2 younger_next_delayed_$bit \
+      B1 younger_here_n_$port B2 older_point_${port}_$bit Y new_point_${port}_$bit] late]
+  }
+  if { $drained_fold eq "low" } {
+    lappend gates [list NAND2x2_ASAP7_75t_L [dict create A older_here_n_$port B younger_here_n_$port Y move_$port] late]
+  } elseif { $drained_fold eq "high" } {
+    lappend gates [list AND2x2_ASAP7_75t_L [dict create A older_here_n_$port B younger_here_n_$port Y keep_$port] late]
+  } else {
+    lappend gates [list AND3x1_ASAP7_75t_L [dict create A old_drained_$port B older_here_n_$port C younger_here_n_$port \
+      Y new_drained_$port] late]
+  }
+  return $gates
 }
 
 # Each entry's older-header select, from the copy of its write select
@@ -404,109 +484,6 @@ proc eco_mean_location { locations } {
     set sum_y [expr { $sum_y + $y }]
   }
   return [list [expr { $sum_x / [llength $locations] }] [expr { $sum_y / [llength $locations] }]]
-}
-
-# Reduce located terms in groups of three
-# Each group is the term farthest from the target with its two nearest
-# terms, and its gate sits at the member nearest the target, so that no
-# signal runs away from the registers and back.
-proc eco_reduce { gates_name terms master prefix target } {
-  upvar 1 $gates_name gates
-  set remaining $terms
-  set outputs {}
-  set group 0
-  while { [llength $remaining] > 0 } {
-    set farthest [lindex [lsort -real -decreasing -index 1 [lmap term $remaining {
-      list $term [eco_distance [lindex $term 1] $target] }]] 0 0]
-    set remaining [lsearch -all -inline -not -exact $remaining $farthest]
-    set members [list $farthest]
-    foreach neighbour [lrange [lsort -real -index 1 [lmap term $remaining {
-        list $term [eco_distance [lindex $term 1] [lindex $farthest 1]] }]] 0 1] {
-      set term [lindex $neighbour 0]
-      lappend members $term
-      set remaining [lsearch -all -inline -not -exact $remaining $term]
-    }
-    set members [lmap item [lsort -real -index 1 [lmap term $members {
-      list $term [eco_distance [lindex $term 1] $target] }]] { lindex $item 0 }]
-    lassign $members near first second
-    set place [lindex $near 1]
-    set output $prefix$group
-    incr group
-    set reach [expr { 30 * [[ord::get_db_block] getDbUnitsPerMicron] }]
-    if { [eco_distance [lindex $first 1] $place] > $reach && [eco_distance [lindex $second 1] $place] > $reach
-         && [eco_distance [lindex $first 1] [lindex $second 1]] <= $reach } {
-      # two far members are joined where they lie, so one wire runs to the third
-      set pair [eco_mean_location [list [lindex $first 1] [lindex $second 1]]]
-      lassign [dict get {NOR3x1_ASAP7_75t_L {OR2x2_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
-                         NAND3x1_ASAP7_75t_L {AND2x2_ASAP7_75t_L NAND2x1_ASAP7_75t_L}} $master] pair_master last_master
-      lappend gates [list $pair_master [dict create A [lindex $first 0] B [lindex $second 0] Y ${output}_pair] late $pair]
-      lappend gates [list $last_master [dict create A [lindex $near 0] B ${output}_pair Y $output] late $place]
-    } else {
-      lappend gates [list $master [dict create A [lindex $near 0] B [lindex $first 0] C [lindex $second 0] Y $output] late $place]
-    }
-    lappend outputs [list $output $place]
-  }
-  return $outputs
-}
-
-proc eco_distance { from to } {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  return [expr { abs($x0 - $x1) + abs($y0 - $y1) }]
-}
-
-# The gates of one port's moved point, built by hand for the late header
-# Each miss term is high when one field of the accepted header rules out a
-# move: 24 job bits against the teardown job (QN, so XNOR gives the
-# difference), vnet bits 36 to 38 low, bit 39 high, or no accept in the
-# drain. Three levels of NOR3, NAND3 and NOR3 then give the move.
-proc eco_port_gates { port target fold } {
-  set gates {}
-  set misses {}
-  for { set bit 0 } { $bit < 24 } { incr bit } {
-    set header header_${port}_[expr { 40 + $bit }]
-    set place [eco_signal_location $header]
-    lappend gates [list XNOR2x2_ASAP7_75t_L [dict create A $header B job_qn_$bit Y miss_${port}_$bit] late $place]
-    lappend misses [list miss_${port}_$bit $place]
-  }
-  set place [eco_mean_location [lmap bit {36 37 38} { eco_signal_location header_${port}_$bit }]]
-  lappend gates [list NAND3x1_ASAP7_75t_L [dict create A header_${port}_36 B header_${port}_37 C header_${port}_38 Y miss_${port}_vnet] late $place]
-  lappend misses [list miss_${port}_vnet $place]
-  set place [eco_signal_location valid_$port]
-  lappend gates [list NAND2x1_ASAP7_75t_L [dict create A valid_$port B accept_open_$port Y miss_${port}_accept] late $place]
-  lappend misses [list miss_${port}_accept $place]
-  lappend misses [list header_${port}_39 [eco_signal_location header_${port}_39]]
-
-  # The last stage sits halfway from the nearest of its inputs to the
-  # registers, since it drives the long wire to them
-  set matches [eco_reduce gates $misses NOR3x1_ASAP7_75t_L match_${port}_ $target]
-  set differs [eco_reduce gates $matches NAND3x1_ASAP7_75t_L differ_${port}_ $target]
-  lassign [lmap term $differs { lindex $term 0 }] a b c
-  set nearest [lindex [lsort -real -index 1 [lmap term $differs {
-    list [lindex $term 1] [eco_distance [lindex $term 1] $target] }]] 0 0]
-  set place [eco_mean_location [list $nearest $target]]
-  lappend gates [list NOR3x2_ASAP7_75t_L [dict create A $a B $b C $c Y moved_$port] late $place]
-  lappend gates [list OR3x2_ASAP7_75t_L [dict create A $a B $b C $c Y keep_$port] late $place]
-
-  # load the port's next sequence number into a moved point
-  for { set bit 0 } { $bit < 8 } { incr bit } {
-    lappend gates [list NOR2x1_ASAP7_75t_L [dict create A core_reset_qn B following_qn_${port}_$bit Y point_value_${port}_$bit] {}]
-    lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 keep_$port A2 old_point_${port}_$bit B1 moved_$port B2 point_value_${port}_$bit Y new_point_${port}_$bit] late]
-  }
-
-  # The transfer strobe comes late from vrdN_ready, so it selects between
-  # the two drain compares just before the last gate. A base NOR2 before the
-  # drained flag becomes an OAI22 that takes the select itself, with the
-  # move ORed into its less critical input.
-  lappend gates [list INVx1_ASAP7_75t_L [dict create A vrd_ready_$port Y vrd_idle_$port] late]
-  if { $fold } {
-    lappend gates [list AOI22x1_ASAP7_75t_L [dict create A1 vrd_ready_$port A2 drained_next_$port B1 vrd_idle_$port B2 drained_now_$port Y drained_value_n_$port] late]
-    lappend gates [list OR2x2_ASAP7_75t_L [dict create A drained_side_$port B moved_$port Y drained_either_$port] late]
-  } else {
-    lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 vrd_ready_$port A2 drained_next_$port B1 vrd_idle_$port B2 drained_now_$port Y drained_value_$port] late]
-    lappend gates [list AO22x1_ASAP7_75t_L [dict create A1 keep_$port A2 old_drained_$port B1 moved_$port B2 drained_value_$port Y new_drained_$port] late]
-  }
-  return $gates
 }
 
 # Combinational Liberty files of the corner, all flavors or LVT only
@@ -983,4 +960,273 @@ proc eco_report_slacks { } {
       puts [format "eco_function: %s %s worst setup slack %.1f ps, hold slack %.1f ps" $corner $pattern $setup $hold]
     }
   }
+}
+
+# Proof terms
+# A register's value enters a proof as R_ and its sanitized RTL name, a top
+# port as P_ and its name, a hardened block's output as M_, instance and pin.
+proc eco_term_name { kind name } {
+  return "${kind}_[regsub -all {[^A-Za-z0-9]} $name _]"
+}
+
+proc eco_rtl_name { inst } {
+  set name [string map {\\ ""} [$inst getName]]
+  set end [string first "\$" $name]
+  if { $end > 0 } {
+    set name [string range $name 0 [expr { $end - 1 }]]
+  }
+  return $name
+}
+
+# Verilog bus of register terms, most significant first; a bit that the
+# netlist has no register for takes the constant in fills
+proc eco_register_bus { name high low { fills {} } } {
+  set terms {}
+  for { set bit $high } { $bit >= $low } { incr bit -1 } {
+    if { [dict exists $fills $bit] } {
+      lappend terms [dict get $fills $bit]
+    } else {
+      lappend terms [eco_term_name R "$name\[$bit\]"]
+    }
+  }
+  return "{[join $terms {, }]}"
+}
+
+# Copy the cone of a net down to register outputs, top ports and hardened
+# block outputs, as Verilog instances of the same masters. Cells are copied
+# once for every cone asked for, into ::eco_proof_lines, and the wire of the
+# net is returned.
+set ::eco_proof_wires [dict create]
+set ::eco_proof_lines {}
+set ::eco_proof_inputs [dict create]
+proc eco_proof_wire { net limit } {
+  if { [dict exists $::eco_proof_wires [$net getName]] } {
+    return [dict get $::eco_proof_wires [$net getName]]
+  }
+  set pending [list $net]
+  while { [llength $pending] > 0 } {
+    set current [lindex $pending end]
+    if { [dict exists $::eco_proof_wires [$current getName]] } {
+      set pending [lrange $pending 0 end-1]
+      continue
+    }
+    set driver [eco_driver $current]
+    if { $driver eq "NULL" } {
+      set bterms [$current getBTerms]
+      if { [llength $bterms] == 0 } {
+        utl::error FLW 71 "eco_function: net [$current getName] has no driver"
+      }
+      set term [eco_term_name P [[lindex $bterms 0] getName]]
+      dict set ::eco_proof_inputs $term 1
+      dict set ::eco_proof_wires [$current getName] $term
+      set pending [lrange $pending 0 end-1]
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set wire "w[dict size $::eco_proof_wires]"
+    if { [$master isBlock] } {
+      set term [eco_term_name M "[$inst getName]/[[$driver getMTerm] getName]"]
+      dict set ::eco_proof_inputs $term 1
+      dict set ::eco_proof_wires [$current getName] $term
+      set pending [lrange $pending 0 end-1]
+      continue
+    }
+    if { [$master isSequential] } {
+      set term [eco_term_name R [eco_rtl_name $inst]]
+      dict set ::eco_proof_inputs $term 1
+      set pin [[$driver getMTerm] getName]
+      if { $pin eq "QN" } {
+        lappend ::eco_proof_lines "  wire $wire = ~$term;"
+      } elseif { $pin eq "Q" } {
+        lappend ::eco_proof_lines "  wire $wire = $term;"
+      } else {
+        utl::error FLW 72 "eco_function: register [$inst getName] drives [$current getName] from pin $pin"
+      }
+      dict set ::eco_proof_wires [$current getName] $wire
+      set pending [lrange $pending 0 end-1]
+      continue
+    }
+    # copy a gate once its inputs have wires
+    set missing {}
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if { [$iterm isInputSignal] && $input ne "NULL" && ![dict exists $::eco_proof_wires [$input getName]] } {
+        lappend missing $input
+      }
+    }
+    if { [llength $missing] > 0 } {
+      lappend pending {*}$missing
+      if { [llength $::eco_proof_lines] > $limit } {
+        utl::error FLW 73 "eco_function: the cone of [$net getName] has more than $limit cells"
+      }
+      continue
+    }
+    set connections [list ".[[$driver getMTerm] getName]($wire)"]
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if { [$iterm isInputSignal] && $input ne "NULL" } {
+        lappend connections ".[[$iterm getMTerm] getName]([dict get $::eco_proof_wires [$input getName]])"
+      }
+    }
+    lappend ::eco_proof_lines "  wire $wire;" "  [$master getName] c$wire ([join $connections {, }]);"
+    dict set ::eco_proof_wires [$current getName] $wire
+    set pending [lrange $pending 0 end-1]
+  }
+  return [dict get $::eco_proof_wires [$net getName]]
+}
+
+# Nets in the cones of the given nets that at least a share of them reach
+proc eco_shared_nets { nets depth share } {
+  set counts [dict create]
+  set objects [dict create]
+  foreach net $nets {
+    foreach input [eco_cone_nets $net $depth] {
+      dict incr counts [$input getName]
+      dict set objects [$input getName] $input
+    }
+  }
+  set shared {}
+  dict for {name count} $counts {
+    if { $count >= $share * [llength $nets] } {
+      lappend shared [dict get $objects $name]
+    }
+  }
+  return $shared
+}
+
+# Prove which nets give each reference term
+# Each term is a reference expression, the condition under which a net must
+# give it, and its candidate nets, which are proved in either polarity.
+# Returns a dict from each term to its proved nets, as lists of net and
+# polarity.
+proc eco_prove_terms { reference_text terms work_dir } {
+  set properties {}
+  set checks {}
+  dict for {term spec} $terms {
+    lassign $spec expression condition candidates
+    foreach net $candidates {
+      set wire [eco_proof_wire $net 20000]
+      foreach polarity {0 1} {
+        set property "p[llength $properties]"
+        set value [expr { $polarity ? "~$wire" : $wire }]
+        lappend properties "  wire $property = ~($condition) | (($value) == ($expression));"
+        lappend checks [list $property $term $net $polarity]
+      }
+    }
+  }
+  set proof_file $work_dir/proof.v
+  set stream [open $proof_file w]
+  puts $stream "module eco_proof ([join [lmap term [dict keys $::eco_proof_inputs] { string cat "input " $term }] {, }]);"
+  puts $stream [join $::eco_proof_lines "\n"]
+  puts $stream $reference_text
+  puts $stream [join $properties "\n"]
+  puts $stream "endmodule"
+  close $stream
+  set script $work_dir/proof.ys
+  set stream [open $script w]
+  foreach lib [eco_libs all] {
+    puts $stream "read_liberty -ignore_miss_func $lib"
+  }
+  puts $stream "read_verilog -sv $proof_file"
+  puts $stream "hierarchy -top eco_proof"
+  puts $stream "flatten"
+  foreach check $checks {
+    puts $stream "log PROPERTY [lindex $check 0]"
+    puts $stream "sat -prove [lindex $check 0] 1 w:[lindex $check 0] %ci*"
+  }
+  close $stream
+  exec yosys -q -l $work_dir/proof.log -s $script
+  set stream [open $work_dir/proof.log]
+  set current ""
+  set verdicts [dict create]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^PROPERTY (\S+)} $line -> current] } {
+      continue
+    }
+    if { [string match "*SUCCESS!*" $line] && $current ne "" } {
+      dict set verdicts $current 1
+    } elseif { [string match "*FAIL!*" $line] && $current ne "" } {
+      dict set verdicts $current 0
+    }
+  }
+  close $stream
+  set proved [dict create]
+  foreach term [dict keys $terms] {
+    dict set proved $term {}
+  }
+  foreach check $checks {
+    lassign $check property term net polarity
+    if { ![dict exists $verdicts $property] } {
+      utl::error FLW 74 "eco_function: the proof log has no verdict for $property ($term)"
+    }
+    if { [dict get $verdicts $property] } {
+      dict lappend proved $term [list $net $polarity]
+    }
+  }
+  return $proved
+}
+
+# Reference terms of the moved point, from the ECO revision's RTL, over the
+# register terms: the drain's steady state, the window writes, and the older
+# and younger header's sequence, port, vnet and held term (the job compare
+# with the drained flag or the after-point compare of the header's port)
+proc eco_move_reference { } {
+  set text ""
+  for { set port 0 } { $port < 2 } { incr port } {
+    set ingress u_ingress$port
+    append text "
+  wire \[1:0\] landing_count_$port = [eco_register_bus $ingress.landing_count 1 0];
+  wire port_valid_$port = [eco_term_name R $ingress.port_valid];
+  wire \[56:0\] first_$port = [eco_register_bus $ingress.landing_first 56 0 [dict create 20 1'b$port]];
+  wire \[56:0\] second_stored_$port = [eco_register_bus $ingress.landing_second 56 0 [dict create 20 1'b$port]];
+  wire \[56:0\] port_$port = {[eco_register_bus $ingress.port_job 23 0], [eco_register_bus $ingress.port_vnet 3 0],
+    [eco_register_bus $ingress.port_endpoint 7 0], 1'b$port, [eco_register_bus $ingress.port_slot 5 0], 3'b000,
+    [eco_register_bus $ingress.port_sequence 7 0], [eco_register_bus $ingress.port_arrival 2 0]};
+  wire head_valid_$port = (landing_count_$port != 2'd0) | port_valid_$port;
+  wire second_valid_$port = (landing_count_$port == 2'd2) | ((landing_count_$port == 2'd1) & port_valid_$port);
+  wire \[56:0\] head_$port = (landing_count_$port != 2'd0) ? first_$port : port_$port;
+  wire \[56:0\] second_$port = (landing_count_$port == 2'd2) ? second_stored_$port : port_$port;
+"
+  }
+  append text "
+  wire head_order = 3'(head_1\[2:0\] - head_0\[2:0\]) < 3'd4;
+  wire second0_order = 3'(head_1\[2:0\] - second_0\[2:0\]) < 3'd4;
+  wire second1_order = 3'(second_1\[2:0\] - head_0\[2:0\]) < 3'd4;
+  wire older_valid = head_valid_0 | head_valid_1;
+  wire older_from_port0 = head_valid_0 & (!head_valid_1 | head_order);
+  wire younger_is_second0 = second_valid_0 & (!head_valid_1 | second0_order);
+  wire younger_is_head0 = head_valid_0 & (!second_valid_1 | second1_order);
+  wire younger_valid = older_from_port0 ? (second_valid_0 | head_valid_1) : (head_valid_0 | second_valid_1);
+  wire \[56:0\] older = older_from_port0 ? head_0 : head_1;
+  wire \[56:0\] younger = (older_from_port0 & younger_is_second0) ? second_0 : older_from_port0 ? head_1
+                        : younger_is_head0 ? head_0 : second_1;
+  wire \[4:0\] window_count = [eco_register_bus u_issue.window_count 4 0];
+  wire ref_write_older = older_valid & (window_count <= 5'd17);
+  wire ref_write_younger = younger_valid & (window_count <= 5'd16) & ref_write_older;
+
+  wire \[1:0\] phase = [eco_register_bus u_maint.phase 1 0];
+  wire \[1:0\] drained = [eco_register_bus u_maint.drained 1 0];
+  wire \[2:0\] op = [eco_register_bus u_maint.command_op 2 0];
+  wire walk_start = [eco_term_name R u_maint.command_start] & (op == 3'd4);
+  wire ref_drain = (phase == 2'd2) & !(&drained) & !walk_start & [eco_term_name R core_reset_n];
+  wire \[23:0\] job = [eco_register_bus u_maint.job 23 0];
+  wire \[7:0\] point_0 = [eco_register_bus u_maint.point 7 0];
+  wire \[7:0\] point_1 = [eco_register_bus u_maint.point 15 8];
+"
+  foreach header {older younger} {
+    append text "
+  wire \[7:0\] ref_${header}_sequence = ${header}\[10:3\];
+  wire ref_${header}_port = ${header}\[20\];
+  wire \[3:0\] ref_${header}_vnet = ${header}\[32:29\];
+  wire ${header}_after_0 = 8'(ref_${header}_sequence - point_0) < 8'd128;
+  wire ${header}_after_1 = 8'(ref_${header}_sequence - point_1) < 8'd128;
+  wire ref_${header}_match = (${header}\[56:33\] == job)
+    & (ref_${header}_port ? (drained\[1\] | ${header}_after_1) : (drained\[0\] | ${header}_after_0));
+"
+  }
+  foreach term [regexp -all -inline {R_[A-Za-z0-9_]+} $text] {
+    dict set ::eco_proof_inputs $term 1
+  }
+  return $text
 }
