@@ -27,8 +27,7 @@ gds = "build/baboon_adf/results/asap7/baboon_adf/$variant/6_final.gds"
 [frozen]
 start = "build/baboon_adf/results/asap7/baboon_adf/eco_vt/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["_31906_", "_31974_", "_32053_", "_32183_", "_32247_", "_32311_", "_32375_", "_32439_", "_32503_", "_32567_",
-  "_32631_", "_32695_", "_32759_", "_32829_", "_32893_", "_32955_", "_36769_", "_37666_", "_37995_"]
+except = ["_31978_", "_35444_", "_36727_"]
 reason = "each of these base gates takes the patch's term as one more input, so it is replaced by the larger form with that input and legalized beside its place"
 
 # The limit of 200 cells added, resized or moved is counted by
