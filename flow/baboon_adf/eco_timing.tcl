@@ -46,10 +46,21 @@ proc eco_slvt_master { inst } {
 }
 
 # the cells whose output lies on a path within 0.5 ps of the worst setup slack
+# A cell that drives a clock net is left out, because the ECO keeps the clock
+# tree: on run r14 the stage swapped three clock buffers to SLVT.
 proc eco_worst_path_cells { worst } {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [eco_slvt_master $inst] eq "" } {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set clock 1
+      }
+    }
+    if { $clock } {
       continue
     }
     foreach iterm [$inst getITerms] {
