@@ -522,18 +522,27 @@ and ``adf_maint`` (80). Its sign-off configuration is
 ``signoff/baboon_adf_eco.toml``, whose ``[frozen]`` table compares the result with
 the base's final database.
 
-The script folds the patch's term into the gate before each changed register
-where it can: 19 base gates take one more input (an AOI21 becomes an AOI211, for
-instance) and are legalized beside their place, and ``[frozen]`` lists them by
-name. Each patch input is taken from the net of its register's buffer tree that
+The script takes the base's own terms of each window write from its netlist: for
+the older and the younger header, whether it is written, its port, its sequence
+number and its hold term (the job compare with the drained flag or the
+after-point compare of its port). Each comes from a net that yosys proves equal
+to the ECO revision's RTL expression over the registers wherever the move uses it;
+the candidates are the nets that most window entries' enables, hold bits or
+stored fields read, and a term with no proved net stops the script. The move
+itself is built on top: an early term per header and port, a NOR3 with the vnet
+test and an AND2 with the late hold term, the sequence number plus one, and two
+multiplexers per point bit before the point registers. The script folds a
+patch term into the gate before a changed register where it can (an AOI21
+becomes an AOI211, for instance), and ``[frozen]`` lists those gates by name.
+Each register input of the patch is taken from the net of its buffer tree that
 lies within reach of the patch, nearest the root, with 150 ps of setup slack or
-more where one has; a tapped net with under 100 ps gets a buffer at its driver.
-Around every changed cell the script drops the wires within 2 um for the router,
-but a net with under 50 ps of setup slack that no changed cell touches keeps its
-wire. After the global route, a register tap whose slew reads over 280 ps gets a
-buffer at its register, worst first, while four cells of the limit are left. After
-the detailed route, the script writes the layout, times it on an extraction, and
-lists the drivers of nets with a cell pin over 315 ps, which
+more where one has; a tapped register net with under 100 ps gets a buffer at its
+driver. Around every changed cell the script drops the wires within 2 um for the
+router, but a net with under 50 ps of setup slack that no changed cell touches
+keeps its wire. After the global route, a register tap whose slew reads over
+280 ps gets a buffer at its register, worst first, while four cells of the limit
+are left. After the detailed route, the script writes the layout, times it on an
+extraction, and lists the drivers of nets with a cell pin over 315 ps, which
 ``flow/baboon_adf/eco_swaps.tcl`` then swaps to their SLVT flavor without
 touching a wire. A stage of its own, ``flow/baboon_adf/eco_slew.tcl``
 (``make top-eco-rev-slew``, which ``make top-eco-rev`` runs), times that layout
@@ -545,9 +554,10 @@ fails the stage if it is over the specification's 320 ps. A last stage,
 ``flow/baboon_adf/eco_timing.tcl`` (``make top-eco-rev-timing``), swaps cells of
 the worst setup paths to SLVT until the worst setup slack reaches 3 ps, keeping
 the worst hold slack, as long as the cells changed against the base stay within
-200, and fails if any cell pin's slew is then over 320 ps. On run r13 (run r12's
-base) the revision changed 199 cells (178 added, 21 resized) and was proved
-equivalent to the patched RTL (runs/baboon_adf_r13.rst).
+200, and fails if any cell pin's slew is then over 320 ps. It leaves out every cell
+that drives a clock net, since the ECO keeps the clock tree. On run r14 the
+revision changed 154 cells (145 added, 9 resized) and was proved equivalent to the
+patched RTL (runs/baboon_adf_r14.rst).
 
 Estimates
 ---------
