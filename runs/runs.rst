@@ -614,3 +614,36 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - job_qn_13's patch loads buffered and rerouted (u_maint.job[13] back to LVT), 199 cells changed (178 added, 21 resized), proved equivalent; worst slew 314.4 ps (base pin); SIGNOFF OPEN (30 passed, ir open on its 'tool:' row); release run SIGNOFF FAIL on ir alone; own checks pass
      - baboon_adf_r13.rst
+   * - slice r14 (make signoff's steps, clean clone of ``0097e95``)
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +113.9 ps SS
+     - 0
+     - +38.8 SS, +18.8 FF
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 9,951.7 um2
+     - 4,993 synthesized; every figure as r12's; SIGNOFF PASS (28 passed)
+     - baboon_adf_r14.rst
+   * - top r14, base (RTL of ``0097e95``; stage inputs of ``b467eeb``, resumed from stamps)
+     - ``baboon_adf``
+     - 6_final of variant eco_vt, whole signoff run, own checks
+     - +18.9 ps SS (to u_issue.grant_b[30]), +150.2 ps TT
+     - 0
+     - +25.0 SS, +9.2 FF (reg_wdata[30])
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 178,320 um2
+     - 21,625 synthesized; clock-tree slew at TT 74.9 ps at clkbuf_leaf_0_core_clk/A (check-clocks and check-flat fail); SIGNOFF FAIL (28 passed; rtl, whose row is now pending 'tool:', and record, re-recorded); ir open on its 'tool:' row; other own checks pass
+     - baboon_adf_r14.rst
+   * - top r14, ECO revision (window-write ECO, ``20d13f6``; timing stage again at ``01231c0``)
+     - ``baboon_adf``
+     - eco_rev 6_final after the timing stage, signoff run and own checks
+     - +7.5 ps SS (to u_maint.drained[0]), +148.6 ps TT
+     - 0
+     - +24.6 SS, +9.8 FF (u_ingress1.port_job[15])
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 178,320 um2
+     - 154 cells changed (145 added, 9 resized), proved equivalent, frozen passes; clock-tree slew at TT 74.8 ps (check-clocks and check-flat fail, the base's net); SIGNOFF FAIL (28 passed) on record alone, re-recorded; rtl and ir open on their 'tool:' rows; other own checks pass
+     - baboon_adf_r14.rst

@@ -11,150 +11,152 @@ window, dispatch, two reorder buffers, maintenance and the register port.
 
 ![Routed top](runs/baboon_adf_routed.png)
 
-The routed top of run r12 after its threshold-voltage round (runs/baboon_adf_r12.rst),
+The routed top of run r14 after its threshold-voltage round (runs/baboon_adf_r14.rst),
 drawn by flow/common/save_picture.tcl with the supply nets hidden: the eight slices
 in rose, the receive packet buffer's quarter in purple, the top's logic between the
 slices at the inner corner of the L, and the slices' clock trunk along the bottom
 band and up the channels. runs/adf_slice_routed.png shows the routed slice,
-runs/baboon_adf_eco_routed.png the ECO revision's layout of run r13, and
-runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check (run
-r12), on a scale from 0 to the 1.75% limit.
+runs/baboon_adf_eco_routed.png the ECO revision's layout, and
+runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check, on a
+scale from 0 to the 1.75% limit, all of run r14.
 
-This commit is release 1.0, and it is not signed off: static IR drop at the top
-stays open on its 'tool:' row in both revisions, every other signoff check passes
-at every level of both revisions, and every own check passes. The base's figures
-come from run r12 (runs/baboon_adf_r12.rst): `make signoff` on a clean clone of
-`9d5b969` with an empty build folder and the specification's lock compared. It
-rebuilt both levels to GDS, ran the top's timing ECO rounds and the
-threshold-voltage round, and judged the base and the functional ECO revision. The
-ECO revision's figures come from run r13 (runs/baboon_adf_r13.rst): on r12's
-build folder, at commit `0c130d3`, whose new stage buffers the patch's loads of a
-net that still reads over 315 ps of slew after routing (r12 had left one pin at
-328.2 ps, over the 320 ps limit); the stamps kept r12's base and ECO script
-layout, and the revision was judged again in make signoff's order. The stage
-inputs of both runs are those of this commit.
+This commit is not a release, and it is not signed off. Release 1.0 was `be2add5`.
+Since then two top units' RTL changed (`28eeb8e` and `0097e95`: the maintenance
+reservation at a count of 16, and the register operands held through a register
+reset; the specification, section RTL freeze), and the ECO patch moves a drain
+point when a vnet-7 header is written into the window instead of when it is
+accepted (the specification, section ECO revision), so the ECO script is new.
+Run r14 (runs/baboon_adf_r14.rst) laid both levels out again from this RTL on a
+clean clone with an empty build folder, in make signoff's steps, and made and
+judged the ECO revision with the new script. The machine was replaced during the
+top's first timing ECO round, and the run went on from the stamps of that build
+folder. Its stage inputs are those of this commit, except the ECO timing stage,
+which ran again after the change of this commit that keeps it off the clock tree.
 
-The slice gives SIGNOFF PASS, also under the release bars. Both tops pass every
-signoff check but one, static IR drop: signoff 1.6d puts each slice's whole
-current on one node (1.97% VDD and 2.06% VSS there, against 1.75%), while the
-project's IR check, with each slice's current at its via landings, passes (0.67%
-and 0.70%). Each top therefore gives SIGNOFF OPEN, 30 passed, and its release run
-SIGNOFF FAIL, on that row alone. The ECO revision changes 199 of the 200 cells
-allowed and is proved against the patched RTL. A rebuild of the top gives a new
-layout (see Status), so a later `make signoff` is judged again. The table gives
-what is measured and what is still open; every open item that signoff judges
-stands in signoff/pending with its cause.
+The slice gives SIGNOFF PASS. The base top's signoff run passes every check but
+three: static IR drop, open on its 'tool:' row as before; the rtl check, which
+fails on 46 registers of the unchanged `u_issue` with this RTL and proves every
+point with `be2add5`'s, now in signoff/pending with a 'tool:' reason; and the
+record of main figures, which moved with the new layout and was written again
+with `--record` (runs/signoff.csv), whose run then gives SIGNOFF OPEN. The
+project's clock check fails on the base
+top, whose tree has one net at 87.6 ps against the 60 ps limit at TT. The ECO
+revision changes 154 cells of the 200 allowed, is proved against the patched RTL,
+and passes every signoff check but the rtl and IR rows, open on their 'tool:'
+reasons, and the record of its wire length, also written again; the project's
+clock check fails on it as on the base, since it keeps the base's tree.
+The table gives what is measured and what is still open; every open item that
+signoff judges stands in signoff/pending with its cause.
 
 ## Targets against measured results
 
-Figures come from run r12 (runs/baboon_adf_r12.rst, commit `9d5b969`): each
-level's signoff run in make signoff and the project's checks on the base top's
-layout of variant `eco_vt`, and the release runs (`signoff run --release`, each in
-its own folder) of the slice and the base top on r12's layouts. The ECO
-revision's rows come from run r13 (runs/baboon_adf_r13.rst, commit `0c130d3`):
-its signoff and release runs and own checks on variant `eco_rev`. A row that
-names run r4 (runs/baboon_adf_r4.rst) or CI says so. Figures that involve the SRAMs rest on the typical-only
+Figures come from run r14 (runs/baboon_adf_r14.rst, stage inputs of this commit):
+each level's signoff run and the project's checks on the base top's layout of
+variant `eco_vt`, and the ECO revision's signoff run, count, proof and own checks
+on variant `eco_rev`. A row that names run r4 (runs/baboon_adf_r4.rst) or CI says
+so. Figures that involve the SRAMs rest on the typical-only
 fakeram Liberty with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r12; the model and the ECO bench in CI | met on RTL |
-| Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r12 | met on RTL |
-| Grant sequence against the reference model | cycle for cycle | 8 traces (2 with register commands), 0 mismatching cycles, both revisions | bench run `grant_seq` (`signoff run --only lock,design,bench` at `5164281`) and CI | met on RTL |
-| Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r12 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff and release runs, r12 | signed off (slice level) |
-| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +17.3 ps at SS (u_issue.g_entry[2].stored_slice[3] to u_issue.grant_b[30]), +173.2 ps at TT | top signoff run, r12 | met |
-| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +9.7 / +9.1 / +1.7 ps (ing1_hdr[43] into u_ingress1.port_job[3]) | signoff runs, r12 | met |
-| Slew at SS | at most 320 ps | 0 pins over, worst 314.4 ps at _37218_/Y | top signoff run, r12 | met |
-| Flat timing across both levels | slack at least 0 | setup +17.3 ps SS and hold +1.7 ps FF, as signoff; shift mode met | `make check-flat`, r12 | met |
-| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 38.2 ps | signoff clocks, r12 | met |
-| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 57.8 ps at slice_trunk_reg_316_pins/A, 0 pins over | `make check-clocks`, r12 | met |
-| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice 32.0 ps; top 31.8 ps at SS (u_rob0.filled[15]), 0 of 399 over | signoff clocks, r12 | met |
-| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r12 | met |
-| SLVT share | at most 28% of cells | slice 0.5%, top 10.6% | `make check-vt`, r12 | met |
-| Slice starting utilization | 53% | 52.9% | `make check-util`, r12 | met |
-| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r12 | met |
-| Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r12 | met |
-| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on r6, r7, r9, r10, r11, r12 and r13, and in the release runs of r10, r11, r12 and r13); check-ir, with each slice's current at its via landings, 0.674% VDD / 0.697% VSS (top cells; slices at most 0.38%), pass | top signoff and release runs and `make check-ir`, r12 (ECO revision r13, the same) | open (pending, 'tool:'); the top's cells met |
-| Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 22,269 synthesized (18,855 logic cells) | signoff size, r12 | met |
-| Coverage | 90% of lines and branches | slice 100% / 100%; top 100% of lines, 98.6% of branches | signoff coverage, r12 | met |
-| Mutants | 26 of 30 and 14 of 20 | both levels pass (top 90% and 90% of control) | signoff mutants, r12 | met |
-| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r12 | met |
-| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r12 | met |
+| Sustained verdict rate, uniformly hashed traffic | at least 1.6 per cycle | 1.6355 (RTL, workload run) on both revisions; model 1.645 | signoff bench and goals, r14; the model and the ECO bench in CI | met on RTL |
+| Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r14 | met on RTL |
+| Grant sequence against the reference model | cycle for cycle | 8 traces (2 with register commands), 0 mismatching cycles, both revisions | bench run `grant_seq`, signoff bench of r14 and CI | met on RTL |
+| Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r14 and CI | met |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff run, r14 (release run r12, the same layout figures) | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +18.9 ps at SS (u_issue.g_entry[14].stored_slice[6] to u_issue.grant_b[30]), +150.2 ps at TT | top signoff run, r14 | met |
+| Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +25.0 / +16.4 / +9.2 ps (reg_wdata[30] into u_regport.g_staging[7].value[30] at FF) | signoff runs and `make check-flat`, r14 | met |
+| Slew at SS | at most 320 ps | 0 pins over, worst 308.9 ps at _36788_/Y | top signoff run, r14 | met |
+| Flat timing across both levels | slack at least 0, clock-tree slew at most 60 ps at TT | setup +18.9 ps SS and hold +9.2 ps FF, as signoff; clock-tree slew 74.9 ps at TT at clkbuf_leaf_0_core_clk/A, over | `make check-flat`, r14 | open (clock-tree slew) |
+| Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 50.4 ps (u_ingress0.landing_second[7]) | signoff clocks and `make check-flat`, r14 | met |
+| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 74.9 ps at clkbuf_leaf_0_core_clk/A (fed over 45 um by wire8158, a BUFx4f), 1 pin over | `make check-clocks`, r14 | open |
+| Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice and top pass | signoff clocks, r14 (figures not read out) | met |
+| Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r14 | met |
+| SLVT share | at most 28% of cells | slice 0.5%, top 11.3% | `make check-vt`, r14 | met |
+| Slice starting utilization | 53% | 52.9% | `make check-util`, r14 | met |
+| Channels between slices | at most 12 um | 10.8 um | `make check-util`, r14 | met |
+| Static IR drop per rail, slice | 0.25% | 0.144% | slice signoff ir, r14 | met |
+| Static IR drop per rail, top | 1.75% | signoff: 1.97% VDD / 2.06% VSS at the slices' single nodes (the same on every run since r6, r14 included); check-ir, with each slice's current at its via landings, 0.675% VDD / 0.822% VSS (top cells; slices at most 0.33%), pass | top signoff runs and `make check-ir`, r14 | open (pending, 'tool:'); the top's cells met |
+| Cells | slice 10,000 and top 30,000 at most | slice 4,993; top 21,625 synthesized | signoff size, r14 | met |
+| Coverage | 90% of lines and branches | both levels pass | signoff coverage, r14 (figures not read out) | met |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass | signoff mutants, r14 | met |
+| Scan shift through every chain | no mismatch | slice 2 chains, top 20 chains (16 through the slice netlists) | `make check-scan`, r14 | met |
+| Reset with four-state simulation | no unknown control output | slice and top pass, and the ECO revision's patched RTL | `make check-xreset`, r14 | met |
 | Register operands while the core can still take the request | no change | no change in any issue-check run, both revisions; `reset_take` wrote the entry in every trial whose take edge followed the register reset's first edge by less than a core cycle (2 of 13 trials at 1.111 ns, 10 of 13 at 20 ns) | `make issue-check`, `make eco-issue-check` (RTL), CI | met on RTL |
 | ECO revision: teardown with a vnet-7 header of the job in a stalled port's landing queue behind held headers | completes, no deadlock | acknowledged 16 and 15 cycles after DMA resumes (case 11, on each port) | `make eco-issue-check` (RTL), CI | met on RTL |
-| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r12 | met |
-| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.3 mW with the slices (estimate) | signoff power, r12 | reported |
-| ECO revision: cells added, removed, resized or moved | at most 200 | 199 (178 added, 21 resized) | `make eco-count`, r13 | met |
-| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r13 | met |
-| ECO revision: setup, hold and slew | as the base | setup +10.2 ps at SS (u_issue.g_entry[2].stored_slice[3] to u_issue.grant_b[30]), +165.5 ps at TT; hold +13.2 / +4.6 / +0.9 ps (ing1_hdr[63] into u_ingress1.port_job[23]); slew 0 pins over, worst 314.4 ps at the base's _37218_/Y | ECO signoff run, r13 | met |
-| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF OPEN, 30 passed, ir open on its 'tool:' row; release run SIGNOFF FAIL on ir alone (30 passed) | ECO signoff and release runs, r13 | open (pending, 'tool:') |
-| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 10.8%), util, ir (0.674% / 0.697%), clocks (57.8 ps at TT at slice_trunk_reg_316_pins/A) and flat (setup +10.2 ps SS, hold +0.9 ps FF) pass | `make checks-eco-rev`, r13 | met |
+| DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r14 | met |
+| Netlist against the RTL, top | matches | signoff rtl fails on 46 registers of u_issue with this RTL (all proved with be2add5's), and on 62 at the ECO revision (the same and the patch's point and drained registers); equiv (against the synthesis), eco-rev-equiv and gatesim pass | top and ECO signoff runs, r14 | open (pending, 'tool:') |
+| Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.4 mW with the slices (estimate) | signoff power, r14 | reported |
+| ECO revision: cells added, removed, resized or moved | at most 200 | 154 (145 added, 9 resized) | `make eco-count`, r14 | met |
+| ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r14 | met |
+| ECO revision: setup, hold and slew | as the base | setup +7.5 ps at SS (u_ingress0.landing_count[0] to u_maint.drained[0]), +148.6 ps at TT; hold +24.6 / +16.0 / +9.8 ps (u_ingress1.port_job[15] to landing_second[48]); slew 0 pins over, worst 308.1 ps at the base's _36788_/Y | ECO signoff run, r14 | met |
+| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF FAIL, 28 passed, on record alone (wire length 369,415 um against r13's 356,933; written again with `--record --only routing`); rtl and ir open on their 'tool:' rows | ECO signoff run, r14 | open (pending, 'tool:') |
+| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 11.5%), util and ir (0.675% / 0.822%) pass; flat meets setup +7.5 ps SS and hold +9.8 ps FF; clocks and flat fail on the base's clock net (74.8 ps at TT at clkbuf_leaf_0_core_clk/A) | `make checks-eco-rev`, r14 | open (clock-tree slew) |
 
 ## Status
 
-Release 1.0, not signed off (the IR row below).
+Not a release, and not signed off (the open items below). Release 1.0 was `be2add5`.
 
 Closed: the specification, interface and integration notes (doc/), the reference
-model, the RTL of both levels, frozen at commit `f62a51d` with one change after
-freeze (`3407c44`, an assertion guard; the specification, section RTL freeze), the
-testbenches with coverage and mutants, the constraints of both modes, the floorplans,
-the power grid and bump pads, the clock trees (the top's with the slices' own
-trunk), scan, routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS,
-also under the release bars), and at the top setup, hold, slew, port skew, the
-clock checks, DRC, LVS, equivalence and flat timing (run r12, one `make signoff`
-on a clean clone). The project's own checks pass on both routed levels of the
-base, the IR check among them. The functional ECO revision (run r13, on r12's
-base) changes 199 cells of the 200 allowed, is proved against the patched RTL,
-passes every signoff check but IR, also under the release bars, and passes every
-own check. The hand-off views of the base are written from r12's layouts and
-those of the ECO revision from r13's.
+model, the RTL of both levels, frozen at commit `f62a51d` with three changes after
+freeze (`3407c44`, an assertion guard; `28eeb8e` and `0097e95`, the maintenance
+reservation and the register operands through a register reset; the
+specification, section RTL freeze), the testbenches with coverage and mutants, the
+constraints of both modes, the floorplans, the power grid and bump pads, scan,
+routing and GDS of both levels, the slice's sign-off (SIGNOFF PASS), and at the
+top setup, hold, slew, port skew, DRC, LVS, equivalence with the synthesis, gate
+simulation and flat timing of setup and hold (run r14, make signoff's steps on a
+clean clone). The functional ECO revision of the window-write move changes 154
+cells of the 200 allowed, keeps the clock tree and the base's placement but for
+its three folded gates (signoff frozen), and is proved against the patched RTL.
+The hand-off views of both revisions are written from r14's layouts.
 
 Open, each with its row in signoff/pending where signoff judges it:
 
+- Clock-tree slew at the top, in both revisions: 74.9 ps at TT at
+  clkbuf_leaf_0_core_clk/A (87.6 ps at SS), against the 60 ps limit at every tree
+  pin, so `make check-clocks` and `make check-flat` fail on r14 (register clock
+  pins read at most 50.4 ps, and signoff's clocks check passes). The net, net8157,
+  runs 45 um from wire8158, a BUFx4f repeater that the clock repair placed, to that
+  BUFx24's input; the threshold-voltage round's swap of its load to RVT took it
+  from 88.0 ps to 87.6 ps only. r12's tree had no such net; a stronger driver or a
+  repeater halfway, made in the base's flow, needs the ECO revision made again on
+  it, which was not done.
+- signoff's rtl check on the top, in both revisions: it fails on 46 registers of
+  `u_issue` with this RTL and proves every point with `be2add5`'s, though
+  `u_issue` and its names are the same (runs/baboon_adf_r14.rst). The rows are
+  marked 'tool:'. signoff's equiv (against the synthesis) and gatesim pass; no own
+  check compares the netlist with the RTL.
 - IR drop at the top in signoff's analysis, in both revisions: 1.97% and 2.06% at
-  the slices' single nodes, against 1.75%, on r6, r7, r9, r10, r11, r12 and r13
+  the slices' single nodes, against 1.75%, on every run since r6, r14 included,
   with signoff 1.6d. The rows are marked 'tool:': the analysis puts each slice's
   whole current on the middle of the slice's own M5 pin strips
-  (runs/baboon_adf_r3.rst). The project's check-ir stands in and passes (0.67% /
-  0.70% on r12 and r13). Under `--release` the open row fails, so each revision's
-  top release run gives SIGNOFF FAIL on this row alone (base r12, ECO revision
-  r13; the slice's release run passes), and neither revision is signed off.
-- The ECO revision's figures are not from one `make signoff` on a clean clone:
-  run r13 kept r12's base and ECO script layout by their stamps and ran only the
-  new slew stage and the Vt-swap stage, then the judging steps by hand in make
-  signoff's order. A clean rebuild gives a new top layout (below), which no run
-  of this commit has judged.
-- The margins are thin: hold at FF meets by 1.7 ps at the base top (ing1_hdr[43]
-  into u_ingress1.port_job[3], the same in flat timing) and by 0.9 ps at the ECO
-  revision's (ing1_hdr[63] into u_ingress1.port_job[23]); the clock-tree slew at
-  TT by 2.2 ps (57.8 ps at slice_trunk_reg_316_pins/A); slew at SS by 5.6 ps
-  (314.4 ps at _37218_/Y). The timing ECO rounds read more hold on the port paths
-  than signoff's FF corner (r12: 10.3 ps against 1.7 ps): the port budgets count
-  from the register nearest the mean clock arrival over every corner loaded, and
-  with the slow and the fast corner in one session that is u_maint.armed, which
-  the fast corner clocks about 20 ps later than the register that signoff's FF
-  run takes (runs/baboon_adf_r13.rst). The rounds' hold repair therefore leaves
-  the port paths' margin to chance; judging them with the fast corner alone
-  changes the base's stages and was not done. On r11 the ECO revision's flat hold
-  at FF was worst, 1.0 ps, on u_slice0's rsp_maint into u_dispatch.rsp_maint[0],
-  where signoff read 4.4 ps: through the slice's own tree and flop, flat timing
-  reaches that slice output 3.8 ps sooner than the slice's FF view gives.
+  (runs/baboon_adf_r3.rst). The project's check-ir stands in and passes (0.675% /
+  0.822% on r14). Under `--release` the open rows fail, so no release run was
+  made on r14, and neither revision is signed off.
+- The ECO revision's figures are from its timing stage's second run: the first
+  swapped three clock buffers, which the stage now leaves out (`01231c0`), and the
+  stage ran again by hand from the slew stage's layout on r14's build folder.
+- The margins are thin: setup meets by 7.5 ps at the ECO revision, on a path
+  through the patch (u_ingress0.landing_count[0] to u_maint.drained[0]), after
+  six Vt swaps of base cells beside the patch's taps; hold at FF by 9.2 ps at the
+  base and 9.8 ps at the ECO revision; slew at SS by 11.1 ps (308.9 ps at
+  _36788_/Y). The timing ECO rounds and the ECO stages time both corners in one
+  session and read the port paths' hold differently from signoff's FF run (r14:
+  -0.92 ps at ing0_hdr[38] into u_ingress0.port_vnet[2] in the flow's final
+  report of both revisions, where signoff's worst hold at FF is +9.2 ps and
+  +9.8 ps); the port budgets then count from another register nearest the mean
+  clock arrival (runs/baboon_adf_r13.rst).
+- The ECO script's proof of its taps runs yosys on every candidate net and took
+  about 7 minutes on r14; a net that it can't prove stops the script, so a base
+  whose synthesis merges a term into a larger gate needs the script extended.
+  The ECO's detailed route took 105 minutes at 12 threads, most of the revision's
+  build time.
 - A rebuild does not repeat the top's layout exactly. The post-tree repair clones
   two gates, and on runs r7, r10 and r12 (clean clones, 12 threads) their nets and
-  instances took their names and database order differently (net7958 and net7959
-  swapped between r10 and r12), though the tree step's DEF is the same. From the
-  same route guide, detailed routing then parts (13,148, 13,344 and 13,256
-  violations after its first pass). Two tree steps at 2 threads from one placed
-  database gave byte-identical databases, and so did two with address
-  randomization off, but the two pairs differ, so the order follows memory layout.
-  Each rebuild's layout must be judged again; the slice's figures repeated
-  exactly on r12.
-- The ECO revision's slew stage (flow/baboon_adf/eco_slew.tcl) repeats the ECO
-  script's route retry for a pin without an access point; the retry did not run
-  on r13. The ECO script still spends its tap buffers by global-route slew, which
-  misranks nets; the slew stage repairs what that leaves over 315 ps after the
-  route, at one routing pass (33 minutes on r13).
+  instances took their names and database order differently, though the tree
+  step's DEF is the same, and detailed routing then parts. Each rebuild's layout
+  must be judged again; the slice's figures repeated exactly on r12 and r14.
 - The register crossing's assertion and `reset_take` run only in the issue-check
   build, on RTL. Signoff's bench does not run `reset_take`, and no netlist is
   checked for the crossing. `reset_take` requires the entry only where the take
@@ -198,6 +200,7 @@ functional ECO revision's top, built from the base's final database. The targets
 | tests/cases/ | inputs written by the project: port traces and bad inputs for the checks |
 | constraints/ | SDC per level and mode (`func`, `shift`) |
 | flow/ | ORFS settings and Tcl hooks per level, scan insertion and stitching |
+| eco/ | the functional ECO's patches, which `make eco-source` applies in name order; eco/release_1.0/ keeps release 1.0's accept-time patch and ECO script, which run at commit `be2add5` and are outside the build and CI |
 | scripts/ | the floorplan check, the project's own checks, CI |
 | signoff/ | sign-off configurations; `*.limits.toml` are the specification's limits |
 | designs/ | the design descriptions that `signoff` reads |
@@ -292,6 +295,11 @@ was kept by its stamp from a start at 23:12 that ended within a minute). In run
 r13 the ECO revision's slew stage took 34 minutes at 12 threads (its detailed
 routing 33, 25.8 GB peak), with a final report of 4 minutes before and after it,
 and its signoff run and release run 29 minutes each at 7 jobs side by side.
+In run r14 the top took 2 h 10 min from synthesis to the first timing ECO round's
+end (detailed routing 75 minutes), the last round 41 minutes and the
+threshold-voltage round 6; the top's signoff run took 101 minutes at 3 jobs beside
+the ECO revision's build, whose ECO script took 1 h 51 min at 12 threads (the
+proof of its taps about 7 minutes, the detailed route of 2,556 nets 105).
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
