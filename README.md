@@ -30,8 +30,8 @@ Run r14 (runs/baboon_adf_r14.rst) laid both levels out again from this RTL on a
 clean clone with an empty build folder, in make signoff's steps, and made and
 judged the ECO revision with the new script. The machine was replaced during the
 top's first timing ECO round, and the run went on from the stamps of that build
-folder. Its stage inputs are those of this commit, except the ECO timing stage,
-which ran again after the change of this commit that keeps it off the clock tree.
+folder. Its stage inputs are those of this commit; the ECO timing stage ran a
+second time, by hand, after the change that keeps it off the clock tree.
 
 The slice gives SIGNOFF PASS. The base top's signoff run passes every check but
 three: static IR drop, open on its 'tool:' row as before; the rtl check, which
@@ -39,8 +39,8 @@ fails on 46 registers of the unchanged `u_issue` with this RTL and proves every
 point with `be2add5`'s, now in signoff/pending with a 'tool:' reason; and the
 record of main figures, which moved with the new layout and was written again
 with `--record` (runs/signoff.csv), whose run then gives SIGNOFF OPEN. The
-project's clock check fails on the base
-top, whose tree has one net at 87.6 ps against the 60 ps limit at TT. The ECO
+project's clock check fails on the base top, whose tree has one net at 74.9 ps
+against the 60 ps limit at TT. The ECO
 revision changes 154 cells of the 200 allowed, is proved against the patched RTL,
 and passes every signoff check but the rtl and IR rows, open on their 'tool:'
 reasons, and the record of its wire length, also written again; the project's
