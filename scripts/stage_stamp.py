@@ -35,6 +35,7 @@ SYNTH_INPUTS = [
     "LIB_FILES",
     "SLOW_LIB_FILES",
     "FAST_LIB_FILES",
+    "SYNTH_SCRIPT",
 ]
 
 # The GDS of blocks merged into the final layout

@@ -34,6 +34,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(TOP_FLOW_DIR)/synth.tcl
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform
 # sets this list with a plain assignment after this file is read.
