@@ -184,9 +184,9 @@ top-eco-final: top-eco
 # Threshold-voltage round of the top, in flow variant eco_vt: eco_vt.tcl times
 # the last round's routed layout on signoff's parasitics of that layout, swaps
 # the clock-buffer loads of a clock net over ECO_VT_CLOCK_SLEW ps to RVT, whose
-# input capacitance is the least (on run r10 net7886 read 59.9 ps at TT against
-# the project's 60 ps limit, and 60.1 ps on the ECO revision, which must keep
-# the tree), and swaps cells on paths under ECO_VT_MARGIN ps of setup slack to their SLVT
+# input capacitance is the least (3 ps under the 60 ps that the project's clock
+# check applies at every corner, since the ECO revision must keep the tree),
+# and swaps cells on paths under ECO_VT_MARGIN ps of setup slack to their SLVT
 # flavor, which keeps every wire, so the layout is not routed again and
 # signoff extracts the same wires. On run r10 the last round's route of four
 # nets took 1.7 ps, and signoff read -1.0 ps at u_maint.operand[16]; one swap
@@ -196,7 +196,7 @@ top-eco-final: top-eco
 # A swap that lowers the hold slack through the cell to under 5 ps is undone.
 # signoff, the checks, the hand-off and the ECO revision take its result.
 TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco_vt
-ECO_VT_SETTINGS = ECO_VT_CLOCK_SLEW=61 ECO_VT_MARGIN=5 ECO_VT_HOLD_FLOOR=5 ECO_VT_LIMIT=100 NUM_CORES=4
+ECO_VT_SETTINGS = ECO_VT_CLOCK_SLEW=57 ECO_VT_MARGIN=5 ECO_VT_HOLD_FLOOR=5 ECO_VT_LIMIT=100 NUM_CORES=4
 
 top-eco-vt: top-eco-final
 	@$(call eco_round,eco_vt,eco_final,,$(ECO_VT_SETTINGS),eco_final,baboon_adf.vt_round,$(TOP_FINAL_RESULTS))

@@ -90,6 +90,12 @@ export MAX_ROUTING_LAYER = M7
 # 60 to 80 ps after the estimate.
 export MIN_CLK_ROUTING_LAYER = M6
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# Clock nets over these slews at SS on the global route are repaired, against
+# the limit of 60 ps; the second applies to a single load over 50 um away. Run
+# r14's slice trunk taps, each such a load at the end of about 95 um of M7, read
+# 58 ps routed and 37 to 38 ps on the global route.
+export TOP_CLOCK_SLEW_TARGET = 40
+export TOP_CLOCK_SLEW_SINGLE = 35
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

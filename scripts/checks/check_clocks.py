@@ -13,9 +13,9 @@ from openroad_run import (BUILD, CHECKS, PLATFORM, REPO, CheckError, cell_lefs, 
 CHECK = "check-clocks"
 STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb"]
 CORNERS = {"slow": "SS", "fast": "FF", "typ": "TT"}
-# signoff's clock-pin slew limit for ASAP7, at the typical corner
+# signoff's clock-pin slew limit for ASAP7, which the tree must meet at the
+# slow corner too
 SIGNOFF_SLEW_PS = 60.0
-SIGNOFF_CORNER = "typ"
 ROOTS = {"adf_slice": ["core_clk"], "baboon_adf": ["core_clk", "reg_clk"]}
 
 
@@ -122,7 +122,7 @@ def check_level(level, source, sdc_files, clock, roots, limit, arguments):
             tree = [pin for pin in figures["pins"] if pin not in boundary]
             untimed = [pin for pin in tree if pin[4] is None]
             worst = max(tree, key=lambda pin: pin[4] or 0.0)
-            judged_limit = limit if limit is not None else (SIGNOFF_SLEW_PS if corner == SIGNOFF_CORNER else None)
+            judged_limit = limit if limit is not None else SIGNOFF_SLEW_PS
             over = [pin for pin in tree if judged_limit is not None and pin[4] is not None and pin[4] > judged_limit]
             leaves = sum(1 for pin in tree if pin[3] == "input" and re.search(r"/(CLK|clk)$", pin[1]))
             verdict = "reported"
@@ -186,8 +186,7 @@ def main():
             limit = clock_path_limit(sdc_files)
             if limit is None:
                 say(CHECK, f"{level}: the SDCs set no clock-path slew limit (set_max_transition -clock_path); "
-                           f"slews are judged against signoff's {SIGNOFF_SLEW_PS:g} ps at {SIGNOFF_CORNER} and "
-                           f"reported at the other corners")
+                           f"slews are judged against signoff's {SIGNOFF_SLEW_PS:g} ps at every corner and mode")
             else:
                 say(CHECK, f"{level}: the SDCs limit clock-path slew to {limit:g} ps, judged at every corner and mode")
             roots = ROOTS.get(level, [arguments.clock])

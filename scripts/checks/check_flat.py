@@ -17,8 +17,8 @@ THREADS = 3
 CORNERS = {"slow": ("SS", "WC_NLDM_LIB_FILES_T"), "fast": ("FF", "BC_NLDM_LIB_FILES_T"),
            "typ": ("TT", "TC_NLDM_LIB_FILES_T")}
 SLACK_CORNERS = ("slow", "fast")
-# signoff's clock-pin slew limit for ASAP7, at the typical corner
-SLEW_CORNER = "typ"
+# signoff's clock-pin slew limit for ASAP7, which the tree must meet at the
+# slow corner too
 SLEW_LIMIT_PS = 60.0
 FLAVOURS = ("LVT", "RVT", "SLVT")
 MACRO_LIBS = ("fakeram_256x64.lib", "fakeram_256x128.lib")
@@ -374,10 +374,7 @@ def judge_session(label, corner, figures, jobs, arguments):
     worst_text = f"worst {worst[3]:.1f} ps at {worst[0]} ({worst[1]})" if worst else "no slew"
     if registers:
         worst_text += f", at a register {registers[0][3]:.1f} ps ({registers[0][0]})"
-    if corner == SLEW_CORNER:
-        verdict = "pass" if worst and not over and not untimed else "FAIL"
-    else:
-        verdict = f"reported, judged at {SLEW_CORNER}"
+    verdict = "pass" if worst and not over and not untimed else "FAIL"
     say(CHECK, f"{label}: clock tree slew at {len(slews)} pins ({len(registers)} register clock pins), {worst_text}, "
                f"limit {SLEW_LIMIT_PS:g} ps: {verdict}")
     if over:
@@ -389,14 +386,13 @@ def judge_session(label, corner, figures, jobs, arguments):
     for name, cell, _, slew, _ in clock_report["boundary"][:3]:
         slew_text = "no slew" if slew is None else f"{slew:.1f} ps"
         say(CHECK, f"{label}: clock port load {name} ({cell}) {slew_text}, set by the SDC's driving cell, not judged")
-    if corner == SLEW_CORNER:
-        if not worst:
-            problems.append(f"{label}: no clock tree pin with a slew")
-        if over:
-            names = ", ".join(f"{name} {slew:.1f} ps" for name, _, _, slew, _ in over[:3])
-            problems.append(f"{label}: {len(over)} clock tree pins over {SLEW_LIMIT_PS:g} ps, worst {names}")
-        if untimed:
-            problems.append(f"{label}: {len(untimed)} clock tree pins without a slew")
+    if not worst:
+        problems.append(f"{label}: no clock tree pin with a slew")
+    if over:
+        names = ", ".join(f"{name} {slew:.1f} ps" for name, _, _, slew, _ in over[:3])
+        problems.append(f"{label}: {len(over)} clock tree pins over {SLEW_LIMIT_PS:g} ps, worst {names}")
+    if untimed:
+        problems.append(f"{label}: {len(untimed)} clock tree pins without a slew")
     return problems
 
 
@@ -472,7 +468,7 @@ def write_summary(rows, failures, inputs, path):
         lines += [f"{level} {mode} {corner} {line}" if not line.startswith(" ") else line
                   for line in clock_lines(figures["clock_report"])]
     if rows:
-        lines += ["", f"Clock tree slew (ps), judged against {SLEW_LIMIT_PS:g} ps at {SLEW_CORNER}", "",
+        lines += ["", f"Clock tree slew (ps), judged against {SLEW_LIMIT_PS:g} ps at every corner", "",
                   f"{'level':<11} {'mode':<6} {'corner':<6} {'pins':>6} {'over':>5} {'worst':>7}  pin"]
     for level, mode, corner, figures in rows:
         slews = [pin for pin in figures["clock_report"]["slews"] if pin[3] is not None]
