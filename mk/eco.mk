@@ -6,7 +6,7 @@
 ECO_SOURCE = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check top-eco-rev top-eco-rev-slew top-eco-rev-timing eco-rev-equiv eco-count \
+.PHONY: eco-source eco-traces eco-bench issue-check eco-issue-check top-eco-rev top-eco-rev-slew top-eco-rev-timing eco-rev-equiv eco-frozen-check eco-count \
 	eco-rev-layout checks-eco-rev
 
 # copy the sources and apply the patches
@@ -196,6 +196,12 @@ eco-rev-equiv: top-eco-rev
 
 # cells that the ECO revision adds, removes, resizes or moves against the
 # timing ECO's top that it starts from, at most 200
+# The frozen exceptions name the base gates that the ECO script replaces,
+# which differ with each layout of the base
+eco-frozen-check: top-eco-rev
+	$(PYTHON) scripts/checks/eco_frozen.py $(TOP_WORK)/logs/asap7/baboon_adf/eco_rev/6_0_eco_function.log \
+	  signoff/baboon_adf_eco.toml
+
 eco-count: top-eco-rev
 	$(PYTHON) scripts/checks/eco_count.py $(TOP_VT_RESULTS)/6_final.odb $(TOP_ECO_REV_RESULTS)/6_final.odb
 

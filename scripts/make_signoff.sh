@@ -7,7 +7,7 @@
 #      (the top's signoff run reads the slice's, so it waits for it);
 #   3. the base top's judging (bump check, signoff run, own checks, hand-off),
 #      beside the ECO revision's build from the base's final database, its cell
-#      count, proof, signoff run, own checks and hand-off.
+#      count, proof, frozen exceptions, signoff run, own checks and hand-off.
 # The two branches of step 3 share no folder: the base's checks write
 # build/checks and build/flat, the revision's build/checks/eco_rev and
 # build/flat/eco_rev, and only the revision's branch rewrites build/eco/src.
@@ -89,8 +89,13 @@ eco_branch() {
     step "cells changed by the ECO" $LOGS/eco_rev.log $SUBMAKE eco-count || failed="$failed eco-count"
     step "ECO revision's netlist against its patched RTL" $LOGS/eco_rev.log $SUBMAKE eco-rev-equiv \
       || failed="$failed eco-rev-equiv"
-    step "signoff run of the ECO revision" $LOGS/baboon_adf_eco.log signoff run signoff/baboon_adf_eco.toml \
-      -j "$ECO_JOBS" --out build/signoff/baboon_adf_eco || failed="$failed eco-rev-signoff"
+    if step "frozen exceptions against the ECO's replaced gates" $LOGS/eco_rev.log $SUBMAKE eco-frozen-check; then
+      step "signoff run of the ECO revision" $LOGS/baboon_adf_eco.log signoff run signoff/baboon_adf_eco.toml \
+        -j "$ECO_JOBS" --out build/signoff/baboon_adf_eco || failed="$failed eco-rev-signoff"
+    else
+      say "signoff/baboon_adf_eco.toml does not list this layout's replaced gates, so the ECO revision's signoff run was not started"
+      failed="$failed eco-frozen-check eco-rev-signoff"
+    fi
     step "own checks of the ECO revision" $LOGS/eco_rev.log $SUBMAKE checks-eco-rev || failed="$failed checks-eco-rev"
     step "hand-off views of the ECO revision" $LOGS/eco_rev.log $SUBMAKE handoff-eco-rev || failed="$failed handoff-eco-rev"
   else
