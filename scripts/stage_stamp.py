@@ -132,7 +132,9 @@ def stage_inputs(args):
 
     config_text = Path(args.config).read_text()
     hooks = hook_variables(args.flow_home)
-    hooks["FASTROUTE_TCL"] = "route"
+    # ORFS sources the routing layer settings at the floorplan, whose database
+    # keeps them for the global route
+    hooks["FASTROUTE_TCL"] = "floorplan"
     names = set(hooks) | set(SYNTH_INPUTS) | set(FINISH_INPUTS) | set(CONFIG_NAME.findall(config_text))
     names |= set(ENV_REFERENCE.findall(config_text)) | {"PLATFORM_DIR", "SCRIPTS_DIR"}
     for tcl in Path(args.root, "flow").rglob("*.tcl"):

@@ -89,6 +89,7 @@ export MAX_ROUTING_LAYER = M7
 # the eastern slices took the crowded strip along their pin edge and arrived
 # 60 to 80 ps after the estimate.
 export MIN_CLK_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # Clock nets over these slews at SS on the global route are repaired, against
 # the limit of 60 ps; the second applies to a single load over 50 um away. Run
