@@ -1,9 +1,11 @@
 # Clock net slew repair
 
-# Worst slew at the load pins of a net, that pin and the number of loads
+# Worst slew at the load pins of a net, that pin, the number of loads and the
+# worst pin's iterm
 proc clock_net_slew { net } {
   set worst 0.0
   set worst_pin ""
+  set worst_iterm ""
   set loads 0
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
@@ -18,9 +20,10 @@ proc clock_net_slew { net } {
     if { $slew ne "" && $slew > $worst } {
       set worst $slew
       set worst_pin [get_full_name $pin]
+      set worst_iterm $iterm
     }
   }
-  return [list $worst $worst_pin $loads]
+  return [list $worst $worst_pin $loads $worst_iterm]
 }
 
 proc clock_net_driver { net } {
@@ -83,10 +86,10 @@ proc repair_clock_slew { target rounds { single_target "" } } {
       if { $driver eq "" } {
         continue
       }
-      lassign [clock_net_slew $net] slew pin loads
+      lassign [clock_net_slew $net] slew pin loads worst_iterm
       set limit [clock_net_target $net $loads $target $single_target]
       if { $slew > $limit } {
-        lappend over [list $net $driver $slew $pin $limit]
+        lappend over [list $net $driver $slew $pin $limit $worst_iterm]
       }
     }
     puts "clock slew round $round: [llength $over] nets over $target ps ($single_target ps for one load)"
@@ -98,7 +101,7 @@ proc repair_clock_slew { target rounds { single_target "" } } {
     global_route -start_incremental
     detailed_placement
     foreach entry $over {
-      lassign $entry net driver slew pin limit
+      lassign $entry net driver slew pin limit worst_iterm
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
 
@@ -129,9 +132,20 @@ proc repair_clock_slew { target rounds { single_target "" } } {
           [$inst getName] $driver_slew]
         continue
       }
+      # The buffer goes halfway to the worst pin and takes the loads nearer to
+      # it than to the driver
+      lassign [clock_net_slew $net] slew pin count worst_iterm
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if { !$found } {
+        lassign [$inst getLocation] driver_x driver_y
+      }
+      lassign [$worst_iterm getAvgXY] found far_x far_y
+      if { !$found } {
+        lassign [[$worst_iterm getInst] getLocation] far_x far_y
+      }
+      set buffer_x [expr { ($driver_x + $far_x) / 2.0 }]
+      set buffer_y [expr { ($driver_y + $far_y) / 2.0 }]
       set loads {}
-      set load_x 0.0
-      set load_y 0.0
       foreach iterm [$net getITerms] {
         if { ![$iterm isInputSignal] } {
           continue
@@ -140,17 +154,15 @@ proc repair_clock_slew { target rounds { single_target "" } } {
         if { !$found } {
           lassign [[$iterm getInst] getLocation] x y
         }
-        set load_x [expr { $load_x + $x }]
-        set load_y [expr { $load_y + $y }]
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set to_buffer [expr { abs($x - $buffer_x) + abs($y - $buffer_y) }]
+        set to_driver [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+        if { $iterm eq $worst_iterm || $to_buffer < $to_driver } {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
       }
       set count [llength $loads]
-      lassign [$driver getAvgXY] found driver_x driver_y
-      if { !$found } {
-        lassign [$inst getLocation] driver_x driver_y
-      }
-      set x [expr { ($driver_x + $load_x / $count) / 2.0 / $units }]
-      set y [expr { ($driver_y + $load_y / $count) / 2.0 / $units }]
+      set x [expr { $buffer_x / $units }]
+      set y [expr { $buffer_y / $units }]
       set flavor _ASAP7_75t_L
       regexp {(_ASAP7_75t_\w+)$} $master -> flavor
       incr inserted
