@@ -13,6 +13,12 @@ def say(text):
     print(f"{CHECK}: {text}", flush=True)
 
 
+def fail(text):
+    say(text)
+    say("FAIL")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", help="the ECO script's log (6_0_eco_function.log)")
@@ -32,30 +38,20 @@ def main():
                 if found:
                     count = int(found.group(1))
     except OSError as error:
-        say(f"cannot read {arguments.log}: {error}")
-        say("FAIL")
-        return 1
+        return fail(f"cannot read {arguments.log}: {error}")
     if count is None:
-        say(f"no count of replaced gates in {arguments.log}")
-        say("FAIL")
-        return 1
+        return fail(f"no count of replaced gates in {arguments.log}")
     if count != len(folded):
-        say(f"the log counts {count} replaced gates but names {len(folded)}")
-        say("FAIL")
-        return 1
+        return fail(f"the log counts {count} replaced gates but names {len(folded)}")
 
     # Exceptions from the configuration
     try:
         with open(arguments.config, "rb") as handle:
             frozen = tomllib.load(handle).get("frozen")
     except (OSError, tomllib.TOMLDecodeError) as error:
-        say(f"cannot read {arguments.config}: {error}")
-        say("FAIL")
-        return 1
+        return fail(f"cannot read {arguments.config}: {error}")
     if frozen is None:
-        say(f"no [frozen] table in {arguments.config}")
-        say("FAIL")
-        return 1
+        return fail(f"no [frozen] table in {arguments.config}")
     listed = frozen.get("except", [])
 
     say(f"replaced by the ECO script: {' '.join(folded) or 'none'}")
