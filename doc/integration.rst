@@ -394,9 +394,24 @@ another writes (scripts/make_signoff.sh):
    peaks at about 25 GB, and the hand-off views. The ECO branch builds the ECO
    revision's top (``make top-eco-rev``), then its cell count against the base
    (``make eco-count``), its equivalence with the patched RTL
-   (``make eco-rev-equiv``), a whole ``signoff run`` of
+   (``make eco-rev-equiv``), the check that the ECO configuration's frozen
+   exceptions name the base gates that the ECO script replaced
+   (``make eco-frozen-check``), a whole ``signoff run`` of
    ``signoff/baboon_adf_eco.toml``, the own checks on it (``make checks-eco-rev``)
    and its hand-off views (``make handoff-eco-rev``).
+
+The replaced gates' names come from the base's synthesis, so each new layout of
+the base needs its own ``except`` list under ``[frozen]``. When the list is
+stale, ``make eco-frozen-check`` prints the list that the layout needs and the
+ECO revision's signoff run is not started. You then set the list, commit it and
+run ``make signoff`` again, which keeps every stage whose inputs are unchanged.
+
+The top's synthesis (``flow/baboon_adf/synth.tcl``) runs ORFS's script with
+``memory_collect`` and ``memory_map`` after its hierarchy step. The issue window's
+``busy_count`` is the top's only memory, and left to the coarse passes its eight
+words were merged into one, whose flops were named by bit before slice, against
+the RTL's slice before bit. signoff's rtl check then paired them with the wrong
+RTL registers.
 
 Each step writes its output to a log in ``build/signoff/logs/``. A failing build
 step stops its branch. The judging steps run even after one of them fails, and
@@ -487,11 +502,11 @@ On run r7 the round swapped two drivers of u_slice4's inputs and drew no wire
 ``make top-eco-vt`` is the threshold-voltage round, in the flow variant
 ``eco_vt``, on the parasitics that signoff extracts from the ``eco_final``
 layout. First, a clock net that no port drives and whose slew at a clock
-buffer's input is over 61 ps at the slow or the fast corner has its LVT and SLVT
+buffer's input is over 57 ps at the slow or the fast corner has its LVT and SLVT
 clock-buffer loads swapped to RVT, whose input capacitance is the least (BUFx24
-at TT: RVT 2.35 fF, LVT 2.45 fF, SLVT 2.54 fF); the project's clock check judges
-every tree pin at 60 ps at the typical corner, which reads under the other two,
-and the ECO revision, which keeps the tree, adds wires beside it. Then it takes
+at TT: RVT 2.35 fF, LVT 2.45 fF, SLVT 2.54 fF). The project's clock check judges
+every tree pin at 60 ps at every corner, and the ECO revision, which keeps the
+tree, adds wires beside it. Then it takes
 the path with the least setup slack under 5 ps, swaps the logic
 cell with the largest delay on it to its SLVT flavor, times again, and goes on
 until no path is under 5 ps, or no cell is left to swap on the worst one, or 100

@@ -701,7 +701,9 @@ The top's clock is built as follows (``flow/baboon_adf``):
   strip's leaf buffer, whose chain had failed the clock slew check and put a
   register 149 ps late on run r4.
 - Clock nets are routed on M6 and M7 and estimated as M6 before routing. Over the
-  slices only these layers are free.
+  slices only these layers are free. The global route derates M6 and M7 by 10%,
+  the other layers by the platform's 25%, because with 25% the middle of the die
+  overflowed on M6 while the two layers were under 4% used over the die.
 - After the trunk, a buffer is put in front of each slice clock pin that arrives
   more than 10 ps early against the registers' mean, until none does. A slice
   that arrives late stays as it is; in a trial of the tree step on run r4's
@@ -714,6 +716,17 @@ The top's clock is built as follows (``flow/baboon_adf``):
   each chain end more than 25 ps from the registers' mean arrival at SS is
   replaced by a flop of the same chain within 10 ps of it. The hops into and out
   of the moved flop are repaired for hold.
+- After global routing, every clock net's worst load slew is read at SS on the
+  global route's parasitics (``clock_slew.tcl``). The limit is 60 ps at every
+  pin of the tree, at every corner. A net over 40 ps, or over 35 ps where it has
+  one load more than 50 um away, has its buffer driver sized up step by step to
+  BUFx24. If it is still over and the wire rather than the driver gives the slew,
+  a BUFx24 is put halfway to its worst pin and takes the loads nearer to it than
+  to the driver, once per net. Setup and hold are then repaired again. The placement estimate misses these nets: clock wires held to
+  M6 and M7 detour round the crowded middle of the die (about 150 um for a 45 um
+  span on run r14, 87.6 ps at SS), and the trunk's taps and risers run 95 to
+  117 um to one load, which read up to 20 ps more after detailed routing than on
+  the global route.
 
 Derived sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -647,3 +647,25 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 154 cells changed (145 added, 9 resized), proved equivalent, frozen passes; clock-tree slew at TT 74.8 ps (check-clocks and check-flat fail, the base's net); SIGNOFF FAIL (28 passed) on record alone, re-recorded; rtl and ir open on their 'tool:' rows; other own checks pass
      - baboon_adf_r14.rst
+   * - slice r15 (make signoff, clean clone of ``020f56b``, again at ``4512758`` and ``9213c66``)
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +113.9 ps SS
+     - 0
+     - +38.8 SS, +18.8 FF
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 9,951.7 um2
+     - 4,993 synthesized; every figure as r14's; SIGNOFF PASS (28 passed); clock-tree slew 58.6 ps at SS
+     - baboon_adf_r15.rst
+   * - top r15, base (``9213c66``; not finished)
+     - ``baboon_adf``
+     - 5_1_grt (global route and clock slew repair); detailed routing and later not yet run
+     - +30.2 ps (global route estimate)
+     - 0
+     - +14.2 (global route estimate)
+     - 0 (r15 at ``020f56b``: 124, GRT-0116)
+     - not run
+     - die 178,320 um2
+     - 21,809 synthesized; signoff rtl passes on the placed base; 11 clock buffers sized up and 44 added on the global route, every clock net at most 40.9 ps at SS there; slices 3 and 4 clocked 137 and 140 ps after the register mean at SS
+     - baboon_adf_r15.rst

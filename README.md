@@ -21,41 +21,32 @@ runs/baboon_adf_vdd_drop.png the top's VDD drop from the project's IR check, on 
 scale from 0 to the 1.75% limit, all of run r14.
 
 This commit is not a release, and it is not signed off. Release 1.0 was `be2add5`.
-Since then two top units' RTL changed (`28eeb8e` and `0097e95`: the maintenance
-reservation at a count of 16, and the register operands held through a register
-reset; the specification, section RTL freeze), and the ECO patch moves a drain
-point when a vnet-7 header is written into the window instead of when it is
-accepted (the specification, section ECO revision), so the ECO script is new.
-Run r14 (runs/baboon_adf_r14.rst) laid both levels out again from this RTL on a
-clean clone with an empty build folder, in make signoff's steps, and made and
-judged the ECO revision with the new script. The machine was replaced during the
-top's first timing ECO round, and the run went on from the stamps of that build
-folder. Its stage inputs are those of this commit; the ECO timing stage ran a
-second time, by hand, after the change that keeps it off the clock tree.
+Since then two top units' RTL changed (the maintenance reservation at a count of
+16, and the register operands held through a register reset; the specification,
+section RTL freeze), and the ECO revision moves a drain point when a vnet-7 header
+is written into the window (the specification, section ECO revision).
 
-The slice gives SIGNOFF PASS. The base top's signoff run passes every check but
-three: static IR drop, open on its 'tool:' row as before; the rtl check, which
-fails on 46 registers of the unchanged `u_issue` with this RTL and proves every
-point with `be2add5`'s, now in signoff/pending with a 'tool:' reason; and the
-record of main figures, which moved with the new layout and was written again
-with `--record` (runs/signoff.csv), whose run then gives SIGNOFF OPEN. The
-project's clock check fails on the base top, whose tree has one net at 74.9 ps
-against the 60 ps limit at TT. The ECO
-revision changes 154 cells of the 200 allowed, is proved against the patched RTL,
-and passes every signoff check but the rtl and IR rows, open on their 'tool:'
-reasons, and the record of its wire length, also written again; the project's
-clock check fails on it as on the base, since it keeps the base's tree.
-The table gives what is measured and what is still open; every open item that
-signoff judges stands in signoff/pending with its cause.
+The slice gives SIGNOFF PASS. Neither revision of the top is signed off. Its
+synthesis keeps the issue window's busy counts in the RTL's order, so that
+signoff's rtl check pairs the netlist's registers with the RTL's, and its global
+route repairs the clock nets for slew at SS. Both change the top's layout, which
+run r15 (runs/baboon_adf_r15.rst), `make signoff` on a clean clone, is building
+and has not yet judged. The top's figures in the table are therefore those of run
+r14, whose layout missed the clock-tree slew limit at SS and whose netlist failed
+the rtl check, or those that r15 has reached, and each row names its run. The
+IR drop that signoff reads at the top stays open on its 'tool:' row in
+signoff/pending, with the project's IR check standing in.
 
 ## Targets against measured results
 
-Figures come from run r14 (runs/baboon_adf_r14.rst, stage inputs of this commit):
-each level's signoff run and the project's checks on the base top's layout of
-variant `eco_vt`, and the ECO revision's signoff run, count, proof and own checks
-on variant `eco_rev`. A row that names run r4 (runs/baboon_adf_r4.rst) or CI says
-so. Figures that involve the SRAMs rest on the typical-only
-fakeram Liberty with a 10% derate and are estimates.
+Figures come from run r14 (runs/baboon_adf_r14.rst), whose stage inputs are those
+of commit `9eee4d6`: each level's signoff run and the project's checks on the base
+top's layout of variant `eco_vt`, and the ECO revision's signoff run, count, proof
+and own checks on variant `eco_rev`. The slice's layout is the same at this commit
+(run r15 repeats its figures). A row that names run r15 gives this commit's top at
+the stage that it names; a row that names run r4 (runs/baboon_adf_r4.rst) or CI
+says so. Figures that involve the SRAMs rest on the typical-only fakeram Liberty
+with a 10% derate and are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -63,13 +54,13 @@ fakeram Liberty with a 10% derate and are estimates.
 | Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r14 | met on RTL |
 | Grant sequence against the reference model | cycle for cycle | 8 traces (2 with register commands), 0 mismatching cycles, both revisions | bench run `grant_seq`, signoff bench of r14 and CI | met on RTL |
 | Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r14 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff run, r14 (release run r12, the same layout figures) | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff runs, r14 and r15 (release run r12, the same layout figures) | signed off (slice level) |
 | Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +18.9 ps at SS (u_issue.g_entry[14].stored_slice[6] to u_issue.grant_b[30]), +150.2 ps at TT | top signoff run, r14 | met |
 | Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +25.0 / +16.4 / +9.2 ps (reg_wdata[30] into u_regport.g_staging[7].value[30] at FF) | signoff runs and `make check-flat`, r14 | met |
 | Slew at SS | at most 320 ps | 0 pins over, worst 308.9 ps at _36788_/Y | top signoff run, r14 | met |
-| Flat timing across both levels | slack at least 0, clock-tree slew at most 60 ps at TT | setup +18.9 ps SS and hold +9.2 ps FF, as signoff; clock-tree slew 74.9 ps at TT at clkbuf_leaf_0_core_clk/A, over | `make check-flat`, r14 | open (clock-tree slew) |
+| Flat timing across both levels | slack at least 0, clock-tree slew at most 60 ps at every corner | setup +18.9 ps SS and hold +9.2 ps FF, as signoff; clock-tree slew 87.6 ps at SS (74.9 ps at TT) at clkbuf_leaf_0_core_clk/A, over | `make check-flat`, r14 | open (clock-tree slew) |
 | Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 50.4 ps (u_ingress0.landing_second[7]) | signoff clocks and `make check-flat`, r14 | met |
-| Clock slew at every tree pin, TT | at most 60 ps | slice 39.6 ps; top 74.9 ps at clkbuf_leaf_0_core_clk/A (fed over 45 um by wire8158, a BUFx4f), 1 pin over | `make check-clocks`, r14 | open |
+| Clock slew at every tree pin, every corner | at most 60 ps | slice 58.6 ps at SS (sram_clock_3_buffer/Y); top at SS 87.6 ps at clkbuf_leaf_0_core_clk/A (wire8158, a BUFx4f, over about 150 um of routed wire), 62.1 ps at slice_trunk_119_pins/A and 60.2 ps at clkbuf_2_3_1_core_clk_regs/A, 4 pins over; r15's global route after the repair (estimate at SS): at most 40.9 ps over every clock net | `make check-clocks`, r14 | open (r15's routed tree not yet measured) |
 | Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice and top pass | signoff clocks, r14 (figures not read out) | met |
 | Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r14 | met |
 | SLVT share | at most 28% of cells | slice 0.5%, top 11.3% | `make check-vt`, r14 | met |
@@ -85,13 +76,13 @@ fakeram Liberty with a 10% derate and are estimates.
 | Register operands while the core can still take the request | no change | no change in any issue-check run, both revisions; `reset_take` wrote the entry in every trial whose take edge followed the register reset's first edge by less than a core cycle (2 of 13 trials at 1.111 ns, 10 of 13 at 20 ns) | `make issue-check`, `make eco-issue-check` (RTL), CI | met on RTL |
 | ECO revision: teardown with a vnet-7 header of the job in a stalled port's landing queue behind held headers | completes, no deadlock | acknowledged 16 and 15 cycles after DMA resumes (case 11, on each port) | `make eco-issue-check` (RTL), CI | met on RTL |
 | DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r14 | met |
-| Netlist against the RTL, top | matches | signoff rtl fails on 46 registers of u_issue with this RTL (all proved with be2add5's), and on 62 at the ECO revision (the same and the patch's point and drained registers); equiv (against the synthesis), eco-rev-equiv and gatesim pass | top and ECO signoff runs, r14 | open (pending, 'tool:') |
+| Netlist against the RTL, top | matches | r14: signoff rtl failed on 46 registers (62 at the ECO revision), with busy_count's flops named by bit before slice; r15, placed base (3_place): rtl passes, 4,095 of 4,103 next states proved and the other 8 (bits of u_regport.g_staging[2].value) with no difference in 64 random runs of 20,000 cycles | signoff rtl, r14; r15 at placement | open (final netlists not yet judged) |
 | Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.4 mW with the slices (estimate) | signoff power, r14 | reported |
 | ECO revision: cells added, removed, resized or moved | at most 200 | 154 (145 added, 9 resized) | `make eco-count`, r14 | met |
 | ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r14 | met |
 | ECO revision: setup, hold and slew | as the base | setup +7.5 ps at SS (u_ingress0.landing_count[0] to u_maint.drained[0]), +148.6 ps at TT; hold +24.6 / +16.0 / +9.8 ps (u_ingress1.port_job[15] to landing_second[48]); slew 0 pins over, worst 308.1 ps at the base's _36788_/Y | ECO signoff run, r14 | met |
-| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF FAIL, 28 passed, on record alone (wire length 369,415 um against r13's 356,933; written again with `--record --only routing`); rtl and ir open on their 'tool:' rows | ECO signoff run, r14 | open (pending, 'tool:') |
-| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 11.5%), util and ir (0.675% / 0.822%) pass; flat meets setup +7.5 ps SS and hold +9.8 ps FF; clocks and flat fail on the base's clock net (74.8 ps at TT at clkbuf_leaf_0_core_clk/A) | `make checks-eco-rev`, r14 | open (clock-tree slew) |
+| ECO revision: sign-off | SIGNOFF PASS like the base | SIGNOFF FAIL, 28 passed, on record alone (wire length 369,415 um against r13's 356,933; written again with `--record --only routing`); rtl (62 registers) and ir open on their then 'tool:' rows | ECO signoff run, r14 | open (pending, 'tool:') |
+| ECO revision: own checks | pass | xreset, scan (20 chains), vt (SLVT 11.5%), util and ir (0.675% / 0.822%) pass; flat meets setup +7.5 ps SS and hold +9.8 ps FF; clocks and flat fail on the base's clock net (74.8 ps at TT at clkbuf_leaf_0_core_clk/A, over 60 ps at SS too) | `make checks-eco-rev`, r14 | open (clock-tree slew) |
 
 ## Status
 
@@ -113,20 +104,26 @@ The hand-off views of both revisions are written from r14's layouts.
 
 Open, each with its row in signoff/pending where signoff judges it:
 
-- Clock-tree slew at the top, in both revisions: 74.9 ps at TT at
-  clkbuf_leaf_0_core_clk/A (87.6 ps at SS), against the 60 ps limit at every tree
-  pin, so `make check-clocks` and `make check-flat` fail on r14 (register clock
-  pins read at most 50.4 ps, and signoff's clocks check passes). The net, net8157,
-  runs 45 um from wire8158, a BUFx4f repeater that the clock repair placed, to that
-  BUFx24's input; the threshold-voltage round's swap of its load to RVT took it
-  from 88.0 ps to 87.6 ps only. r12's tree had no such net; a stronger driver or a
-  repeater halfway, made in the base's flow, needs the ECO revision made again on
-  it, which was not done.
-- signoff's rtl check on the top, in both revisions: it fails on 46 registers of
-  `u_issue` with this RTL and proves every point with `be2add5`'s, though
-  `u_issue` and its names are the same (runs/baboon_adf_r14.rst). The rows are
-  marked 'tool:'. signoff's equiv (against the synthesis) and gatesim pass; no own
-  check compares the netlist with the RTL.
+- Run r15 has not finished. It lays the top out from this commit's stage inputs
+  and judges both revisions in one `make signoff` (runs/baboon_adf_r15.rst gives
+  the stages that it has reached). Until it ends, the top's figures are r14's.
+- Clock-tree slew at the top. On r14 four tree pins read over 60 ps at SS, so
+  `make check-clocks` and `make check-flat` fail on both revisions (register
+  clock pins read at most 50.4 ps at TT, and signoff's clocks check passes). The
+  global route now repairs every clock net for slew at SS (doc/specification.rst,
+  section Floorplan and clocking). On r15's global route it sized up 11 clock
+  buffers and added 44, and a new session on the stage's database reads at most
+  40.9 ps at SS over every clock net (r14's global route: 112.3 ps at net8157).
+  Whether the routed tree meets 60 ps at SS is known only once r15's route is
+  extracted. The trunk's new repeaters clock slices 3 and 4 137 and 140 ps after
+  the top's register mean at SS (58 and 66 ps on r14), which setup and hold meet
+  on the global route; the extracted timing is not yet known.
+- The netlist against the RTL. On r14 signoff's rtl check failed on 46 registers
+  at the base and 62 at the ECO revision, because synthesis merged `busy_count`'s
+  eight words and named its flops by bit before slice. With this commit's
+  synthesis the check passes on r15's placed base (4,095 of 4,103 next states
+  proved, the other 8 with no difference over signoff's random runs). The final
+  netlists of both revisions are judged in r15.
 - IR drop at the top in signoff's analysis, in both revisions: 1.97% and 2.06% at
   the slices' single nodes, against 1.75%, on every run since r6, r14 included,
   with signoff 1.6d. The rows are marked 'tool:': the analysis puts each slice's
@@ -134,9 +131,10 @@ Open, each with its row in signoff/pending where signoff judges it:
   (runs/baboon_adf_r3.rst). The project's check-ir stands in and passes (0.675% /
   0.822% on r14). Under `--release` the open rows fail, so no release run was
   made on r14, and neither revision is signed off.
-- The ECO revision's figures are from its timing stage's second run: the first
-  swapped three clock buffers, which the stage now leaves out (`01231c0`), and the
-  stage ran again by hand from the slew stage's layout on r14's build folder.
+- The frozen exceptions in signoff/baboon_adf_eco.toml name r14's three replaced
+  gates. r15's ECO layout replaces gates of other names, so `make signoff` stops
+  before the ECO revision's signoff run until the list is set for that layout
+  (`make eco-frozen-check` prints it).
 - The margins are thin: setup meets by 7.5 ps at the ECO revision, on a path
   through the patch (u_ingress0.landing_count[0] to u_maint.drained[0]), after
   six Vt swaps of base cells beside the patch's taps; hold at FF by 9.2 ps at the
@@ -229,11 +227,11 @@ touched. A missing input file stops make with an error.
 
 | Stage | Inputs hashed, besides the previous stage's stamp |
 |---|---|
-| synth | config.mk, the RTL files, the SDC, the slice's LEF and Liberty (top only) |
-| floorplan | floorplan hooks (`FOOTPRINT_TCL`, `MACRO_PLACEMENT_TCL`, `PDN_TCL`, `POST_FLOORPLAN_TCL` and the like) |
+| synth | config.mk, the RTL files, the SDC, the slice's LEF and Liberty and flow/baboon_adf/synth.tcl (top only) |
+| floorplan | floorplan hooks (`FOOTPRINT_TCL`, `MACRO_PLACEMENT_TCL`, `PDN_TCL`, `POST_FLOORPLAN_TCL` and the like) and `FASTROUTE_TCL` |
 | place | placement hooks (`POST_GLOBAL_PLACE_TCL`, `POST_DETAIL_PLACE_TCL` and the like) |
 | cts | `PRE_CTS_TCL`, `POST_CTS_TCL` |
-| route | global and detailed routing hooks |
+| route | global and detailed routing hooks (the top's clock slew repair, flow/baboon_adf/clock_slew.tcl, among them) |
 | finish | fill and final report hooks |
 | views (slice) | flow/common/write_views.tcl and `SLICE_VIEW_SOURCE` |
 
@@ -262,7 +260,7 @@ whose two last stages, `make top-eco-rev-slew` and `make top-eco-rev-timing`, bu
 the patch's loads of a net still over 315 ps of slew after routing and repair setup
 by Vt swaps, each failing on a pin over the 320 ps limit), counts the
 cells that it changed (`make eco-count`, at most 200), proves it against the patched
-RTL (`make eco-rev-equiv`), runs `signoff run` on signoff/baboon_adf_eco.toml at
+RTL (`make eco-rev-equiv`), checks the frozen exceptions of signoff/baboon_adf_eco.toml against the base gates that the ECO script replaced (`make eco-frozen-check`, which prints the list that the layout needs; the signoff run starts only if it passes), runs `signoff run` on signoff/baboon_adf_eco.toml at
 `ECO_JOBS` (8), the own checks on it (`make checks-eco-rev`) and its hand-off
 (`make handoff-eco-rev`). The two branches share no folder. Each step's output goes
 to a log in build/signoff/logs/, and the console shows when each step started and
@@ -326,10 +324,10 @@ The hand-off views of each level are collected in build/handoff/LEVEL/ by
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/ |
 | `make top-eco` | the top's post-route timing ECO (variant `eco`, flow/baboon_adf/eco.tcl) on the parasitics that signoff extracts from the routed base |
 | `make top-eco-final` | the last round (variant `eco_final`, flow/baboon_adf/eco_final.tcl) on signoff's parasitics of the `eco` layout: late port registers, drivers and long wires over 315 ps, setup and hold misses |
-| `make top-eco-vt` | the threshold-voltage round (variant `eco_vt`, flow/baboon_adf/eco_vt.tcl) on signoff's parasitics of the `eco_final` layout: the clock-buffer loads of a clock net over 61 ps swapped to RVT, then cells on paths under 5 ps of setup slack swapped to SLVT, no wire changed; signoff, the checks, the hand-off and the ECO revision take its result |
+| `make top-eco-vt` | the threshold-voltage round (variant `eco_vt`, flow/baboon_adf/eco_vt.tcl) on signoff's parasitics of the `eco_final` layout: the clock-buffer loads of a clock net over 57 ps swapped to RVT, then cells on paths under 5 ps of setup slack swapped to SLVT, no wire changed; signoff, the checks, the hand-off and the ECO revision take its result |
 | `make bumps`, `make bumps-check` | write or compare signoff/baboon_adf.bumps.toml, the supply bump feed points, from the top's floorplan |
 | `make eco-source`, `make eco-bench` | the functional ECO revision: the patches of eco/ applied to a copy in build/eco, and its bench and goals |
-| `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, with its slew repair stage (`make top-eco-rev-slew`, flow/baboon_adf/eco_slew.tcl) and setup repair stage (`make top-eco-rev-timing`), the cells it changed (at most 200), and its netlist against the patched RTL |
+| `make top-eco-rev`, `make eco-count`, `make eco-rev-equiv`, `make eco-frozen-check` | the ECO revision's top (variant `eco_rev`) patched from the base's final database, with its slew repair stage (`make top-eco-rev-slew`, flow/baboon_adf/eco_slew.tcl) and setup repair stage (`make top-eco-rev-timing`), the cells it changed (at most 200), its netlist against the patched RTL, and the frozen exceptions in signoff/baboon_adf_eco.toml against the base gates that the ECO script replaced |
 | `make checks-eco-rev`, `make handoff-eco-rev`, `make handoff-all` | the own checks on the ECO revision (build/checks/eco_rev), its hand-off views (build/handoff/baboon_adf_eco), both revisions' hand-off |
 | `make release` | `signoff run --release` of the slice, the top and the ECO revision, after `make signoff`, each in build/signoff/release/ |
 | `make issue-check`, `make eco-issue-check` | the bound assertions of the issue window (tb/adf_issue_check.sv) and the register crossing (tb/adf_crossing_check.sv) on the RTL of each revision, in the bench runs of `ISSUE_CHECK_RUNS` |
