@@ -60,10 +60,12 @@ proc clock_buffer_upsize { master_name } {
 }
 
 # Repair every clock net whose worst load pin reads over the target on the
-# global route, or over single_target where the net has one load. A
-# buffer driver is sized up step by step, and a net that is
+# global route, or over single_target where the net has one load over 50 um
+# from its driver. A buffer driver is sized up step by step. A net that is
 # still over with the largest buffer, or whose driver is not a buffer, gets a
-# BUFx24 halfway between its driver and its loads. Clock wires on M6 and M7
+# BUFx24 halfway between its driver and its worst pin, which takes the loads
+# nearer to it than to the driver, where the wire and not the driver gives
+# the slew; a net that this repair made is split no further. Clock wires on M6 and M7
 # detour around crowded regions, so the routed length can be three times the
 # pins' distance, and the placement estimate misses it. A long wire to one
 # load can read 20 ps more once detailed routed than on the global route.
@@ -122,9 +124,9 @@ proc repair_clock_slew { target rounds { single_target "" } } {
         continue
       }
 
-      # Else split the wire halfway to the loads, where the wire and not the
-      # driver gives the slew. A net that this repair made is split no further,
-      # since another buffer at the same loads gains nothing.
+      # Else split the wire, where the wire and not the driver gives the
+      # slew. A net that this repair made is split no further, since another
+      # buffer at the same loads gains nothing.
       set driver_pin [get_pins -quiet [$inst getName]/[[$driver getMTerm] getName]]
       set driver_slew [expr { $driver_pin eq "" ? 0.0 : [get_property $driver_pin slew_max] }]
       if { $slew - $driver_slew < 10.0 || [string match clock_slew_* [$inst getName]] } {
