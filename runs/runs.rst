@@ -669,3 +669,25 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 21,809 synthesized; signoff rtl passes on the placed base; 11 clock buffers sized up and 44 added on the global route, every clock net at most 40.9 ps at SS there; slices 3 and 4 clocked 137 and 140 ps after the register mean at SS
      - baboon_adf_r15.rst
+   * - slice r16 (make signoff, clean clone of ``8b7c43d``, new machine)
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +113.9 ps SS
+     - 0
+     - +38.8 SS, +18.8 FF
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 9,951.7 um2
+     - 4,993 synthesized; every figure as r14's; SIGNOFF PASS (28 passed)
+     - baboon_adf_r16.rst
+   * - top r16, base (``8b7c43d``; not finished)
+     - ``baboon_adf``
+     - 5_1_grt; detailed routing in its fourth pass when the run ended
+     - +30.2 ps (global route estimate)
+     - 0
+     - +14.2 (global route estimate)
+     - 0
+     - 1,405 router violations halfway through the fourth pass
+     - die 178,320 um2
+     - 21,809 synthesized; the global route and clock slew repair repeat r15's exactly
+     - baboon_adf_r16.rst

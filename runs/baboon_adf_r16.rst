@@ -1,0 +1,57 @@
+Run r16: both levels laid out again on a new machine
+===================================================
+
+Run r15's build folder did not survive the machine's replacement, so run r16 is
+``make signoff`` on a clean clone of ``8b7c43d`` with an empty build folder,
+started at 07:49. Its stage inputs are those of r15's last start (``9213c66``)
+but for a comment in flow/baboon_adf/clock_slew.tcl. Figures that involve the
+SRAMs rest on the typical-only fakeram Liberty with a 10% derate and are
+estimates.
+
+Slice
+-----
+
+The slice took 34 minutes to GDS at 4 threads (detailed routing 22 minutes,
+beside a CI run of the same commit) and its views a minute. Its signoff run, at
+3 jobs beside the top's flow, took 17 minutes, and repeats r14's figures
+exactly:
+
+.. code-block:: text
+
+   figures: synth_cells=4993 die_area_um2=9951.7 core_area_um2=9461.8 cell_area_um2=998.28 wire_length_um=49641 power_mw=22.207 period_ns=1.111 setup_slack_ns=0.11388 hold_slack_ns=0.018828 timed_endpoints=4778 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS adf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Top
+---
+
+The top's flow runs at 12 threads from 08:25. Synthesis gives 21,809 cells, as on
+r15. Synthesis to detailed placement took 18 minutes, the tree step 13 and the
+global route with the clock slew repair 23 (the route itself 4 min 44 s). The
+global route converged with no overflow (5.14% of the resources used), and the
+repair read and did what it did on r15's last start, to the line:
+
+.. code-block:: text
+
+   clock slew round 1: 49 nets over 40 ps (35 ps for one load)
+   clock slew round 2: 9 nets over 40 ps (35 ps for one load)
+   clock slew round 3: 3 nets over 40 ps (35 ps for one load)
+   clock slew round 4: 2 nets over 40 ps (35 ps for one load)
+   clock slew: clknet_0_u_issue.g_entry\[15\].entry_clk still 40.9 ps at clkbuf_3_0__f_u_issue.g_entry[15].entry_clk/A
+   clock slew: clknet_0_u_issue.g_entry\[9\].entry_clk still 40.0 ps at clkbuf_3_2__f_u_issue.g_entry[9].entry_clk/A
+   clock slew: 11 buffers sized up, 44 inserted, 2 nets still over
+
+The stage's report then reads setup +30.19 ps and hold +14.19 ps, as r15's.
+
+Detailed routing began at 09:19. On this machine it is about twice as slow as
+r14's 75 minutes: its first three passes took 43, 63 and 43 minutes (10,853,
+3,142 and 2,488 violations after each, 23.1 GB peak), and the fourth had 1,405
+left halfway through at 12:10. The run ended in that pass, with the session.
+
+Not reached
+-----------
+
+Nothing after the top's detailed route ran: not the top's final report, the
+timing ECO rounds and the threshold-voltage round, the base's signoff run and
+own checks (check-clocks and check-flat among them), the ECO revision's build,
+count, proof, frozen list and signoff run, or the hand-off views. The last
+finished layout of the top is still run r14's (stage inputs of ``9eee4d6``).

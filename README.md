@@ -26,16 +26,20 @@ Since then two top units' RTL changed (the maintenance reservation at a count of
 section RTL freeze), and the ECO revision moves a drain point when a vnet-7 header
 is written into the window (the specification, section ECO revision).
 
-The slice gives SIGNOFF PASS. Neither revision of the top is signed off. Its
-synthesis keeps the issue window's busy counts in the RTL's order, so that
-signoff's rtl check pairs the netlist's registers with the RTL's, and its global
-route repairs the clock nets for slew at SS. Both change the top's layout, which
-run r15 (runs/baboon_adf_r15.rst), `make signoff` on a clean clone, is building
-and has not yet judged. The top's figures in the table are therefore those of run
-r14, whose layout missed the clock-tree slew limit at SS and whose netlist failed
-the rtl check, or those that r15 has reached, and each row names its run. The
-IR drop that signoff reads at the top stays open on its 'tool:' row in
-signoff/pending, with the project's IR check standing in.
+The slice gives SIGNOFF PASS. Neither revision of the top is signed off, and no
+signed-off layout of the top holds the three mends above: the register operands
+held through a register reset, the maintenance reservation, and the ECO
+revision's drain point. The last finished layout of the top is run r14's (stage
+inputs of commit `9eee4d6`), which holds them but missed the clock-tree slew
+limit at SS and failed signoff's rtl check. The top's synthesis now keeps the
+issue window's busy counts in the RTL's order, so that the rtl check pairs the
+netlist's registers with the RTL's, and its global route repairs the clock nets
+for slew at SS. Both change the top's layout, which `make signoff` on a clean
+clone has built up to detailed routing (run r16, runs/baboon_adf_r16.rst) and not
+yet judged. The top's figures in the table are therefore those of run r14, or
+those that r15 and r16 reached before the top's detailed route, and each row
+names its run. The IR drop that signoff reads at the top stays open on its
+'tool:' row in signoff/pending, with the project's IR check standing in.
 
 ## Targets against measured results
 
@@ -43,8 +47,8 @@ Figures come from run r14 (runs/baboon_adf_r14.rst), whose stage inputs are thos
 of commit `9eee4d6`: each level's signoff run and the project's checks on the base
 top's layout of variant `eco_vt`, and the ECO revision's signoff run, count, proof
 and own checks on variant `eco_rev`. The slice's layout is the same at this commit
-(run r15 repeats its figures). A row that names run r15 gives this commit's top at
-the stage that it names; a row that names run r4 (runs/baboon_adf_r4.rst) or CI
+(runs r15 and r16 repeat its figures). A row that names run r15 or r16 gives this
+commit's top at the stage that it names (the two agree up to the global route); a row that names run r4 (runs/baboon_adf_r4.rst) or CI
 says so. Figures that involve the SRAMs rest on the typical-only fakeram Liberty
 with a 10% derate and are estimates.
 
@@ -54,13 +58,13 @@ with a 10% derate and are estimates.
 | Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r14 | met on RTL |
 | Grant sequence against the reference model | cycle for cycle | 8 traces (2 with register commands), 0 mismatching cycles, both revisions | bench run `grant_seq`, signoff bench of r14 and CI | met on RTL |
 | Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r14 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff runs, r14 and r15 (release run r12, the same layout figures) | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff runs, r14, r15 and r16 (release run r12, the same layout figures) | signed off (slice level) |
 | Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +18.9 ps at SS (u_issue.g_entry[14].stored_slice[6] to u_issue.grant_b[30]), +150.2 ps at TT | top signoff run, r14 | met |
 | Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +25.0 / +16.4 / +9.2 ps (reg_wdata[30] into u_regport.g_staging[7].value[30] at FF) | signoff runs and `make check-flat`, r14 | met |
 | Slew at SS | at most 320 ps | 0 pins over, worst 308.9 ps at _36788_/Y | top signoff run, r14 | met |
 | Flat timing across both levels | slack at least 0, clock-tree slew at most 60 ps at every corner | setup +18.9 ps SS and hold +9.2 ps FF, as signoff; clock-tree slew 87.6 ps at SS (74.9 ps at TT) at clkbuf_leaf_0_core_clk/A, over | `make check-flat`, r14 | open (clock-tree slew) |
 | Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 50.4 ps (u_ingress0.landing_second[7]) | signoff clocks and `make check-flat`, r14 | met |
-| Clock slew at every tree pin, every corner | at most 60 ps | slice 58.6 ps at SS (sram_clock_3_buffer/Y); top at SS 87.6 ps at clkbuf_leaf_0_core_clk/A (wire8158, a BUFx4f, over about 150 um of routed wire), 62.1 ps at slice_trunk_119_pins/A and 60.2 ps at clkbuf_2_3_1_core_clk_regs/A, 4 pins over; r15's global route after the repair (estimate at SS): at most 40.9 ps over every clock net | `make check-clocks`, r14 | open (r15's routed tree not yet measured) |
+| Clock slew at every tree pin, every corner | at most 60 ps | slice 58.6 ps at SS (sram_clock_3_buffer/Y); top at SS 87.6 ps at clkbuf_leaf_0_core_clk/A (wire8158, a BUFx4f, over about 150 um of routed wire), 62.1 ps at slice_trunk_119_pins/A and 60.2 ps at clkbuf_2_3_1_core_clk_regs/A, 4 pins over; r15's and r16's global route after the repair (estimate at SS): at most 40.9 ps over every clock net | `make check-clocks`, r14; r15 and r16 at global route | open (the routed tree not yet measured) |
 | Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice and top pass | signoff clocks, r14 (figures not read out) | met |
 | Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r14 | met |
 | SLVT share | at most 28% of cells | slice 0.5%, top 11.3% | `make check-vt`, r14 | met |
@@ -104,18 +108,21 @@ The hand-off views of both revisions are written from r14's layouts.
 
 Open, each with its row in signoff/pending where signoff judges it:
 
-- Run r15 has not finished. It lays the top out from this commit's stage inputs
-  and judges both revisions in one `make signoff` (runs/baboon_adf_r15.rst gives
-  the stages that it has reached). Until it ends, the top's figures are r14's.
+- The top's layout from this commit's stage inputs is unfinished. `make signoff`
+  on a clean clone (run r16, runs/baboon_adf_r16.rst) gave the slice SIGNOFF PASS
+  and took the top through the global route, whose figures repeat r15's; its
+  detailed route, at 12 threads, was in its fourth pass after 2 h 50 min when the
+  run ended. Nothing of the top after that has run, so until a run ends the
+  top's figures are r14's, and the three mends are in no signed-off layout.
 - Clock-tree slew at the top. On r14 four tree pins read over 60 ps at SS, so
   `make check-clocks` and `make check-flat` fail on both revisions (register
   clock pins read at most 50.4 ps at TT, and signoff's clocks check passes). The
   global route now repairs every clock net for slew at SS (doc/specification.rst,
-  section Floorplan and clocking). On r15's global route it sized up 11 clock
-  buffers and added 44, and a new session on the stage's database reads at most
+  section Floorplan and clocking). On r15's and r16's global route it sized up 11
+  clock buffers and added 44, and a new session on the stage's database reads at most
   40.9 ps at SS over every clock net (r14's global route: 112.3 ps at net8157).
-  Whether the routed tree meets 60 ps at SS is known only once r15's route is
-  extracted. The trunk's new repeaters clock slices 3 and 4 137 and 140 ps after
+  Whether the routed tree meets 60 ps at SS is known only once the top's route
+  is extracted. The trunk's new repeaters clock slices 3 and 4 137 and 140 ps after
   the top's register mean at SS (58 and 66 ps on r14), which setup and hold meet
   on the global route; the extracted timing is not yet known.
 - The netlist against the RTL. On r14 signoff's rtl check failed on 46 registers
@@ -123,7 +130,7 @@ Open, each with its row in signoff/pending where signoff judges it:
   eight words and named its flops by bit before slice. With this commit's
   synthesis the check passes on r15's placed base (4,095 of 4,103 next states
   proved, the other 8 with no difference over signoff's random runs). The final
-  netlists of both revisions are judged in r15.
+  netlists of both revisions are not yet judged.
 - IR drop at the top in signoff's analysis, in both revisions: 1.97% and 2.06% at
   the slices' single nodes, against 1.75%, on every run since r6, r14 included,
   with signoff 1.6d. The rows are marked 'tool:': the analysis puts each slice's
@@ -132,8 +139,9 @@ Open, each with its row in signoff/pending where signoff judges it:
   0.822% on r14). Under `--release` the open rows fail, so no release run was
   made on r14, and neither revision is signed off.
 - The frozen exceptions in signoff/baboon_adf_eco.toml name r14's three replaced
-  gates. r15's ECO layout replaces gates of other names, so `make signoff` stops
-  before the ECO revision's signoff run until the list is set for that layout
+  gates. The ECO script picks the gates it replaces from the base's final
+  layout, so a new base can give it others; `make signoff` then stops before the
+  ECO revision's signoff run until the list is set for that layout
   (`make eco-frozen-check` prints it).
 - The margins are thin: setup meets by 7.5 ps at the ECO revision, on a path
   through the patch (u_ingress0.landing_count[0] to u_maint.drained[0]), after
@@ -293,7 +301,11 @@ was kept by its stamp from a start at 23:12 that ended within a minute). In run
 r13 the ECO revision's slew stage took 34 minutes at 12 threads (its detailed
 routing 33, 25.8 GB peak), with a final report of 4 minutes before and after it,
 and its signoff run and release run 29 minutes each at 7 jobs side by side.
-In run r14 the top took 2 h 10 min from synthesis to the first timing ECO round's
+In run r16, on a new machine, the slice took 34 minutes to GDS at 4 threads
+(beside a CI run), and the top 18 minutes from synthesis to detailed placement,
+13 for the tree and 23 for the global route with its clock slew repair; its
+detailed route at 12 threads took 43, 63 and 43 minutes for its first three
+passes (23.1 GB peak), about twice r14's pace. In run r14 the top took 2 h 10 min from synthesis to the first timing ECO round's
 end (detailed routing 75 minutes), the last round 41 minutes and the
 threshold-voltage round 6; the top's signoff run took 101 minutes at 3 jobs beside
 the ECO revision's build, whose ECO script took 1 h 51 min at 12 threads (the
