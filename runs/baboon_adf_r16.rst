@@ -42,16 +42,48 @@ repair read and did what it did on r15's last start, to the line:
 
 The stage's report then reads setup +30.19 ps and hold +14.19 ps, as r15's.
 
-Detailed routing began at 09:19. On this machine it is about twice as slow as
-r14's 75 minutes: its first three passes took 43, 63 and 43 minutes (10,853,
-3,142 and 2,488 violations after each, 23.1 GB peak), and the fourth had 1,405
-left halfway through at 12:10. The run ended in that pass, with the session.
+Detailed routing began at 09:19 and took 3 h 21 min at 12 threads (23.7 GB
+peak), against r14's 75 minutes: its first three passes took 43, 63 and 43
+minutes (10,853, 3,142 and 2,488 violations after each), and the router ended
+with 0 violations. The flow's final report (OpenRCX parasitics, both corners in
+one session) was written at 12:41 and reads:
+
+.. code-block:: text
+
+   worst slack max -1.69   (SS: u_issue.g_entry[12].stored_slice[7] to u_issue.grant_b[5])
+   tns max -3.44
+   hold +4.14 ps           (FF: reg_wdata[31] into u_regport.g_staging[7].value[31])
+
+These are the routed base's figures before the timing ECO rounds, which repair
+on signoff's extraction; they are not the judged layout's.
+
+The routed tree before the ECO rounds
+-------------------------------------
+
+The project's clock check, run by hand on the base's 6_final.odb with the final
+report's SPEF (``CHECKS_TOP_VARIANTS=base``, output in a scratch folder), passes
+at every corner and mode:
+
+.. code-block:: text
+
+   check-clocks: baboon_adf func slow: 6297 tree pins (4161 clock pins), parasitics spef, latency 240.3 .. 276.9 ps, skew 19.7 ps, worst slew 39.8 ps at u_ingress0.landing_first[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L): pass
+   check-clocks: baboon_adf func fast: ... latency 150.2 .. 163.8 ps, skew 8.9 ps, worst slew 36.7 ps ...: pass
+   check-clocks: baboon_adf func typ: ... latency 183.0 .. 203.3 ps, skew 12.8 ps, worst slew 36.9 ps ...: pass
+   check-clocks: PASS (baboon_adf)
+
+The shift mode reads the same. r14's routed tree had read 87.6 ps at SS at
+``clkbuf_leaf_0_core_clk/A`` on its judged layout. The ECO rounds do not rebuild
+the tree, but the last round moves port registers between leaves and the
+threshold-voltage round swaps clock loads, so the judged layout (variant
+``eco_vt``) must be checked again.
 
 Not reached
 -----------
 
-Nothing after the top's detailed route ran: not the top's final report, the
-timing ECO rounds and the threshold-voltage round, the base's signoff run and
-own checks (check-clocks and check-flat among them), the ECO revision's build,
-count, proof, frozen list and signoff run, or the hand-off views. The last
-finished layout of the top is still run r14's (stage inputs of ``9eee4d6``).
+The first timing ECO round had begun (signoff's extraction of the routed base)
+when the run ended with the session. Not run: the timing ECO
+rounds and the threshold-voltage round, the base's signoff run and own checks on
+the judged layout (check-clocks and check-flat among them), the ECO revision's
+build, count, proof, frozen list and signoff run, and the hand-off views. The
+last finished layout of the top is still run r14's (stage inputs of
+``9eee4d6``).

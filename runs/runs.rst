@@ -680,14 +680,14 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 9,951.7 um2
      - 4,993 synthesized; every figure as r14's; SIGNOFF PASS (28 passed)
      - baboon_adf_r16.rst
-   * - top r16, base (``8b7c43d``; not finished)
+   * - top r16, base (``8b7c43d``; ended at the first timing ECO round)
      - ``baboon_adf``
-     - 5_1_grt; detailed routing in its fourth pass when the run ended
-     - +30.2 ps (global route estimate)
+     - 6_final of the base (before the timing ECO rounds)
+     - -1.7 ps (flow's final report)
+     - -3.4 ps
+     - +4.1 FF (flow's final report)
      - 0
-     - +14.2 (global route estimate)
-     - 0
-     - 1,405 router violations halfway through the fourth pass
+     - 0 (router)
      - die 178,320 um2
-     - 21,809 synthesized; the global route and clock slew repair repeat r15's exactly
+     - 21,809 synthesized; the global route and clock slew repair repeat r15's exactly; check-clocks passes on the routed base, worst 39.8 ps at SS
      - baboon_adf_r16.rst

@@ -35,10 +35,10 @@ limit at SS and failed signoff's rtl check. The top's synthesis now keeps the
 issue window's busy counts in the RTL's order, so that the rtl check pairs the
 netlist's registers with the RTL's, and its global route repairs the clock nets
 for slew at SS. Both change the top's layout, which `make signoff` on a clean
-clone has built up to detailed routing (run r16, runs/baboon_adf_r16.rst) and not
-yet judged. The top's figures in the table are therefore those of run r14, or
-those that r15 and r16 reached before the top's detailed route, and each row
-names its run. The IR drop that signoff reads at the top stays open on its
+clone has routed (run r16, runs/baboon_adf_r16.rst) but not taken through its
+timing ECO rounds or judged. The top's figures in the table are therefore those
+of run r14, or those that r15 and r16 reached before the judged layout, and each
+row names its run. The IR drop that signoff reads at the top stays open on its
 'tool:' row in signoff/pending, with the project's IR check standing in.
 
 ## Targets against measured results
@@ -64,7 +64,7 @@ with a 10% derate and are estimates.
 | Slew at SS | at most 320 ps | 0 pins over, worst 308.9 ps at _36788_/Y | top signoff run, r14 | met |
 | Flat timing across both levels | slack at least 0, clock-tree slew at most 60 ps at every corner | setup +18.9 ps SS and hold +9.2 ps FF, as signoff; clock-tree slew 87.6 ps at SS (74.9 ps at TT) at clkbuf_leaf_0_core_clk/A, over | `make check-flat`, r14 | open (clock-tree slew) |
 | Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 50.4 ps (u_ingress0.landing_second[7]) | signoff clocks and `make check-flat`, r14 | met |
-| Clock slew at every tree pin, every corner | at most 60 ps | slice 58.6 ps at SS (sram_clock_3_buffer/Y); top at SS 87.6 ps at clkbuf_leaf_0_core_clk/A (wire8158, a BUFx4f, over about 150 um of routed wire), 62.1 ps at slice_trunk_119_pins/A and 60.2 ps at clkbuf_2_3_1_core_clk_regs/A, 4 pins over; r15's and r16's global route after the repair (estimate at SS): at most 40.9 ps over every clock net | `make check-clocks`, r14; r15 and r16 at global route | open (the routed tree not yet measured) |
+| Clock slew at every tree pin, every corner | at most 60 ps | slice 58.6 ps at SS (sram_clock_3_buffer/Y); top at SS 87.6 ps at clkbuf_leaf_0_core_clk/A (wire8158, a BUFx4f, over about 150 um of routed wire), 62.1 ps at slice_trunk_119_pins/A and 60.2 ps at clkbuf_2_3_1_core_clk_regs/A, 4 pins over; r15's and r16's global route after the repair (estimate at SS): at most 40.9 ps over every clock net; r16's routed base before the timing ECO rounds (flow's SPEF): 39.8 ps at SS, 36.7 at FF, 36.9 at TT, pass | `make check-clocks`, r14; r16 on the routed base (check_clocks.py by hand) | open (the judged layout not yet measured) |
 | Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice and top pass | signoff clocks, r14 (figures not read out) | met |
 | Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r14 | met |
 | SLVT share | at most 28% of cells | slice 0.5%, top 11.3% | `make check-vt`, r14 | met |
@@ -110,9 +110,9 @@ Open, each with its row in signoff/pending where signoff judges it:
 
 - The top's layout from this commit's stage inputs is unfinished. `make signoff`
   on a clean clone (run r16, runs/baboon_adf_r16.rst) gave the slice SIGNOFF PASS
-  and took the top through the global route, whose figures repeat r15's; its
-  detailed route, at 12 threads, was in its fourth pass after 2 h 50 min when the
-  run ended. Nothing of the top after that has run, so until a run ends the
+  and routed the top with no router violation (its global route repeats r15's);
+  the flow's final report reads setup -1.7 ps at SS and hold +4.1 ps at FF before
+  the timing ECO rounds, whose first round had begun when the run ended. Nothing of the top after that has run, so until a run ends the
   top's figures are r14's, and the three mends are in no signed-off layout.
 - Clock-tree slew at the top. On r14 four tree pins read over 60 ps at SS, so
   `make check-clocks` and `make check-flat` fail on both revisions (register
@@ -121,8 +121,9 @@ Open, each with its row in signoff/pending where signoff judges it:
   section Floorplan and clocking). On r15's and r16's global route it sized up 11
   clock buffers and added 44, and a new session on the stage's database reads at most
   40.9 ps at SS over every clock net (r14's global route: 112.3 ps at net8157).
-  Whether the routed tree meets 60 ps at SS is known only once the top's route
-  is extracted. The trunk's new repeaters clock slices 3 and 4 137 and 140 ps after
+  On r16's routed base, before the timing ECO rounds, `check_clocks.py` reads at
+  most 39.8 ps at SS with the flow's SPEF and passes at every corner; the judged
+  layout, after the rounds, is not yet checked. The trunk's new repeaters clock slices 3 and 4 137 and 140 ps after
   the top's register mean at SS (58 and 66 ps on r14), which setup and hold meet
   on the global route; the extracted timing is not yet known.
 - The netlist against the RTL. On r14 signoff's rtl check failed on 46 registers
@@ -304,8 +305,7 @@ and its signoff run and release run 29 minutes each at 7 jobs side by side.
 In run r16, on a new machine, the slice took 34 minutes to GDS at 4 threads
 (beside a CI run), and the top 18 minutes from synthesis to detailed placement,
 13 for the tree and 23 for the global route with its clock slew repair; its
-detailed route at 12 threads took 43, 63 and 43 minutes for its first three
-passes (23.1 GB peak), about twice r14's pace. In run r14 the top took 2 h 10 min from synthesis to the first timing ECO round's
+detailed route at 12 threads 3 h 21 min (23.7 GB peak; r14: 75 minutes). In run r14 the top took 2 h 10 min from synthesis to the first timing ECO round's
 end (detailed routing 75 minutes), the last round 41 minutes and the
 threshold-voltage round 6; the top's signoff run took 101 minutes at 3 jobs beside
 the ECO revision's build, whose ECO script took 1 h 51 min at 12 threads (the
