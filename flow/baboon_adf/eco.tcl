@@ -221,8 +221,14 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { $attempt >= 3 || $message ne "DRT-1231" || [llength $pins] == 0 } {
     error "eco: detailed route failed: $message"
   }
+  # The router prints the database's name, whose bus brackets are escaped
+  # (u_dispatch.lookup_verdict\[9\]$_DFF_P_), so the name is looked up as
+  # printed, and without the escapes only if that finds nothing
   set inst_name [lindex $pins end]
-  set inst [$block findInst [string map [list "\\" ""] $inst_name]]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map [list "\\" ""] $inst_name]]
+  }
   if { $inst eq "NULL" } {
     error "eco: detailed route failed on $inst_name, which is not an instance: $message"
   }
