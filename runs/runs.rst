@@ -691,3 +691,25 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 21,809 synthesized; the global route and clock slew repair repeat r15's exactly; check-clocks passes on the routed base, worst 39.8 ps at SS
      - baboon_adf_r16.rst
+   * - slice r17 (make signoff, clean clone of ``0de9044``)
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +113.9 ps SS
+     - 0
+     - +38.8 SS, +18.8 FF
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 9,951.7 um2
+     - 4,993 synthesized; every figure as r14's; SIGNOFF PASS (28 passed)
+     - baboon_adf_r17.rst
+   * - top r17, base (``0de9044``, then ``3c23e91``; ended in the first timing ECO round)
+     - ``baboon_adf``
+     - 6_final of the base (before the timing ECO rounds)
+     - -3.8 ps (flow's final report)
+     - -19.8 ps
+     - +3.7 FF (flow's final report)
+     - 0
+     - 0 (router)
+     - die 178,320 um2
+     - 21,809 synthesized; global route and clock slew repair as r15's and r16's, detailed route parted from r16's; signoff rtl passes on the routed base; check-clocks passes on the routed base, worst 40.4 ps at SS
+     - baboon_adf_r17.rst

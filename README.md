@@ -35,9 +35,9 @@ limit at SS and failed signoff's rtl check. The top's synthesis now keeps the
 issue window's busy counts in the RTL's order, so that the rtl check pairs the
 netlist's registers with the RTL's, and its global route repairs the clock nets
 for slew at SS. Both change the top's layout, which `make signoff` on a clean
-clone has routed (run r16, runs/baboon_adf_r16.rst) but not taken through its
+clone has routed (run r17, runs/baboon_adf_r17.rst) but not taken through its
 timing ECO rounds or judged. The top's figures in the table are therefore those
-of run r14, or those that r15 and r16 reached before the judged layout, and each
+of run r14, or those that later runs reached before the judged layout, and each
 row names its run. The IR drop that signoff reads at the top stays open on its
 'tool:' row in signoff/pending, with the project's IR check standing in.
 
@@ -47,8 +47,9 @@ Figures come from run r14 (runs/baboon_adf_r14.rst), whose stage inputs are thos
 of commit `9eee4d6`: each level's signoff run and the project's checks on the base
 top's layout of variant `eco_vt`, and the ECO revision's signoff run, count, proof
 and own checks on variant `eco_rev`. The slice's layout is the same at this commit
-(runs r15 and r16 repeat its figures). A row that names run r15 or r16 gives this
-commit's top at the stage that it names (the two agree up to the global route); a row that names run r4 (runs/baboon_adf_r4.rst) or CI
+(runs r15, r16 and r17 repeat its figures). A row that names run r15 or r17 gives
+this commit's top at the stage that it names (r15, r16 and r17 agree to the line up
+to the global route); a row that names run r4 (runs/baboon_adf_r4.rst) or CI
 says so. Figures that involve the SRAMs rest on the typical-only fakeram Liberty
 with a 10% derate and are estimates.
 
@@ -58,13 +59,13 @@ with a 10% derate and are estimates.
 | Latency without conflicts | at most 12 cycles | 10 cycles, both revisions | signoff goals, r14 | met on RTL |
 | Grant sequence against the reference model | cycle for cycle | 8 traces (2 with register commands), 0 mismatching cycles, both revisions | bench run `grant_seq`, signoff bench of r14 and CI | met on RTL |
 | Outline (die area) | at most 178,400 um2 | 178,320 um2 (422.28 um square) | signoff goals, r14 and CI | met |
-| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff runs, r14, r15 and r16 (release run r12, the same layout figures) | signed off (slice level) |
+| Setup at 1,111 ps, SS, 5% OCV, slice | slack at least 0 | +113.9 ps routed, both modes | slice signoff runs, r14, r15, r16 and r17 (release run r12, the same layout figures) | signed off (slice level) |
 | Setup at 1,111 ps, SS, 5% OCV, top | slack at least 0 | +18.9 ps at SS (u_issue.g_entry[14].stored_slice[6] to u_issue.grant_b[30]), +150.2 ps at TT | top signoff run, r14 | met |
 | Hold at SS, TT and FF | slack at least 0 | slice +38.8 / +30.8 / +18.8 ps; top +25.0 / +16.4 / +9.2 ps (reg_wdata[30] into u_regport.g_staging[7].value[30] at FF) | signoff runs and `make check-flat`, r14 | met |
 | Slew at SS | at most 320 ps | 0 pins over, worst 308.9 ps at _36788_/Y | top signoff run, r14 | met |
 | Flat timing across both levels | slack at least 0, clock-tree slew at most 60 ps at every corner | setup +18.9 ps SS and hold +9.2 ps FF, as signoff; clock-tree slew 87.6 ps at SS (74.9 ps at TT) at clkbuf_leaf_0_core_clk/A, over | `make check-flat`, r14 | open (clock-tree slew) |
 | Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 50.4 ps (u_ingress0.landing_second[7]) | signoff clocks and `make check-flat`, r14 | met |
-| Clock slew at every tree pin, every corner | at most 60 ps | slice 58.6 ps at SS (sram_clock_3_buffer/Y); top at SS 87.6 ps at clkbuf_leaf_0_core_clk/A (wire8158, a BUFx4f, over about 150 um of routed wire), 62.1 ps at slice_trunk_119_pins/A and 60.2 ps at clkbuf_2_3_1_core_clk_regs/A, 4 pins over; r15's and r16's global route after the repair (estimate at SS): at most 40.9 ps over every clock net; r16's routed base before the timing ECO rounds (flow's SPEF): 39.8 ps at SS, 36.7 at FF, 36.9 at TT, pass | `make check-clocks`, r14; r16 on the routed base (check_clocks.py by hand) | open (the judged layout not yet measured) |
+| Clock slew at every tree pin, every corner | at most 60 ps | slice 58.6 ps at SS (sram_clock_3_buffer/Y); top at SS 87.6 ps at clkbuf_leaf_0_core_clk/A (wire8158, a BUFx4f, over about 150 um of routed wire), 62.1 ps at slice_trunk_119_pins/A and 60.2 ps at clkbuf_2_3_1_core_clk_regs/A, 4 pins over; r15's, r16's and r17's global route after the repair (estimate at SS): at most 40.9 ps over every clock net; r17's routed base before the timing ECO rounds (flow's SPEF): 40.4 ps at SS, 37.4 at FF, 37.6 at TT at u_ingress0.landing_first[15]'s clock pin, pass | `make check-clocks`, r14; r17 on the routed base (check_clocks.py by hand) | open (the judged layout not yet measured) |
 | Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice and top pass | signoff clocks, r14 (figures not read out) | met |
 | Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r14 | met |
 | SLVT share | at most 28% of cells | slice 0.5%, top 11.3% | `make check-vt`, r14 | met |
@@ -80,7 +81,7 @@ with a 10% derate and are estimates.
 | Register operands while the core can still take the request | no change | no change in any issue-check run, both revisions; `reset_take` wrote the entry in every trial whose take edge followed the register reset's first edge by less than a core cycle (2 of 13 trials at 1.111 ns, 10 of 13 at 20 ns) | `make issue-check`, `make eco-issue-check` (RTL), CI | met on RTL |
 | ECO revision: teardown with a vnet-7 header of the job in a stalled port's landing queue behind held headers | completes, no deadlock | acknowledged 16 and 15 cycles after DMA resumes (case 11, on each port) | `make eco-issue-check` (RTL), CI | met on RTL |
 | DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r14 | met |
-| Netlist against the RTL, top | matches | r14: signoff rtl failed on 46 registers (62 at the ECO revision), with busy_count's flops named by bit before slice; r15, placed base (3_place): rtl passes, 4,095 of 4,103 next states proved and the other 8 (bits of u_regport.g_staging[2].value) with no difference in 64 random runs of 20,000 cycles | signoff rtl, r14; r15 at placement | open (final netlists not yet judged) |
+| Netlist against the RTL, top | matches | r14: signoff rtl failed on 46 registers (62 at the ECO revision), with busy_count's flops named by bit before slice; r15, placed base (3_place): rtl passes, 4,095 of 4,103 next states proved and the other 8 (bits of u_regport.g_staging[2].value) with no difference in 64 random runs of 20,000 cycles; r17, routed base before the timing ECO rounds (6_final): rtl passes with the same counts | signoff rtl, r14; r15 at placement; r17 on the routed base (`--only rtl`) | open (final netlists not yet judged) |
 | Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.4 mW with the slices (estimate) | signoff power, r14 | reported |
 | ECO revision: cells added, removed, resized or moved | at most 200 | 154 (145 added, 9 resized) | `make eco-count`, r14 | met |
 | ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r14 | met |
@@ -109,29 +110,33 @@ The hand-off views of both revisions are written from r14's layouts.
 Open, each with its row in signoff/pending where signoff judges it:
 
 - The top's layout from this commit's stage inputs is unfinished. `make signoff`
-  on a clean clone (run r16, runs/baboon_adf_r16.rst) gave the slice SIGNOFF PASS
-  and routed the top with no router violation (its global route repeats r15's);
-  the flow's final report reads setup -1.7 ps at SS and hold +4.1 ps at FF before
-  the timing ECO rounds, whose first round had begun when the run ended. Nothing of the top after that has run, so until a run ends the
+  on a clean clone (run r17, runs/baboon_adf_r17.rst) gave the slice SIGNOFF PASS
+  and routed the top with no router violation; the flow's final report reads
+  setup -3.8 ps at SS and hold +3.7 ps at FF before the timing ECO rounds. The
+  first round's detailed route stopped on a pin without an access point
+  (DRT-1231), whose retry now finds the cell (`3c23e91`), and the run ended with
+  the retry's route in its fourth pass (23,278, 4,872 and 4,118 violations after
+  the first three). Nothing of the top after that has run, so the
   top's figures are r14's, and the three mends are in no signed-off layout.
 - Clock-tree slew at the top. On r14 four tree pins read over 60 ps at SS, so
   `make check-clocks` and `make check-flat` fail on both revisions (register
   clock pins read at most 50.4 ps at TT, and signoff's clocks check passes). The
-  global route now repairs every clock net for slew at SS (doc/specification.rst,
-  section Floorplan and clocking). On r15's and r16's global route it sized up 11
+  global route now repairs every clock net for slew at SS (the specification,
+  section Floorplan and clocking). On r15's, r16's and r17's global route it sized up 11
   clock buffers and added 44, and a new session on the stage's database reads at most
   40.9 ps at SS over every clock net (r14's global route: 112.3 ps at net8157).
-  On r16's routed base, before the timing ECO rounds, `check_clocks.py` reads at
-  most 39.8 ps at SS with the flow's SPEF and passes at every corner; the judged
+  On r17's routed base, before the timing ECO rounds, `check_clocks.py` reads at
+  most 40.4 ps at SS with the flow's SPEF and passes at every corner; the judged
   layout, after the rounds, is not yet checked. The trunk's new repeaters clock slices 3 and 4 137 and 140 ps after
   the top's register mean at SS (58 and 66 ps on r14), which setup and hold meet
   on the global route; the extracted timing is not yet known.
 - The netlist against the RTL. On r14 signoff's rtl check failed on 46 registers
   at the base and 62 at the ECO revision, because synthesis merged `busy_count`'s
   eight words and named its flops by bit before slice. With this commit's
-  synthesis the check passes on r15's placed base (4,095 of 4,103 next states
-  proved, the other 8 with no difference over signoff's random runs). The final
-  netlists of both revisions are not yet judged.
+  synthesis the check passes on r15's placed base and on r17's routed base before
+  the timing ECO rounds (4,095 of 4,103 next states proved, the other 8 with no
+  difference over signoff's random runs). The final netlists of both revisions,
+  after the timing ECO rounds, are not yet judged.
 - IR drop at the top in signoff's analysis, in both revisions: 1.97% and 2.06% at
   the slices' single nodes, against 1.75%, on every run since r6, r14 included,
   with signoff 1.6d. The rows are marked 'tool:': the analysis puts each slice's
@@ -162,8 +167,10 @@ Open, each with its row in signoff/pending where signoff judges it:
 - A rebuild does not repeat the top's layout exactly. The post-tree repair clones
   two gates, and on runs r7, r10 and r12 (clean clones, 12 threads) their nets and
   instances took their names and database order differently, though the tree
-  step's DEF is the same, and detailed routing then parts. Each rebuild's layout
-  must be judged again; the slice's figures repeated exactly on r12 and r14.
+  step's DEF is the same, and detailed routing then parts. Runs r16 and r17 (the
+  same stage inputs, 12 threads, two machines) agree to the line through the
+  global route, and their detailed routes part in the first pass. Each rebuild's
+  layout must be judged again; the slice's figures repeated exactly on r12 and r14.
 - The register crossing's assertion and `reset_take` run only in the issue-check
   build, on RTL. Signoff's bench does not run `reset_take`, and no netlist is
   checked for the crossing. `reset_take` requires the entry only where the take
@@ -276,40 +283,10 @@ to a log in build/signoff/logs/, and the console shows when each step started an
 ended. A failing build step stops its branch. The signoff runs, the checks and the
 hand-off run even after one of them fails, and make then fails at the end, naming
 them; a verdict of SIGNOFF OPEN exits 0. Each level's verdict is the last line of
-its log, and the script prints them at the end. In run r7 the top took 1 h 35 min from synthesis to GDS at 12 threads
-(detailed routing 62 minutes), the timing ECO stage about 70 minutes, its last round
-6 minutes, and the top's signoff run about an hour at 4 jobs, most of it in drc.
-Run no other large job beside a route of the top, which peaks at about 25 GB: on r7
-the ECO revision's route was killed for lack of memory, and on r11 again, when a
-release run started beside it and the top's signoff run. In run r8 the ECO
-revision's route, alone, took 73 to 77 minutes at 12 threads (25.3 GB peak), and its
-signoff run 45 minutes at 7 jobs, most of it in drc. In run r9 its route took 79
-minutes at 12 threads beside a signoff run at 6 jobs (25.2 GB peak), its setup
-stage 9 minutes, and its signoff run about 55 minutes at 7 jobs beside its release
-run. In run r10, on a clean clone, the slice took 20 minutes and its signoff run 10
-beside the top; the top took 2 h 16 min from synthesis to GDS (detailed routing 97
-minutes, 23.0 GB peak, partly beside a niced CI run), the timing ECO stage 80
-minutes (its route 66), its last round 42 minutes and the threshold-voltage round
-6; then the top's signoff run took 57 minutes at 4 jobs, beside the ECO revision's
-build (71 minutes, its route 56 at 24.4 GB peak), whose signoff run took 28 minutes
-at 8 jobs. In run r12, a clean clone with nothing large beside it, the slice took
-13 minutes, the top 1 h 37 min from synthesis to GDS (detailed routing 68 minutes
-at 24.6 GB), the timing ECO stage 64 minutes, its last round 41 and the
-threshold-voltage round 6; the top's signoff run 56 minutes at 4 jobs beside the
-ECO revision's build (73 minutes, its route 58), whose signoff run took 26 minutes
-at 8 jobs. The whole `make signoff` took 5 h 34 min (23:30 to 05:04; the slice's synthesis
-was kept by its stamp from a start at 23:12 that ended within a minute). In run
-r13 the ECO revision's slew stage took 34 minutes at 12 threads (its detailed
-routing 33, 25.8 GB peak), with a final report of 4 minutes before and after it,
-and its signoff run and release run 29 minutes each at 7 jobs side by side.
-In run r16, on a new machine, the slice took 34 minutes to GDS at 4 threads
-(beside a CI run), and the top 18 minutes from synthesis to detailed placement,
-13 for the tree and 23 for the global route with its clock slew repair; its
-detailed route at 12 threads 3 h 21 min (23.7 GB peak; r14: 75 minutes). In run r14 the top took 2 h 10 min from synthesis to the first timing ECO round's
-end (detailed routing 75 minutes), the last round 41 minutes and the
-threshold-voltage round 6; the top's signoff run took 101 minutes at 3 jobs beside
-the ECO revision's build, whose ECO script took 1 h 51 min at 12 threads (the
-proof of its taps about 7 minutes, the detailed route of 2,556 nets 105).
+its log, and the script prints them at the end. A route of the top or of the ECO revision peaks at about 25 GB, so run no other
+large job beside one; for that reason the base branch holds its own checks until
+the revision's route has ended. Each step's duration on a run is in that run's
+record in runs/.
 
 The hand-off views of each level are collected in build/handoff/LEVEL/ by
 `make handoff`, after a signoff run of that level:
