@@ -188,6 +188,7 @@ foreach net [$block getNets] {
 }
 set moved 0
 set moved_registers {}
+set left_nets {}
 set removed 0
 dict for {name arrival} $arrivals {
   if { $arrival - $mean <= $limit } {
@@ -229,25 +230,20 @@ dict for {name arrival} $arrivals {
   $clock_pin disconnect
   $clock_pin connect $net
   lappend moved_registers $name
+  lappend left_nets [$old_net getName]
   incr moved
-  # A repeater left without a load goes, with its output net
-  set old_driver ""
-  set loads 0
-  foreach iterm [$old_net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set old_driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if { $loads == 0 && $old_driver ne "" && [string match BUF* [[$old_driver getMaster] getName]] } {
-    puts "eco_final: [$old_driver getName] left without a load and removed"
-    odb::dbInst_destroy $old_driver
-    odb::dbNet_destroy $old_net
-    incr removed
-  }
 }
-puts "eco_final: $moved port registers moved to another leaf, $removed clock repeaters removed"
+# A clock buffer left without a load goes, with its output net, and so does
+# each buffer above it that is then left without a load: the router stops on
+# an output pin that no guide visits (DRT-0222), such as a clock slew buffer's
+# whose only load was a register's own repeater. The buffers go after every
+# move, so that no register is moved to a net that is gone.
+source $::env(TOP_FLOW_DIR)/slice_trunk.tcl
+foreach buffer [remove_idle_clock_buffers $left_nets] {
+  puts "eco_final: $buffer left without a load and removed"
+  incr removed
+}
+puts "eco_final: $moved port registers moved to another leaf, $removed clock buffers removed"
 
 # Read the parasitics again after the moves and swaps, since edits outside
 # the resizer leave its estimates inconsistent (EST-0104 at the next

@@ -291,9 +291,9 @@ proc take_east_clock_buffers { } {
 }
 
 # Walk up from each net named in nets: while a net drives nothing, remove it
-# and the clock buffer that drives it
+# and the clock buffer that drives it. Returns the removed buffers' names.
 proc remove_idle_clock_buffers { nets } {
-  set removed 0
+  set removed {}
   foreach name [lsort -unique $nets] {
     set net [[ord::get_db_block] findNet $name]
     while { $net ne "NULL" } {
@@ -311,13 +311,14 @@ proc remove_idle_clock_buffers { nets } {
         break
       }
       set upstream [[$driver findITerm A] getNet]
+      lappend removed [$driver getName]
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
-      incr removed
       set net $upstream
     }
   }
-  puts "slice trunk: $removed clock buffers left idle were removed"
+  puts "idle clock buffers: [llength $removed] removed"
+  return $removed
 }
 
 # After build_slice_trunk: delay each east buffer's column at its tap until
