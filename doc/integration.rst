@@ -485,8 +485,9 @@ pins changed:
 
 - A port register whose clock arrives more than 45 ps after the port registers'
   mean at SS (the limit is 55.5 ps) is moved to the nearest leaf net of the same
-  clock source within 25 um whose buffer arrives near the mean. A clock repeater
-  left without a load is removed.
+  clock source within 25 um whose buffer arrives near the mean. After the moves,
+  a clock buffer left without a load is removed with its output net, and so is
+  each buffer above it that is then left without a load.
 - A driver whose output is over 315 ps of slew at SS is swapped to the SLVT flavor
   of its cell, which has the same layout, so that no wire changes.
 - A net with an input pin still over 315 ps gets a buffer halfway between its
