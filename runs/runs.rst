@@ -713,3 +713,25 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 21,809 synthesized; global route and clock slew repair as r15's and r16's, detailed route parted from r16's; signoff rtl passes on the routed base; check-clocks passes on the routed base, worst 40.4 ps at SS
      - baboon_adf_r17.rst
+   * - slice r18 (make signoff, clean clone of ``61e1cbc``, then ``6881dac``)
+     - ``adf_slice``
+     - 6_final, whole signoff run
+     - +113.9 ps SS
+     - 0
+     - +38.8 SS, +18.8 FF
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 9,951.7 um2
+     - 4,993 synthesized; every figure as r14's; SIGNOFF PASS (28 passed)
+     - baboon_adf_r18.rst
+   * - top r18, base (``6881dac``; ended in the first timing ECO round)
+     - ``baboon_adf``
+     - 6_final of the base (before the timing ECO rounds)
+     - -0.39 ps (flow's final report)
+     - -0.39 ps
+     - +2.35 FF (flow's final report)
+     - 0
+     - 0 (router)
+     - die 178,320 um2
+     - 21,809 synthesized; global route and clock slew repair as r15's to r17's, detailed route parted from r17's; the last round's removal of idle clock buffers takes clock_slew_2_429732 and wire8284 off the routed base in a session of its own
+     - baboon_adf_r18.rst

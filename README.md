@@ -35,8 +35,8 @@ limit at SS and failed signoff's rtl check. The top's synthesis now keeps the
 issue window's busy counts in the RTL's order, so that the rtl check pairs the
 netlist's registers with the RTL's, and its global route repairs the clock nets
 for slew at SS. Both change the top's layout, which `make signoff` on a clean
-clone has routed (run r17, runs/baboon_adf_r17.rst) but not taken through its
-timing ECO rounds or judged. The top's figures in the table are therefore those
+clone has routed (runs r17 and r18, runs/baboon_adf_r18.rst) but not taken
+through its timing ECO rounds or judged. The top's figures in the table are therefore those
 of run r14, or those that later runs reached before the judged layout, and each
 row names its run. The IR drop that signoff reads at the top stays open on its
 'tool:' row in signoff/pending, with the project's IR check standing in.
@@ -47,8 +47,8 @@ Figures come from run r14 (runs/baboon_adf_r14.rst), whose stage inputs are thos
 of commit `9eee4d6`: each level's signoff run and the project's checks on the base
 top's layout of variant `eco_vt`, and the ECO revision's signoff run, count, proof
 and own checks on variant `eco_rev`. The slice's layout is the same at this commit
-(runs r15, r16 and r17 repeat its figures). A row that names run r15 or r17 gives
-this commit's top at the stage that it names (r15, r16 and r17 agree to the line up
+(runs r15 to r18 repeat its figures). A row that names run r15 or r17 gives
+this commit's top at the stage that it names (r15 to r18 agree to the line up
 to the global route); a row that names run r4 (runs/baboon_adf_r4.rst) or CI
 says so. Figures that involve the SRAMs rest on the typical-only fakeram Liberty
 with a 10% derate and are estimates.
@@ -109,15 +109,22 @@ The hand-off views of both revisions are written from r14's layouts.
 
 Open, each with its row in signoff/pending where signoff judges it:
 
-- The top's layout from this commit's stage inputs is unfinished. `make signoff`
-  on a clean clone (run r17, runs/baboon_adf_r17.rst) gave the slice SIGNOFF PASS
-  and routed the top with no router violation; the flow's final report reads
-  setup -3.8 ps at SS and hold +3.7 ps at FF before the timing ECO rounds. The
-  first round's detailed route stopped on a pin without an access point
-  (DRT-1231), whose retry now finds the cell (`3c23e91`), and the run ended with
-  the retry's route in its fourth pass (23,278, 4,872 and 4,118 violations after
-  the first three). Nothing of the top after that has run, so the
-  top's figures are r14's, and the three mends are in no signed-off layout.
+- The top's layout from this commit's stage inputs is unfinished, and `make
+  signoff` has not yet run through on it. The last timing ECO round now removes
+  every clock buffer that its register moves leave without a load, the buffers
+  above such a buffer included (`6881dac`); before, a clock slew buffer whose
+  only load was a moved register's repeater kept an output net with no load,
+  and the round's detailed route stopped on it (DRT-0222). On run r18
+  (runs/baboon_adf_r18.rst, `make signoff` on a clean clone, with the stage
+  inputs of `6881dac`) the removal takes both buffers of that chain off the
+  routed base in an openroad session, but the round itself has not run on this
+  commit. r18 gave the slice SIGNOFF PASS and routed the top with no router
+  violation (setup -0.39 ps at SS and hold +2.35 ps at FF in the flow's final
+  report, before the timing ECO rounds). The first timing ECO round's route
+  stopped twice on a pin without an access point (DRT-1231), and each retry
+  routes the whole block again (about 40 minutes each on r18); the run ended in
+  the third route. Nothing of the top after that has run, so the top's figures
+  are r14's, and the three mends are in no signed-off layout.
 - Clock-tree slew at the top. On r14 four tree pins read over 60 ps at SS, so
   `make check-clocks` and `make check-flat` fail on both revisions (register
   clock pins read at most 50.4 ps at TT, and signoff's clocks check passes). The
@@ -167,9 +174,10 @@ Open, each with its row in signoff/pending where signoff judges it:
 - A rebuild does not repeat the top's layout exactly. The post-tree repair clones
   two gates, and on runs r7, r10 and r12 (clean clones, 12 threads) their nets and
   instances took their names and database order differently, though the tree
-  step's DEF is the same, and detailed routing then parts. Runs r16 and r17 (the
-  same stage inputs, 12 threads, two machines) agree to the line through the
-  global route, and their detailed routes part in the first pass. Each rebuild's
+  step's DEF is the same, and detailed routing then parts. Runs r16 to r18 (the
+  same stage inputs up to the route but for a log line of the tree step, 12
+  threads, three machines) agree to the line
+  through the global route, and their detailed routes part in the first pass. Each rebuild's
   layout must be judged again; the slice's figures repeated exactly on r12 and r14.
 - The register crossing's assertion and `reset_take` run only in the issue-check
   build, on RTL. Signoff's bench does not run `reset_take`, and no netlist is
