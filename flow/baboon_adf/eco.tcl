@@ -241,6 +241,14 @@ for { set attempt 1 } { 1 } { incr attempt } {
   puts "eco: attempt $attempt stopped at $inst_name without an access point; its nets dropped"
   global_route -allow_congestion -verbose
 }
+
+# Stop on any violation that the route left, as the last round does
+set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+if { $violations > 0 } {
+  error "eco: the route left $violations violations (reports/eco_route_drc.rpt)"
+}
 filler_placement $::env(FILL_CELLS)
 
 # Connect every supply pin, the spares' too, which global_connect skips
