@@ -475,8 +475,10 @@ driver, every net over the slew limit on those parasitics, then repairs slew wit
 25 ps of setup slack, using the flow's cells only. Nets that repair changes are
 timed on placement estimates. It legalizes with every unchanged cell held, drops
 the wires of every net on a changed cell or within 2 um of one (clock nets keep
-theirs unless their own pins changed), routes again, and writes the variant's final
-report and GDS.
+theirs unless their own pins changed), and routes again. A pin that the router
+finds without an access point (DRT-1231) has its cell's nets dropped too, and the
+route runs again, three times in all at most. The stage fails when the route leaves any
+violation; otherwise it writes the variant's final report and GDS.
 
 ``make top-eco-final`` is the last round, in the flow variant ``eco_final``, on the
 parasitics that signoff extracts from the ``eco`` layout. It changes only what

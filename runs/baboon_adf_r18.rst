@@ -114,32 +114,50 @@ minutes at 12 threads (24.7 GB peak):
 
 .. code-block:: text
 
-   route:     18,013, 2,398 violations, then DRT-1231 at u_rob1.g_slot\[14\].stored_verdict\[10\]$_DFF_P_/SI
-   attempt 1: 20,358, 4,923 violations, then DRT-1231 at u_dispatch.lookup_verdict\[9\]$_DFF_P_/SI
-   attempt 2: 22,454 violations after its first pass
+   first route:  18,013, 2,398 violations, then DRT-1231 at u_rob1.g_slot\[14\].stored_verdict\[10\]$_DFF_P_/SI
+   second route: 20,358, 4,923 violations, then DRT-1231 at u_dispatch.lookup_verdict\[9\]$_DFF_P_/SI
+   third route:  22,454, 7,169, 6,611, 4,890, then 4,835 in every later pass to the end
 
 Each retry drops the named cell's nets and runs the global route and the
 detailed route again over the whole block, so each one costs about as much as
-the first route.
+the first route. u_dispatch.lookup_verdict[9] was r17's stop too. The third
+route ended with 4,835 violations (eco_route_drc.rpt: metal spacing, end-of-line
+keep-out and shorts, most on M2, then M1 and M3), and the round printed ``eco: done``,
+since it did not read the route's report. ``32974bd`` makes it stop there, as
+the last round does; a tclsh run of the new lines on r18's report stops with
+``the route left 4835 violations``. Why the route stalls at that count is not
+yet found.
+
+The last timing ECO round with the mend
+---------------------------------------
+
+Before ``32974bd``, make went on into ``make top-eco-final`` on that layout.
+The round read the mean clock arrival of the 400 port registers at SS, moved two
+late ones, and removed both chains of a slew buffer and a repeater:
+
+.. code-block:: text
+
+   eco_final: u_ingress0.port_endpoint\[1\]$_DFF_P_ 77.3 ps after the mean moved from net8281 to clock_slew_1_13_net9702 (15.0 um away, 502.5 ps)
+   eco_final: u_ingress0.port_endpoint\[3\]$_DFF_P_ 90.1 ps after the mean moved from net8283 to clock_slew_1_13_net9702 (15.5 um away, 502.5 ps)
+   idle clock buffers: 4 removed
+   eco_final: wire8282 left without a load and removed
+   eco_final: clock_slew_2_439733 left without a load and removed
+   eco_final: wire8284 left without a load and removed
+   eco_final: clock_slew_2_429732 left without a load and removed
+   eco_final: 2 port registers moved to another leaf, 4 clock buffers removed
+   eco_final: 8 drivers swapped to SLVT
+   eco_final: 6 long nets buffered halfway
+   eco_final: 6 cells added, 10 resized, 4 removed, wires of 9 nets dropped
+
+Its detailed route read the guides without DRT-0222 and began its first pass.
+The run was stopped in that route when the session ended.
 
 Not reached
 -----------
 
-The run ended with the session, in the first round's third route. Not run on
-r18: the last timing ECO round with the mend, the threshold-voltage round, the
-base's signoff run and own checks on the judged layout, signoff's rtl check on
-the final netlists, the ECO revision's build, count, proof, frozen list and
-signoff run, and the hand-off views. So the mend has not yet been seen to carry
-``make top-eco-final`` through its route on the top; the removal was seen on
-r18's routed base and the route on the small block above. The last finished
-layout of the top is still run r14's (stage inputs of ``9eee4d6``).
-
-Seen and left alone
--------------------
-
-- Both of the first round's DRT-1231 stops name a register's scan input, and
-  u_dispatch.lookup_verdict[9] was r17's stop too. Each retry drops that cell's
-  nets, runs the global route over the whole block, and the detailed route
-  draws about 20,000 violations again in its first pass, so a retry costs as
-  much as the first route. Not looked into further.
-- The rest of the known weaknesses stand as the README lists them.
+The run ended with the session. Not run on a layout without router violations:
+the last timing ECO round, the threshold-voltage round, the base's signoff run
+and own checks on the judged layout, signoff's rtl check on the final netlists,
+the ECO revision's build, count, proof, frozen list and signoff run, and the
+hand-off views. The last finished layout of the top is still run r14's (stage
+inputs of ``9eee4d6``).

@@ -724,7 +724,7 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 9,951.7 um2
      - 4,993 synthesized; every figure as r14's; SIGNOFF PASS (28 passed)
      - baboon_adf_r18.rst
-   * - top r18, base (``6881dac``; ended in the first timing ECO round)
+   * - top r18, base (``6881dac``; the first timing ECO round's route left 4,835 violations)
      - ``baboon_adf``
      - 6_final of the base (before the timing ECO rounds)
      - -0.39 ps (flow's final report)
@@ -733,5 +733,5 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - 0
      - 0 (router)
      - die 178,320 um2
-     - 21,809 synthesized; global route and clock slew repair as r15's to r17's, detailed route parted from r17's; the last round's removal of idle clock buffers takes clock_slew_2_429732 and wire8284 off the routed base in a session of its own
+     - 21,809 synthesized; global route and clock slew repair as r15's to r17's, detailed route parted from r17's; the last round, on the first round's layout, removed clock_slew_2_429732, clock_slew_2_439733 and their repeaters and its route read the guides without DRT-0222
      - baboon_adf_r18.rst

@@ -110,21 +110,21 @@ The hand-off views of both revisions are written from r14's layouts.
 Open, each with its row in signoff/pending where signoff judges it:
 
 - The top's layout from this commit's stage inputs is unfinished, and `make
-  signoff` has not yet run through on it. The last timing ECO round now removes
-  every clock buffer that its register moves leave without a load, the buffers
-  above such a buffer included (`6881dac`); before, a clock slew buffer whose
-  only load was a moved register's repeater kept an output net with no load,
-  and the round's detailed route stopped on it (DRT-0222). On run r18
-  (runs/baboon_adf_r18.rst, `make signoff` on a clean clone, with the stage
-  inputs of `6881dac`) the removal takes both buffers of that chain off the
-  routed base in an openroad session, but the round itself has not run on this
-  commit. r18 gave the slice SIGNOFF PASS and routed the top with no router
-  violation (setup -0.39 ps at SS and hold +2.35 ps at FF in the flow's final
-  report, before the timing ECO rounds). The first timing ECO round's route
-  stopped twice on a pin without an access point (DRT-1231), and each retry
-  routes the whole block again (about 40 minutes each on r18); the run ended in
-  the third route. Nothing of the top after that has run, so the top's figures
-  are r14's, and the three mends are in no signed-off layout.
+  signoff` has not yet run through on it. On run r18 (runs/baboon_adf_r18.rst,
+  `make signoff` on a clean clone) the slice gives SIGNOFF PASS, and the top
+  routes with no router violation (setup -0.39 ps at SS and hold +2.35 ps at FF
+  in the flow's final report, before the timing ECO rounds). The first timing
+  ECO round's route stopped twice on a pin without an access point (DRT-1231);
+  each retry routes the whole block again (about 40 minutes on r18), and the
+  third route ended with 4,835 violations, which it repeated in every later
+  pass. That round now stops on any violation that its route leaves
+  (`32974bd`), so `make signoff` stops there, in `make top-eco`, until the
+  stall is found. The last round removes every clock buffer that its register
+  moves leave without a load, and the buffers above such a buffer (`6881dac`);
+  on r18 it removed two slew buffers and their repeaters, and its route read
+  the guides without the DRT-0222 stop, but it ran on the first round's layout
+  with the violations. Nothing of the top after that has run, so the top's
+  figures are r14's, and the three mends are in no signed-off layout.
 - Clock-tree slew at the top. On r14 four tree pins read over 60 ps at SS, so
   `make check-clocks` and `make check-flat` fail on both revisions (register
   clock pins read at most 50.4 ps at TT, and signoff's clocks check passes). The
