@@ -149,8 +149,18 @@ late ones, and removed both chains of a slew buffer and a repeater:
    eco_final: 6 long nets buffered halfway
    eco_final: 6 cells added, 10 resized, 4 removed, wires of 9 nets dropped
 
-Its detailed route read the guides without DRT-0222 and began its first pass.
-The run was stopped in that route when the session ended.
+Its detailed route read the guides without DRT-0222. Its first pass stopped at
+50% (446 violations) on
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ingress1.landing_second\[39\]$_DFF_P_/SE does not have access point
+   eco_final: attempt 1 stopped at u_ingress1.landing_second\[39\]$_DFF_P_ without an access point; its nets dropped
+
+and the retry's route was at 30% of its first pass (668 violations) when the
+run ended with the session. This round ran on the first round's layout with its
+4,835 violations, so it would have had to clear them to pass its own violation
+check, and its result would not have been a judged layout.
 
 Not reached
 -----------

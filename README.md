@@ -122,8 +122,9 @@ Open, each with its row in signoff/pending where signoff judges it:
   stall is found. The last round removes every clock buffer that its register
   moves leave without a load, and the buffers above such a buffer (`6881dac`);
   on r18 it removed two slew buffers and their repeaters, and its route read
-  the guides without the DRT-0222 stop, but it ran on the first round's layout
-  with the violations. Nothing of the top after that has run, so the top's
+  the guides without the DRT-0222 stop, then stopped on DRT-1231 and was in
+  its retry when the run ended, on the first round's layout with the
+  violations. Nothing of the top after that has run, so the top's
   figures are r14's, and the three mends are in no signed-off layout.
 - Clock-tree slew at the top. On r14 four tree pins read over 60 ps at SS, so
   `make check-clocks` and `make check-flat` fail on both revisions (register
