@@ -198,82 +198,12 @@ dict for {name net} $changed_nets {
   }
 }
 puts "eco: [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added, [llength $changed_boxes] changed or moved, $near_cells cells within the halo, wires of $dropped nets dropped"
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose
-
-# Route the changed nets, fill the rows and connect the supplies again
-# A pin that the router still finds without an access point (DRT-1231) has
-# its cell's nets dropped as well, and the route runs again, at most thrice.
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 } message] } {
-    break
-  }
-  # The error names only its id; the pin is in the log that the flow keeps
-  flush stdout
-  set log_text ""
-  set log_file [file join $::env(LOG_DIR) [expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco" }].log]
-  if { [file exists $log_file] } {
-    set stream [open $log_file]
-    set log_text [read $stream]
-    close $stream
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $log_text]
-  if { $attempt >= 3 || $message ne "DRT-1231" || [llength $pins] == 0 } {
-    error "eco: detailed route failed: $message"
-  }
-  # The router prints the database's name, whose bus brackets are escaped
-  # (u_dispatch.lookup_verdict\[9\]$_DFF_P_), so the name is looked up as
-  # printed, and without the escapes only if that finds nothing
-  set inst_name [lindex $pins end]
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [string map [list "\\" ""] $inst_name]]
-  }
-  if { $inst eq "NULL" } {
-    error "eco: detailed route failed on $inst_name, which is not an instance: $message"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: attempt $attempt stopped at $inst_name without an access point; its nets dropped"
-  global_route -allow_congestion -verbose
-}
-
-# Stop on any violation that the route left, as the last round does
-set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $stream]]
-close $stream
-if { $violations > 0 } {
-  error "eco: the route left $violations violations (reports/eco_route_drc.rpt)"
-}
-filler_placement $::env(FILL_CELLS)
-
-# Connect every supply pin, the spares' too, which global_connect skips
-# while they are dont_touch. Done before repair, this left insert_buffer
-# with an inconsistent parasitics state (EST-0104) on run r4.
-set untouched {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [$inst isDoNotTouch] } {
-    $inst setDoNotTouch 0
-    lappend untouched $inst
-  }
-}
-global_connect
-foreach inst $untouched {
-  $inst setDoNotTouch 1
-}
-check_placement
-
-# Remove the supply vias that a trimmed M8 strap at the notch covers only in
-# part, also on databases whose grid was built before post_pdn.tcl did it
-source $::env(TOP_FLOW_DIR)/grid_vias.tcl
-remove_partial_grid_vias
-
-# The flow's final report (do-6_report) times the result on extracted
-# parasitics; placement estimates of every net here would not compare
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Route the changed nets in sessions of their own (eco_route.tcl), at most
+# three times; the route's session fills the rows, connects the supplies and
+# writes 6_1_fill.odb. The flow's final report (do-6_report) times the result
+# on extracted parasitics; placement estimates of every net here would not
+# compare.
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+source $::env(TOP_FLOW_DIR)/eco_route.tcl
+eco_route eco 3
 puts "eco: done"

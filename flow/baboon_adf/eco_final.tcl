@@ -394,75 +394,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco_final: $added cells added, $changed resized, $removed removed, wires of $dropped nets dropped"
 
-# Route only when wires were dropped; Vt swaps keep every wire
+# Route only when wires were dropped, in sessions of their own
+# (eco_route.tcl), at most four times; Vt swaps keep every wire
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+source $::env(TOP_FLOW_DIR)/eco_route.tcl
 if { $dropped > 0 } {
-  source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion -verbose
-
-  # A pin that the router finds without an access point (DRT-1231) has its
-  # cell's nets dropped as well, and the route runs again, at most four times
-  for { set attempt 1 } { 1 } { incr attempt } {
-    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_route_drc.rpt -verbose 1 } message] } {
-      break
-    }
-    flush stdout
-    set log_text ""
-    set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-    if { [file exists $log_file] } {
-      set stream [open $log_file]
-      set log_text [read $stream]
-      close $stream
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $log_text]
-    if { $attempt >= 4 || $message ne "DRT-1231" || [llength $pins] == 0 } {
-      error "eco_final: detailed route failed: $message"
-    }
-    # Take the names as the log gives them, escapes included, as odb keeps them
-    foreach {match inst_name} $pins {
-      set inst [$block findInst $inst_name]
-      if { $inst eq "NULL" } {
-        error "eco_final: detailed route failed on $inst_name, which is not an instance: $message"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "eco_final: attempt $attempt stopped at $inst_name without an access point; its nets dropped"
-    }
-    global_route -allow_congestion -verbose
-  }
-
-  # Stop on any violation that the route left
-  set stream [open $::env(REPORTS_DIR)/eco_final_route_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $stream]]
-  close $stream
-  if { $violations > 0 } {
-    error "eco_final: the route left $violations violations (reports/eco_final_route_drc.rpt)"
-  }
+  eco_route eco_final 4
 } else {
   puts "eco_final: no wire dropped, so the layout is not routed again"
+  eco_finish
 }
-filler_placement $::env(FILL_CELLS)
-
-# Connect every supply pin, the spares' too, which global_connect skips while
-# they are dont_touch
-set untouched {}
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
-    $inst setDoNotTouch 0
-    lappend untouched $inst
-  }
-}
-global_connect
-foreach inst $untouched {
-  $inst setDoNotTouch 1
-}
-check_placement
-source $::env(TOP_FLOW_DIR)/grid_vias.tcl
-remove_partial_grid_vias
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "eco_final: done"
