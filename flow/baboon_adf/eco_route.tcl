@@ -12,20 +12,24 @@
 
 source $::env(TOP_FLOW_DIR)/grid_vias.tcl
 
-# eco_route ROUND ATTEMPTS: called in the round's session once its edits are
-# legalized, the wires of its changed nets dropped and its SDC written as
-# 6_1_fill.sdc. Each attempt writes the database as 6_0_ROUND_unrouted.odb
-# and routes it in a new session (log logs/6_0_ROUND_route_N.log, copied into
-# the round's log), which writes 6_1_fill.odb, routed, filled and connected.
-# At most ATTEMPTS routes run.
-proc eco_route { round attempts } {
+# eco_route ROUND ATTEMPTS ?KEEP? ?SPEF?: called in the round's session once
+# its edits are legalized, the wires of its changed nets dropped and its SDC
+# written as 6_1_fill.sdc. Each attempt writes the database as
+# 6_0_ROUND_unrouted.odb and routes it in a new session (log
+# logs/6_0_ROUND_route_N.log, copied into the round's log), which writes
+# 6_1_fill.odb, routed, filled and connected. At most ATTEMPTS routes run.
+# A cell's nets of the signal types in KEEP (CLOCK, say) keep their wires
+# when a route stops at that cell. With SPEF, the route's session also writes
+# the extracted parasitics of the written layout there (RCX_RULES), which the
+# round's session can read, since the two databases share every net.
+proc eco_route { round attempts { keep {} } { spef "" } } {
   set block [ord::get_db_block]
   set unrouted 6_0_${round}_unrouted.odb
   set script [file join $::env(OBJECTS_DIR) ${round}_route.tcl]
   set stream [open $script w]
   puts $stream "source \$::env(SCRIPTS_DIR)/load.tcl"
   puts $stream "source \$::env(TOP_FLOW_DIR)/eco_route.tcl"
-  puts $stream "eco_route_session $round $unrouted"
+  puts $stream [list eco_route_session $round $unrouted $spef]
   close $stream
   file delete -force $::env(RESULTS_DIR)/6_1_fill.odb
   for { set attempt 1 } { 1 } { incr attempt } {
@@ -60,7 +64,8 @@ proc eco_route { round attempts } {
       set dropped 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+        if { $net ne "NULL" && [$net getSigType] ni [concat POWER GROUND $keep]
+             && [$net getWire] ne "NULL" } {
           odb::dbWire_destroy [$net getWire]
           incr dropped
         }
@@ -70,10 +75,11 @@ proc eco_route { round attempts } {
   }
 }
 
-# eco_route_session ROUND UNROUTED: one attempt, in a session that holds
+# eco_route_session ROUND UNROUTED SPEF: one attempt, in a session that holds
 # nothing else. Routes UNROUTED (in results/), stops on any violation that the
-# route left (reports/ROUND_route_drc.rpt), then finishes as eco_finish does.
-proc eco_route_session { round unrouted } {
+# route left (reports/ROUND_route_drc.rpt), finishes as eco_finish does, and
+# writes SPEF if it is not empty.
+proc eco_route_session { round unrouted spef } {
   load_design $unrouted 6_1_fill.sdc
   source $::env(FASTROUTE_TCL)
   global_route -allow_congestion -verbose
@@ -87,6 +93,11 @@ proc eco_route_session { round unrouted } {
     error "eco_route: the route left $violations violations (reports/[file tail $report])"
   }
   eco_finish
+  if { $spef ne "" } {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   puts "eco_route: done"
 }
 
