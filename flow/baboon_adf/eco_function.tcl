@@ -737,51 +737,17 @@ if { [llength $slew_buffers] > 0 } {
 }
 set global_route_time [expr { [clock seconds] - $route_start }]
 
-# A pin that the router finds without an access point (DRT-1231) has its
-# cell's nets dropped as well, and the route runs again, at most thrice
+# Route the dropped nets in sessions of their own (eco_route.tcl), at most
+# three times; where a route stops at a cell, its nets but the clock's are
+# dropped too. The route's session fills the rows, connects the supplies,
+# writes the layout (6_1_fill.odb) and then its extracted parasitics, which
+# time the Vt swaps below.
 set detail_start [clock seconds]
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_function_route_drc.rpt -verbose 1 } message] } {
-    break
-  }
-  flush stdout
-  set log_text ""
-  set log_file [file join $::env(LOG_DIR) [expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco_function" }].log]
-  if { [file exists $log_file] } {
-    set log_stream [open $log_file]
-    set log_text [read $log_stream]
-    close $log_stream
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $log_text]
-  if { $attempt >= 3 || $message ne "DRT-1231" || [llength $pins] == 0 } {
-    error "eco_function: detailed route failed: $message"
-  }
-  set inst_name [lindex $pins end]
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [string map [list "\\" ""] $inst_name]]
-  }
-  if { $inst eq "NULL" } {
-    error "eco_function: detailed route failed on $inst_name, which is not an instance: $message"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco_function: attempt $attempt stopped at $inst_name without an access point; its nets dropped"
-  global_route -allow_congestion -verbose
-}
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+source $::env(TOP_FLOW_DIR)/eco_route.tcl
+eco_route eco_function 3 CLOCK $patch_dir/routed.spef
 set detail_route_time [expr { [clock seconds] - $detail_start }]
 
-# Fill the rows and connect the supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 # Vt swaps on the routed layout
 # Time on extracted parasitics, as the final report does, and swap the
 # driver of each net with a cell pin over ECO_SLEW_TARGET ps to its SLVT
@@ -792,10 +758,10 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 # which the placement estimates had put at 304-358 ps. Every swap counts as a
 # resized cell, so the swaps stop where the cells changed against the start
 # reach ECO_CELL_LIMIT. The extraction drops the router's patches from the
-# wires, which cost run r8's second layout its routing check, so the layout
-# is written before it, the swaps are made here only to be timed and listed,
-# and eco_swaps.tcl applies the list to the written layout in a session of
-# its own.
+# wires, which cost run r8's second layout its routing check, so the route's
+# session writes the layout before it extracts, the swaps are made here only
+# to be timed and listed, and eco_swaps.tcl applies the list to the written
+# layout in a session of its own.
 
 proc eco_swap_slvt { inst } {
   set master [[$inst getMaster] getName]
@@ -808,10 +774,7 @@ proc eco_swap_slvt { inst } {
 }
 
 set slew_target [expr { [info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 315 }]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-# STA reads the written SPEF over fresh estimates, as in eco_final.tcl
-write_spef $patch_dir/routed.spef
+# STA reads the route's SPEF over fresh estimates, as in eco_final.tcl
 estimate_parasitics -placement
 read_spef $patch_dir/routed.spef
 report_worst_slack -max
@@ -866,5 +829,5 @@ foreach net [$block getNets] {
 close $swap_list
 puts "eco_function: $swaps drivers to swap to SLVT on the routed layout, [eco_changed_count $masters $locations] cells changed in all"
 
-puts "eco_function: global route $global_route_time s, detailed route $detail_route_time s, all [expr { [clock seconds] - $start_time }] s"
+puts "eco_function: global route $global_route_time s, route sessions $detail_route_time s, all [expr { [clock seconds] - $start_time }] s"
 puts "eco_function: done"

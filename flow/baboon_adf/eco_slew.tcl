@@ -257,46 +257,16 @@ if { [llength $plans] > 0 } {
   puts "eco_slew: [llength $buffers] buffers placed, wires of $dropped nets dropped: [lsort [dict keys $changed_nets]];\
     [dict size $kept] nets beside them with less than $keep_slack ps of setup slack kept: [lsort [dict keys $kept]]"
 
-  # Route the dropped nets. A pin that the router finds without an access
-  # point (DRT-1231) has its cell's nets dropped as well, and the route runs
-  # again, at most thrice.
-  source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion -verbose
-  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  for { set attempt 1 } { 1 } { incr attempt } {
-    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_slew_route_drc.rpt -verbose 1 } message] } {
-      break
-    }
-    flush stdout
-    set pins {}
-    if { [file exists $log_file] } {
-      set stream [open $log_file]
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} [read $stream]]
-      close $stream
-    }
-    if { $attempt >= 3 || [llength $pins] == 0 } {
-      error "eco_slew: detailed route failed: $message"
-    }
-    set name [lindex $pins end]
-    set inst [$block findInst $name]
-    if { $inst eq "NULL" } {
-      error "eco_slew: detailed route failed on $name, which is not an instance: $message"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco_slew: attempt $attempt stopped at $name without an access point; its nets dropped"
-    global_route -allow_congestion -verbose
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  # Route the dropped nets in sessions of their own (eco_route.tcl), at most
+  # three times; where a route stops at a cell, its nets but the clock's are
+  # dropped too. The route's session fills the rows, connects the supplies
+  # and writes the layout.
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  source $::env(TOP_FLOW_DIR)/eco_route.tcl
+  eco_route eco_slew 3 CLOCK
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "eco_slew: [llength $plans] nets buffered, $reverted drivers back to their base master, $changed cells changed"
 puts "eco_slew: done"
