@@ -474,17 +474,16 @@ driver, every net over the slew limit on those parasitics, then repairs slew wit
 20% margin, setup with 25 ps of margin, and hold with 15 ps of margin while keeping
 25 ps of setup slack, using the flow's cells only. Nets that repair changes are
 timed on placement estimates. It legalizes with every unchanged cell held, drops
-the wires of every net on a changed cell or within 2 um of one (clock nets keep
-theirs unless their own pins changed), and routes again. Each route runs in an
-OpenROAD session of its own (``flow/baboon_adf/eco_route.tcl``), from the database
-that the round writes before routing (``6_0_eco_unrouted.odb``), with its log in
-``logs/6_0_eco_route_N.log``, copied into the round's log. A pin that the router
-finds without an access point (DRT-1231) has its cell's nets dropped too in the
-round's session, which writes the database again for a new route session, three
-routes in all at most. A second route in the session of a stopped one would carry
-the stopped route's violations, which it never checks again. The stage fails when
-the route leaves any violation; otherwise it writes the variant's final report and
-GDS.
+the wires of every net, the clock nets' too, and routes the whole layout again,
+as the base's route does. Routes of only the changed nets and their
+neighbours', which earlier versions made, kept the other wires and stopped at a
+pin of a kept net that the router found without an access point (DRT-1231), on
+runs r2, r6, r17 and r18. The route runs in an OpenROAD session of its own
+(``flow/baboon_adf/eco_route.tcl``), from the database that the round writes
+before routing (``6_0_eco_unrouted.odb``), with its log in
+``logs/6_0_eco_route_1.log``, copied into the round's log. The stage fails when
+the route stops or leaves any violation; otherwise it writes the variant's final
+report and GDS.
 
 ``make top-eco-final`` is the last round, in the flow variant ``eco_final``, on the
 parasitics that signoff extracts from the ``eco`` layout. It changes only what
@@ -502,9 +501,13 @@ pins changed:
   driver and those pins.
 - Setup and hold are repaired only where they miss.
 
-When no wire was dropped, the layout is not routed again. Otherwise it is routed as
-in ``make top-eco``, in route sessions of their own, four routes at most, and the
-stage fails when the route leaves any violation.
+When no wire was dropped, the layout is not routed again. Otherwise the dropped
+nets are routed in a session of their own. If that route stops at a pin without
+an access point (DRT-1231), the round drops the wires of every net and a second
+session routes the whole layout, as in ``make top-eco``. A route in the session
+of a stopped one would carry the stopped route's violations, which it never
+checks again. The stage fails when the second route stops too, or when the
+route leaves any violation.
 On run r7 the round swapped two drivers of u_slice4's inputs and drew no wire
 (runs/baboon_adf_r7.rst).
 
@@ -565,8 +568,9 @@ driver. Around every changed cell the script drops the wires within 2 um for the
 router, but a net with under 50 ps of setup slack that no changed cell touches
 keeps its wire. After the global route, a register tap whose slew reads over
 280 ps gets a buffer at its register, worst first, while four cells of the limit
-are left. The detailed route runs in sessions of their own, as in ``make
-top-eco``, and a cell where a route stops keeps its clock wires; the route's
+are left. The detailed route runs in sessions of their own, at most three;
+where one stops at a pin without an access point, that cell's nets but its clock
+are dropped too for the next. The route's
 session writes the layout and then its extraction, on which the script times it
 and lists the drivers of nets with a cell pin over 315 ps, which
 ``flow/baboon_adf/eco_swaps.tcl`` then swaps to their SLVT flavor without
@@ -576,7 +580,7 @@ on the final report's extraction and gives each net still with a cell pin over
 315 ps a buffer at its driver that takes the patch's loads; a driver swapped to
 SLVT goes back to its base master, and the buffered nets, with those of the
 cells within 2 um of a buffer, are routed again in route sessions of their own.
-Both stages fail when their route leaves any violation. A net that it can't buffer so
+Both stages fail when their route leaves any violation. A net that the slew stage can't buffer so
 fails the stage if it is over the specification's 320 ps. A last stage,
 ``flow/baboon_adf/eco_timing.tcl`` (``make top-eco-rev-timing``), swaps cells of
 the worst setup paths to SLVT until the worst setup slack reaches 3 ps, keeping

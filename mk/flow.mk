@@ -148,15 +148,15 @@ endef
 
 # Post-route timing ECO of the top, in flow variant eco: eco.tcl repairs a copy
 # of the routed base on the parasitics that signoff extracts from it, routes
-# the changes, and the flow's final report and GDS follow. Its last round
-# (top-eco-final) follows.
+# the whole layout again, and the flow's final report and GDS follow. Its
+# last round (top-eco-final) follows.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/baboon_adf/eco
 # Run r4's ECO read +5.0 ps of hold at FF after repair and signoff -4.3 ps on
 # the rerouted nets, so hold repair keeps 15 ps; its four slew misses lay on
 # such nets too, so repair_design keeps the flow's slew margin. Run r6's ECO
 # read +10.9 ps of setup after repair and signoff -3.3 ps once the halo's nets
 # were routed again (14 ps lost), so setup repair keeps 25 ps.
-ECO_SETTINGS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_HOLD_SETUP_MARGIN=25 ECO_SLEW_MARGIN=20 ECO_HALO=2 NUM_CORES=12
+ECO_SETTINGS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_HOLD_SETUP_MARGIN=25 ECO_SLEW_MARGIN=20 NUM_CORES=12
 
 top-eco: top-finish
 	@$(call eco_round,eco,finish,flow/baboon_adf/eco_legalize.tcl,$(ECO_SETTINGS),base,baboon_adf.pre_eco,$(TOP_RESULTS_PATH))

@@ -1,7 +1,7 @@
 # Timing ECO on the routed top
 
 # Repairs the last setup and hold misses of a routed top on the parasitics
-# that signoff extracted (ECO_SPEF_DIR), then routes the changes. Reads and
+# that signoff extracted (ECO_SPEF_DIR), then routes the layout again. Reads and
 # rewrites 6_1_fill.odb of the flow variant, so that the flow's final report
 # and GDS steps (do-6_report do-gds) follow it.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -36,26 +36,6 @@ set locations [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set locations [$inst getName] [$inst getLocation]
-}
-# Each signal net's pins, so that a net whose pins change while its cells
-# keep their masters and places (repair_timing swaps equivalent inputs, and a
-# removed buffer joins two nets) is found too. On run r10, a swap of B and C
-# of an OA211 left the old wire on the net, which then missed its new pin.
-proc eco_net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set net_pins [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getSigType] ni {POWER GROUND} } {
-    dict set net_pins [$net getName] [eco_net_pins $net]
-  }
 }
 # Buffer each net over the slew limit on its extracted wires right at its
 # driver. repair_design judges its own fix on placement estimates, and in run
@@ -122,88 +102,37 @@ report_worst_slack -min
 source $::env(TOP_FLOW_DIR)/eco_legalize.tcl
 eco_legalize $masters
 
-# Drop the old wires of every net on a new, resized or moved cell, and of
-# every net whose pins changed, since they no longer match them, so that the
-# router draws them again. The router also
-# stopped on an untouched pin beside such cells, which its old wires left
-# without an access point (DRT-1231), so the nets of every cell within
-# ECO_HALO um of a changed one are dropped too. Incremental global routing
-# around repair stopped on a partly routed net (RSZ-0074), so global routing
-# runs again in full; it routes only the nets without wires.
+# Drop the wires of every net, the clock nets' too, and route the whole
+# layout again, as the base's route did. Routes of only the changed nets and
+# of the nets within 2 um of a changed cell kept the other wires, and stopped
+# on runs r2, r6, r17 and r18 at a pin of a kept net that the router found
+# without an access point (DRT-1231). On r18 the first two stopped pins'
+# cells lay 8.6 and 2.7 um from the nearest changed cell, and the first had
+# no net dropped at all. r18's base route, of every net, ended with no
+# violation and no such stop.
 set block [ord::get_db_block]
-set halo [expr { round([info exists ::env(ECO_HALO)] ? $::env(ECO_HALO) * [$block getDbUnitsPerMicron] : 2 * [$block getDbUnitsPerMicron]) }]
-set changed_boxes {}
-set changed_cells [dict create]
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-       && [dict get $locations $name] eq [$inst getLocation] } {
-    continue
-  }
-  dict set changed_cells $name 1
-  set box [$inst getBBox]
-  lappend changed_boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
-                              [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
-}
-proc eco_overlaps { box boxes } {
-  lassign $box x0 y0 x1 y1
-  foreach other $boxes {
-    lassign $other a0 b0 a1 b1
-    if { $x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1 } {
-      return 1
-    }
-  }
-  return 0
-}
-set changed_nets [dict create]
-set near_cells 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  if { ![eco_overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $changed_boxes] } {
-    continue
-  }
-  incr near_cells
-  # A clock net keeps its wires unless its own pins changed, so that the
-  # tree stays as it was built and timed
-  set own [dict exists $changed_cells [$inst getName]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND}
-         && ($own || [$net getSigType] ne "CLOCK") } {
-      dict set changed_nets [$net getName] $net
-    }
+  if { [dict exists $masters $name] && ([dict get $masters $name] ne [[$inst getMaster] getName]
+                                        || [dict get $locations $name] ne [$inst getLocation]) } {
+    incr changed
   }
 }
-set pin_changes 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net getSigType] in {POWER GROUND} || [dict exists $changed_nets $name] } {
-    continue
-  }
-  if { ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net] } {
-    dict set changed_nets $name $net
-    incr pin_changes
-  }
-}
-puts "eco: $pin_changes more nets whose pins changed on unchanged cells"
 set dropped 0
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
     incr dropped
   }
 }
-puts "eco: [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added, [llength $changed_boxes] changed or moved, $near_cells cells within the halo, wires of $dropped nets dropped"
-# Route the changed nets in sessions of their own (eco_route.tcl), at most
-# three times; the route's session fills the rows, connects the supplies and
-# writes 6_1_fill.odb. The flow's final report (do-6_report) times the result
-# on extracted parasitics; placement estimates of every net here would not
-# compare.
+puts "eco: [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added, $changed changed or moved, wires of all $dropped routed nets dropped"
+# Route in a session of its own (eco_route.tcl), once: with no wire kept, a
+# route that stops would stop again in the same way. The route's session
+# fills the rows, connects the supplies and writes 6_1_fill.odb. The flow's
+# final report (do-6_report) times the result on extracted parasitics;
+# placement estimates of every net here would not compare.
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 source $::env(TOP_FLOW_DIR)/eco_route.tcl
-eco_route eco 3
+eco_route eco 1
 puts "eco: done"

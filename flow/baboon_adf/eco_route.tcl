@@ -18,11 +18,14 @@ source $::env(TOP_FLOW_DIR)/grid_vias.tcl
 # 6_0_ROUND_unrouted.odb and routes it in a new session (log
 # logs/6_0_ROUND_route_N.log, copied into the round's log), which writes
 # 6_1_fill.odb, routed, filled and connected. At most ATTEMPTS routes run.
-# A cell's nets of the signal types in KEEP (CLOCK, say) keep their wires
-# when a route stops at that cell. With SPEF, the route's session also writes
-# the extracted parasitics of the written layout there (RCX_RULES), which the
-# round's session can read, since the two databases share every net.
-proc eco_route { round attempts { keep {} } { spef "" } } {
+# When a route stops at a cell, ON_STOP "cell" drops that cell's nets but
+# those of the signal types in KEEP (CLOCK, say), and "all" drops the wires of
+# every net, which a new route then draws as the base's route did. A stop
+# where no wire is left to drop fails, since a new route would stop in the
+# same way. With SPEF, the route's session also writes the extracted
+# parasitics of the written layout there (RCX_RULES), which the round's
+# session can read, since the two databases share every net.
+proc eco_route { round attempts { keep {} } { spef "" } { on_stop cell } } {
   set block [ord::get_db_block]
   set unrouted 6_0_${round}_unrouted.odb
   set script [file join $::env(OBJECTS_DIR) ${round}_route.tcl]
@@ -50,9 +53,24 @@ proc eco_route { round attempts { keep {} } { spef "" } } {
     if { $attempt >= $attempts || [llength $pins] == 0 } {
       error "$round: route attempt $attempt failed (logs/[file tail $log])"
     }
+    if { $on_stop eq "all" } {
+      set dropped 0
+      foreach net [$block getNets] {
+        if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr dropped
+        }
+      }
+      if { $dropped == 0 } {
+        error "$round: route attempt $attempt stopped with no wire kept (logs/[file tail $log])"
+      }
+      puts "$round: attempt $attempt stopped at a pin without an access point; wires of all $dropped routed nets dropped"
+      continue
+    }
     # The router prints the database's names, whose bus brackets are escaped
     # (u_dispatch.lookup_verdict\[9\]$_DFF_P_): a name is looked up as
     # printed, and without the escapes only if that finds nothing
+    set dropped 0
     foreach {match inst_name} $pins {
       set inst [$block findInst $inst_name]
       if { $inst eq "NULL" } {
@@ -61,7 +79,7 @@ proc eco_route { round attempts { keep {} } { spef "" } } {
       if { $inst eq "NULL" } {
         error "$round: route attempt $attempt stopped on $inst_name, which is not an instance"
       }
-      set dropped 0
+      set before $dropped
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if { $net ne "NULL" && [$net getSigType] ni [concat POWER GROUND $keep]
@@ -70,7 +88,10 @@ proc eco_route { round attempts { keep {} } { spef "" } } {
           incr dropped
         }
       }
-      puts "$round: attempt $attempt stopped at $inst_name without an access point; wires of its $dropped nets dropped"
+      puts "$round: attempt $attempt stopped at $inst_name without an access point; wires of its [expr { $dropped - $before }] nets dropped"
+    }
+    if { $dropped == 0 } {
+      error "$round: route attempt $attempt stopped where no wire is left to drop (logs/[file tail $log])"
     }
   }
 }
