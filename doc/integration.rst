@@ -474,16 +474,22 @@ driver, every net over the slew limit on those parasitics, then repairs slew wit
 20% margin, setup with 25 ps of margin, and hold with 15 ps of margin while keeping
 25 ps of setup slack, using the flow's cells only. Nets that repair changes are
 timed on placement estimates. It legalizes with every unchanged cell held, drops
-the wires of every net, the clock nets' too, and routes the whole layout again,
-as the base's route does. Routes of only the changed nets and their
-neighbours', which earlier versions made, kept the other wires and stopped at a
-pin of a kept net that the router found without an access point (DRT-1231), on
-runs r2, r6, r17 and r18. The route runs in an OpenROAD session of its own
-(``flow/baboon_adf/eco_route.tcl``), from the database that the round writes
-before routing (``6_0_eco_unrouted.odb``), with its log in
-``logs/6_0_eco_route_1.log``, copied into the round's log. The stage fails when
-the route stops or leaves any violation; otherwise it writes the variant's final
-report and GDS.
+the wires of every net but the clock nets (a clock net whose own pins changed
+loses its wires too), and routes the layout again, as the base's route does.
+Routes of only the changed nets and their neighbours', which earlier versions
+made, kept the other wires and stopped at a pin of a kept signal net that the
+router found without an access point (DRT-1231), on runs r2, r6, r17 and r18. A
+route of every net, the clock nets too, ended clean on r19, but four register
+clock pins then read up to 86.2 ps of slew at TT in signoff, against 60. The
+route runs in an OpenROAD session of its own (``flow/baboon_adf/eco_route.tcl``),
+from the database that the round writes before routing
+(``6_0_eco_unrouted.odb``), with its log in ``logs/6_0_eco_route_N.log``, copied
+into the round's log. If it stops at a pin without an access point, a second
+session routes the layout with the clock nets' wires dropped too. A route in
+the session of a stopped one would carry the stopped route's violations, which
+it never checks again. The stage fails when the second route stops too, or when
+the route leaves any violation; otherwise it writes the variant's final report
+and GDS.
 
 ``make top-eco-final`` is the last round, in the flow variant ``eco_final``, on the
 parasitics that signoff extracts from the ``eco`` layout. It changes only what
@@ -503,10 +509,9 @@ pins changed:
 
 When no wire was dropped, the layout is not routed again. Otherwise the dropped
 nets are routed in a session of their own. If that route stops at a pin without
-an access point (DRT-1231), the round drops the wires of every net and a second
-session routes the whole layout, as in ``make top-eco``. A route in the session
-of a stopped one would carry the stopped route's violations, which it never
-checks again. The stage fails when the second route stops too, or when the
+an access point (DRT-1231), the round drops the wires of every signal net and a
+second session routes them, and after a second stop a third session routes the
+clock nets too. The stage fails when the third route stops too, or when the
 route leaves any violation.
 On run r7 the round swapped two drivers of u_slice4's inputs and drew no wire
 (runs/baboon_adf_r7.rst).

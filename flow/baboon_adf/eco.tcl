@@ -37,6 +37,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set locations [$inst getName] [$inst getLocation]
 }
+# Each clock net's pins, so that a clock net whose pins change is found
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set clock_pins [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    dict set clock_pins [$net getName] [eco_net_pins $net]
+  }
+}
 # Buffer each net over the slew limit on its extracted wires right at its
 # driver. repair_design judges its own fix on placement estimates, and in run
 # r3 it left four drivers of slice inputs at up to 348 ps after routing.
@@ -102,14 +119,17 @@ report_worst_slack -min
 source $::env(TOP_FLOW_DIR)/eco_legalize.tcl
 eco_legalize $masters
 
-# Drop the wires of every net, the clock nets' too, and route the whole
-# layout again, as the base's route did. Routes of only the changed nets and
-# of the nets within 2 um of a changed cell kept the other wires, and stopped
-# on runs r2, r6, r17 and r18 at a pin of a kept net that the router found
-# without an access point (DRT-1231). On r18 the first two stopped pins'
-# cells lay 8.6 and 2.7 um from the nearest changed cell, and the first had
-# no net dropped at all. r18's base route, of every net, ended with no
-# violation and no such stop.
+# Drop the wires of every net but the clock nets, whose wires were drawn and
+# timed with the tree, and route the layout again, as the base's route did.
+# A clock net loses its wires too if its own pins changed. Routes of only the
+# changed nets and of the nets within 2 um of a changed cell kept the other
+# wires, and stopped on runs r2, r6, r17 and r18 at a pin of a kept signal
+# net that the router found without an access point (DRT-1231). On r18 the
+# first two stopped pins' cells lay 8.6 and 2.7 um from the nearest changed
+# cell, and the first had no net dropped at all. r18's base route, of every
+# net, ended with no violation and no such stop. On r19 a route of every net,
+# the clock nets too, ended with no violation, but four register clock pins
+# read up to 86.2 ps of slew at TT in signoff (at most 60).
 set block [ord::get_db_block]
 set changed 0
 foreach inst [$block getInsts] {
@@ -120,19 +140,28 @@ foreach inst [$block getInsts] {
   }
 }
 set dropped 0
+set clocks_dropped 0
 foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr dropped
+  if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
+    continue
   }
+  if { [$net getSigType] eq "CLOCK" } {
+    if { [dict exists $clock_pins [$net getName]] && [dict get $clock_pins [$net getName]] eq [eco_net_pins $net] } {
+      continue
+    }
+    incr clocks_dropped
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr dropped
 }
-puts "eco: [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added, $changed changed or moved, wires of all $dropped routed nets dropped"
-# Route in a session of its own (eco_route.tcl), once: with no wire kept, a
-# route that stops would stop again in the same way. The route's session
-# fills the rows, connects the supplies and writes 6_1_fill.odb. The flow's
+puts "eco: [expr { [llength [$block getInsts]] - [dict size $masters] }] cells added, $changed changed or moved, wires of $dropped nets dropped, $clocks_dropped of them clock nets"
+# Route in a session of its own (eco_route.tcl). If the route stops at a pin
+# without an access point, a second session routes the layout with the clock
+# nets' wires dropped too. The route's session fills the rows, connects the
+# supplies and writes 6_1_fill.odb. The flow's
 # final report (do-6_report) times the result on extracted parasitics;
 # placement estimates of every net here would not compare.
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 source $::env(TOP_FLOW_DIR)/eco_route.tcl
-eco_route eco 1
+eco_route eco 2 {} "" all
 puts "eco: done"

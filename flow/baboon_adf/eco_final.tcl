@@ -398,11 +398,12 @@ puts "eco_final: $added cells added, $changed resized, $removed removed, wires o
 # session of its own (eco_route.tcl). On r18 this round's route of 9 nets
 # stopped at a pin of a kept net without an access point (DRT-1231), as the
 # first round's routes of part of the layout had; after such a stop the
-# wires of every net are dropped and a second route draws the whole layout.
+# wires of every signal net are dropped and a second route draws them, and
+# after a second stop a third draws the clock nets too.
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 source $::env(TOP_FLOW_DIR)/eco_route.tcl
 if { $dropped > 0 } {
-  eco_route eco_final 2 {} "" all
+  eco_route eco_final 3 {} "" all
 } else {
   puts "eco_final: no wire dropped, so the layout is not routed again"
   eco_finish

@@ -20,9 +20,9 @@ source $::env(TOP_FLOW_DIR)/grid_vias.tcl
 # 6_1_fill.odb, routed, filled and connected. At most ATTEMPTS routes run.
 # When a route stops at a cell, ON_STOP "cell" drops that cell's nets but
 # those of the signal types in KEEP (CLOCK, say), and "all" drops the wires of
-# every net, which a new route then draws as the base's route did. A stop
-# where no wire is left to drop fails, since a new route would stop in the
-# same way. With SPEF, the route's session also writes the extracted
+# every net but the clock nets, and at a later stop the clock nets' too, so
+# that a new route draws them as the base's route did. A stop where no wire
+# is left to drop fails, since a new route would stop in the same way. With SPEF, the route's session also writes the extracted
 # parasitics of the written layout there (RCX_RULES), which the round's
 # session can read, since the two databases share every net.
 proc eco_route { round attempts { keep {} } { spef "" } { on_stop cell } } {
@@ -54,17 +54,26 @@ proc eco_route { round attempts { keep {} } { spef "" } { on_stop cell } } {
       error "$round: route attempt $attempt failed (logs/[file tail $log])"
     }
     if { $on_stop eq "all" } {
+      # Every signal net's wires first, and the clock nets' only at a later
+      # stop, since the tree's wires were drawn and timed with it
       set dropped 0
-      foreach net [$block getNets] {
-        if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-          incr dropped
+      foreach types {SIGNAL CLOCK} {
+        foreach net [$block getNets] {
+          if { [$net getSigType] ni {POWER GROUND} && ($types eq "CLOCK" || [$net getSigType] ne "CLOCK")
+               && [$net getWire] ne "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+          }
+        }
+        if { $dropped > 0 } {
+          break
         }
       }
       if { $dropped == 0 } {
         error "$round: route attempt $attempt stopped with no wire kept (logs/[file tail $log])"
       }
-      puts "$round: attempt $attempt stopped at a pin without an access point; wires of all $dropped routed nets dropped"
+      puts "$round: attempt $attempt stopped at a pin without an access point; wires of $dropped\
+        [expr { $types eq "CLOCK" ? "nets, the clock nets'," : "signal nets" }] dropped"
       continue
     }
     # The router prints the database's names, whose bus brackets are escaped
