@@ -735,3 +735,25 @@ fakeram Liberty (typical only, with a 10% derate) are estimates.
      - die 178,320 um2
      - 21,809 synthesized; global route and clock slew repair as r15's to r17's, detailed route parted from r17's; the last round, on the first round's layout, removed clock_slew_2_429732, clock_slew_2_439733 and their repeaters and its route read the guides without DRT-0222
      - baboon_adf_r18.rst
+   * - slice r19 (make signoff, r18's build folder, ``dfdf9be``, then ``6dd8d59``)
+     - ``adf_slice``
+     - 6_final (r18's, by its stamps), whole signoff run
+     - +113.9 ps SS
+     - 0
+     - +38.8 SS, +18.8 FF
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 9,951.7 um2
+     - 4,993 synthesized; every figure as r14's; SIGNOFF PASS (28 passed)
+     - baboon_adf_r19.rst
+   * - top r19, base (``6dd8d59``: the first timing ECO round routes every net again)
+     - ``baboon_adf``
+     - 6_final of variant ``eco_vt``, whole signoff run
+     - +5.69 ps SS
+     - 0
+     - +10.3 SS, +0.013 FF
+     - 0
+     - 0 (router); routing, drc and lvs pass
+     - die 178,320 um2
+     - signoff synth_cells 21,801; routes of the three rounds in sessions of their own, no DRT-1231 stop; SIGNOFF FAIL: clocks (86.2 ps at TT at four clock pins of net8280, drawn 3.5 times as long as on the base) and record (wire length), ir open ('tool:'); ECO revision not built
+     - baboon_adf_r19.rst

@@ -65,7 +65,7 @@ with a 10% derate and are estimates.
 | Slew at SS | at most 320 ps | 0 pins over, worst 308.9 ps at _36788_/Y | top signoff run, r14 | met |
 | Flat timing across both levels | slack at least 0, clock-tree slew at most 60 ps at every corner | setup +18.9 ps SS and hold +9.2 ps FF, as signoff; clock-tree slew 87.6 ps at SS (74.9 ps at TT) at clkbuf_leaf_0_core_clk/A, over | `make check-flat`, r14 | open (clock-tree slew) |
 | Clock-pin slew at TT (register clock pins) | at most 60 ps | slice 26.8 ps; top 50.4 ps (u_ingress0.landing_second[7]) | signoff clocks and `make check-flat`, r14 | met |
-| Clock slew at every tree pin, every corner | at most 60 ps | slice 58.6 ps at SS (sram_clock_3_buffer/Y); top at SS 87.6 ps at clkbuf_leaf_0_core_clk/A (wire8158, a BUFx4f, over about 150 um of routed wire), 62.1 ps at slice_trunk_119_pins/A and 60.2 ps at clkbuf_2_3_1_core_clk_regs/A, 4 pins over; r15's, r16's and r17's global route after the repair (estimate at SS): at most 40.9 ps over every clock net; r17's routed base before the timing ECO rounds (flow's SPEF): 40.4 ps at SS, 37.4 at FF, 37.6 at TT at u_ingress0.landing_first[15]'s clock pin, pass | `make check-clocks`, r14; r17 on the routed base (check_clocks.py by hand) | open (the judged layout not yet measured) |
+| Clock slew at every tree pin, every corner | at most 60 ps | slice 58.6 ps at SS (sram_clock_3_buffer/Y); top at SS 87.6 ps at clkbuf_leaf_0_core_clk/A (wire8158, a BUFx4f, over about 150 um of routed wire), 62.1 ps at slice_trunk_119_pins/A and 60.2 ps at clkbuf_2_3_1_core_clk_regs/A, 4 pins over; r15's, r16's and r17's global route after the repair (estimate at SS): at most 40.9 ps over every clock net; r17's routed base before the timing ECO rounds (flow's SPEF): 40.4 ps at SS, 37.4 at FF, 37.6 at TT at u_ingress0.landing_first[15]'s clock pin, pass; r19's judged layout (stage inputs of `6dd8d59`, every wire drawn again by the first timing ECO round): 88.2 ps at SS, 86.2 at TT, 86.0 at FF at u_ingress1.port_arrival[2]'s clock pin (net8280), 4 pins over, fail | `make check-clocks`, r14; r17 on the routed base (check_clocks.py by hand); r19 | open (this commit's layout not yet measured) |
 | Port registers against the mean clock arrival | within 5% of the period (55.5 ps) | slice and top pass | signoff clocks, r14 (figures not read out) | met |
 | Uncertainty 33 ps setup, 8 ps hold; port budgets 440 / 550 / 2,250 ps | as stated | in the SDCs; signoff sdc and constrained pass at both levels | signoff runs, r14 | met |
 | SLVT share | at most 28% of cells | slice 0.5%, top 11.3% | `make check-vt`, r14 | met |
@@ -81,7 +81,7 @@ with a 10% derate and are estimates.
 | Register operands while the core can still take the request | no change | no change in any issue-check run, both revisions; `reset_take` wrote the entry in every trial whose take edge followed the register reset's first edge by less than a core cycle (2 of 13 trials at 1.111 ns, 10 of 13 at 20 ns) | `make issue-check`, `make eco-issue-check` (RTL), CI | met on RTL |
 | ECO revision: teardown with a vnet-7 header of the job in a stalled port's landing queue behind held headers | completes, no deadlock | acknowledged 16 and 15 cycles after DMA resumes (case 11, on each port) | `make eco-issue-check` (RTL), CI | met on RTL |
 | DRC, LVS, equivalence, gate simulation | no error | both levels pass | signoff runs, r14 | met |
-| Netlist against the RTL, top | matches | r14: signoff rtl failed on 46 registers (62 at the ECO revision), with busy_count's flops named by bit before slice; r15, placed base (3_place): rtl passes, 4,095 of 4,103 next states proved and the other 8 (bits of u_regport.g_staging[2].value) with no difference in 64 random runs of 20,000 cycles; r17, routed base before the timing ECO rounds (6_final): rtl passes with the same counts | signoff rtl, r14; r15 at placement; r17 on the routed base (`--only rtl`) | open (final netlists not yet judged) |
+| Netlist against the RTL, top | matches | r14: signoff rtl failed on 46 registers (62 at the ECO revision), with busy_count's flops named by bit before slice; r15, placed base (3_place): rtl passes, 4,095 of 4,103 next states proved and the other 8 (bits of u_regport.g_staging[2].value) with no difference in 64 random runs of 20,000 cycles; r17, routed base before the timing ECO rounds (6_final): rtl passes with the same counts; r19, the judged layout after the three rounds (stage inputs of `6dd8d59`): rtl passes, 7 of 7 items | signoff rtl, r14; r15 at placement; r17 on the routed base (`--only rtl`); r19 | open (this commit's layout not yet judged) |
 | Power at 1.111 ns, workload | reported | slice 22.2 mW; top 185.4 mW with the slices (estimate) | signoff power, r14 | reported |
 | ECO revision: cells added, removed, resized or moved | at most 200 | 154 (145 added, 9 resized) | `make eco-count`, r14 | met |
 | ECO revision: netlist against the patched RTL | equivalent | proved (miter constant 0); signoff equiv passes | `make eco-rev-equiv` and signoff equiv, r14 | met |
@@ -110,22 +110,23 @@ The hand-off views of both revisions are written from r14's layouts.
 Open, each with its row in signoff/pending where signoff judges it:
 
 - The top's layout from this commit's stage inputs is unfinished, and `make
-  signoff` has not yet run through on it. On run r18 (runs/baboon_adf_r18.rst,
-  `make signoff` on a clean clone) the slice gives SIGNOFF PASS, and the top
-  routes with no router violation (setup -0.39 ps at SS and hold +2.35 ps at FF
-  in the flow's final report, before the timing ECO rounds). The first timing
-  ECO round's route stopped twice on a pin without an access point (DRT-1231);
-  each retry routes the whole block again (about 40 minutes on r18), and the
-  third route ended with 4,835 violations, which it repeated in every later
-  pass. That round now stops on any violation that its route leaves
-  (`32974bd`), so `make signoff` stops there, in `make top-eco`, until the
-  stall is found. The last round removes every clock buffer that its register
-  moves leave without a load, and the buffers above such a buffer (`6881dac`);
-  on r18 it removed two slew buffers and their repeaters, and its route read
-  the guides without the DRT-0222 stop, then stopped on DRT-1231 and was in
-  its retry when the run ended, on the first round's layout with the
-  violations. Nothing of the top after that has run, so the top's
-  figures are r14's, and the three mends are in no signed-off layout.
+  signoff` has not yet run through on it. The timing ECO rounds now route in
+  OpenROAD sessions of their own (`dfdf9be`, `0ab3b09`): a detailed route
+  after a stopped one in the same session carried the stopped route's
+  violations, which it never checked again, and that was r18's stall at 4,835.
+  The first round's route of part of the layout stopped at pins of kept nets
+  without an access point (DRT-1231) on r2, r6, r17 and r18. On run r19
+  (runs/baboon_adf_r19.rst, `6dd8d59`) the round routed every net again, the
+  clock nets too, with no violation, and `make signoff` went through the three
+  rounds to signoff's judgement of the base: SIGNOFF FAIL, 28 passed, slack
+  met at every corner (setup +5.69 ps at SS, hold +0.013 ps at FF), clocks
+  failed at four register clock pins of net8280 (86.2 ps at TT against 60),
+  which the route had drawn three and a half times as long, record failed on
+  wire length, ir open on its 'tool:' rows. `9774a2f` keeps the clock nets'
+  wires in that route; run r20 (runs/baboon_adf_r20.rst) is the first with it,
+  and has not reached signoff. The ECO revision of these layouts has not been
+  built, so neither revision of this commit's top is judged; the top's figures
+  in the table are r14's.
 - Clock-tree slew at the top. On r14 four tree pins read over 60 ps at SS, so
   `make check-clocks` and `make check-flat` fail on both revisions (register
   clock pins read at most 50.4 ps at TT, and signoff's clocks check passes). The
