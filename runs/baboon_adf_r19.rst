@@ -154,4 +154,14 @@ Not reached
 
 The ECO revision's build was stopped in its first route session at 03:06, to
 give the machine to run r20, so the ECO revision was not built or judged in
-this run. runs/signoff.csv is not renewed from this layout.
+this run. The base's hand-off views were written (03:47). ``make signoff`` then
+ended so, and make exited with 2:
+
+.. code-block:: text
+
+   signoff: 03:47:50 adf_slice: SIGNOFF PASS adf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff: 03:47:50 baboon_adf: SIGNOFF FAIL baboon_adf (not signed off): 28 passed; failed: clocks, record; open: ir; not applicable: frozen, antenna, rebuilt
+   signoff: 03:47:50 failed: top-signoff checks top-eco-rev
+
+runs/signoff.csv is not renewed from this layout, and the pictures in runs/ are
+still r14's.

@@ -123,10 +123,13 @@ Open, each with its row in signoff/pending where signoff judges it:
   failed at four register clock pins of net8280 (86.2 ps at TT against 60),
   which the route had drawn three and a half times as long, record failed on
   wire length, ir open on its 'tool:' rows. `9774a2f` keeps the clock nets'
-  wires in that route; run r20 (runs/baboon_adf_r20.rst) is the first with it,
-  and has not reached signoff. The ECO revision of these layouts has not been
-  built, so neither revision of this commit's top is judged; the top's figures
-  in the table are r14's.
+  wires in that route; on run r20 (runs/baboon_adf_r20.rst, `9774a2f`) the
+  round's route ended with no violation and no stop, the flow's final report
+  read setup +6.66 ps and hold +0.34 ps, and `check_clocks.py` on that layout
+  (flow's SPEF) passed at every corner, worst 42.1 ps at SS. r20 had not
+  reached signoff when this was written. The ECO revision of these layouts has
+  not been built, so neither revision of this commit's top is judged; the top's
+  figures in the table are r14's.
 - Clock-tree slew at the top. On r14 four tree pins read over 60 ps at SS, so
   `make check-clocks` and `make check-flat` fail on both revisions (register
   clock pins read at most 50.4 ps at TT, and signoff's clocks check passes). The
