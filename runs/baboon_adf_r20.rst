@@ -54,4 +54,12 @@ hold +0.54 ps, moved the same two port registers as on r18 and r19 (75.4 and
 89.4 ps after the mean of 481.6 ps, now 19.6 ps from it), removed the same four
 clock buffers, swapped 9 drivers to SLVT and buffered 3 long nets halfway (3
 cells added, 9 resized, 4 removed, the wires of 6 nets dropped). Its route
-session started at 04:40.
+session started at 04:40 and was at 90% of its first pass (619 violations,
+no stop) at 04:54, when this record was written.
+
+Not reached
+-----------
+
+The run ends with the session: the last round's route, the threshold-voltage
+round, the signoff run and own checks of the base, and the ECO revision's
+build, count, proof, frozen list and signoff run.
